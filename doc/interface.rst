@@ -1,0 +1,633 @@
+Thionville-ACQ interface
+========================
+
+This document defines what is seen at the ports of ``acq_top`` and ``acq_lane``
+and in the register map. The testbench and the reference model are written from
+it, so every number that they need is given here once. The derivation of the
+sizes and budgets is in the plan.
+
+Notation
+--------
+
+``S`` is the slot length in samples (even, 4 to 64), ``L`` the window length (2,
+3 or 4 samples), ``N`` the number of symbols integrated in a search (1 to 32) and
+``d`` a shift (0 to 7 samples). A hypothesis is a pair (phase ``p``, offset
+``o``) with ``p`` in 0..30 and ``o`` in 0..S/2-1. Its index on the time axis is
+``h = (S/2)*p + o``, and there are ``M = 31*S/2`` indices (992 at S = 64).
+Index arithmetic is modulo ``M``. One step of the index is two samples.
+
+A chip of the code takes the values +1, -1 and 0. ``code[j]`` is chip ``j``,
+``j`` in 0..30.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Frequency
+     - Use
+   * - ``clk_smp``
+     - 1.2 GHz
+     - Main clock. Lanes and the top's sample-rate logic.
+   * - ``clk_half``
+     - 600 MHz
+     - Internal, divided by two from ``clk_smp`` in ``top_clocks``. Top
+       datapath, registers and macros.
+   * - ``clk_adc0`` .. ``clk_adc7``
+     - 1.2 GHz
+     - Forwarded by each ADC with its data, unknown phase.
+   * - ``hclk``
+     - 200 MHz
+     - AHB-Lite.
+   * - ``scan_clk``
+     - 100 MHz
+     - Shift mode only.
+
+A rising edge of ``clk_half`` coincides with every second rising edge of
+``clk_smp``. The first clk_smp cycle of a clk_half cycle is called the *even*
+cycle and the second the *odd* cycle.
+
+``rst_smp_n`` (active low) resets the clk_smp, clk_half and ADC-side logic.
+``hresetn`` (active low) resets the AHB protocol logic. Each is asserted
+asynchronously and released through a synchronizer in each domain that it
+resets, except that the AHB protocol registers use ``hresetn`` directly as a
+synchronous reset, because AHB-Lite releases it synchronously to ``hclk``.
+
+While ``rst_smp_n`` is active:
+
+- the elastic buffers take no samples and the lanes' read sides stop,
+- every register returns to its reset value,
+- every AHB access that reaches the data phase ends with an ERROR response, and
+  an access that is waiting for the clk_half side when ``rst_smp_n`` asserts
+  also ends with ERROR.
+
+While ``hresetn`` is active, ``hreadyout`` is 1 and ``hresp`` is OKAY, no transfer
+is accepted, and the datapath keeps its configuration and finishes its current
+operation. A transfer whose address phase is in the first ``hclk`` cycle after
+``hresetn`` rises is accepted, and the slave inserts wait states until the
+clk_half side of the handshake is out of reset. The handshake between hclk and
+clk_half is cleared at both ends while either reset is active.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk_smp``
+     - in
+     - 1
+     -
+     - Sample clock, south centre.
+   * - ``rst_smp_n``
+     - in
+     - 1
+     - async
+     - Reset of the sample and half-rate domains.
+   * - ``clk_adc<n>``
+     - in
+     - 1
+     -
+     - Forwarded ADC clock of lane ``n``.
+   * - ``adc<n>_data``
+     - in
+     - 8
+     - ``clk_adc<n>``
+     - I in bits 7:4, Q in bits 3:0, each 4-bit two's complement.
+   * - ``hclk``, ``hresetn``
+     - in
+     - 1
+     -
+     - AHB clock and reset.
+   * - ``hsel``, ``htrans[1:0]``, ``hwrite``, ``hsize[2:0]``, ``haddr[12:0]``,
+       ``hwdata[31:0]``, ``hready``
+     - in
+     -
+     - ``hclk``
+     - AHB-Lite slave inputs.
+   * - ``hrdata[31:0]``, ``hreadyout``, ``hresp``
+     - out
+     -
+     - ``hclk``
+     - AHB-Lite slave outputs.
+   * - ``toa_valid``
+     - out
+     - 1
+     - ``clk_half``
+     - One clk_half cycle at each detection and at each tracking update.
+   * - ``toa_index``
+     - out
+     - 10
+     - ``clk_half``
+     - Acquired or tracked index ``h``.
+   * - ``toa_energy``, ``toa_early``, ``toa_late``
+     - out
+     - 32 each
+     - ``clk_half``
+     - See "Results".
+   * - ``toa_shift``
+     - out
+     - 3
+     - ``clk_half``
+     - Shift in use with ``toa_index``.
+   * - ``toa_phase``
+     - out
+     - 1
+     - ``clk_half``
+     - Inverts at every rising edge of ``clk_half``.
+   * - ``irq``
+     - out
+     - 1
+     - ``clk_half``
+     - OR of ``IRQ_STATUS & IRQ_ENABLE``, registered.
+   * - ``scan_clk``, ``scan_mode``, ``scan_en``
+     - in
+     - 1
+     -
+     - Test. ``scan_mode`` is 0 in functional mode.
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in/out
+     - 8
+     - ``scan_clk``
+     - Eight scan chains. ``scan_out`` is 0 in the RTL.
+
+Lane ports
+----------
+
+The lane is hardened once and placed eight times. Every input is registered in
+the lane on ``clk_smp`` (``adc_data`` on ``clk_adc``), and every output comes from
+a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_smp``
+     - in
+     - 1
+     - Sample clock (already switched to ``scan_clk`` in shift mode by the top).
+   * - ``clk_adc``, ``adc_data[7:0]``
+     - in
+     - 1, 8
+     - ADC clock and data.
+   * - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in/out
+     -
+     - Test. The lane switches ``clk_adc`` to ``scan_clk`` when ``scan_mode`` is 1.
+   * - ``rst_smp_n``
+     - in
+     - 1
+     - Synchronous to ``clk_smp``, from the top's clk_smp reset synchronizer.
+       The lane synchronizes it again into ``clk_adc``.
+   * - ``half_phase``
+     - in
+     - 1
+     - 1 during every even clk_smp cycle.
+   * - ``ctl_mode[1:0]``
+     - in
+     - 2
+     - 0 idle, 1 search, 2 readout, 3 track.
+   * - ``ctl_start``
+     - in
+     - 1
+     - Strobe: start the operation of ``ctl_mode``.
+   * - ``ctl_half_m1[4:0]``
+     - in
+     - 5
+     - S/2 - 1.
+   * - ``ctl_window_m2[1:0]``
+     - in
+     - 2
+     - L - 2 (3 is taken as 2).
+   * - ``ctl_symbols_m1[4:0]``
+     - in
+     - 5
+     - N - 1.
+   * - ``ctl_code[61:0]``
+     - in
+     - 62
+     - Chip ``j`` in bits ``2j+1:2j``: ``01`` is +1, ``11`` is -1, ``00`` and ``10`` are 0.
+   * - ``ctl_align``
+     - in
+     - 1
+     - Delay this lane's samples by one sample.
+   * - ``ctl_shift[2:0]``
+     - in
+     - 3
+     - Shift ``d`` in use.
+   * - ``ctl_track_phase[4:0]``, ``ctl_track_offset[4:0]``
+     - in
+     - 5, 5
+     - Tracked position.
+   * - ``ctl_tap_valid``, ``ctl_tap_phase[4:0]``, ``ctl_tap_offset[4:0]``
+     - in
+     - 1, 5, 5
+     - Strobe and address of a single tap read for the snapshot.
+   * - ``ctl_err_clear``
+     - in
+     - 1
+     - Strobe: clear the sticky buffer error.
+   * - ``str_data[95:0]``, ``str_valid``
+     - out
+     - 96, 1
+     - Stream word. See "Lane stream".
+   * - ``trk_valid``, ``trk_early[15:0]``, ``trk_late[15:0]``,
+       ``trk_prompt_i[15:0]``, ``trk_prompt_q[15:0]``
+     - out
+     -
+     - Tracking result of a symbol.
+   * - ``sts_ebuf_run``, ``sts_ebuf_error``
+     - out
+     - 1, 1
+     - The buffer's read side is running; sticky overrun or underrun.
+
+The top launches every ``ctl_*`` signal from ``clk_half`` registers, so each value
+holds for a whole clk_half cycle and is captured by the lane at the end of the
+even cycle. A strobe is acted on once, in the odd cycle. The lane loads
+``str_*`` and ``trk_*`` only at the end of an odd cycle (the clk_smp edge that
+coincides with a rising edge of ``clk_half``), so each holds for a whole clk_half
+cycle, and the top captures it at the next rising edge of ``clk_half``.
+
+Samples and the time base
+-------------------------
+
+Sample ``k`` of lane ``n`` is ``x_n[k] = I + jQ`` from ``adc<n>_data``, counted from
+the first clk_adc edge at which the lane's write side is out of reset (``k = 0``).
+
+The elastic buffer has four entries. The write side writes every ``clk_adc`` edge
+and has no full check. The read side starts in the cycle after the first entry
+becomes visible through the two-flop Gray pointer synchronizer, and then reads
+one entry every ``clk_smp`` cycle. Each entry carries the lap bit of the write
+pointer, and a read that finds the wrong lap bit (an overrun or an underrun)
+sets ``sts_ebuf_error``, stops the read side and starts it again as after reset.
+The error stays set until ``ctl_err_clear``.
+
+Sample ``k`` is in the lane's shifter input register from the fourth rising edge
+of ``clk_smp`` after the ``clk_adc`` edge that presented it, when that edge lies
+strictly between two ``clk_smp`` edges. All lanes that leave reset within the
+same clk_smp period therefore see sample ``k`` in the same cycle. Where a lane's
+ADC edge is close to a ``clk_smp`` edge, it can be one cycle late, and the ALIGN
+register delays the other lanes by one sample to match.
+
+``TIME`` is a 32-bit sample count kept in the top on ``clk_smp``. It equals ``k`` in
+the cycle in which sample ``k`` of lane 0 is in lane 0's shifter input register,
+and counts on every cycle after. A lane whose ALIGN bit is set has sample
+``k - 1`` there instead.
+
+The shifter delays the stream by ``d``: ``y[t] = x[t - d]``. A window sum over ``L``
+samples starting at sample ``t`` of the shifted stream is
+
+``W(t) = sum over j = 0 .. L-1 of y[t + j]``
+
+taken over I and Q separately. All samples of one window use the same shift,
+the one in use when the window is formed.
+
+Search
+------
+
+A search starts with ``ctl_start`` in search mode. Its first sample is
+``T0 = SEARCH_T0``, and position ``q`` of the search is sample ``T0 + q`` of the
+shifted stream. Symbol ``n`` (0 to N-1) is 31 slots, and slot ``c`` of it begins
+at position ``(31n + c)*S``. The window at offset ``o`` of that slot begins at
+position ``(31n + c)*S + 2o``. The correlation of hypothesis (p, o) is
+
+``A(p, o) = sum over n = 0..N-1, c = 0..30 of code[(c - p) mod 31] * W(T0 + (31n + c)*S + 2o)``
+
+with the search shift ``d`` = ``CONFIG.SHIFT`` held constant. A pulse train that
+starts with chip 0 in slot ``p`` at offset ``o`` therefore peaks at (p, o). I and Q
+are accumulated as 16-bit two's complement words, which cannot overflow for
+N up to 32. A search takes ``N*31*S`` clk_smp cycles (15,872 at N = 8, S = 64).
+
+The magnitude of a hypothesis is ``|I| + |Q|`` saturated to 65535, with
+``|-32768| = 32768``. The energy of index ``h`` is the sum of the eight lanes'
+magnitudes of its hypothesis.
+
+Lane stream
+-----------
+
+A stream word holds two hypotheses: hypothesis A in bits 47:0 and B in bits
+95:48, each as I in bits 15:0, Q in bits 31:16 and magnitude in bits 47:32.
+
+Readout starts with ``ctl_start`` in readout mode, after a search has ended. The
+lane then sends one word with ``str_valid`` in each clk_half cycle, in this
+order, with no gap:
+
+1. For each phase pair (2k, 2k+1), k = 0..14, and each offset o = 0..S/2-1:
+   A = (2k, o), B = (2k+1, o).
+2. For phase 30, for each j = 0..ceil(S/4)-1: A = (30, 2j), B = (30, 2j+1). When
+   S/2 is odd, B of the last word is all zeros.
+
+That is ``15*S/2 + ceil(S/4)`` words, 496 at S = 64, and every word at S = 64
+carries two valid hypotheses.
+
+A tap read (``ctl_tap_valid``) returns hypothesis (``ctl_tap_phase``,
+``ctl_tap_offset``) as A of one stream word, with B all zeros. Tap reads may be
+issued in every clk_half cycle and return in order with a fixed latency. Taps
+and readout do not overlap. A tap of a phase or offset outside the range returns
+zeros.
+
+Tracking
+--------
+
+After a detection the lanes track the hypothesis (``p_t``, ``o_t``) with shift
+``d_t``. The search's slot grid keeps running after the search, so slot ``c`` of
+grid symbol ``n`` still begins at position ``(31n + c)*S``. Tracking starts with
+``ctl_start`` in track mode, at the next grid symbol. In each slot ``c`` the lane
+forms one early, one prompt and one late window, beginning at positions
+``b - 1``, ``b`` and ``b + 1`` with ``b = (31n + c)*S + 2*o_t``, each with the shift in
+use when it is formed, and adds each to its own complex accumulator signed by
+``code[(c - p_t) mod 31]``. At the end of the grid symbol the lane sends
+``trk_early`` and ``trk_late`` (magnitudes of the early and late sums) and
+``trk_prompt_i`` and ``trk_prompt_q`` with ``trk_valid`` for one clk_half cycle.
+
+A new shift, offset and phase are used from the cycle in which they arrive. A
+position change affects only windows not yet formed in the current slot, and
+each slot still forms exactly one window of each kind.
+
+The top's loop works on clk_half once per symbol:
+
+1. ``e = sum over lanes of (trk_late - trk_early)``.
+2. ``s = sign(e)`` (+1, 0 or -1).
+3. ``freq = freq + KI*s`` and ``pos = pos + KP*s + freq``, with ``freq`` and ``pos``
+   signed 16-bit in units of 1/4096 sample, saturating. Both are 0 when tracking
+   starts.
+4. If ``pos >= 2048``, the step is +1 (the pulse is late) and ``pos = pos - 4096``.
+   If ``pos < -2048``, the step is -1 and ``pos = pos + 4096``. Otherwise 0.
+5. A step of +1 lowers ``d`` by one, and a step of -1 raises it by one. Where ``d``
+   would leave 0..7, it moves by one the other way and the offset moves one
+   index instead: ``d = 0`` with step +1 gives ``d = 1`` and ``o + 1``, and ``d = 7``
+   with step -1 gives ``d = 6`` and ``o - 1``. An offset that passes S/2 - 1 or 0
+   carries into the phase modulo 31.
+
+The sample position ``2*o_t - d_t`` (plus ``p_t*S``) thus moves by exactly the step.
+
+Tracking latency is counted from the cycle in which the symbol's last sample
+leaves the shifter to the first cycle in which every lane uses the new shift,
+and is at most 24 clk_smp cycles. The last sample of grid symbol ``n`` is the last
+sample of its last late window, at position ``(31n + 30)*S + 2*o_t + L`` of the
+shifted stream, and it leaves the shifter in the cycle in which ``TIME`` equals
+``T0`` plus that position. The new position leaves the top with
+``toa_valid``: the lanes use it from the second ``clk_smp`` edge after the
+``clk_half`` edge at which ``toa_valid`` rises.
+
+At each symbol end, loss of signal is counted when the sum over the lanes of
+``|trk_prompt_i| + |trk_prompt_q|`` is below ``LOSS_LEVEL``. ``LOSS_COUNT``
+consecutive losses end tracking with the LOST interrupt, and the sequencer
+searches again when ``AUTO_RESTART`` is set, or goes idle.
+
+Detection
+---------
+
+During readout the top writes each energy into the profile, adds it to a 32-bit
+sum and keeps the largest energy and its index (the lowest index on a tie).
+Then:
+
+1. ``noise = floor(sum / M)``.
+2. ``thr1 = (T1 * noise) >> 4`` and ``thr2 = (T2 * noise) >> 4``.
+3. The peak ``h`` is the largest energy. It is a candidate if ``E[h] > thr1``.
+4. The neighbours are ``E[h-1]`` and ``E[h+1]``, modulo ``M``.
+5. A candidate is detected if ``E[h-1] + E[h] + E[h+1] > thr2``.
+
+On a detection the top sets ``PEAK``, ``PEAK_ENERGY``, ``PEAK_LEFT``,
+``PEAK_RIGHT``, raises DETECT and gives one ``toa_valid`` with ``toa_index = h``,
+``toa_energy = E[h]``, ``toa_early = E[h-1]``, ``toa_late = E[h+1]`` and
+``toa_shift = CONFIG.SHIFT``. It then takes the snapshot and starts tracking if
+``TRACK_EN`` is set. Without a detection it raises DONE and searches again when
+``AUTO_RESTART`` is set.
+
+Snapshot
+--------
+
+The snapshot holds 64 taps of every lane around the peak: tap ``t`` (0 to 63) is
+index ``h - 31 + t`` modulo ``M``. Each tap of the eight lanes is one 256-bit word,
+lane ``n`` in bits ``32n+31:32n`` as Q in the upper and I in the lower half. The
+snapshot is taken only while it is not held. Once written, it is held (STATUS
+``SNAP_HELD``, interrupt SNAP_READY) until firmware writes ``CTRL.SNAP_RELEASE``. A
+detection while it is held leaves it unchanged and raises SNAP_SKIPPED.
+
+Results
+-------
+
+``toa_valid`` is 1 for one clk_half cycle. At a detection the result ports carry
+the acquired peak, as above. During tracking ``toa_valid`` comes once per symbol
+with the tracked position: ``toa_index = (S/2)*p_t + o_t``, ``toa_shift = d_t``,
+``toa_energy`` the sum over lanes of the prompt magnitudes, and ``toa_early`` and
+``toa_late`` the sums of ``trk_early`` and ``trk_late``. The ports hold their values
+between pulses. The acquired peak stays in ``PEAK``.
+
+Register map
+------------
+
+The AHB-Lite slave decodes ``haddr[12:0]``. Only 32-bit, word-aligned accesses are
+accepted. Every access waits for the clk_half side, so ``hreadyout`` is low for
+several cycles of each data phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Window
+     - Access
+   * - 0x0000 to 0x0FFF
+     - Energy profile: ``E`` of (p, o) at ``128*p + 4*o``
+     - Read. Entries with ``p = 31`` or ``o >= S/2`` read 0.
+   * - 0x1000 to 0x17FF
+     - Snapshot: tap ``t`` of lane ``n`` at ``0x1000 + 32*t + 4*n``, ``{Q, I}``
+     - Read.
+   * - 0x1800 to 0x1857
+     - Registers
+     - As below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x1800
+     - ID
+     - RO
+     - 0x54414351
+     -
+   * - 0x1804
+     - CTRL
+     - RW
+     - 0
+     - 0 START, 1 STOP, 2 SNAP_RELEASE (write 1, read 0); 8 AUTO_RESTART, 9 TRACK_EN
+   * - 0x1808
+     - CONFIG
+     - RW, idle only
+     - 0x0407021F
+     - 4:0 HALF_M1 (S/2 - 1, 0 taken as 1), 9:8 WINDOW_M2, 20:16 SYMBOLS_M1,
+       26:24 SHIFT
+   * - 0x180C
+     - CODE0
+     - RW, idle only
+     - 0
+     - chips 0 to 15, two bits each
+   * - 0x1810
+     - CODE1
+     - RW, idle only
+     - 0
+     - chips 16 to 30 in bits 29:0
+   * - 0x1814
+     - THRESH
+     - RW
+     - 0x00048030
+     - 7:0 T1, 15:8 T2 (both unsigned, 4 fraction bits), 19:16 LOSS_COUNT
+   * - 0x1818
+     - LOOP
+     - RW
+     - 0x00000440
+     - 7:0 KP, 15:8 KI
+   * - 0x181C
+     - LOSS_LEVEL
+     - RW
+     - 0
+     - 19:0
+   * - 0x1820
+     - ALIGN
+     - RW, idle only
+     - 0
+     - 7:0, one bit per lane
+   * - 0x1824
+     - STATUS
+     - RO
+     - 0
+     - 2:0 STATE (0 idle, 1 search, 2 readout, 3 detect, 4 snapshot, 5 track),
+       4 DETECTED, 5 SNAP_HELD, 15:8 EBUF_RUN of lanes 0 to 7
+   * - 0x1828
+     - IRQ_STATUS
+     - RW1C
+     - 0
+     - 0 DONE, 1 DETECT, 2 LOST, 3 EBUF_ERROR, 4 SNAP_SKIPPED, 5 SNAP_READY
+   * - 0x182C
+     - IRQ_ENABLE
+     - RW
+     - 0
+     - 5:0
+   * - 0x1830
+     - EBUF_ERROR
+     - RW1C
+     - 0
+     - 7:0, sticky buffer error of lanes 0 to 7
+   * - 0x1834
+     - NOISE
+     - RO
+     - 0
+     - noise of the last search
+   * - 0x1838
+     - PEAK
+     - RO
+     - 0
+     - 9:0 index, 20:16 phase, 28:24 offset
+   * - 0x183C
+     - PEAK_ENERGY
+     - RO
+     - 0
+     - ``E[h]``
+   * - 0x1840
+     - PEAK_LEFT
+     - RO
+     - 0
+     - ``E[h-1]``
+   * - 0x1844
+     - PEAK_RIGHT
+     - RO
+     - 0
+     - ``E[h+1]``
+   * - 0x1848
+     - SEARCH_T0
+     - RO
+     - 0
+     - ``T0`` of the last search
+   * - 0x184C
+     - TRACK
+     - RO
+     - 0
+     - 9:0 index, 14:12 shift, 20:16 phase, 28:24 offset
+   * - 0x1850
+     - TIME
+     - RO
+     - 0
+     - ``TIME`` when the read is served
+   * - 0x1854
+     - LOOP_STATE
+     - RO
+     - 0
+     - 15:0 pos, 31:16 freq
+
+START in any state aborts the current operation and starts a search with the
+settings in the registers. STOP returns to idle. A write of CONFIG, CODE0,
+CODE1 or ALIGN outside the idle state ends with ERROR and changes nothing, so
+the settings always equal the values in use. THRESH, LOOP, LOSS_LEVEL and
+IRQ_ENABLE take effect at once. When START and STOP are written together, STOP
+wins.
+
+AHB responses
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Response
+   * - Word read or write of a mapped address
+     - OKAY after the wait states
+   * - ``hsize`` other than word, or ``haddr[1:0]`` not 0
+     - ERROR
+   * - Write to a memory window, or to a read-only register
+     - ERROR
+   * - Address 0x1858 to 0x1FFF
+     - ERROR
+   * - Any access while ``rst_smp_n`` is active
+     - ERROR
+   * - IDLE or BUSY transfer, or ``hsel`` low
+     - OKAY with no wait state
+
+An ERROR response takes two cycles, as AHB-Lite requires. Each accepted transfer
+makes exactly one access on the clk_half side.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests that meet
+     - Outcome
+   * - Profile macros
+     - AHB read during readout or detection
+     - The engine wins. The read waits until detection ends and returns the
+       new profile.
+   * - Snapshot macro
+     - AHB read while the snapshot is written
+     - The engine wins. The read waits and returns the new word.
+   * - Lane memories
+     - Readout and tap reads
+     - Never together: the sequencer runs one at a time.
+   * - CTRL
+     - START and STOP in one write
+     - STOP wins.
+   * - IRQ_STATUS
+     - A write of 1 and a new event in the same clk_half cycle
+     - The event wins and the bit stays set.
+   * - EBUF_ERROR
+     - A write of 1 and a new lane error in the same cycle
+     - The error wins.
+   * - Tracking position
+     - A new position while a window is being formed
+     - The window keeps the shift that it was formed with.
