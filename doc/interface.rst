@@ -63,8 +63,8 @@ While ``rst_smp_n`` is active:
   an access that is waiting for the clk_half side when ``rst_smp_n`` asserts
   also ends with ERROR.
 
-While ``hresetn`` is active, ``hreadyout`` is 1 and ``hresp`` is OKAY, no transfer
-is accepted, and the datapath keeps its configuration and finishes its current
+While ``hresetn`` is active (from the first ``hclk`` edge at which it is low),
+``hreadyout`` is 1 and ``hresp`` is OKAY, no transfer is accepted, and the datapath keeps its configuration and finishes its current
 operation. A transfer whose address phase is in the first ``hclk`` cycle after
 ``hresetn`` rises is accepted, and the slave inserts wait states until the
 clk_half side of the handshake is out of reset. The handshake between hclk and
@@ -275,9 +275,12 @@ The error stays set until ``ctl_err_clear``.
 Sample ``k`` is in the lane's shifter input register from the fourth rising edge
 of ``clk_smp`` after the ``clk_adc`` edge that presented it, when that edge lies
 strictly between two ``clk_smp`` edges. All lanes that leave reset within the
-same clk_smp period therefore see sample ``k`` in the same cycle. Where a lane's
-ADC edge is close to a ``clk_smp`` edge, it can be one cycle late, and the ALIGN
-register delays the other lanes by one sample to match.
+same clk_smp period therefore see sample ``k`` in the same cycle. Lanes whose
+ADC edges fall on either side of a ``clk_smp`` edge leave reset in different
+clk_smp periods and see sample ``k`` one cycle apart, at ordinary phases as well as
+near the edge. The ALIGN register delays the early lanes by one sample to
+match. Calibration sets ALIGN, and must be repeated after every reset and every
+buffer restart.
 
 ``TIME`` is a 32-bit sample count kept in the top on ``clk_smp``. It equals ``k`` in
 the cycle in which sample ``k`` of lane 0 is in lane 0's shifter input register,
@@ -303,7 +306,11 @@ position ``(31n + c)*S + 2o``. The correlation of hypothesis (p, o) is
 
 ``A(p, o) = sum over n = 0..N-1, c = 0..30 of code[(c - p) mod 31] * W(T0 + (31n + c)*S + 2o)``
 
-with the search shift ``d`` = ``CONFIG.SHIFT`` held constant. A pulse train that
+with the search shift ``d`` = ``CONFIG.SHIFT`` held constant. This is the planned
+size of 16 hypotheses per cycle. At 8 hypotheses per cycle the search runs twice
+as long: phases 0 to 15 are taken from grid symbols 0 to N-1 and phases 16 to 30
+from grid symbols N to 2N-1, each with symbol numbers counted from the start of
+its own half in the sum above. A pulse train that
 starts with chip 0 in slot ``p`` at offset ``o`` therefore peaks at (p, o). I and Q
 are accumulated as 16-bit two's complement words, which cannot overflow for
 N up to 32. A search takes ``N*31*S`` clk_smp cycles (15,872 at N = 8, S = 64).
@@ -340,7 +347,7 @@ Tracking
 --------
 
 After a detection the lanes track the hypothesis (``p_t``, ``o_t``) with shift
-``d_t``. The search's slot grid keeps running after the search, so slot ``c`` of
+``d_t``, starting from the peak's phase and offset and ``d_t = CONFIG.SHIFT``. The search's slot grid keeps running after the search, so slot ``c`` of
 grid symbol ``n`` still begins at position ``(31n + c)*S``. Tracking starts with
 ``ctl_start`` in track mode, at the next grid symbol. In each slot ``c`` the lane
 forms one early, one prompt and one late window, beginning at positions
@@ -382,7 +389,7 @@ shifted stream, and it leaves the shifter in the cycle in which ``TIME`` equals
 
 At each symbol end, loss of signal is counted when the sum over the lanes of
 ``|trk_prompt_i| + |trk_prompt_q|`` is below ``LOSS_LEVEL``. ``LOSS_COUNT``
-consecutive losses end tracking with the LOST interrupt, and the sequencer
+consecutive losses (``LOSS_COUNT = 0`` counts as 1) end tracking with the LOST interrupt, and the sequencer
 searches again when ``AUTO_RESTART`` is set, or goes idle.
 
 Detection
@@ -507,7 +514,8 @@ several cycles of each data phase.
      - RO
      - 0
      - 2:0 STATE (0 idle, 1 search, 2 readout, 3 detect, 4 snapshot, 5 track),
-       4 DETECTED, 5 SNAP_HELD, 15:8 EBUF_RUN of lanes 0 to 7
+       4 DETECTED (set at a detection, cleared by START), 5 SNAP_HELD,
+       15:8 EBUF_RUN of lanes 0 to 7 (live, so 0xFF once the ADC clocks run)
    * - 0x1828
      - IRQ_STATUS
      - RW1C
@@ -574,7 +582,8 @@ settings in the registers. STOP returns to idle. A write of CONFIG, CODE0,
 CODE1 or ALIGN outside the idle state ends with ERROR and changes nothing, so
 the settings always equal the values in use. THRESH, LOOP, LOSS_LEVEL and
 IRQ_ENABLE take effect at once. When START and STOP are written together, STOP
-wins.
+wins. START or STOP during the snapshot leaves the partial snapshot unheld.
+SNAP_RELEASE has no effect when no snapshot is held.
 
 AHB responses
 -------------
@@ -615,7 +624,8 @@ Where requests meet
        new profile.
    * - Snapshot macro
      - AHB read while the snapshot is written
-     - The engine wins. The read waits and returns the new word.
+     - The engine wins. The read waits until the whole snapshot is written and
+       returns the new word.
    * - Lane memories
      - Readout and tap reads
      - Never together: the sequencer runs one at a time.
