@@ -1,0 +1,88 @@
+# Top views and settings, by stage
+
+source flow/lib/kit.tcl
+source flow/lib/macros.tcl
+source flow/lib/pins.tcl
+source flow/lib/scan.tcl
+source flow/lib/reports.tcl
+
+foreach name {BUILD_DIR THREADS} {
+  if {![info exists ::env($name)]} {
+    error "$name is not set"
+  }
+}
+set build_dir $::env(BUILD_DIR)
+file mkdir $build_dir/reports
+set_thread_count $::env(THREADS)
+
+set corner SS
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+
+# The lane comes as its abstract: the LEF and the timing view of this corner.
+if {[info exists ::env(LANE_ABSTRACT)]} {
+  set lane_abstract $::env(LANE_ABSTRACT)
+} else {
+  set lane_abstract [file dirname $build_dir]/acq_lane/abstract
+}
+set lane_views [list $lane_abstract/acq_lane.lef $lane_abstract/acq_lane_$corner.lib]
+foreach file $lane_views {
+  if {![file exists $file]} {
+    error "lane view $file is missing: run the lane's abstract stage first"
+  }
+}
+read_kit $corner {fakeram7_256x32 fakeram7_64x256} $lane_views
+
+# floorplan
+set utilisation 0.56
+set site_name asap7sc7p5t
+set core_margin 1.08
+set lane_master acq_lane
+set lane_channel 10.0
+set block_grid 0.192
+set south_band 4.32
+set memory_masters {fakeram7_256x32 fakeram7_64x256}
+# Rows narrower than 14 um between two memories would get no tap.
+set memory_gap 16.0
+set macro_grid 0.048
+set row_halo_x 1.08
+set row_halo_y 0.54
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+# Room for five BUFx2 on each of the 264 inputs of the snapshot memory, at
+# most 30% of the strip taken before hold repair.
+set hold_strip_width 3.0
+set hold_strip_density 30
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 4.32
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 8.64
+set m7_width 0.544
+set m7_spacing 0.128
+set m7_pitch 10.8
+# The kit's spacing table asks 1 um beside wires this wide and long.
+set m8_width 1.6
+set m8_spacing 1.0
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_spacing 1.0
+set m9_pitch 21.6
+
+# pins
+set pin_layer_across M5
+set edge_keep 2.0
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# placement
+set place_density 0.60
+set port_buffer BUFx2_ASAP7_75t_R
+set placed_setup_share 0.05
