@@ -1,0 +1,177 @@
+Thionville-ACQ design review
+============================
+
+The plan was reviewed before any design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete cases
+through it by reading and arithmetic, and reported only faults they could show.
+Every fix below is part of the plan (*Thionville-ACQ plan*) and of the interface
+specification (*Thionville-ACQ interface*). Runs are testbench runs, started as
+``+test=NAME``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A new tracking shift was applied only at a slot boundary. At ``S = 64`` it
+       is ready 18 cycles after the symbol's last sample but used only at cycle
+       65, against the limit of 24. ``S`` of 8, 12, 14, 16 and 24 or more miss
+       too.
+     - high
+     - The shift is used from the cycle it arrives, and each window keeps the
+       shift in use at its first sample.
+     - ``workload`` (``S = 64``), ``track_late`` (16), ``track_early`` (8)
+       and ``slot4`` (4), each failing an update later than 24 cycles, and
+       the lane assertion ``tracking_latency``. ``FIGURE track_latency`` from
+       ``workload``.
+   * - R2
+     - Reading by phase pair and offset takes 512 clk_half cycles, because the
+       pair of phases 30 and 31 carries one valid hypothesis. 496 are allowed.
+     - high
+     - Phase 30 goes two offsets to a stream word, with macro 7 read on both
+       clk_smp edges.
+     - Lane assertions ``readout_length`` (496 words at ``S = 64``) and
+       ``readout_two_hypotheses`` (two valid hypotheses in each).
+       ``FIGURE readout_cycles`` from ``workload`` is computed from the slot
+       length, not counted.
+   * - R3
+     - At equal clock rates the buffer's synchronized read pointer trails the
+       writes, so a write-side full check fires on every write and the buffer
+       restarts forever.
+     - high
+     - No write-side check. Each entry carries the write pointer's lap bit,
+       checked at the read.
+     - ``ebuf``: eight ADC phases across the period and eight at its
+       ends with no error, and one missing and one extra ADC edge each setting
+       the error. Random synchronizer resolution is not modelled.
+   * - R4
+     - The snapshot took 512 bits a cycle into a macro that takes 256. A peak
+       at phase 30 gave taps of the unused slot, and peaks at offset 0 or 31
+       lost their neighbours in time.
+     - medium
+     - One cyclic time axis for neighbours and taps. The snapshot reads the
+       lanes again, one tap per clk_half cycle.
+     - ``snapshot``: peaks at phase 30 and at offsets 0 and 31, all 512
+       lane-taps against the model. Assertion ``snapshot_known``: no unknown
+       word is written into the macro.
+   * - R5
+     - ``haddr[11:0]`` covers 4 KB, but the profile and the snapshot need 6 KB
+       before any register.
+     - medium
+     - ``haddr[12:0]`` with the profile, snapshot and registers at separate
+       bases.
+     - ``workload``: whole profile and snapshot read over AHB and compared
+       with the model. ``ahb``: decode of the map and of unmapped addresses.
+   * - R6
+     - The handshakes were reset from one side only. ``rst_smp_n`` alone after
+       START started a second search after release, ``hresetn`` alone ran a
+       phantom transfer, and the two copies of the settings diverged.
+     - high
+     - All registers on clk_half, one handshake cleared at both ends while
+       either reset is active, ERROR for an access in flight at ``rst_smp_n``.
+     - ``reset_smp`` and ``reset_ahb``: each reset alone in mid-traffic,
+       an access in the first cycle after release, readback equal to the value
+       in use. Register port assertions: one clk_half access per accepted
+       transfer.
+   * - R7
+     - The loop could only move the 0 to 7 shift. At 40 ppm the pulse moves
+       0.08 samples a symbol, the shift runs out after about 50 symbols and
+       lock is lost.
+     - medium
+     - A shift overflow carries into the offset, and the offset into the phase.
+     - ``track_late`` and ``track_early``: a steady rate offset in each
+       direction across at least three offset carries (and a phase carry in
+       ``track_early``), within one sample of the model and without LOST.
+       ``loss``: LOST and the restart.
+   * - R8
+     - The clk_smp insertion split was 295 + 300 ps with 15 ps between
+       branches, so a late far branch reached 610 ps against 595.
+     - medium
+     - At most 280 ps from the port to the latest lane pin, driving cell
+       included, and 300 ps in the lane.
+     - Insertion script on flat timing at SS, TT and FF. Not written yet: it
+       comes with the first routed layout.
+   * - R9
+     - The macros' early clock band of 30 to 60 ps had no corner. Taken at FF
+       it breaks the 80 ps lane skew at SS, and taken at SS every macro input
+       needs hold buffers at FF.
+     - medium
+     - 40 to 60 ps ahead at SS, register leaves within 20 ps.
+     - Macro group of the hold report at FF, and the lane skew script at SS
+       and FF with macro clock pins included. The skew script is not written
+       yet: it comes with the first routed layout.
+   * - R10
+     - A lane's buffer latency depends on its ADC clock phase and on how its
+       synchronizer resolved at start, so lanes could be a sample apart in the
+       energy sum and the snapshot.
+     - medium
+     - Fixed read distance behind the synchronized write pointer. The
+       alignment statement was corrected by C4.
+     - ``ebuf``: eight different ADC phases, each followed by a search
+       checked against the model. Top assertions that all lanes stream and
+       track in the same cycles.
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - At ``S = 16`` the readout still streamed disabled offsets, the neighbour
+       of ``(p, 7)`` was the empty ``(p, 8)``, and the noise mean over 992
+       entries set both thresholds at a quarter of their level.
+     - high
+     - Readout of enabled offsets only, index ``(S/2)*p + o`` modulo
+       ``31*S/2``, disabled entries read 0 and stay out of the noise and the
+       peak.
+     - ``short_slot`` (``S = 32`` after ``S = 64``): disabled offsets read
+       0, the neighbour of ``(5, 15)`` is ``(6, 0)``. ``slot4``: search,
+       profile, snapshot and tracking at ``S = 4``. No run has an odd ``S/2``
+       yet, so the last word with an empty B is not exercised.
+   * - C2
+     - AHB-Lite may start a transfer in the first cycle after ``hresetn``
+       rises, while a synchronized reset still held the slave for two more
+       cycles and dropped it.
+     - medium
+     - Protocol flops reset directly by ``hresetn`` as a synchronous reset, wait
+       states until both handshake ends are out of reset.
+     - ``reset_ahb``: a write in the first hclk cycle after release,
+       accepted and read back.
+   * - C3
+     - Reading a snapshot over AHB takes about as long as a full search and
+       longer than a short one, so an automatic restart could overwrite it
+       half way. AHB reads meeting engine
+       writes on the single-port macros had no defined outcome.
+     - medium
+     - The snapshot is held until firmware releases it, a skipped one is
+       flagged, and the engine has priority with AHB reads waiting.
+     - ``snapshot``: hold, skip with the held words unchanged, release, and
+       a read during the write that returns the new word. ``ahb``: a profile
+       read during the readout waits for the detection.
+   * - C4
+     - Two ADCs that sample the same instant can present it on either side of
+       a clk_smp edge at ordinary clock phases, so R10's fix still left lanes
+       a sample apart.
+     - medium
+     - A per-lane ALIGN bit delays a lane by one sample, set by calibration.
+       The alignment statement is corrected.
+     - ``ebuf``: one lane a sample late, the others delayed by ALIGN, and
+       the snapshot against the model.
+   * - C5
+     - In tracking ``toa_index`` kept the acquired peak while the shift carried
+       into the offset, so the reported position drifted off by two samples at
+       every carry.
+     - medium
+     - ``toa_index`` carries the tracked phase and offset and changes with
+       ``toa_shift`` in the same clk_half cycle. The acquired peak stays in
+       PEAK.
+     - ``track_late``, ``track_early``, ``slot4`` and ``workload``:
+       ``toa_index`` and ``toa_shift`` against the loop model at every update,
+       and the TRACK register.

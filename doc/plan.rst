@@ -1,0 +1,644 @@
+Thionville-ACQ plan
+===================
+
+Thionville-ACQ is the complete receive baseband of our low-power UWB ranging and
+presence-sensing radio. The radio has an eight-element antenna array for angle
+of arrival, and each element has a receiver and a 4-bit I/Q ADC sampling at 1.2
+GS/s. The block takes the eight sample streams and searches them for the
+preamble. When it finds it, it reports the time of arrival with the energy on
+both sides of the peak, keeps a short window of each antenna's correlation for
+the angle-of-arrival firmware, and then follows the timing with a tracking loop.
+It is built in ASAP7 and runs at 1.2 GHz.
+
+The block has two levels. The lane (``acq_lane``) is hardened once and placed
+eight times as ``u_lane0`` to ``u_lane7``. It has about 20,000 cells and eight
+64x64 1R1W macros. The top (``acq_top``) holds everything else, about 13,000
+cells of its own with four 256x32 and one 64x256 single-port macros. That makes
+about 173,000 cells and 69 macros in all.
+
+What is seen at the ports and in the registers, and the exact arithmetic, is
+specified in *Thionville-ACQ interface*. This plan explains how the design gets
+there and derives its sizes and budgets. Sizes marked as first estimates are
+replaced by measured figures as the runs come in, and those figures are recorded
+in ``runs/``.
+
+Algorithms
+----------
+
+The signal processing follows two published receivers. From "A Processor for
+Pulsed Ultra-Wideband Signals" (section Digital Back-end) we take the
+correlation with a rectangular pulse template, which is a plain sum of
+consecutive samples, the code weights of +1, -1 and 0 applied by selection
+rather than multiplication, and a coarse acquisition that computes many timing
+hypotheses in parallel and then looks at the largest one together with its two
+neighbours. From the same section we take the fine tracking: an early and a late
+correlation drive a delay-locked loop whose correction moves the sample stream
+by whole samples, and a loss of signal sends the receiver back to acquisition.
+From "Analog-Digital Partitioning for Low-Power UWB Impulse Radios under CMOS
+Scaling" (section 2, digital baseband) we take the noise estimate from the
+correlations themselves, the two-step comparison against it, and the selection
+of the global maximum over all code phases and delay offsets.
+
+Our signal is complex. Each hypothesis has an I and a Q sum, and its energy is
+taken as ``|I| + |Q|``. Because the carrier phase differs from antenna to
+antenna, the eight lanes are combined by adding their magnitudes, not their
+complex sums. The complex values of the snapshot keep the phase for the
+angle-of-arrival firmware.
+
+Search
+------
+
+Notation follows the interface specification (section Notation). A pulse slot is
+``S`` samples long and a symbol is 31 slots, one per chip of the code. A
+hypothesis is a code phase ``p`` and an offset ``o`` within the slot, and
+offsets are two samples apart, which gives ``S/2`` offsets per slot. A full
+search has ``S = 64``, which gives 32 offsets by 31 phases, or 992 hypotheses.
+
+Each lane keeps its hypotheses in eight 64x64 macros. A 64-bit word holds two
+complex hypotheses of 16 bits per part, and one address across the eight macros
+holds 16 hypotheses. Address ``2*o + g`` holds phases ``16*g`` to ``16*g + 15``
+of offset ``o``, with macro ``m`` holding phases ``16*g + 2*m`` and
+``16*g + 2*m + 1``. Phase 31 does not exist, and its slot (the second hypothesis
+of macro 7 at ``g = 1``) is never written. In each clk_smp cycle the lane reads
+one address in all eight macros, adds the current window sum, signed by the chip
+of each hypothesis, to the 16 hypotheses and writes them back. The memory is
+swept once per slot, and a search of ``N`` symbols takes ``N * 31 * S`` cycles,
+which is 13.2 us for a full search of eight symbols. The readout then streams
+two hypotheses per clk_half cycle and takes 0.83 us.
+
+A pulse one slot later is the same hypothesis one code phase on. The hypotheses
+therefore form one cyclic time axis with the index ``h = (S/2)*p + o``, in steps
+of two samples. A peak's neighbours and the snapshot's taps are taken along this
+axis, modulo its length.
+
+Worked example
+~~~~~~~~~~~~~~
+
+Take a full search of eight symbols and a transmitter whose chip-0 pulse lands
+24 samples into slot 5 of the search's symbol grid. Its hypothesis is phase 5,
+offset 12, and its index is 32*5 + 12 = 172. The lane meets it at address 24
+(``g = 0``) in macro 2, as the second hypothesis of the word. In each symbol it
+collects 31 window sums for it, each signed by ``code[(c - 5) mod 31]``, and
+only at this phase do the signs of the pulses and of the code agree. If each
+pulse gives a window sum of 20 + 12j, with the sign of its chip, and the code
+has 20 nonzero chips, the hypothesis ends the search at 8 * 20 * (20 + 12j) =
+3200 + 1920j, with a magnitude of 5120.
+
+After the readout, the peak's neighbours are indices 171 and 173 and the
+snapshot holds indices 141 to 204. A peak near the start of the axis wraps
+round: for ``h = 10`` the snapshot runs from index 971 (phase 30, offset 11) to
+991 and on from 0 to 42.
+
+Word widths
+~~~~~~~~~~~
+
+A window sum of four 4-bit samples lies between -32 and 28, and one signed
+contribution is at most 32. A symbol has at most 31 nonzero chips and a search
+at most 32 symbols. An accumulator therefore stays within 32 * 31 * 32 = 31,744,
+and 16 bits cannot overflow. A magnitude is then at most 63,488, and the energy
+of eight lanes stays below 2^19. The 32-bit noise sum over at most 992 energies
+stays below 2^29. None of the top's sums needs a saturation in practice.
+
+Short slots
+~~~~~~~~~~~
+
+A slot shorter than 64 samples has only ``S/2`` offsets, and the rest of the
+memory is masked off. The time axis then has ``M = 31*S/2`` indices and runs
+through the enabled offsets only: after ``(p, S/2 - 1)`` comes ``(p + 1, 0)``.
+Neighbours, snapshot taps and the tracking carries all use this axis, and the
+readout streams only the enabled offsets. For example, at ``S = 16`` there are
+248 hypotheses and the readout takes 124 words. At ``S = 6`` there are 93, and
+the last of the 47 words carries one hypothesis and a zero.
+
+This matters because the plain index ``32*p + o`` leaves gaps at short slots. At
+``S = 16`` the true right neighbour of ``(3, 7)`` is ``(4, 0)``, while
+``32*p + o + 1`` would name the disabled ``(3, 8)``, which holds nothing.
+Likewise, profile entries of disabled offsets read 0 over the register port and
+never enter the noise mean or the peak search. A mean taken over all 992 words
+would include 744 zeros at ``S = 16`` and set both thresholds at a quarter of
+their intended level.
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+``HYP_PER_CYCLE`` in ``acq_pkg`` sets how many hypotheses a lane updates per
+cycle. We plan for 16, and 8 is accepted. At 8 each lane has four 128x64 macros,
+an address across them holds 8 hypotheses, and a search runs in two passes
+(phases 0 to 15, then 16 to 30) on fresh symbols and takes twice as long. Stream
+words, readout order and the result are the same at both values. The parameter
+is set once, from the first synthesis count, to the value whose total comes
+nearest 173,000 cells. The run record of that synthesis in ``runs/`` gives the
+count and the value chosen.
+
+Lane
+----
+
+The lane runs on clk_smp, except for the write side of its elastic buffer, which
+runs on the lane's forwarded ADC clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``lane_ebuf``
+     - Four-entry elastic buffer from clk_adc to clk_smp, with a Gray-coded
+       write pointer, a lap bit per entry and a fixed read distance. One more
+       register stage when ALIGN is set.
+   * - ``lane_shift``
+     - Delays the stream by 0 to 7 samples.
+   * - ``lane_window``
+     - Sums 2, 3 or 4 consecutive samples, I and Q apart.
+   * - ``lane_code``
+     - Holds the code and gives the 16 chips of the current address and the
+       tracking chip.
+   * - ``lane_accum``
+     - Read, sign, add and masked write of the accumulator macros.
+   * - ``lane_track``
+     - Early, prompt and late correlators over one symbol.
+   * - ``lane_stream``
+     - Readout with magnitudes, two hypotheses per clk_half cycle, and single
+       tap reads for the snapshot.
+   * - ``lane_ctrl``
+     - Slot, chip and symbol counters, mode, and the registered control inputs.
+
+Elastic buffer and lane alignment
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each ADC forwards a clock derived from the radio's PLL. Its frequency equals
+clk_smp and its phase is unknown. The buffer's write side writes on each clk_adc
+edge and has no full check, because at equal rates its synchronized view of the
+read pointer always trails by the synchronizer's delay and a full check would
+fire on every write. Instead each entry carries the lap bit of the write
+pointer, and the read side checks it. A wrong lap bit means an overrun or an
+underrun (an ADC clock edge lost or gained). It sets the sticky error and
+restarts the buffer.
+
+The read side starts once the first entry is visible through the two-flop
+synchronizer and then reads in each cycle at a fixed distance behind the writes.
+A sample therefore reaches the shifter a fixed number of clk_smp edges after the
+ADC edge that presented it, as the interface specification states in section
+Samples and the time base. That does not put the lanes in step. Two ADCs that
+sample the same instant present it at edges that can lie on either side of a
+clk_smp edge, at quite ordinary clock phases, and the two lanes then see it one
+cycle apart. A lane whose ADC edge lies within the synchronizer's window at
+start can also come out one cycle early or late, and can differ again after the
+next reset or buffer restart.
+
+The ALIGN register corrects this. Its bit for a lane delays that lane's samples
+by one. It is set by the radio's calibration, which compares the lanes against a
+common reference, and it is written while the engine is idle. The calibration
+must be repeated after each reset and after a buffer error, because either can
+move a lane by one sample. We assume that the ADC clock paths are matched well
+enough that no two lanes are more than one sample apart before correction.
+
+Accumulator
+~~~~~~~~~~~
+
+The accumulator is the hardest unit and is written first. A word read at edge 0
+is summed and registered at edge 1 and written at edge 2. At the shortest slot
+(``S = 4``) the sweep covers four addresses. The same word is then read again at
+edge 4 and must have been written by then. Keeping the read, the sign and the
+add in one cycle meets this with no bypass and saves a 512-bit register stage
+per lane.
+
+The chip and the window sum are both registered a cycle ahead, and the signed
+operand (the sum inverted or forced to zero, with the sign as carry-in) is ready
+before the read data arrives. The path from the macro's read clock is then the
+access time and a 16-bit add into a flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Clock period
+     - 833
+   * - Setup uncertainty
+     - -25
+   * - Macro clock ahead of the register leaves (least, at SS)
+     - +40
+   * - Macro read access, 218 in its view, plus 10% for a typical-only view
+     - -240
+   * - Flop setup at SS
+     - -30
+   * - Left for the 16-bit add and its wires, before the 5% derate
+     - 578
+
+At SS a 16-bit prefix adder is about ten gate levels of 30 to 40 ps, and the
+path should close with lower-threshold cells on the adder. The figure is a first
+estimate until the lane's first placement, whose record in ``runs/`` gives the
+measured slack.
+
+Readout
+~~~~~~~
+
+The readout goes through the phase pairs of a word (0 and 1 up to 28 and 29),
+and within a pair through the offsets, one stream word per offset. Phase 30
+shares its word with the unused slot, and its offsets go two to a stream word,
+with macro 7 read on both clk_smp edges of a clk_half cycle. Each stream word of
+a full search then carries two valid hypotheses. The exact order is in the
+interface specification (section Lane stream).
+
+The lane loads its stream and tracking outputs only on the clk_smp edge that
+coincides with a rising edge of clk_half. Each word is then stable for a whole
+clk_half cycle at the top.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``top_clocks``
+     - clk_smp
+     - Scan clock multiplexers, the divide-by-2 for clk_half, ``half_phase``,
+       reset synchronizers and the ``TIME`` counter.
+   * - ``top_capture``
+     - clk_half
+     - One stream and tracking capture register and one control stage per
+       lane, each placed above its lane.
+   * - ``top_energy``
+     - clk_half
+     - Two pipelined adder trees over the eight magnitudes, and the profile
+       writes.
+   * - ``top_detect``
+     - clk_half
+     - Noise mean, first threshold, peak, neighbour fetch, second threshold.
+   * - ``top_snapshot``
+     - clk_half
+     - Tap reads from the lanes and writes into the 64x256 macro.
+   * - ``top_loop``
+     - clk_half
+     - Early-late discriminator, loop filter, shift, offset and phase carries.
+   * - ``top_seq``
+     - clk_half
+     - Sequencer: search, readout, detection, snapshot, tracking, restart.
+   * - ``top_regs``
+     - hclk, clk_half
+     - AHB-Lite slave. Only the protocol state and one request-acknowledge
+       handshake are on hclk. The registers and both memory windows are on
+       clk_half.
+
+The sequencer and the loop filter run on clk_half, not on the fabric clock,
+because a loop through two synchronizers into hclk and back could not meet the
+tracking latency (20 ns is only four hclk cycles). With all registers on
+clk_half there is one copy of each setting, and a read returns the value in use.
+
+Energy profile
+~~~~~~~~~~~~~~
+
+The top adds the eight lanes' magnitudes of A and of B in two trees, which join
+the lanes in pairs above them and meet at the centre of the strip. The two
+energies of a stream word always differ in the lowest bit of the phase (a phase
+pair) or of the offset (phase 30). The profile is banked on those two bits, with
+bank ``{p[0], o[0]}`` and address ``{p[4:1], o[4:1]}`` in each 256x32 macro, and
+both energies are written in the same clk_half cycle.
+
+Detection
+~~~~~~~~~
+
+During the readout the top writes the profile, adds each energy into the noise
+sum and keeps the largest energy and its index. The noise is the mean over the
+``M`` enabled indices. The first threshold qualifies the peak as a candidate,
+and the second is applied to the sum of the peak and its two neighbours, which
+are read back from the profile. With a noise of 400 and ``T1`` of 2.5, for
+example, the first threshold is 1000. The exact formulas and their rounding are
+in the interface specification (section Detection).
+
+Snapshot
+~~~~~~~~
+
+After a detection the top reads the 64 taps around the peak from all lanes
+again, one tap per clk_half cycle, and writes each tap of the eight lanes as one
+256-bit word. The firmware then reads 512 words over AHB, at several hclk cycles
+each, which takes about as long as a full search and far longer than a short
+one. A snapshot is therefore taken only while none is held. Once written, it is
+held until the firmware releases it, and a detection in the meantime leaves it
+unchanged and raises SNAP_SKIPPED. Without the hold, an automatic restart could
+overwrite the snapshot while the firmware is half way through it.
+
+The profile and snapshot macros are single-port. The engine has priority on
+both, and an AHB read that meets an engine access waits. A profile read during
+the readout and detection can wait about 500 clk_half cycles. The firmware
+should therefore read the profile after the DONE or DETECT interrupt.
+
+Tracking loop and results
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In tracking each lane forms an early, a prompt and a late window in each slot,
+one sample apart around the tracked position, and sends the early and late
+magnitudes and the prompt value at each symbol end. The top sums
+``late - early`` over the lanes and uses only its sign, which makes the loop
+gain independent of the signal level and needs no division. A second-order
+filter turns the sign into steps of one sample. A step moves the shift, and
+where the shift would leave 0 to 7 it moves two the other way and the offset
+moves one index, with the offset carrying into the phase. The tracked sample
+position is ``2*h - d``, and a drift of any length stays in lock. At 40 ppm, for
+example, the pulse moves 0.08 samples per symbol of 1,984 samples, one sample
+every 13 symbols. Once the shift has reached its end, each second step is a
+carry into the offset.
+
+During tracking ``toa_index`` carries the tracked index and ``toa_shift`` its
+shift. Both change in the same clk_half cycle, because after a carry either one
+alone is two samples off. The acquired peak stays in the PEAK register, where
+the firmware can still compare it with the tracked position.
+
+Register port
+~~~~~~~~~~~~~
+
+The AHB side passes each accepted transfer to clk_half through one
+request-acknowledge handshake and holds ``hreadyout`` low until the answer comes
+back. The map, the responses and the outcome of requests that meet are in the
+interface specification (sections Register map, AHB responses and Where requests
+meet).
+
+Fixed latencies
+---------------
+
+The accumulator writes a word two edges after its read, within the four cycles
+that the shortest slot allows (section Accumulator).
+
+Tracking latency is counted from the cycle in which the last sample of a symbol
+leaves the shifter to the first cycle in which all lanes use the new shift. The
+limit is 24 clk_smp cycles at any slot length, which holds because a new shift
+is used from the cycle it arrives and does not wait for a slot boundary. The
+budget is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - clk_smp cycles
+   * - Window and correlator pipeline
+     - 4
+   * - Lane output register and capture in the top
+     - 2
+   * - Discriminator and loop filter (4 clk_half cycles)
+     - 8
+   * - Control stage for each lane
+     - 2
+   * - Lane input register and apply
+     - 2
+   * - Total
+     - 18
+
+The first step includes the wait for the clk_half edge at the lane's output, and
+the 6 cycles left are margin. The lane's exact latencies are given in *Lane
+timing*.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Uncertainty, setup and hold
+   * - clk_smp
+     - port ``clk_smp``, south centre
+     - 833 ps
+     - 25 and 10 ps
+   * - clk_half
+     - divider in ``top_clocks``
+     - 1666 ps
+     - 50 and 10 ps
+   * - clk_adc0 to clk_adc7
+     - ports, south edge below each lane
+     - 833 ps
+     - 25 and 10 ps
+   * - hclk
+     - port ``hclk``, north edge
+     - 5 ns
+     - 150 and 10 ps
+   * - scan_clk
+     - port ``scan_clk``, north edge
+     - 10 ns
+     - 0 and 10 ps
+
+clk_half is synchronous with clk_smp and is timed against it in both directions.
+The ADC clocks come from the same PLL but with unknown phase, and hclk comes
+from the fabric. All of them are asynchronous to clk_smp and to each other.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+The insertion delay from the block's port is at most 595 ps for clk_smp and 714
+ps for clk_half, at all corners, with the port's driving cell counted. We split
+the clk_smp budget between the levels as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget
+   * - Port to the latest lane clock pin, driving cell included
+     - 280 ps
+   * - Spread of the eight lane clock pins
+     - 15 ps
+   * - Lane clock pin to its latest leaf
+     - 300 ps
+   * - Left for the lane's latency in place
+     - 15 ps
+
+The 280 ps already counts the latest branch, and a late far branch cannot push
+the sum past 595 ps. The 15 ps left covers the difference between the lane's
+latency in its own run and in place, where its pin sees the slew of the top's
+branch. clk_half starts at the divider near the clock root and only has to reach
+the strip. Its larger budget leaves room for the divider.
+
+Within a lane the register leaves lie within 20 ps of each other, and the
+macros' clock pins are taken from taps 40 to 60 ps ahead of them at SS (about 25
+to 35 ps at FF). The lane's spread is then at most 80 ps at SS and about 55 ps
+at FF, inside the 80 ps that the lane allows. The early macro clock gives hold
+margin on the 142 inputs of each macro, whose view asks for 50 ps of hold, and
+gives the read path its 40 ps.
+
+Across the hierarchy, counting back from the latest lane register leaf, the
+lanes' register leaves spread over 35 ps (15 between branches and 20 within a
+lane), and the clk_half capture flops sit 20 to 60 ps ahead of their lane's
+launch flops. Everything lies within 95 ps, inside the 100 ps allowed between
+clk_smp and clk_half.
+
+Lane-to-top stream
+~~~~~~~~~~~~~~~~~~
+
+The 768-bit stream (and the 520 tracking bits) are launched on eight clk_smp
+branches and captured on clk_half. A lane loads its stream register only on the
+clk_smp edge that coincides with a clk_half rising edge. Setup then has a whole
+clk_half cycle in practice, but hold at that common edge is real and binds at
+FF. We let clk_half reach the capture flops 20 to 60 ps before clk_smp reaches
+the launch flops at SS, which shrinks to about 12 to 36 ps at FF as the taps
+scale. With a clock-to-output of about 37 ps and a hold requirement of about 5
+ps at FF, the stream then has about 30 ps of hold slack before any wire, and
+needs no delay cells.
+
+The control bits from the top to the lanes (103 per lane) have the skew against
+them and take the delay cells instead. The lane's constraints let these inputs
+change just before its own clock edge, so the lane repairs them at its input
+registers, at about one HB1xp67 per bit (about 6 um² per lane). No timing
+exception is written in either direction.
+
+Resets
+------
+
+There are two reset ports, ``rst_smp_n`` for clk_smp, clk_half and the ADC write
+sides, and ``hresetn`` for hclk. Each is asserted asynchronously and released
+through a synchronizer in each domain that it resets. Functional flops use the
+synchronized reset as a synchronous reset, because ASAP7 scan flops have no
+asynchronous clear. The flops of the synchronizers keep theirs and stay off the
+scan chains. The lane receives the clk_smp reset already synchronized and takes
+it again into its ADC clock.
+
+The divider keeps running for four clk_smp edges after ``rst_smp_n`` asserts,
+which lets each clk_half register see its reset on two clk_half edges. clk_half
+is then held low until release. It restarts from a known phase.
+
+The AHB protocol flops take ``hresetn`` directly as a synchronous reset.
+AHB-Lite releases ``hresetn`` synchronously to ``hclk``, and a master may start
+a transfer in the first cycle after release. A synchronizer on this path would
+drop that transfer. The request-acknowledge handshake is cleared at both ends
+while either reset is active, each reset being taken into the other domain for
+this alone. After ``hresetn`` rises the slave therefore accepts a transfer at
+once and holds ``hreadyout`` low until the clk_half end is out of reset too.
+
+What each reset does alone is given in the interface specification (section
+Clocks and resets). In short, while ``rst_smp_n`` is active each AHB access ends
+with ERROR, and while ``hresetn`` is active the datapath keeps its configuration
+and finishes its current operation.
+
+Modes and scan
+--------------
+
+There are two modes, ``func`` and ``shift``. In shift mode ``scan_mode`` selects
+``scan_clk`` at the roots of clk_smp, clk_half and hclk in the top and at the
+ADC clock in each lane, and ``scan_en`` is held at 1.
+
+Scan flops are swapped in after the floorplan, and the chains are stitched by
+location after a first global placement. There are eight chains. Each runs west
+to east through ``u_lane0`` to ``u_lane7`` (in at the lane's west edge, out at
+its east edge, through the channels) and then through the top. A lockup latch
+sits at each lane's scan outputs and wherever a chain changes clock domain or
+tree branch, because in shift mode the branches keep their functional skew.
+ASAP7 scan flops have only an inverted output. The chains therefore invert, and
+the shift test expects it.
+
+Floorplan
+---------
+
+The outline is about 3:1. The eight lanes stand in one row along the south edge
+with 10 um channels between them, and the top's logic and macros fill a strip to
+the north. The lanes route on M1 to M6, the top on M1 to M7, and M8 and M9 carry
+power only.
+
+Lane
+~~~~
+
+A lane's core is its cell area after scan plus its macro area, at 56%. As a
+first estimate, 20,000 cells at 0.13 um² each give 2,640 um², and the eight
+macros of 8.36 x 28 um give 1,873 um², which at 56% is 8,060 um², or 64 x 126
+um. The height is set by the two columns of four macros (112 um). The first
+synthesis gives the measured cell area, and the lane's width follows from it.
+
+Data flows from south to north. The ADC pins and the elastic buffer are at the
+south edge. The macros stand in two columns along the west edge (mirrored) and
+the east edge, with their pin edges facing the accumulator in the middle. The
+stream, tracking and control pins (about 270) are on the north edge, with
+``clk_smp`` at its centre. At one pin every four M5 tracks they take about 52 um
+of the 64. Scan input is on the west edge and scan output on the east.
+
+Top
+~~~
+
+Eight lanes of 64 um with seven 10 um channels are 582 um wide, and with the
+core margins the die is about 600 um. Above the lanes (126 um) the strip must
+hold the 46.8 um snapshot macro, the capture registers and the adder trees,
+which gives about 200 um in height, close to 3:1. A band of rows along the south
+edge, under the lanes, holds the top's buffers for the ADC ports.
+
+The top's utilization is read as sign-off reads it, with the lanes as blocks:
+its cells, its macros and the eight lane outlines over its core. With 64,500 um²
+of lanes, 2,960 um² of macros and about 1,700 um² of cells on a 600 x 200 um
+core, that is 58%, and the die grows by a few micrometres to start at 56%. This
+is the only reading in which 56%, 3:1 and the 46.8 um macro fit together. Taken
+over the strip alone, 56% would make the strip about 14 um high, lower than the
+macro. The cell density of the strip alone is reported beside it and is low
+(about 10%), which leaves room for the delay cells and the clock tree.
+
+In the strip each lane's capture register and control stage sit right above that
+lane. The energy, detection, snapshot, loop, sequencer and register units and
+their five macros are in the middle, with the AHB and result pins above them on
+the north edge. ``clk_smp`` enters at the south centre, runs up the channel
+between lanes 3 and 4 to the clock root at the strip's south centre, and
+branches from there to the north-edge centre of each lane.
+
+Power
+-----
+
+The lane's grid has M1 rails (doubled on M2) with M5 and M6 straps, which also
+cross the macros' M4 supply pins, and the lane's supply pins are its M6 straps.
+The top adds M7 straps (shared with signals) and the M8 and M9 grid, which is
+fed from a regular bump pattern that the top's sign-off configuration gives as
+the power sources.
+
+Because the drops of the two levels add, the 3% static IR-drop limit is split
+into 1% inside a lane, measured from its M6 pins, and 2% at the top, measured
+from the bumps to the top's cells and the lanes' pins. The analysis uses 1.5 mW
+per 64x64 macro, 1.0 mW per 256x32 and 2.5 mW for the 64x256, which puts 12 mW
+of macros in each lane and 6.5 mW in the top. Cell power comes from the workload
+run. The lanes draw equal currents, and the bump pattern is regular along the
+row.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Measured by
+   * - Setup, SS 0.63 V 100 C with 5% OCV
+     - all clocks, both modes
+     - sign-off
+   * - Hold, SS, TT and FF
+     - all clocks, both modes
+     - sign-off, and the hold report split into crossing, macro and scan paths
+   * - Hold buffers and delay cells
+     - 8% of cell area in a lane, 10% at the top
+     - project script
+   * - SLVT cells
+     - 32% of cells at each level
+     - project script
+   * - Utilization
+     - 56% at start, read as in section Floorplan
+     - project script
+   * - Channels between lanes
+     - 12 um at most (10 planned)
+     - project script
+   * - Insertion and skew
+     - as in section Clocks
+     - project scripts on flat timing
+   * - Static IR drop
+     - 1% in a lane, 2% at the top
+     - sign-off
+   * - Search and readout
+     - as in section Search, twice the search time at 8 hypotheses per cycle
+     - bench figures from the workload run
+   * - Tracking latency
+     - 24 clk_smp cycles
+     - bench figure and lane assertion
+
+First estimates
+---------------
+
+The lane's cell count and area, its outline, the die size, the top's cell area,
+the adder's slack and the delay-cell count above are first estimates. The
+macros' timing rests on typical-only views, and their power on the figures
+above, and the figures derived from them are estimates too. The measured figures
+are recorded in ``runs/`` as each run lands.
