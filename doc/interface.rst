@@ -46,7 +46,10 @@ Clocks and resets
      - Shift mode only.
 
 A rising edge of ``clk_half`` coincides with every second rising edge of
-``clk_smp``. The first clk_smp cycle of a clk_half cycle is called the *even*
+``clk_smp``. ``clk_half`` is made by a clock gate on ``clk_smp`` whose enable
+toggles every cycle, so it is high for the first half of every second clk_smp
+cycle (a 25% duty cycle), and every rising edge of it is a rising edge of
+``clk_smp`` in simulation as in silicon. The first clk_smp cycle of a clk_half cycle is called the *even*
 cycle and the second the *odd* cycle.
 
 ``rst_smp_n`` (active low) resets the clk_smp, clk_half and ADC-side logic.
@@ -270,7 +273,17 @@ becomes visible through the two-flop Gray pointer synchronizer, and then reads
 one entry every ``clk_smp`` cycle. Each entry carries the lap bit of the write
 pointer, and a read that finds the wrong lap bit (an overrun or an underrun)
 sets ``sts_ebuf_error``, stops the read side and starts it again as after reset.
-The error stays set until ``ctl_err_clear``.
+
+A single missing or extra ADC edge moves the write pointer by one against the
+read pointer, which a four-entry buffer with a lap bit cannot see. The read side
+therefore also watches the distance between the write pointer and its own
+pointer. The Gray write pointer is synchronized twice, on the rising and on the
+falling edge of ``clk_smp``, and each copy's distance to the read pointer is
+recorded when the read side starts. An ADC edge can be close to at most one of
+the two sampling edges, so at least one copy resolves the same way in every
+cycle. A slip is flagged when both copies differ from their recorded distances
+in the same cycle, and it sets the error and restarts the read side as a wrong
+lap bit does. The error stays set until ``ctl_err_clear``.
 
 Sample ``k`` is in the lane's shifter input register from the fourth rising edge
 of ``clk_smp`` after the ``clk_adc`` edge that presented it, when that edge lies
@@ -293,7 +306,8 @@ samples starting at sample ``t`` of the shifted stream is
 ``W(t) = sum over j = 0 .. L-1 of y[t + j]``
 
 taken over I and Q separately. All samples of one window use the same shift,
-the one in use when the window is formed.
+the one in use in the cycle in which its first sample leaves the shifter
+(``TIME = t``).
 
 Search
 ------
@@ -352,7 +366,7 @@ grid symbol ``n`` still begins at position ``(31n + c)*S``. Tracking starts with
 ``ctl_start`` in track mode, at the next grid symbol. In each slot ``c`` the lane
 forms one early, one prompt and one late window, beginning at positions
 ``b - 1``, ``b`` and ``b + 1`` with ``b = (31n + c)*S + 2*o_t``, each with the shift in
-use when it is formed, and adds each to its own complex accumulator signed by
+use when its first sample leaves the shifter, and adds each to its own complex accumulator signed by
 ``code[(c - p_t) mod 31]``. At the end of the grid symbol the lane sends
 ``trk_early`` and ``trk_late`` (magnitudes of the early and late sums) and
 ``trk_prompt_i`` and ``trk_prompt_q`` with ``trk_valid`` for one clk_half cycle.
@@ -451,7 +465,7 @@ several cycles of each data phase.
    * - 0x1000 to 0x17FF
      - Snapshot: tap ``t`` of lane ``n`` at ``0x1000 + 32*t + 4*n``, ``{Q, I}``
      - Read.
-   * - 0x1800 to 0x1857
+   * - 0x1800 to 0x185F
      - Registers
      - As below.
 
@@ -576,6 +590,20 @@ several cycles of each data phase.
      - RO
      - 0
      - 15:0 pos, 31:16 freq
+   * - 0x1858
+     - SEARCH_CYCLES
+     - RO
+     - 0
+     - clk_smp cycles that the last search kept the lanes accumulating, from
+       grid position 0 to the end of the last slot of its last symbol
+       (``N*31*S`` at 16 hypotheses per cycle, ``2*N*31*S`` at 8), counted in
+       the sequencer's search state
+   * - 0x185C
+     - READOUT_CYCLES
+     - RO
+     - 0
+     - clk_half cycles of the last readout, from the first stream word to the
+       last one, both counted
 
 START in any state aborts the current operation and starts a search with the
 settings in the registers. STOP returns to idle. A write of CONFIG, CODE0,
@@ -599,7 +627,7 @@ AHB responses
      - ERROR
    * - Write to a memory window, or to a read-only register
      - ERROR
-   * - Address 0x1858 to 0x1FFF
+   * - Address 0x1860 to 0x1FFF
      - ERROR
    * - Any access while ``rst_smp_n`` is active
      - ERROR
@@ -639,5 +667,5 @@ Where requests meet
      - A write of 1 and a new lane error in the same cycle
      - The error wins.
    * - Tracking position
-     - A new position while a window is being formed
-     - The window keeps the shift that it was formed with.
+     - A new position while a window is being summed
+     - The window keeps the shift that was in use at its first sample.
