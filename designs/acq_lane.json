@@ -1,0 +1,85 @@
+{
+  "top": "acq_lane",
+  "files": [
+    "rtl/acq_pkg.sv",
+    "rtl/lib/acq_clock_mux.sv",
+    "rtl/lib/acq_reset_sync.sv",
+    "rtl/lib/acq_sync.sv",
+    "rtl/lib/acq_sync_fall.sv",
+    "rtl/lib/acq_rf_1r1w.sv",
+    "rtl/lane/lane_ebuf.sv",
+    "rtl/lane/lane_shift.sv",
+    "rtl/lane/lane_window.sv",
+    "rtl/lane/lane_window_add.sv",
+    "rtl/lane/lane_code.sv",
+    "rtl/lane/lane_prefix_add.sv",
+    "rtl/lane/lane_accum.sv",
+    "rtl/lane/lane_magnitude.sv",
+    "rtl/lane/lane_track.sv",
+    "rtl/lane/lane_stream.sv",
+    "rtl/lane/lane_ctrl.sv",
+    "rtl/lane/acq_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_smp", "period_ns": 0.833, "target_ns": 0.833},
+    {"port": "clk_adc", "period_ns": 0.833, "target_ns": 0.833},
+    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_smp_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "acq_tb",
+    "files": [
+      "rtl/lib/acq_clock_gate.sv",
+      "rtl/lib/acq_sram_sp.sv",
+      "rtl/top/top_clocks.sv",
+      "rtl/top/top_capture.sv",
+      "rtl/top/top_energy.sv",
+      "rtl/top/top_detect.sv",
+      "rtl/top/top_snapshot.sv",
+      "rtl/top/top_loop.sv",
+      "rtl/top/top_seq.sv",
+      "rtl/top/top_regs.sv",
+      "rtl/top/acq_top.sv",
+      "tb/acq_model_pkg.sv",
+      "tb/acq_driver_pkg.sv",
+      "tb/acq_bench_pkg.sv",
+      "tb/acq_adc_if.sv",
+      "tb/acq_ahb_if.sv",
+      "tb/acq_top_if.sv",
+      "tb/acq_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_lane0",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=track_late",
+      "+test=track_early",
+      "+test=short_slot",
+      "+test=snapshot",
+      "+test=reset_smp",
+      "+test=reset_ahb",
+      "+test=ahb",
+      "+test=ebuf",
+      "+test=loss",
+      "+test=slot4"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/acq_model_pkg.sv",
+  "macros": ["fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/acq_lane/setup.tcl",
+    "sdc": ["constraints/acq_lane_func.sdc"]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A Processor for Pulsed Ultra-Wideband Signals (Blazquez, Newaskar, Lee, Chandrakasan), section Digital Back-end",
+      "Analog-Digital Partitioning for Low-Power UWB Impulse Radios under CMOS Scaling (EURASIP Journal on Wireless Communications and Networking, 2006), section 2"
+    ]
+  }
+}
