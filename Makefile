@@ -1,0 +1,274 @@
+# Thionville-ACQ: synthesis, layout and checks of acq_lane and acq_top
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := all
+
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SS_LIBS := $(sort $(wildcard $(KIT_LIB)/asap7sc7p5t_*_LVT_SS_nldm_*.lib* \
+	$(KIT_LIB)/asap7sc7p5t_*_RVT_SS_nldm_*.lib* $(KIT_LIB)/asap7sc7p5t_*_SLVT_SS_nldm_*.lib*))
+SS_LIBS := $(filter-out %_FAKE.lib,$(SS_LIBS))
+
+# Design files
+# Sources and constraints come from each level's design description.
+design_value = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1])); \
+	[value := value[key] for key in sys.argv[2:]]; \
+	print(*value) if isinstance(value, list) else print(value)' $(1) $(2) 2>/dev/null)
+
+LANE := acq_lane
+TOP := acq_top
+LANE_DIR := build/$(LANE)
+TOP_DIR := build/$(TOP)
+
+LANE_RTL := $(call design_value,designs/$(LANE).json,files)
+TOP_RTL := $(call design_value,designs/$(TOP).json,files)
+LANE_SDC ?= $(or $(firstword $(call design_value,designs/$(LANE).json,flow sdc)),constraints/$(LANE)_func.sdc)
+TOP_SDC ?= $(or $(firstword $(call design_value,designs/$(TOP).json,flow sdc)),constraints/$(TOP)_func.sdc)
+LANE_RESETS := rst_smp_n
+TOP_RESETS := rst_smp_n hresetn
+
+# The constraints source the sign-off's helper procs.
+SDC_DIR ?= /opt/signoff
+
+# Kit macros by name; the top's list also names the lane, which is no kit macro.
+LANE_MACROS := $(call design_value,designs/$(LANE).json,macros)
+TOP_MACROS := $(filter-out $(LANE),$(call design_value,designs/$(TOP).json,macros))
+LANE_MACRO_LIBS := $(addprefix $(KIT_LIB)/,$(addsuffix .lib,$(LANE_MACROS)))
+TOP_MACRO_LIBS := $(addprefix $(KIT_LIB)/,$(addsuffix .lib,$(TOP_MACROS)))
+
+# The top takes the lane's slow Liberty view once the abstract stage has written it.
+LANE_SLOW_LIB = $(firstword $(wildcard $(LANE_DIR)/abstract/$(LANE)_SS.lib $(LANE_DIR)/abstract/$(LANE)_slow.lib))
+
+LANE_FLOW = $(sort $(wildcard flow/lib/* flow/$(LANE)/*))
+TOP_FLOW = $(sort $(wildcard flow/lib/* flow/$(TOP)/*))
+LANE_CONSTRAINTS = $(sort $(wildcard constraints/$(LANE)_*))
+TOP_CONSTRAINTS = $(sort $(wildcard constraints/$(TOP)_*))
+
+# Rebuild by content
+# A stage runs again only when the hash of its input files and settings differs
+# from the one that its stamp keeps, or an output is missing. In CI a stage that
+# failed on the same inputs fails at once rather than run twice.
+# $(1) stamp, $(2) input files, $(3) settings, $(4) command, $(5) outputs, $(6) log
+define by_content
+	@mkdir -p $(dir $(1)) $(dir $(6))
+	@sum=$$( { sha256sum $(2) | cut -c1-64; echo '$(3)'; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ] && ls $(5) > /dev/null 2>&1; then \
+	  echo "$(notdir $(1)): inputs unchanged"; \
+	elif [ "$(CI)" = true ] && [ -f $(1).failed ] && [ "$$(cat $(1).failed)" = "$$sum" ]; then \
+	  echo "$(notdir $(1)): failed before on these inputs, see $(6)"; exit 1; \
+	else \
+	  rm -f $(1) $(1).failed; \
+	  echo "$(notdir $(1)): running, log in $(strip $(6))"; \
+	  if ! ( $(4) ) > $(6) 2>&1; then \
+	    echo "$$sum" > $(1).failed; tail -n 40 $(6); echo "$(notdir $(1)): failed"; exit 1; \
+	  fi; \
+	  ls $(5) > /dev/null; \
+	  echo "$$sum" > $(1); \
+	fi
+endef
+
+require = @test -n "$(strip $(2))" || { echo "$(1) is not set: check the design description"; exit 1; }
+
+.PHONY: all synth-lane synth-top floorplan-lane place-lane abstract-lane floorplan-top place-top \
+	equiv-lane early-lane early-top bench bench-lane bench-top check-floorplan \
+	check-floorplan-lane check-floorplan-top check-floorplan-top-placed check-floorplan-negative signoff \
+	check-tools ci clean
+
+all: place-top
+
+# Synthesis
+
+synth-lane:
+	$(call require,LANE_RTL,$(LANE_RTL))
+	$(call require,LANE_SDC,$(LANE_SDC))
+	$(call by_content,$(LANE_DIR)/stamps/synth,$(LANE_RTL) $(LANE_SDC) $(LANE_CONSTRAINTS) tools/synth.tcl,\
+	$(tool_versions) $(LANE_MACRO_LIBS),\
+	env BLOCK=$(LANE) SYNTH_DIR=$(LANE_DIR)/synth SDC=$(LANE_SDC) SDC_DIR=$(SDC_DIR) RTL_FILES="$(LANE_RTL)" \
+	MACRO_LIBS="$(LANE_MACRO_LIBS)" RESETS="$(LANE_RESETS)" THREADS=$(THREADS) $(run_synthesis),\
+	$(LANE_DIR)/synth/$(LANE).v,$(LANE_DIR)/logs/synth.log)
+	@cat $(LANE_DIR)/synth/cells.rpt
+
+synth-top:
+	$(call require,TOP_RTL,$(TOP_RTL))
+	$(call require,TOP_SDC,$(TOP_SDC))
+	$(call by_content,$(TOP_DIR)/stamps/synth,$(TOP_RTL) $(TOP_SDC) $(TOP_CONSTRAINTS) tools/synth.tcl $(LANE_SLOW_LIB),\
+	$(tool_versions) $(TOP_MACRO_LIBS),\
+	env BLOCK=$(TOP) SYNTH_DIR=$(TOP_DIR)/synth SDC=$(TOP_SDC) SDC_DIR=$(SDC_DIR) RTL_FILES="$(TOP_RTL)" \
+	MACRO_LIBS="$(TOP_MACRO_LIBS) $(LANE_SLOW_LIB)" BLACKBOXES=$(LANE) RESETS="$(TOP_RESETS)" \
+	THREADS=$(THREADS) $(run_synthesis),\
+	$(TOP_DIR)/synth/$(TOP).v,$(TOP_DIR)/logs/synth.log)
+	@cat $(TOP_DIR)/synth/cells.rpt
+
+# Layout
+# Each stage runs from the repository root with the level's settings in the environment.
+
+lane_env = env BLOCK=$(LANE) BUILD_DIR=$(LANE_DIR) THREADS=$(THREADS) \
+	NETLIST=$(LANE_DIR)/synth/$(LANE).v SDC=$(LANE_SDC)
+top_env = env BLOCK=$(TOP) BUILD_DIR=$(TOP_DIR) THREADS=$(THREADS) \
+	NETLIST=$(TOP_DIR)/synth/$(TOP).v SDC=$(TOP_SDC)
+
+floorplan-lane: synth-lane
+	$(call by_content,$(LANE_DIR)/stamps/floorplan,$(LANE_DIR)/synth/$(LANE).v $(LANE_SDC) $(LANE_CONSTRAINTS) $(LANE_FLOW),\
+	$(tool_versions),\
+	$(lane_env) $(call run_layout,flow/$(LANE)/floorplan.tcl) \
+	&& env ODB=$(LANE_DIR)/1_floorplan.odb DEF=$(LANE_DIR)/1_floorplan.def $(run_export),\
+	$(LANE_DIR)/1_floorplan.odb $(LANE_DIR)/1_floorplan.def,$(LANE_DIR)/logs/floorplan.log)
+
+place-lane: floorplan-lane
+	$(call by_content,$(LANE_DIR)/stamps/place,$(LANE_DIR)/1_floorplan.odb $(LANE_SDC) $(LANE_CONSTRAINTS) $(LANE_FLOW),\
+	$(tool_versions),\
+	$(lane_env) $(call run_layout,flow/$(LANE)/place.tcl) \
+	&& env ODB=$(LANE_DIR)/2_place.odb VERILOG=$(LANE_DIR)/2_place.v $(run_export) \
+	&& $(lane_env) ODB=$(LANE_DIR)/2_place.odb $(call run_placed_check,$(LANE_DIR)/reports/2_place_checks.json),\
+	$(LANE_DIR)/2_place.odb $(LANE_DIR)/2_place.def $(LANE_DIR)/2_place.v,$(LANE_DIR)/logs/place.log)
+
+# One session a corner, because a view written with several corners loaded takes
+# the slow corner's clock-to-output. The abstract reads the latest saved stage.
+LANE_CORNERS := SS TT FF
+
+abstract-lane: place-lane
+	$(call by_content,$(LANE_DIR)/stamps/abstract,$(wildcard $(LANE_DIR)/[2-5]_*.odb) $(LANE_SDC) \
+	$(LANE_CONSTRAINTS) $(LANE_FLOW),\
+	$(tool_versions) $(LANE_CORNERS),\
+	for corner in $(LANE_CORNERS); do \
+	  $(lane_env) CORNER=$$corner $(call run_layout,flow/$(LANE)/abstract.tcl) || exit 1; \
+	done,\
+	$(LANE_DIR)/abstract/$(LANE).lef $(addprefix $(LANE_DIR)/abstract/$(LANE)_,$(addsuffix .lib,$(LANE_CORNERS))),\
+	$(LANE_DIR)/logs/abstract.log)
+
+floorplan-top: abstract-lane synth-top
+	$(call by_content,$(TOP_DIR)/stamps/floorplan,$(TOP_DIR)/synth/$(TOP).v $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_FLOW) \
+	$(LANE_DIR)/abstract/$(LANE).lef $(wildcard $(LANE_DIR)/abstract/$(LANE)_*.lib),\
+	$(tool_versions),\
+	$(top_env) $(call run_layout,flow/$(TOP)/floorplan.tcl) \
+	&& env ODB=$(TOP_DIR)/1_floorplan.odb DEF=$(TOP_DIR)/1_floorplan.def $(run_export),\
+	$(TOP_DIR)/1_floorplan.odb $(TOP_DIR)/1_floorplan.def,$(TOP_DIR)/logs/floorplan.log)
+
+place-top: floorplan-top
+	$(call by_content,$(TOP_DIR)/stamps/place,$(TOP_DIR)/1_floorplan.odb $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_FLOW),\
+	$(tool_versions),\
+	$(top_env) $(call run_layout,flow/$(TOP)/place.tcl) \
+	&& env ODB=$(TOP_DIR)/2_place.odb VERILOG=$(TOP_DIR)/2_place.v $(run_export) \
+	&& $(top_env) ODB=$(TOP_DIR)/2_place.odb $(call run_placed_check,$(TOP_DIR)/reports/2_place_checks.json),\
+	$(TOP_DIR)/2_place.odb $(TOP_DIR)/2_place.def $(TOP_DIR)/2_place.v,$(TOP_DIR)/logs/place.log)
+
+# Equivalence of the placed, scan-stitched lane with its RTL
+
+EQ_RTL_FILES = $(LANE_RTL)
+EQ_LIBS = $(SS_LIBS) $(LANE_MACRO_LIBS)
+EQ_CLOCKS = clk_smp clk_adc scan_clk
+EQ_CONSTANTS = scan_en 0 scan_mode 0
+EQ_REMOVED_PORTS = scan_out
+EQ_WALL_S = 1800
+
+equiv-lane: place-lane
+	$(call by_content,$(LANE_DIR)/stamps/equiv,$(LANE_DIR)/2_place.v $(LANE_RTL) tools/equiv_job.tcl,\
+	$(tool_versions) $(EQ_LIBS) $(EQ_CLOCKS) $(EQ_CONSTANTS) $(EQ_REMOVED_PORTS),\
+	$(call run_equivalence,$(LANE_DIR)/equiv,$(LANE_DIR)/2_place.v,$(LANE_DIR)/synth/stages,$(LANE)),\
+	$(LANE_DIR)/equiv/report.json,$(LANE_DIR)/logs/equiv.log)
+	@grep -h "Verdict" $(LANE_DIR)/logs/equiv.log
+
+# Sign-off checks
+
+BENCH_CHECKS ?= lock,design,bench
+EARLY_TOP ?= synth
+
+bench: bench-lane bench-top
+
+SIGNOFF := signoff run -j $(THREADS)
+
+bench-lane:
+	$(SIGNOFF) signoff/$(LANE).toml --only $(BENCH_CHECKS)
+
+bench-top:
+	$(SIGNOFF) signoff/$(TOP).toml --only $(BENCH_CHECKS)
+
+early-lane: place-lane
+	$(SIGNOFF) signoff/$(LANE).toml --early $(LANE_DIR)/2_place.def
+
+# The top is placed outside CI, so by default its early run reads the synthesized
+# netlist. EARLY_TOP=place reads the placed DEF instead.
+ifeq ($(EARLY_TOP),place)
+early-top: place-top
+	$(SIGNOFF) signoff/$(TOP).toml --early $(TOP_DIR)/2_place.def
+else
+early-top: synth-top
+	$(SIGNOFF) signoff/$(TOP).toml --early $(TOP_DIR)/synth/$(TOP).v
+endif
+
+# The whole sign-off, one level at a time, on the layouts that the full flow leaves.
+signoff:
+	$(SIGNOFF) signoff/$(LANE).toml
+	$(SIGNOFF) signoff/$(TOP).toml
+
+# Floorplan and scan targets
+
+check-floorplan: check-floorplan-lane check-floorplan-top check-floorplan-top-placed
+
+check_level = env LEVEL=$(1) STAGE=$(2) DEF=$(3) LANE_LEF=$(LANE_DIR)/abstract/$(LANE).lef \
+	$(call run_layout,scripts/check_floorplan.tcl)
+
+check-floorplan-lane: place-lane
+	$(call check_level,$(LANE),floorplan,$(LANE_DIR)/1_floorplan.def)
+	$(call check_level,$(LANE),place,$(LANE_DIR)/2_place.def)
+
+# CI floorplans the top but does not place it.
+check-floorplan-top: floorplan-top
+	$(call check_level,$(TOP),floorplan,$(TOP_DIR)/1_floorplan.def)
+
+check-floorplan-top-placed: place-top
+	$(call check_level,$(TOP),place,$(TOP_DIR)/2_place.def)
+
+# The check must fail on a placed lane with one fault planted, and name that fault.
+NEGATIVE_DIR := $(LANE_DIR)/negative
+NEGATIVE_CASES := turned-macro:turns.its.pins.away broken-chain:on.no.chain pin-side:scan_in.0..is.on.the.east.edge \
+	keep-out:lies.in.the.keep-out
+
+check-floorplan-negative: place-lane
+	@mkdir -p $(NEGATIVE_DIR)
+	@for case in $(NEGATIVE_CASES); do \
+	  fault=$${case%%:*}; message=$${case#*:}; \
+	  tclsh scripts/spoil_def.tcl $$fault $(LANE_DIR)/2_place.def $(NEGATIVE_DIR)/$$fault.def; \
+	  if $(call check_level,$(LANE),place,$(NEGATIVE_DIR)/$$fault.def) > $(NEGATIVE_DIR)/$$fault.log 2>&1; then \
+	    echo "negative $$fault: the check passed a spoiled layout"; exit 1; \
+	  fi; \
+	  caught=$$(grep -E "^FAIL .*$$message" $(NEGATIVE_DIR)/$$fault.log | head -n 1) \
+	    || { echo "negative $$fault: the check failed without naming the fault"; tail $(NEGATIVE_DIR)/$$fault.log; exit 1; }; \
+	  echo "negative $$fault: caught (\"$${caught#FAIL }\")"; \
+	done
+
+# CI
+
+check-tools:
+	@absent=""; \
+	for tool in $(EDA_TOOLS) signoff openroad verilator; do \
+	  command -v $$tool > /dev/null || absent="$$absent $$tool"; \
+	done; \
+	test -d $(FLOW_HOME)/platforms/asap7 || absent="$$absent $(FLOW_HOME)/platforms/asap7"; \
+	if [ -n "$$absent" ]; then echo "missing from this machine:$$absent"; exit 1; fi; \
+	echo "tools: $(tool_versions)"
+
+CI_STEPS := synth-lane place-lane equiv-lane check-floorplan-lane check-floorplan-negative \
+	check-floorplan-top synth-top early-lane early-top bench-lane bench-top
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "=== $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(LANE_DIR) $(TOP_DIR)
