@@ -36,6 +36,13 @@ foreach lib $macro_libs {
   read_liberty $lib
 }
 
+# The RTL's clock gate is the RVT cell, the one with a simulation model. Its library
+# comes in for that instance alone, so every register still maps to the first Vt.
+if {$first_vt ne "RVT"} {
+  read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_RVT_SS_nldm_*.lib]
+  set_dont_use {DFF*_ASAP7_75t_R DHL*_ASAP7_75t_R DLL*_ASAP7_75t_R}
+}
+
 # DFFHQx4 and DFFLQx4 have no scan twin, so every register maps to DFFHQN or DFFLQN,
 # which the layout swaps for SDFH or SDFL.
 # Scan flops and clock gates come only from the RTL's own instances.
