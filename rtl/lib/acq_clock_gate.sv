@@ -1,0 +1,17 @@
+// Clock gate: the kit's integrated cell, whose latch holds the enable while clk is high.
+// Built from the kit cell so that constraints can name u_icg/GCLK.
+module acq_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  output logic clk_out
+);
+
+  // The test enable stays off: scan takes over a gated clock at the multiplexer after it.
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (1'b0),
+    .GCLK (clk_out)
+  );
+
+endmodule
