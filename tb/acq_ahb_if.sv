@@ -1,0 +1,23 @@
+// AHB-Lite signals between the bench's master and the slave port
+interface acq_ahb_if;
+
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  logic        hclk;
+  logic        hresetn;
+  logic        hsel;
+  logic [12:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [31:0] hwdata;
+  logic        hready;
+  logic [31:0] hrdata;
+  logic        hreadyout;
+  logic        hresp;
+
+  // single slave on the bus
+  assign hready = hreadyout;
+
+endinterface
