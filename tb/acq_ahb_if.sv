@@ -20,4 +20,20 @@ interface acq_ahb_if;
   // single slave on the bus
   assign hready = hreadyout;
 
+  // hclk, started by the bench like clk_smp
+  longint      hclk_period = 0;
+  longint      hclk_first_edge = 0;
+
+  initial begin
+    hclk = 1'b0;
+    wait (hclk_period > 0);
+    #(hclk_first_edge - $time);
+    forever begin
+      hclk = 1'b1;
+      #(hclk_period / 2);
+      hclk = 1'b0;
+      #(hclk_period - hclk_period / 2);
+    end
+  end
+
 endinterface

@@ -66,7 +66,6 @@ package acq_bench_pkg;
     longint period = 833;
     longint first_edge = 10_000;
     longint hclk_period = 5000;
-    longint smp_edges = 0;
     string test_name;
 
     function longint cycle_at(longint t);
@@ -74,26 +73,13 @@ package acq_bench_pkg;
       return (t - first_edge) / period + 1;
     endfunction
 
-    task run_smp_clock();
-      #(first_edge);
-      forever begin
-        top.clk_smp = 1;
-        smp_edges++;
-        #(period / 2);
-        top.clk_smp = 0;
-        #(period - period / 2);
-      end
-    endtask
-
-    task run_hclk();
-      #(first_edge + 2345);
-      forever begin
-        ahb.hclk = 1;
-        #(hclk_period / 2);
-        ahb.hclk = 0;
-        #(hclk_period - hclk_period / 2);
-      end
-    endtask
+    // The clocks run in their interfaces
+    function void start_clocks();
+      top.smp_first_edge = first_edge;
+      top.smp_period = period;
+      ahb.hclk_first_edge = first_edge + 2345;
+      ahb.hclk_period = hclk_period;
+    endfunction
 
     task wait_cycles(longint cycles);
       repeat (cycles) @(posedge top.clk_smp);
@@ -115,7 +101,7 @@ package acq_bench_pkg;
 
     function void miss(string message);
       misses++;
-      $display("MISS at %0t ps, cycle %0d: %s", $time, smp_edges, message);
+      $display("MISS at %0t ps, cycle %0d: %s", $time, top.smp_edges, message);
       if (misses >= max_misses) begin
         $display("too many misses, run stopped");
         finish_bench();
@@ -157,7 +143,7 @@ package acq_bench_pkg;
         @(negedge top.clk_smp);
         results = {top.toa_index, top.toa_energy, top.toa_early, top.toa_late, top.toa_shift};
         toggled = (top.toa_phase != phase_before);
-        if (monitor_on && top.rst_smp_n && smp_edges > reset_free_since + 40) begin
+        if (monitor_on && top.rst_smp_n && top.smp_edges > reset_free_since + 40) begin
           if ($isunknown({top.toa_valid, top.toa_phase, top.irq, results}))
             miss("a result output is unknown after reset");
           if (toggled == phase_toggled_before)
@@ -165,7 +151,7 @@ package acq_bench_pkg;
           if (!toggled && (results != results_before || top.toa_valid != toa_before))
             miss("a result output changes between clk_half edges");
           if (top.toa_valid && !toa_before)
-            toa_events.push_back('{cycle: smp_edges, index: top.toa_index, energy: top.toa_energy,
+            toa_events.push_back('{cycle: top.smp_edges, index: top.toa_index, energy: top.toa_energy,
                                    early: top.toa_early, late: top.toa_late, shift: top.toa_shift});
           if (top.toa_valid) toa_high++;
           if (!top.toa_valid && toa_before && toa_high != 2)
@@ -174,7 +160,7 @@ package acq_bench_pkg;
         end else begin
           toa_high = 0;
         end
-        if (!top.rst_smp_n) reset_free_since = smp_edges;
+        if (!top.rst_smp_n) reset_free_since = top.smp_edges;
         toa_before = top.toa_valid;
         phase_before = top.toa_phase;
         phase_toggled_before = toggled;
@@ -196,9 +182,9 @@ package acq_bench_pkg;
     endtask
 
     task wait_toa(longint timeout_cycles, output toa_event_t found, output bit ok);
-      longint deadline = smp_edges + timeout_cycles;
+      longint deadline = top.smp_edges + timeout_cycles;
       ok = 0;
-      while (toa_events.size() == 0 && smp_edges < deadline) @(posedge top.clk_smp);
+      while (toa_events.size() == 0 && top.smp_edges < deadline) @(posedge top.clk_smp);
       if (toa_events.size() > 0) begin
         found = toa_events.pop_front();
         ok = 1;
@@ -230,7 +216,7 @@ package acq_bench_pkg;
 
     // first sample that no ADC driver has presented yet, with margin
     function longint future_sample();
-      return smp_edges + 8;
+      return top.smp_edges + 8;
     endfunction
 
     function segment_t pulse_segment(longint g_start, int slot, longint origin);
@@ -309,9 +295,9 @@ package acq_bench_pkg;
 
     task poll_status(int state, longint timeout_cycles, output bit ok);
       logic [31:0] value;
-      longint deadline = smp_edges + timeout_cycles;
+      longint deadline = top.smp_edges + timeout_cycles;
       ok = 0;
-      while (smp_edges < deadline) begin
+      while (top.smp_edges < deadline) begin
         reg_read(STATUS, value);
         if (value[2:0] == state) begin
           ok = 1;
@@ -410,12 +396,12 @@ package acq_bench_pkg;
       top.rst_smp_n = 1;
       monitor_on = 1;
       wait_cycles(40);
-      deadline = smp_edges + 400;
+      deadline = top.smp_edges + 400;
       value = '0;
-      while (value[15:8] != 8'hFF && smp_edges < deadline) reg_read(STATUS, value);
+      while (value[15:8] != 8'hFF && top.smp_edges < deadline) reg_read(STATUS, value);
       if (value[15:8] != 8'hFF) miss($sformatf("EBUF_RUN is 0x%02h after reset", value[15:8]));
       read_time(g0_low, g0_high);
-      $display("bring-up done at cycle %0d, TIME 0 in cycles %0d to %0d", smp_edges, g0_low, g0_high);
+      $display("bring-up done at cycle %0d, TIME 0 in cycles %0d to %0d", top.smp_edges, g0_low, g0_high);
     endtask
 
     //--------------------------------------------------------------------------
@@ -577,9 +563,9 @@ package acq_bench_pkg;
         end
       end else begin
         logic [31:0] value;
-        longint deadline = smp_edges + timeout;
+        longint deadline = top.smp_edges + timeout;
         value = '0;
-        while (!value[IRQ_DONE] && smp_edges < deadline) reg_read(IRQ_STATUS, value);
+        while (!value[IRQ_DONE] && top.smp_edges < deadline) reg_read(IRQ_STATUS, value);
         if (toa_events.size() != 0) begin
           miss({what, ": a detection was reported"});
           toa_events.delete();
@@ -895,7 +881,7 @@ package acq_bench_pkg;
     endtask
 
     function segment_t train(int slot, int rate = 0);
-      segment_t segment = pulse_segment(future_sample(), slot, smp_edges + 301);
+      segment_t segment = pulse_segment(future_sample(), slot, top.smp_edges + 301);
       segment.rate = rate;
       return segment;
     endfunction
@@ -945,7 +931,7 @@ package acq_bench_pkg;
       for (int lane = 0; lane < LANES; lane++) segment.delay[lane] = lane * 1536;
       signal.add(segment);
       reg_write(CTRL, TRACK_EN | START);
-      $display("workload: search started at cycle %0d", smp_edges);
+      $display("workload: search started at cycle %0d", top.smp_edges);
       finish_search("workload search", model, found);
       $display("workload: detection at cycle %0d", found.cycle);
 
@@ -1000,8 +986,7 @@ package acq_bench_pkg;
       finish_search($sformatf("S = %0d search", slot), model, found);
       follow_tracking(model, updates, 8, 2.0);
       check_track_regs(slot);
-      $display({"tracking: %0d symbols exact, %0d ambiguous, %0d offset carries, %0d phase carries, ",
-                "worst pulse error %.2f samples, latency %0d"},
+      $display("tracking: %0d symbols exact, %0d ambiguous, %0d offset carries, %0d phase carries, worst pulse error %.2f samples, latency %0d",
                track_exact, track_ambiguous, track_carries, track_phase_carries, track_error_max,
                track_latency_max);
       if (track_carries < min_carries)
@@ -1635,9 +1620,9 @@ package acq_bench_pkg;
       // one extra edge; the buffer restarts on its own
       adc_drivers[5].extra_pending = 1;
       expect_buffer_error(5, "extra edge on lane 5");
-      deadline = smp_edges + 200;
+      deadline = top.smp_edges + 200;
       value = '0;
-      while (value[15:8] != 8'hFF && smp_edges < deadline) reg_read(STATUS, value);
+      while (value[15:8] != 8'hFF && top.smp_edges < deadline) reg_read(STATUS, value);
       if (value[15:8] != 8'hFF) miss("lane 5 did not restart after its error");
       calibrate("search after a buffer restart");
 
@@ -1677,7 +1662,7 @@ package acq_bench_pkg;
       reg_write(CTRL, AUTO_RESTART | TRACK_EN | START);
       finish_search("first search", model, found);
       follow_tracking(model, 4, 1000, 0.0);
-      last_update = smp_edges;
+      last_update = top.smp_edges;
 
       // the pulses stop; count the lost symbols from the ports
       quiet_now();
@@ -1798,13 +1783,10 @@ package acq_bench_pkg;
       master.drive_idle();
       ahb.hresetn = 0;
       ahb.hwdata = '0;
-      top.clk_smp = 0;
-      ahb.hclk = 0;
       top.scan_clk = 0;
       top.rst_smp_n = 0;
+      start_clocks();
       fork
-        run_smp_clock();
-        run_hclk();
         monitor_results();
         monitor_ahb_reset();
         watchdog();

@@ -17,4 +17,25 @@ interface acq_top_if;
   logic        irq;
   logic [7:0]  scan_out;
 
+  // clk_smp runs from this process once the bench has set its period. It must not be
+  // driven from the bench's class: Verilator then evaluated the clock gate of clk_half
+  // after the clk_smp registers had taken their new values, so at a shared edge the
+  // clk_half registers captured those new values.
+  longint      smp_period = 0;
+  longint      smp_first_edge = 0;
+  longint      smp_edges = 0;
+
+  initial begin
+    clk_smp = 1'b0;
+    wait (smp_period > 0);
+    #(smp_first_edge - $time);
+    forever begin
+      smp_edges++;
+      clk_smp = 1'b1;
+      #(smp_period / 2);
+      clk_smp = 1'b0;
+      #(smp_period - smp_period / 2);
+    end
+  end
+
 endinterface

@@ -154,23 +154,27 @@ module top_regs (
     .q   (ack_seen)
   );
 
-  // address phase decode
-  logic       transfer;
-  logic       bad_format;
-  logic       in_registers;
-  logic [8:0] register_word;
-  logic       register_mapped;
-  logic       register_writable;
-  logic       refused;
+  // The address phase is registered before it is decoded, so that no logic of the slave
+  // depends on the bus inputs alone. Verilator left such logic unevaluated in the netlist
+  // that Yosys reads, and refused reads ended with OKAY. A refused transfer therefore
+  // waits one cycle before its ERROR response.
+  logic        transfer;
+  logic [1:0]  req_offset;
+  logic [2:0]  req_size;
+  logic        bad_format;
+  logic        in_registers;
+  logic [8:0]  register_word;
+  logic        register_mapped;
+  logic        register_writable;
+  logic        refused;
 
-  assign transfer = hsel && hready && htrans[1];
-  assign bad_format = (hsize != 3'b010) || (haddr[1:0] != 2'b00);
-  assign in_registers = (haddr[12:11] == 2'b11);
-  assign register_word = haddr[10:2];
+  assign transfer = hready && hsel && htrans[1];
+
+  // request decode on the bus side
+  assign bad_format = (req_size != 3'b010) || (req_offset != 2'b00);
+  assign in_registers = (req_address[10:9] == 2'b11);
+  assign register_word = req_address[8:0];
   assign register_mapped = (register_word <= 9'd23);
-
-  // One expression rather than a case in always_comb: the sign-off simulator did not
-  // re-evaluate that block when a testbench drove haddr through a virtual interface.
   assign register_writable = register_mapped
                           && (register_word[4:0] inside {WORD_CTRL, WORD_CONFIG, WORD_CODE0, WORD_CODE1,
                                                          WORD_THRESH, WORD_LOOP, WORD_LOSS_LEVEL, WORD_ALIGN,
@@ -178,8 +182,7 @@ module top_regs (
 
   assign refused = bad_format
                 || (in_registers && !register_mapped)
-                || (hwrite && !(in_registers && register_writable))
-                || smp_in_reset;
+                || (req_write && !(in_registers && register_writable));
 
   // protocol
   always_ff @(posedge hclk) begin
@@ -192,7 +195,7 @@ module top_regs (
       case (bus_state)
         BUS_READY: begin
           hresp <= 1'b0;
-          if (transfer && refused) begin
+          if (transfer && smp_in_reset) begin
             bus_state <= BUS_ERROR;
             hreadyout <= 1'b0;
             hresp <= 1'b1;
@@ -202,7 +205,7 @@ module top_regs (
           end
         end
         BUS_ISSUE: begin
-          if (smp_in_reset) begin
+          if (smp_in_reset || refused) begin
             bus_state <= BUS_ERROR;
             hresp <= 1'b1;
           end else begin
@@ -231,6 +234,8 @@ module top_regs (
   always_ff @(posedge hclk) begin
     if (bus_state == BUS_READY && transfer) begin
       req_address <= haddr[12:2];
+      req_offset <= haddr[1:0];
+      req_size <= hsize;
       req_write <= hwrite;
     end
     if (bus_state == BUS_ISSUE) begin
@@ -241,7 +246,7 @@ module top_regs (
   always_ff @(posedge hclk) begin
     if (bus_clear) begin
       req_toggle <= 1'b0;
-    end else if (bus_state == BUS_ISSUE) begin
+    end else if (bus_state == BUS_ISSUE && !refused) begin
       req_toggle <= ~req_toggle;
     end
   end
