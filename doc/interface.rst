@@ -634,7 +634,9 @@ AHB responses
    * - IDLE or BUSY transfer, or ``hsel`` low
      - OKAY with no wait state
 
-An ERROR response takes two cycles, as AHB-Lite requires. Each accepted transfer
+An ERROR response takes two cycles, as AHB-Lite requires. The slave registers
+the address phase before it decodes it, so a refused transfer first gets one
+wait state, except while ``rst_smp_n`` is active, when ERROR starts at once. Each accepted transfer
 makes exactly one access on the clk_half side.
 
 Where requests meet
