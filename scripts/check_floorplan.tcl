@@ -515,12 +515,17 @@ for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain
           break
         }
         set on_chain($item) $chain
-        set here "[clock_domain $item] [string range [[$item getMaster] getName] 0 3]"
-        if {$domain ne "" && $here ne $domain} {
+        # Within one clock root a falling-edge flop may feed a rising-edge one directly,
+        # since the rising edge captures half a cycle after the launch. Any other change
+        # of root or edge needs a lockup latch.
+        set root [clock_domain $item]
+        set edge [expr {[string match SDFL* [[$item getMaster] getName]] ? "fall" : "rise"}]
+        if {$domain ne "" && ([lindex $domain 0] ne $root
+            || ([lindex $domain 1] ne $edge && $edge eq "fall"))} {
           fault "chain $chain: no lockup latch between [$last getName] and [$item getName]"
           incr missing_latches
         }
-        set domain $here
+        set domain [list $root $edge]
         set last $item
         set net [[$item findITerm QN] getNet]
         incr length
