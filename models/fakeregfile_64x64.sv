@@ -1,0 +1,31 @@
+// Behavioural model of the kit's fakeregfile_64x64, with the pins of its LEF.
+// Read data is registered at rclk while ren_in is 1 and holds otherwise. A write
+// at wclk takes the bits whose wmask_in is 1. A read and a write of the same
+// word at one edge return the old word.
+module fakeregfile_64x64 (
+  input  logic        rclk,
+  input  logic [5:0]  raddr_in,
+  input  logic        ren_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic [5:0]  waddr_in,
+  input  logic        wen_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] memory [64];
+
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+endmodule
