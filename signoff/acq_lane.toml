@@ -41,17 +41,18 @@ name = ["str_*", "trk_*", "sts_*"]
 modes = ["func"]
 output_ns = [0.0, 0.500]
 
-# scan ports in functional mode: scan_out comes from a lockup latch that opens at the
-# falling edge, so the next lane's scan_in arrives late in the cycle
+# scan ports in functional mode: the falling-edge synchronizer flops are on the chains,
+# so scan_en and scan_in arrive before the falling edge, and scan_out comes from a lockup
+# latch that opens at the falling edge
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.250]
 
 [[timing.port]]
 name = "scan_in"
 modes = ["func"]
-input_ns = [0.0, 0.550]
+input_ns = [0.0, 0.250]
 
 [[timing.port]]
 name = "scan_out"

@@ -25,12 +25,13 @@ name = "hresetn"
 modes = ["func"]
 input_ns = [0.0, 2.25]
 
-# scan ports in functional mode: the top's chains end in a lockup latch that opens at the
-# falling edge, so scan_out is late in the cycle
+# scan ports in functional mode: the lanes take scan_en and scan_in 250 ps into the
+# cycle, which leaves the top's tree across the row 150 ps, and the top's chains end in a
+# lockup latch that opens at the falling edge
 [[timing.port]]
 name = ["scan_en", "scan_in"]
 modes = ["func"]
-input_ns = [0.0, 0.300]
+input_ns = [0.0, 0.100]
 
 [[timing.port]]
 name = "scan_out"
