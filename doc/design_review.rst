@@ -40,18 +40,23 @@ First review
        clk_smp edges.
      - Lane assertions ``readout_length`` (496 words at ``S = 64``) and
        ``readout_two_hypotheses`` (two valid hypotheses in each).
-       ``FIGURE readout_cycles`` from ``workload`` is computed from the slot
-       length, not counted.
+       ``FIGURE readout_cycles`` from ``workload``, read from the
+       READOUT_CYCLES counter and checked against the detection's timing.
    * - R3
      - At equal clock rates the buffer's synchronized read pointer trails the
        writes, so a write-side full check fires on every write and the buffer
        restarts forever.
      - high
      - No write-side check. Each entry carries the write pointer's lap bit,
-       checked at the read.
+       checked at the read. A lap bit alone misses a single missing edge in a
+       four-entry buffer, so the read side also checks its distance to the
+       write pointer through a rising-edge and a falling-edge synchronizer,
+       and flags a slip only when both copies see it.
      - ``ebuf``: eight ADC phases across the period and eight at its
        ends with no error, and one missing and one extra ADC edge each setting
-       the error. Random synchronizer resolution is not modelled.
+       the error. The lane smoke bench adds ADC edges within 1 ps of a
+       clk_smp edge. Random synchronizer resolution is not modelled in the
+       top-level bench.
    * - R4
      - The snapshot took 512 bits a cycle into a macro that takes 256. A peak
        at phase 30 gave taps of the unused slot, and peaks at offset 0 or 31
