@@ -1,0 +1,81 @@
+# Thionville-ACQ
+
+Thionville-ACQ is the receive baseband of an eight-antenna impulse-radio UWB
+ranging and presence-sensing radio, in ASAP7 at 1.2 GHz. Each antenna has a
+lane (`acq_lane`, hardened once and placed eight times) that buffers its ADC
+stream, sums pulse windows, correlates them against a ternary length-31
+preamble code over 992 timing hypotheses in eight 64x64 1R1W memories, and
+tracks the found timing with early, prompt and late correlators. The top
+(`acq_top`) sums the lanes into an energy profile, estimates the noise, finds
+the peak with both neighbours, keeps a 64-tap snapshot of every lane for
+angle-of-arrival firmware, closes the tracking loop and has a 32-bit AHB-Lite
+register port.
+
+<img src="runs/pictures/acq_top_place.png" width="480" alt="acq_top placed: eight lanes along the south edge, memories in the north strip">
+
+**Status: not signed off.** Both levels are synthesized at full size and
+placed on their designed floorplans with scan stitched. Clock trees, routing,
+GDS and the whole sign-off have not been run yet.
+
+## Targets and results
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Search of 992 hypotheses, 8 symbols | 15,872 clk_smp cycles | 15,872 | bench `workload` |
+| Hypotheses per cycle | 8 to 16 | 16 | bench `workload` |
+| Readout | 496 clk_half cycles | 496 | bench `workload` |
+| Tracking latency | 24 clk_smp cycles | 17 | bench `workload` |
+| Placed setup, lane clk_smp (SS, 5% OCV) | -41.7 ps (5% of period) | +28.4 ps | [r03](runs/r03_scan_inputs.rst) |
+| Placed setup, top clk_smp / clk_half | -41.7 / -83.3 ps | -20.4 / +133.1 ps | [r03](runs/r03_scan_inputs.rst) |
+| Setup and hold at SS, TT and FF, both modes, routed | 0 ps | not run | |
+| Starting utilization, lane / top | 56% | 56.0% / 56.8% placed | [r03](runs/r03_scan_inputs.rst) |
+| Channels between lanes | 12 um | 10.15 um | [r03](runs/r03_scan_inputs.rst) |
+| Top outline | about 3:1 | 2.07:1 (open) | [r03](runs/r03_scan_inputs.rst) |
+| SLVT share, lane / top | 32% | 3.2% / 0.2% (synthesis) | [r01](runs/r01_first_synthesis.rst) |
+| Cells, total | 173,000 planned | 86,628 (synthesis) | [r01](runs/r01_first_synthesis.rst) |
+| Skew, insertion delay, hold-buffer share, IR drop, DRC, LVS | as specified | not run (no clock tree yet) | |
+
+Bench figures come from the sign-off bench check on the RTL. The cell count is
+half the plan's estimate with the function complete; see
+[r01](runs/r01_first_synthesis.rst).
+
+## Build and test
+
+The test command is
+
+    make ci
+
+which `.ci/run` calls after installing what a fresh machine lacks. It runs the
+sign-off command's lock, design, bench and mutants checks on both levels,
+synthesis and placement of the lane with its placed checks (unconstrained
+endpoints, constraints that match nothing, illegal macros, unconnected
+supplies), equivalence of the placed lane with its RTL, the early sign-off of
+both levels, and the floorplan and scan check with its negative test.
+
+Other targets: `make place-top` (both levels to placement), `make
+abstract-lane` (the lane's LEF and Liberty per corner), `make signoff` (the
+whole sign-off; it needs a routed layout, which the flow does not make yet).
+Set `THREADS` (default 4). `build/` holds everything that is built.
+
+## Tools
+
+The project needs the sign-off command `signoff`, OpenROAD (for pictures),
+Verilator, and the synthesis, layout, simulation and equivalence tools that
+[tools/README.rst](tools/README.rst) names with their versions. Everything that
+names those four tools is in `tools/`. Only SIGNOFF PASS from `signoff` is a
+sign-off; the items that are still open are listed in `signoff/pending`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog: `acq_pkg`, wrappers in `lib/`, the lane in `lane/`, the top in `top/` |
+| `models/` | Behavioural models of the four memory macros, with their LEF pins |
+| `tb/` | The self-checking top-level testbench and its reference model |
+| `tests/` | Unit smoke benches of the lane and the top |
+| `constraints/` | SDC of both levels in modes `func` and `shift` |
+| `designs/`, `signoff/` | Design descriptions and sign-off configurations, locked limits, open items |
+| `flow/` | Floorplan, power grid, scan, placement and abstract scripts of each level |
+| `scripts/` | The floorplan and scan check |
+| `doc/` | Specification (`plan.rst`), interface, lane timing, verification plan, design review, integration notes |
+| `runs/` | Run table, run records and layout pictures |
