@@ -54,9 +54,10 @@ First review
        and flags a slip only when both copies see it.
      - ``ebuf``: eight ADC phases across the period and eight at its
        ends with no error, and one missing and one extra ADC edge each setting
-       the error. The lane smoke bench adds ADC edges within 1 ps of a
-       clk_smp edge. Random synchronizer resolution is not modelled in the
-       top-level bench.
+       the error. The lane smoke bench also puts ADC edges within 1 ps of
+       the falling clk_smp edge and forces the rising-edge synchronizer's
+       first stage at random, with no false error and every slip caught.
+       Random synchronizer resolution is not modelled in the top-level bench.
    * - R4
      - The snapshot took 512 bits a cycle into a macro that takes 256. A peak
        at phase 30 gave taps of the unused slot, and peaks at offset 0 or 31

@@ -25,9 +25,12 @@ Latencies
    * - grid position ``q`` (search or tracking)
      - its window
      - The window of position ``q`` holds ``x[T0 + q - d + j]`` for
-       ``j = 0 .. L-1``. It is formed with the shift in use in cycle
-       ``T0 + q + L - 1``, in which the shifter input register holds
-       ``x[T0 + q + L - 1]``, and it is registered at the end of that cycle.
+       ``j = 0 .. L-1``, where ``d`` is the shift in use in cycle ``T0 + q``,
+       in which its first sample leaves the shifter. The offset and phase
+       that choose a tracking window are taken from that cycle too. The
+       window is formed in cycle ``T0 + q + L - 1``, in which the shifter
+       input register holds ``x[T0 + q + L - 1]``, and it is registered at the
+       end of that cycle.
    * - end of a grid symbol in tracking, cycle ``F = T0 + (31n+30)S + 2o_t + L``
      - ``trk_valid`` and the results at the lane's pins
      - Loaded at the end of ``F + 2`` when that cycle is odd, else at the end
@@ -47,15 +50,22 @@ Latencies
        ``sts_ebuf_error`` are updated at every ``clk_smp`` edge.
    * - ``ctl_shift``, ``ctl_track_offset`` or ``ctl_track_phase`` launched in the even cycle ``v``
      - in use
-     - In use from cycle ``v + 1``. The first register loaded with the new value
-       is loaded at the second ``clk_smp`` edge after the launching ``clk_half``
-       edge.
+     - In use from cycle ``v + 2``, which begins at the second ``clk_smp`` edge
+       after the launching ``clk_half`` edge. Every window whose first sample
+       leaves the shifter in or after that cycle takes the new value, and the
+       first of them is registered at the end of cycle ``v + L + 1``. A value
+       sent together with ``ctl_start`` is taken by every window formed from
+       cycle ``v + 2`` on, so a search shift sent with its strobe holds from
+       ``T0``.
 
 The lane's part of the tracking loop is therefore at most 4 cycles from ``F`` to
-its output register, and 2 cycles from the ``clk_half`` launch of a new shift to
-its use. The lane's smoke testbench checks every line of this table. For the
-last one it sends a new shift so that its first use is the formation cycle of a
-tracking window.
+its output register, and 2 cycles from the ``clk_half`` launch of a new position
+to its use. The assertion ``tracking_latency`` in ``acq_lane`` checks that the
+position in use changes no later than 24 cycles after ``F``. The lane's smoke
+testbench checks every line of this table. For the last one it sends a new
+position that comes into use after the first sample of a tracking window and no
+later than its last, at ``L`` = 2, 3 and 4, so that a lane taking the position
+at the window's last sample, or one cycle early, sums that window differently.
 
 Search and grid
 ---------------
@@ -98,11 +108,23 @@ Each kind of window has its own frame of ``S`` window starts in every slot. The
 early frame of slot ``c`` starts one position before the slot, the prompt frame
 at the slot start and the late frame one position after it. In its frame a kind
 forms exactly one window, at the first position at or after ``2*o_t`` with the
-``o_t`` in use then, and at the frame's last position if ``o_t`` is out of range.
+``o_t`` in use at that position's first sample, and at the frame's last
+position if ``o_t`` is out of range. The control unit keeps the position in use
+and its last two values, and registers the one of cycle ``t - L + 2`` for the
+window formed in cycle ``t + 1``, so the frame logic works in formation time
+and still sees the position of each window's first sample.
+
 A tracking start is acted on in the odd cycle ``v + 1``. The first symbol that
 the lane tracks is the lowest ``n`` with ``T0 + 31nS + L - 2 >= v + 2``, which
 is the first symbol whose early frame is formed after that cycle. A symbol ends
 with the late window of slot 30, which is also its last window.
+
+When a new offset moves the target back behind the position whose first sample
+comes with it, the window starts at that position. For example, with ``S = 4``
+and ``o_t`` going from 1 to 0 in use from the first sample of the prompt frame's
+position 1, the prompt window of that slot starts at position 1, with the new
+shift and phase. Position 0 has passed under the old target of 2, and position
+2 is no longer the target.
 
 Memory map
 ----------
@@ -145,9 +167,55 @@ Elastic buffer
 
 With sample ``k`` read at the fourth ``clk_smp`` edge after its ADC edge, a read
 trails the write by ``4T - φ``, where ``φ`` is the time from the last ``clk_smp``
-edge to the ADC edge. The same entry is written again ``φ`` after the read. So
-the buffer detects an extra ADC edge at once (overrun), while the write must
-fall four samples behind before a read finds an old lap bit (underrun). A single
-missing ADC edge leaves the lane one sample late without an error. An ADC edge
-that drifts across a ``clk_smp`` edge towards the earlier side gives one overrun,
-after which the restart finds a read point with a full sample of margin.
+edge to the ADC edge. The same entry is written again ``φ`` after the read. An
+extra ADC edge therefore overruns the next read at once and shows as a wrong lap
+bit, while the write must fall four samples behind before a read finds an old
+lap bit.
+
+A single missing ADC edge is caught by the distance check. The Gray write
+pointer goes through two synchronizers, one on each ``clk_smp`` edge, and the
+falling-edge copy is retimed into a rising-edge register with no logic between,
+a half-cycle path. In the first running cycle the read side records each copy's
+distance to its read pointer. By then the rising-edge copy holds a count
+sampled one cycle after the one that started the read side, and the
+falling-edge copy one sampled half a cycle after it, so both already count the
+first write. From the next cycle on, a slip is flagged when both copies differ
+from their recorded distances in the same cycle. The flag is registered, and in
+the following cycle it sets ``sts_ebuf_error`` and restarts the read side as a
+wrong lap bit does. For a missing edge ``sts_ebuf_error`` rises at the fourth
+``clk_smp`` edge after the missing ADC edge when ``φ`` is below half a period,
+and at the fifth otherwise.
+
+An ADC edge can lie close to one of the two sampling edges only, so in every
+cycle at least one copy resolves the same way as at the start. A copy that
+resolves at random can differ from its recorded distance in some cycles, but
+then the other copy agrees and no error is raised. Such a copy only delays the
+detection of a real slip until it next resolves the way that shows the slip.
+Assertion ``no_false_error`` in ``lane_ebuf`` checks that the error is never
+raised while the lap bit is right and one of the copies kept its distance.
+
+.. list-table:: Registers of the distance check
+   :header-rows: 1
+
+   * - Register in ``u_ebuf``
+     - Edge
+     - Use
+   * - ``u_pointer_sync.stage1``, ``u_pointer_sync.stage2``
+     - rising
+     - Rising-edge copy of ``write_gray``
+   * - ``u_pointer_sync_fall.stage1``, ``u_pointer_sync_fall.stage2``
+     - falling
+     - Falling-edge copy of ``write_gray``
+   * - ``fall_gray_retimed``
+     - rising
+     - Falling-edge copy on the rising edge
+   * - ``rise_recorded``, ``fall_recorded``, ``distance_known``
+     - rising
+     - Distances recorded at the start
+   * - ``slip``
+     - rising
+     - Both copies moved in the cycle before
+
+After any restart the read side finds a new read point from the current ADC
+phase, which can move the lane's samples by one against ``TIME``, so ALIGN must
+be calibrated again.

@@ -102,7 +102,8 @@ reason = "lockup latches (DLLx1, DHLx1) that scan puts at the lane's scan output
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ebuf.write_gray"]
-reason = "Gray-coded write pointer of the elastic buffer, into clk_smp"
+to = ["u_ebuf.u_pointer_sync.stage1", "u_ebuf.u_pointer_sync_fall.stage1"]
+reason = "Gray-coded write pointer of the elastic buffer, into clk_smp on its rising and on its falling edge"
 
 [[crossing]]
 scheme = "qualified"

@@ -112,12 +112,13 @@ module lane_ctrl
   end
 
   // Position in use, from the second clk_smp edge after its clk_half launch,
-  // and its last three values. A start strobe writes the position sent with it
-  // into all of them, so that every window formed after the strobe takes it,
-  // also one whose first sample came before. A search shift sent together with
-  // the strobe then holds from T0.
+  // its two values before, and the one for the window formed in the next
+  // cycle, picked by L. A start strobe writes the position sent with it into
+  // all of them, so that every window formed after the strobe takes it, also
+  // one whose first sample came before. A search shift sent together with the
+  // strobe then holds from T0.
   logic [12:0]      position_input;
-  logic [2:0][12:0] position_history;
+  logic [1:0][12:0] position_history;
   logic [12:0]      window_position;
 
   assign position_input = {shift_q, track_phase_q, track_offset_q};
@@ -126,23 +127,22 @@ module lane_ctrl
     if (!rst_n) begin
       {shift, track_phase, track_offset} <= '0;
       position_history <= '0;
+      window_position <= '0;
     end else begin
       {shift, track_phase, track_offset} <= position_input;
       if (start_any) begin
-        position_history <= {3{position_input}};
+        position_history <= {2{position_input}};
+        window_position <= position_input;
       end else begin
-        position_history <= {position_history[1:0], shift, track_phase, track_offset};
+        position_history <= {position_history[0], shift, track_phase, track_offset};
+        if (window_m2[1]) begin
+          window_position <= position_history[1];
+        end else if (window_m2[0]) begin
+          window_position <= position_history[0];
+        end else begin
+          window_position <= {shift, track_phase, track_offset};
+        end
       end
-    end
-  end
-
-  always_comb begin
-    if (window_m2[1]) begin
-      window_position = position_history[2];
-    end else if (window_m2[0]) begin
-      window_position = position_history[1];
-    end else begin
-      window_position = position_history[0];
     end
   end
 

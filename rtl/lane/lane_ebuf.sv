@@ -106,14 +106,22 @@ module lane_ebuf (
   assign rise_moved = rise_distance != rise_recorded;
   assign fall_moved = fall_distance != fall_recorded;
 
-  // An ADC edge can be near one sampling edge only, so at most one copy
-  // resolves at random in a cycle, and only a real slip moves both.
-  assign slip = distance_known & rise_moved & fall_moved;
-
   assign lap_match = entry_lap[read_pointer[1:0]] == read_pointer[2];
   assign read_good = running & lap_match & !slip;
   assign read_error = (running & !lap_match) | slip;
   assign read_sample = entry_data[read_pointer[1:0]] & {8{read_good}};
+
+  // An ADC edge can be near one sampling edge only, so at most one copy
+  // resolves at random in a cycle, and only a real slip moves both. The check
+  // is registered to keep the synchronizer outputs off the read pointer's
+  // path, so a slip acts one cycle after the copies moved.
+  always_ff @(posedge clk_smp) begin
+    if (!rst_n || read_error) begin
+      slip <= 1'b0;
+    end else begin
+      slip <= distance_known & rise_moved & fall_moved;
+    end
+  end
 
   // Stopped, the read pointer waits on the rising-edge count, and the read
   // side starts once the count moves past it.
@@ -139,7 +147,10 @@ module lane_ebuf (
   // read side, and the falling-edge copy one sampled half a cycle after it, so
   // both already count the first write.
   always_ff @(posedge clk_smp) begin
-    if (running && !distance_known) begin
+    if (!rst_n) begin
+      rise_recorded <= '0;
+      fall_recorded <= '0;
+    end else if (running && !distance_known) begin
       rise_recorded <= rise_distance;
       fall_recorded <= fall_distance;
     end
@@ -163,7 +174,7 @@ module lane_ebuf (
   // An error needs a wrong lap bit or both copies off their distances
   no_false_error: assert property (
     @(posedge clk_smp) disable iff (!rst_n)
-    !status_error && (!running || (lap_match && !(distance_known && rise_moved && fall_moved)))
+    !status_error && (!running || lap_match) && !$past(distance_known && rise_moved && fall_moved)
     |=> !status_error
   );
 
