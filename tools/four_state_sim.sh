@@ -1,0 +1,8 @@
+#!/usr/bin/env bash
+# Four-state simulation hook for the unit benches: FILE_LIST TOP SEED [PLUSARGS...], THREADS from the environment
+set -euo pipefail
+files=$1
+top=$2
+seed=$3
+shift 3
+exec poppy sim -f "$files" --top "$top" --seed "$seed" --threads "${THREADS:-4}" "$@"
