@@ -64,5 +64,24 @@ OCV and the specification's uncertainty, worst over the clocks of the level;
      - not run
      - 3,417
 
+   * - `r04 <r04_final_rtl_placement.rst>`__
+     - acq_lane
+     - placement
+     - +18.9
+     - 0
+     - -3.8
+     - not routed
+     - not run
+     - 1,355
+   * - `r04 <r04_final_rtl_placement.rst>`__
+     - acq_top
+     - placement
+     - -26.5
+     - -53.3
+     - +22.2
+     - not routed
+     - not run
+     - 3,337
+
 Hold is with ideal clocks before the clock tree, so it is not yet a figure of
 merit. No run has reached the clock tree, routing or sign-off yet.

@@ -25,14 +25,14 @@ GDS and the whole sign-off have not been run yet.
 | Hypotheses per cycle | 8 to 16 | 16 | bench `workload` |
 | Readout | 496 clk_half cycles | 496 | bench `workload` |
 | Tracking latency | 24 clk_smp cycles | 17 | bench `workload` |
-| Placed setup, lane clk_smp (SS, 5% OCV) | -41.7 ps (5% of period) | +28.4 ps | [r03](runs/r03_scan_inputs.rst) |
-| Placed setup, top clk_smp / clk_half | -41.7 / -83.3 ps | -20.4 / +133.1 ps | [r03](runs/r03_scan_inputs.rst) |
+| Placed setup, lane clk_smp (SS, 5% OCV) | -41.7 ps (5% of period) | +18.9 ps | [r04](runs/r04_final_rtl_placement.rst) |
+| Placed setup, top clk_smp / clk_half | -41.7 / -83.3 ps | -26.5 / +73.4 ps | [r04](runs/r04_final_rtl_placement.rst) |
 | Setup and hold at SS, TT and FF, both modes, routed | 0 ps | not run | |
-| Starting utilization, lane / top | 56% | 56.0% / 56.8% placed | [r03](runs/r03_scan_inputs.rst) |
-| Channels between lanes | 12 um | 10.15 um | [r03](runs/r03_scan_inputs.rst) |
-| Top outline | about 3:1 | 2.07:1 (open) | [r03](runs/r03_scan_inputs.rst) |
-| SLVT share, lane / top | 32% | 3.2% / 0.2% (synthesis) | [r01](runs/r01_first_synthesis.rst) |
-| Cells, total | 173,000 planned | 86,628 (synthesis) | [r01](runs/r01_first_synthesis.rst) |
+| Starting utilization, lane / top | 56% | 56.0% at floorplan / 56.7% placed | [r04](runs/r04_final_rtl_placement.rst) |
+| Channels between lanes | 12 um | 10.15 um | [r04](runs/r04_final_rtl_placement.rst) |
+| Top outline | about 3:1 | 2.07:1 (open) | [r04](runs/r04_final_rtl_placement.rst) |
+| SLVT share, lane / top | 32% | 2.7% / 0.2% (synthesis) | [r04](runs/r04_final_rtl_placement.rst) |
+| Cells, total | 173,000 planned | 85,563 (synthesis) | [r04](runs/r04_final_rtl_placement.rst) |
 | Skew, insertion delay, hold-buffer share, IR drop, DRC, LVS | as specified | not run (no clock tree yet) | |
 
 Bench figures come from the sign-off bench check on the RTL. The cell count is
