@@ -133,6 +133,8 @@ package acq_bench_pkg;
     longint reset_free_since = 0;
     logic [108:0] results_before = '0;
     bit monitor_on = 0;
+    bit half_edge_known = 0;
+    bit half_edge_parity = 0;
 
     // Result ports, sampled in the middle of each clk_smp cycle. toa_valid
     // rising is recorded with the number of the edge at which it rose.
@@ -148,6 +150,10 @@ package acq_bench_pkg;
             miss("a result output is unknown after reset");
           if (toggled == phase_toggled_before)
             miss("toa_phase does not invert at every second clk_smp edge");
+          if (toggled) begin
+            half_edge_parity = top.smp_edges[0];
+            half_edge_known = 1;
+          end
           if (!toggled && (results != results_before || top.toa_valid != toa_before))
             miss("a result output changes between clk_half edges");
           if (top.toa_valid && !toa_before)
@@ -160,7 +166,10 @@ package acq_bench_pkg;
         end else begin
           toa_high = 0;
         end
-        if (!top.rst_smp_n) reset_free_since = top.smp_edges;
+        if (!top.rst_smp_n) begin
+          reset_free_since = top.smp_edges;
+          half_edge_known = 0;
+        end
         toa_before = top.toa_valid;
         phase_before = top.toa_phase;
         phase_toggled_before = toggled;
@@ -365,6 +374,7 @@ package acq_bench_pkg;
 
     // TIME is read while it counts; the cycle in which it was served lies
     // between the acceptance of the address and the end of the data phase.
+    // Once g0 is known, the read must agree with it.
     task read_time(output longint low, output longint high);
       ahb_xfer xfers[$];
       xfers.push_back(xfer(TIME));
@@ -372,6 +382,29 @@ package acq_bench_pkg;
       if (xfers[0].error) miss("TIME read ended with ERROR");
       low = cycle_at(xfers[0].accepted_at) - longint'(xfers[0].rdata) - 2;
       high = cycle_at(xfers[0].done_at) - longint'(xfers[0].rdata) + 2;
+      if (g0_known && (g0 < low || g0 > high))
+        miss($sformatf("TIME read %0d, which puts TIME 0 in cycles %0d to %0d, not in cycle %0d",
+                       xfers[0].rdata, low, high, g0));
+    endtask
+
+    // Lower bound on g0 after a release of rst_smp_n. The top's synchronizer
+    // takes two clk_smp edges and the lane registers its reset at the third.
+    // The lane's own synchronizer then takes two clk_adc edges, so lane 0's
+    // sample 0 comes at its third clk_adc edge after that, and reaches the
+    // shifter four clk_smp edges later.
+    longint g0_earliest = 0;
+
+    task watch_release();
+      repeat (3) @(posedge top.clk_smp);
+      repeat (3) @(posedge adc_drivers[0].port.clk);
+      g0_earliest = cycle_at($time) + 4;
+    endtask
+
+    task release_smp_reset();
+      top.rst_smp_n = 1;
+      fork
+        watch_release();
+      join_none
     endtask
 
     // resets released, buffers running, TIME window taken
@@ -393,7 +426,7 @@ package acq_bench_pkg;
       ahb.hresetn = 1;
       wait_cycles(7);
       #(300);
-      top.rst_smp_n = 1;
+      release_smp_reset();
       monitor_on = 1;
       wait_cycles(40);
       deadline = top.smp_edges + 400;
@@ -485,8 +518,12 @@ package acq_bench_pkg;
         end else if (fix) begin
           g0 = fits[0];
           g0_known = 1;
-          $display("TIME is 0 in cycle %0d (T0 %0d)", g0, regs.t0);
+          $display("TIME is 0 in cycle %0d (T0 %0d), %0d cycles after the earliest", g0, regs.t0,
+                   g0 - g0_earliest);
           if (fits.size() > 1) $display("note: %0d alignments fit, the first is taken", fits.size());
+          if (g0 < g0_earliest)
+            miss($sformatf("TIME is 0 in cycle %0d, before lane 0 can have had sample 0 (cycle %0d)", g0,
+                           g0_earliest));
         end
         model = found;
       end else begin
@@ -527,12 +564,22 @@ package acq_bench_pkg;
                        what, found.cycle, earliest));
     endfunction
 
+    // The lanes act on the search's start strobe in an odd cycle, and that
+    // cycle takes the search's first sample, so the clk_smp edge after it is
+    // a clk_half edge (toa_phase inverts there).
+    function void check_search_start(search_model model, string what);
+      longint first = g0 + model.setup.t0;
+      if (g0_known && half_edge_known && ((first + 1) % 2 != half_edge_parity))
+        miss($sformatf("%s: TIME equals SEARCH_T0 in cycle %0d, an even cycle", what, first));
+    endfunction
+
     // Checks a finished search: registers, the model and the detection.
     task check_search(string what, toa_event_t found, bit detection, output search_model model,
                       output search_regs_t regs);
       read_search_regs(regs);
       model_search(regs, model, detection);
       check_search_regs(model, regs, what);
+      check_search_start(model, what);
       if (model.detected != detection)
         miss($sformatf("%s: the design %s, the model %s", what, detection ? "detected" : "did not detect",
                        model.detected ? "does" : "does not"));
@@ -643,6 +690,7 @@ package acq_bench_pkg;
     int    track_latency_max = 0;
     int    track_ambiguous = 0;
     int    track_exact = 0;
+    int    track_steps = 0;
     int    track_carries = 0;
     int    track_phase_carries = 0;
     real   track_error_max = 0.0;
@@ -726,6 +774,7 @@ package acq_bench_pkg;
         end
         if (apart > 1 || apart < -1)
           miss($sformatf("update %0d: tracked position more than one sample from the model", count));
+        if (seen.shift != current.shift) track_steps++;
         if (seen.offset != current.offset) track_carries++;
         if (seen.phase != current.phase) track_phase_carries++;
 
@@ -923,6 +972,8 @@ package acq_bench_pkg;
       int symbols = 8;
       int search_cycles;
       int readout_cycles;
+      longint low;
+      longint high;
       watchdog_us = 150;
       bring_up();
       configure(slot, 4, symbols, 3);
@@ -967,18 +1018,22 @@ package acq_bench_pkg;
                track_exact, track_ambiguous);
       $display("FIGURE track_latency %0d", track_latency_max);
       stop_and_check_idle(slot);
+
+      // TIME has carried into its upper half by now
+      read_time(low, high);
+      if (top.smp_edges - g0 < 65600) miss("the run ended before TIME passed 65536");
     endtask
 
     //--------------------------------------------------------------------------
     // track_late and track_early: drift across carries
     //--------------------------------------------------------------------------
-    task run_drift(int slot, int symbols, int shift, int rate, int updates,
+    task run_drift(int slot, int window, int symbols, int shift, int rate, int updates,
                    int min_carries, int min_phase_carries);
       search_model model;
       toa_event_t found;
       logic [31:0] value;
       bring_up();
-      configure(slot, 4, symbols, shift);
+      configure(slot, window, symbols, shift);
       set_loop(255, 255);
       reg_write(IRQ_ENABLE, 32'h3F);
       signal.add(train(slot, rate));
@@ -1000,12 +1055,12 @@ package acq_bench_pkg;
 
     task run_track_late();
       watchdog_us = 60;
-      run_drift(16, 2, 0, 26, 40, 3, 0);
+      run_drift(16, 3, 2, 0, 26, 40, 3, 0);
     endtask
 
     task run_track_early();
       watchdog_us = 60;
-      run_drift(8, 4, 7, -26, 56, 3, 1);
+      run_drift(8, 4, 4, 7, -26, 56, 3, 1);
     endtask
 
     //--------------------------------------------------------------------------
@@ -1236,7 +1291,7 @@ package acq_bench_pkg;
       // release in the middle of an hclk cycle and access at once
       @(posedge ahb.hclk);
       #(200);
-      top.rst_smp_n = 1;
+      release_smp_reset();
       #(300);
       first.push_back(xfer(LOOP, 1, 32'h0000_2211));
       first.push_back(xfer(THRESH));
@@ -1259,10 +1314,12 @@ package acq_bench_pkg;
       reg_read(STATUS, value);
       expect_equal("STATE after rst_smp_n", value[2:0], STATE_IDLE);
 
-      // and the design works again
+      // and the design works again, with WINDOW_M2 = 3 (a window of four)
       read_time(g0_low, g0_high);
       quiet_now();
       configure(16, 4, 2, 1);
+      config_value[9:8] = 2'd3;
+      reg_write(CONFIG, config_value);
       signal.add(train(16));
       reg_write(CTRL, START);
       finish_search("search after rst_smp_n", model, found);
@@ -1283,7 +1340,7 @@ package acq_bench_pkg;
       logic [31:0] values[$];
       watchdog_us = 40;
       bring_up();
-      configure(16, 4, 4, 2);
+      configure(16, 2, 4, 2);
       reg_write(IRQ_ENABLE, 32'h02);
       signal.add(train(16));
       reg_write(CTRL, START);
@@ -1358,6 +1415,32 @@ package acq_bench_pkg;
       expect_error(addr, 1, ~previous);
       reg_read(addr, current);
       if (addr != TIME) expect_equal({name, " after a refused write"}, current, previous);
+    endtask
+
+    // Searches without a pulse under AUTO_RESTART: each raises DONE, and
+    // SEARCH_T0 then moves on by at least one search.
+    task check_restarts(int slot, int restarts);
+      logic [31:0] t0_before;
+      logic [31:0] value;
+      longint deadline;
+      int seen = 0;
+      reg_read(SEARCH_T0, t0_before);
+      deadline = top.smp_edges + (restarts + 1) * (PHASES * slot + 1000);
+      while (seen < restarts && top.smp_edges < deadline) begin
+        reg_read(SEARCH_T0, value);
+        if (value != t0_before) begin
+          if (value < t0_before + PHASES * slot)
+            miss($sformatf("SEARCH_T0 moved from %0d to %0d, by less than a search", t0_before, value));
+          reg_read(IRQ_STATUS, value);
+          if (!value[IRQ_DONE]) miss("DONE is not raised before an automatic restart");
+          reg_write(IRQ_STATUS, 32'(1 << IRQ_DONE));
+          reg_read(SEARCH_T0, t0_before);
+          seen++;
+        end
+      end
+      if (seen < restarts)
+        miss($sformatf("%0d searches began under AUTO_RESTART, expected %0d", seen, restarts));
+      if (toa_events.size() != 0) miss("a detection without a pulse");
     endtask
 
     task run_ahb();
@@ -1491,6 +1574,14 @@ package acq_bench_pkg;
       expect_reg(IRQ_STATUS, 32'h00, "IRQ_STATUS after writing 1 to DONE", 32'h3F);
       expect_irq_port(0, "after DONE is cleared");
 
+      // with AUTO_RESTART a search without a detection is followed by another
+      reg_write(CTRL, AUTO_RESTART | START);
+      check_restarts(4, 2);
+      reg_write(CTRL, STOP);
+      wait_cycles(50);
+      expect_reg(STATUS, STATE_IDLE, "STATE after STOP of the restarting searches", 32'h7);
+      reg_write(IRQ_STATUS, 32'h3F);
+
       // fixes g0 for the searches below
       calibrate("calibration search");
 
@@ -1557,7 +1648,7 @@ package acq_bench_pkg;
       top.rst_smp_n = 0;
       wait_cycles(30);
       #(300);
-      top.rst_smp_n = 1;
+      release_smp_reset();
       reset_settings();
       wait_cycles(60);
       read_time(g0_low, g0_high);
@@ -1571,11 +1662,11 @@ package acq_bench_pkg;
       expect_equal({what, ": EBUF_RUN"}, values[2][15:8], 8'hFF);
     endtask
 
-    task expect_buffer_error(int lane, string what);
+    task expect_buffer_error(logic [7:0] lanes, string what);
       logic [31:0] values[$];
       wait_cycles(60);
       read_words('{EBUF_ERROR, IRQ_STATUS}, values);
-      expect_equal({what, ": EBUF_ERROR"}, values[0], 32'(1 << lane));
+      expect_equal({what, ": EBUF_ERROR"}, values[0], lanes);
       if (!values[1][IRQ_EBUF]) miss({what, ": IRQ_STATUS.EBUF_ERROR is not raised"});
       expect_irq_port(1, {what, " with EBUF_ERROR enabled"});
       reg_write(EBUF_ERROR, 32'hFF);
@@ -1584,6 +1675,23 @@ package acq_bench_pkg;
       expect_equal({what, ": EBUF_ERROR after W1C"}, values[0], 0);
       expect_equal({what, ": IRQ_STATUS.EBUF_ERROR after W1C"}, values[1][IRQ_EBUF], 0);
       expect_irq_port(0, {what, " after W1C"});
+    endtask
+
+    // Moves each lane's clock edge between 7 ps before and 7 ps after a
+    // clk_smp edge, every lane on its own pattern, and leaves them before it.
+    task nudge_edges(int cycles);
+      bit late[LANES] = '{default: 0};
+      for (int cycle = 0; cycle < cycles; cycle++) begin
+        @(posedge top.clk_smp);
+        for (int lane = 0; lane < LANES; lane++)
+          if ((cycle + 5 * lane) % (9 + 2 * lane) == 0) begin
+            late[lane] = !late[lane];
+            adc_drivers[lane].nudge_phase(late[lane] ? 7 : period - 7);
+          end
+      end
+      for (int lane = 0; lane < LANES; lane++)
+        if (late[lane]) adc_drivers[lane].nudge_phase(period - 7);
+      wait_cycles(4);
     endtask
 
     task run_ebuf();
@@ -1613,18 +1721,46 @@ package acq_bench_pkg;
       // one missing edge
       reg_write(IRQ_ENABLE, 32'(1 << IRQ_EBUF));
       adc_drivers[2].skip_pending = 1;
-      expect_buffer_error(2, "missing edge on lane 2");
+      expect_buffer_error(8'h04, "missing edge on lane 2");
       reset_smp_only();
       reg_write(IRQ_ENABLE, 32'(1 << IRQ_EBUF));
 
       // one extra edge; the buffer restarts on its own
       adc_drivers[5].extra_pending = 1;
-      expect_buffer_error(5, "extra edge on lane 5");
+      expect_buffer_error(8'h20, "extra edge on lane 5");
       deadline = top.smp_edges + 200;
       value = '0;
       while (value[15:8] != 8'hFF && top.smp_edges < deadline) reg_read(STATUS, value);
       if (value[15:8] != 8'hFF) miss("lane 5 did not restart after its error");
       calibrate("search after a buffer restart");
+
+      // Every edge 7 ps before a clk_smp edge, then moved across it and back
+      // during a search. Only the rising-edge copies of the write pointers
+      // see the moves, so no lane may report an error or lose a sample.
+      top.rst_smp_n = 0;
+      for (int lane = 0; lane < LANES; lane++) adc_drivers[lane].set_phase(period - 7);
+      wait_cycles(10);
+      reset_smp_only();
+      reg_write(IRQ_ENABLE, 32'(1 << IRQ_EBUF));
+      wait_cycles(300);
+      calibrate("search at 826 ps");
+      configure(16, 4, 2, 1);
+      signal.add(train(16));
+      reg_write(CTRL, START);
+      nudge_edges(PHASES * 16 * 2);
+      finish_search("search while the edges move", model, found);
+      quiet_now();
+      expect_buffers_clean("edges moved across a clk_smp edge");
+
+      // At 826 ps the rising-edge copy sees a slip one cycle before the
+      // falling-edge copy does. Lanes 0, 1, 3, 4 and 6 miss an edge, which
+      // only the distance check can see, and lane 7 gets an extra one.
+      foreach (adc_drivers[lane]) begin
+        if (lane inside {0, 1, 3, 4, 6}) adc_drivers[lane].skip_pending = 1;
+        if (lane == 7) adc_drivers[lane].extra_pending = 1;
+      end
+      expect_buffer_error(8'hDB, "slips at 826 ps");
+      reset_smp_only();
 
       // lane 6 one sample late, the others delayed by ALIGN
       segment = train(8);
@@ -1716,6 +1852,7 @@ package acq_bench_pkg;
       watchdog_us = 60;
       bring_up();
       configure(4, 4, 4, 2);
+      set_loop(255, 255);
       signal.add(train(4));
       reg_write(CTRL, TRACK_EN | START);
       finish_search("S = 4 search", model, found);
@@ -1729,8 +1866,8 @@ package acq_bench_pkg;
         end
       join
       check_track_regs(4);
-      $display("tracking: %0d symbols exact, %0d ambiguous, latency %0d", track_exact, track_ambiguous,
-               track_latency_max);
+      $display("tracking: %0d symbols exact, %0d ambiguous, %0d steps, %0d offset carries, latency %0d",
+               track_exact, track_ambiguous, track_steps, track_carries, track_latency_max);
       stop_and_check_idle(4);
 
       // HALF_M1 = 0 is taken as S = 4

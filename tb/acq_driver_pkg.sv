@@ -148,6 +148,11 @@ package acq_driver_pkg;
   // inside cycle c carries sample c + 4. The clock falls, and the next word is
   // set, at the next falling edge of clk_smp: the simulator evaluates then
   // anyway, and each lane adds a single time step per cycle.
+  //
+  // A phase change normally re-times the stream to the new edges. A nudge
+  // instead keeps the sample sequence going, as a few picoseconds of phase
+  // wander would: an edge moved across a clk_smp edge still carries the next
+  // sample, so renumber counts the cycles that the edges have moved by.
   class adc_driver;
     virtual acq_adc_if port;
     acq_signal signal;
@@ -159,7 +164,9 @@ package acq_driver_pkg;
     bit skip_pending;
     bit extra_pending;
     bit phase_pending;
+    bit phase_nudge;
     longint new_phase;
+    longint renumber = 0;
 
     function new(virtual acq_adc_if port, acq_signal signal, int lane, longint period,
                  longint first_smp_edge, longint phase);
@@ -183,11 +190,18 @@ package acq_driver_pkg;
     endfunction
 
     function logic [7:0] word_for(longint edge_time);
-      return signal.adc_word(lane, smp_edges_before(edge_time) + 4);
+      return signal.adc_word(lane, smp_edges_before(edge_time) + 4 - renumber);
     endfunction
 
     function void set_phase(longint phase);
       new_phase = phase;
+      phase_nudge = 0;
+      phase_pending = 1;
+    endfunction
+
+    function void nudge_phase(longint phase);
+      new_phase = phase;
+      phase_nudge = 1;
       phase_pending = 1;
     endfunction
 
@@ -223,6 +237,8 @@ package acq_driver_pkg;
           phase = new_phase;
           following = first_smp_edge + phase
                       + ((next_edge + period / 2 - first_smp_edge - phase) / period + 1) * period;
+          if (phase_nudge) renumber += smp_edges_before(following) - smp_edges_before(next_edge + period);
+          else renumber = 0;
         end else begin
           following = next_edge + period;
         end

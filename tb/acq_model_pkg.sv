@@ -248,8 +248,9 @@ package acq_model_pkg;
     return 2 * (half_m1 + 1);
   endfunction
 
+  // WINDOW_M2 = 3 is taken as 2, a window of four samples
   function automatic int config_window(logic [31:0] value);
-    return (value[9:8] == 2'd3) ? 2 : int'(value[9:8]) + 2;
+    return (value[9:8] == 2'd3) ? 4 : int'(value[9:8]) + 2;
   endfunction
 
   function automatic logic [31:0] config_word(int slot, int window, int symbols, int shift);
