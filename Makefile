@@ -176,7 +176,7 @@ equiv-lane: place-lane
 
 # Sign-off checks
 
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants
 EARLY_TOP ?= synth
 
 bench: bench-lane bench-top
