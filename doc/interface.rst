@@ -66,6 +66,11 @@ While ``rst_smp_n`` is active:
   an access that is waiting for the clk_half side when ``rst_smp_n`` asserts
   also ends with ERROR.
 
+The write side of a lane is reset synchronously in its ADC clock domain, so
+every ``clk_adc`` must give at least three edges while ``rst_smp_n`` is active.
+An ADC clock that stops during the reset leaves its write pointer where it was,
+and that lane reports a buffer error after the reset.
+
 While ``hresetn`` is active (from the first ``hclk`` edge at which it is low),
 ``hreadyout`` is 1 and ``hresp`` is OKAY, no transfer is accepted, and the datapath keeps its configuration and finishes its current
 operation. A transfer whose address phase is in the first ``hclk`` cycle after
@@ -314,7 +319,7 @@ Search
 
 A search starts with ``ctl_start`` in search mode. Its first sample is
 ``T0 = SEARCH_T0``, and position ``q`` of the search is sample ``T0 + q`` of the
-shifted stream. Symbol ``n`` (0 to N-1) is 31 slots, and slot ``c`` of it begins
+shifted stream. The cycle in which ``TIME`` equals ``T0`` is an odd cycle. Symbol ``n`` (0 to N-1) is 31 slots, and slot ``c`` of it begins
 at position ``(31n + c)*S``. The window at offset ``o`` of that slot begins at
 position ``(31n + c)*S + 2o``. The correlation of hypothesis (p, o) is
 
@@ -491,8 +496,8 @@ several cycles of each data phase.
      - CONFIG
      - RW, idle only
      - 0x0407021F
-     - 4:0 HALF_M1 (S/2 - 1, 0 taken as 1), 9:8 WINDOW_M2, 20:16 SYMBOLS_M1,
-       26:24 SHIFT
+     - 4:0 HALF_M1 (S/2 - 1, 0 taken as 1), 9:8 WINDOW_M2 (L - 2, 3 taken as
+       2), 20:16 SYMBOLS_M1, 26:24 SHIFT
    * - 0x180C
      - CODE0
      - RW, idle only
