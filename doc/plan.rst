@@ -405,7 +405,7 @@ Clocks
      - 833 ps
      - 25 and 10 ps
    * - clk_half
-     - divider in ``top_clocks``
+     - clock gate in ``top_clocks``
      - 1666 ps
      - 50 and 10 ps
    * - clk_adc0 to clk_adc7
@@ -449,8 +449,17 @@ the clk_smp budget between the levels as follows:
 The 280 ps already counts the latest branch, and a late far branch cannot push
 the sum past 595 ps. The 15 ps left covers the difference between the lane's
 latency in its own run and in place, where its pin sees the slew of the top's
-branch. clk_half starts at the divider near the clock root and only has to reach
-the strip. Its larger budget leaves room for the divider.
+branch. clk_half starts at its clock gate near the clock root and only has to
+reach the strip. Its larger budget leaves room for the gate.
+
+clk_half is made by a clock gate on clk_smp whose enable is a divider flop that
+toggles every cycle, and the generated clock is defined on the scan multiplexer
+after the gate (``-edges {1 2 5}`` of clk_smp). A flop-divided clock would have
+been simpler for the tree, but in zero-delay simulation its registers take the
+new value of a clk_smp register launched at the same edge, so simulation would
+capture the lane stream one clk_half cycle earlier than silicon. The gate keeps
+every clk_half edge a clk_smp edge in both. The price is a 25% duty cycle, which
+no clk_half register or memory minds.
 
 Within a lane the register leaves lie within 20 ps of each other, and the
 macros' clock pins are taken from taps 40 to 60 ps ahead of them at SS (about 25
@@ -495,7 +504,7 @@ asynchronous clear. The flops of the synchronizers keep theirs and stay off the
 scan chains. The lane receives the clk_smp reset already synchronized and takes
 it again into its ADC clock.
 
-The divider keeps running for four clk_smp edges after ``rst_smp_n`` asserts,
+The gate's divider keeps running for four clk_smp edges after ``rst_smp_n`` asserts,
 which lets each clk_half register see its reset on two clk_half edges. clk_half
 is then held low until release. It restarts from a known phase.
 
