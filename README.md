@@ -50,7 +50,9 @@ sign-off command's lock, design, bench and mutants checks on both levels,
 synthesis and placement of the lane with its placed checks (unconstrained
 endpoints, constraints that match nothing, illegal macros, unconnected
 supplies), equivalence of the placed lane with its RTL, the early sign-off of
-both levels, and the floorplan and scan check with its negative test.
+both levels, and the floorplan and scan check with its negative test. A CI run
+takes about 26 minutes on 15 cores, most of it in the two mutants checks
+(about 7 and 13 minutes), which is over the 20 minutes aimed at.
 
 Other targets: `make place-top` (both levels to placement), `make
 abstract-lane` (the lane's LEF and Liberty per corner), `make signoff` (the
