@@ -51,7 +51,7 @@
     ],
     "inc": [],
     "instance": "dut.u_lane0",
-    "seconds": 40,
+    "seconds": 21,
     "plusargs": [
       "+test=workload",
       "+test=track_late",
@@ -63,7 +63,8 @@
       "+test=ahb",
       "+test=ebuf",
       "+test=loss",
-      "+test=slot4"
+      "+test=slot4",
+      "+test=track_wrap"
     ]
   },
   "spec": "doc/plan.rst",

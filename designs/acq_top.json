@@ -59,7 +59,7 @@
       "tb/acq_tb.sv"
     ],
     "inc": [],
-    "seconds": 40,
+    "seconds": 21,
     "plusargs": [
       "+test=workload",
       "+test=track_late",
@@ -71,7 +71,8 @@
       "+test=ahb",
       "+test=ebuf",
       "+test=loss",
-      "+test=slot4"
+      "+test=slot4",
+      "+test=track_wrap"
     ]
   },
   "spec": "doc/plan.rst",

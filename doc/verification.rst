@@ -34,7 +34,7 @@ Files
        generate clk_smp and hclk.
 
 The bench check of the sign-off command builds the bench with Verilator and
-runs all eleven runs, which take about 20 seconds of simulation together. A run
+runs all twelve runs, which take about 20 seconds of simulation together. A run
 can be repeated by hand with the RTL files of ``designs/acq_top.json``, then the
 bench files in the order given there, and ``+test=NAME +period_ns=0.833``. The
 simulators that the team uses are listed in ``tools/README.rst``.
@@ -295,6 +295,24 @@ Runs
        the noise causes at this gain, ``HALF_M1 = 0`` taken as ``S = 4``,
        and the ``S = 6`` profile, whose last readout word carries one
        hypothesis.
+   * - ``track_wrap``
+     - ``S = 4``, ``N = 4``, KP = KI = 255, LOSS_COUNT 0, LOSS_LEVEL 700,
+       TRACK_EN without AUTO_RESTART. A search with the peak placed at
+       (30, 1), index ``M - 1``, and shift 0 is tracked while the bench
+       moves the pulse train after every update, so that it starts two
+       samples after the prompt window. Then the pulses stop. Last, a search
+       with the peak at (0, 0) and shift 7 is tracked with the pulse train
+       two samples before the prompt window.
+     - PEAK_RIGHT and ``toa_late`` of the first search are the energy of
+       index 0. Every symbol gives the loop the same sign, so ``pos`` and
+       later ``freq`` saturate, at 32767 in the first run of tracking and at
+       -32768 in the second. The common checks hold every update to the
+       filter with its saturation, and LOOP_STATE shows ``freq`` at its
+       limit. The first step of each run carries across the end of the time
+       axis (index ``M - 1`` to 0, then 0 to ``M - 1``), and each run goes
+       once round the axis, with at least 31 phase carries. The first symbol
+       below LOSS_LEVEL raises LOST and ends tracking, STATE returns to idle,
+       and no update follows.
 
 Figures
 -------
@@ -364,12 +382,18 @@ Review findings and special cases
    * - Lanes a sample apart at ordinary ADC phases (ALIGN)
      - ``ebuf``.
    * - ``toa_index`` following the tracked position
-     - ``workload``, ``track_late``, ``track_early``, ``slot4``, ``loss``.
+     - ``workload``, ``track_late``, ``track_early``, ``slot4``, ``loss``,
+       ``track_wrap``.
+   * - Neighbours and tracking across index ``M - 1`` and 0
+     - ``track_wrap``.
+   * - Saturation of the loop filter, LOSS_COUNT = 0, LOST without
+       AUTO_RESTART
+     - ``track_wrap``.
 
 Mutants
 -------
 
-The mutant check of the sign-off command runs the eleven runs once for each
+The mutant check of the sign-off command runs the twelve runs once for each
 mutant, at both levels. At the lane level the mutants go into ``u_lane0``
 alone. Most mutants change a sum, a count or a state that the checks above see
 at once. These parts of the runs are there for the others:
@@ -441,6 +465,39 @@ that the specification defines:
        so at a slip the rising-edge copy has already moved when the
        falling-edge copy moves.
 
+Coverage
+--------
+
+The coverage check of the sign-off command counts the RTL lines and branches
+that the twelve runs reach together. At the lane level it counts ``u_lane0``
+alone. The sign-off configurations exclude two pieces of code that no input
+can reach, each with its reason. The first is the saturation of a lane's
+magnitude, because an accumulator word stays within 31,744 in I and in Q. The
+second is the top's count of losses held at 15, because the fifteenth loss in
+a row ends tracking for every LOSS_COUNT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Not reached
+   * - ``acq_lane``
+     - 100% (417 of 417)
+     - 99.4% (167 of 168)
+     - A tap read that returns the zero word
+   * - ``acq_top``
+     - 100% (1367 of 1367)
+     - 99.8% (533 of 534)
+     - The same branch in the lanes
+
+The lane returns a zero word for a tap of phase 31, of an offset beyond
+``S/2 - 1`` or during a search, as its interface defines. The top asks only
+for taps around a peak, and its last tap request reaches the lanes a clk_half
+cycle before the start of a new search, so no run of this bench can make such
+a request.
+
 Limits
 ------
 
@@ -457,7 +514,6 @@ Limits
   cannot be timed from the ports and are not tested.
 - Tracking symbols in which a carry moves a window's start back behind the
   current cycle are compared to within one sample of the model only.
-- ``LOSS_COUNT = 0`` is not exercised.
 - The two-pass model of 8 hypotheses per cycle has not yet met an RTL built
   that way, since ``HYP_PER_CYCLE`` is 16.
 - Scan is not exercised by this bench.

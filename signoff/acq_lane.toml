@@ -115,3 +115,10 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the registered sample reset, taken again into the ADC clock"
+
+# Coverage
+
+[[coverage.exclude]]
+module = "lane_magnitude"
+text = ["total[16] ? 16'hFFFF"]
+reason = "an accumulator word reaches at most 31 chips x 32 symbols x 32 = 31,744 in I and in Q, so |I| + |Q| stays below 65,536 and the saturation never acts"

@@ -160,3 +160,15 @@ scheme = "other"
 from = ["scan_lockup_*"]
 to = ["scan_out"]
 reason = "a chain that ends in the hclk domain leaves through its lockup latch, read only while shifting"
+
+# Coverage
+
+[[coverage.exclude]]
+module = "lane_magnitude"
+text = ["total[16] ? 16'hFFFF"]
+reason = "an accumulator word reaches at most 31 chips x 32 symbols x 32 = 31,744 in I and in Q, so |I| + |Q| stays below 65,536 and the saturation never acts"
+
+[[coverage.exclude]]
+module = "top_loop"
+text = ["(loss_run == 4'd15) ? loss_run"]
+reason = "the fifteenth loss in a row meets every LOSS_COUNT and ends tracking, so no loss is ever counted on top of 15"

@@ -695,6 +695,8 @@ package acq_bench_pkg;
     int    track_phase_carries = 0;
     real   track_error_max = 0.0;
     bit    tracking_done = 0;
+    bit    pulse_follows = 0;
+    int    pulse_distance = 0;
     loop_model track_loop;
 
     function position_t position_from(int index, int shift, int slot);
@@ -787,6 +789,11 @@ package acq_bench_pkg;
           if (error > lock_bound || error < -lock_bound)
             miss($sformatf("update %0d: pulse %.2f samples from the tracked position", count, error));
         end
+
+        // the pulse keeps its distance from the prompt window when asked to
+        if (pulse_follows && position_samples(seen, slot) != position_samples(current, slot))
+          signal.add(pulse_segment(future_sample(), slot,
+                                   g0 + model.setup.t0 + position_samples(seen, slot) + pulse_distance));
 
         previous = current;
         current = seen;
@@ -1886,6 +1893,109 @@ package acq_bench_pkg;
       compare_profile(model, 3, "S = 6");
     endtask
 
+    //--------------------------------------------------------------------------
+    // track_wrap: the ends of the time axis, loop saturation, LOST to idle
+    //--------------------------------------------------------------------------
+
+    // Ends the tracking that runs alongside once the loop's frequency has
+    // reached its limit, or after 200 symbols.
+    task watch_frequency(int limit, int slot);
+      for (int symbol = 0; symbol < 200; symbol++) begin
+        wait_cycles(PHASES * slot);
+        if (track_loop != null && track_loop.freq == limit) break;
+      end
+      if (track_loop == null || track_loop.freq != limit)
+        miss($sformatf("the loop frequency did not reach %0d", limit));
+      tracking_done = 1;
+    endtask
+
+    // A search with its peak placed at (phase, offset), then tracking with the
+    // pulse held `distance` samples from the prompt window, so that the loop
+    // always sees the same sign and winds up to its limit.
+    task wind_up(int phase, int offset, int shift, int distance, int limit, string what);
+      search_model model;
+      search_regs_t regs;
+      toa_event_t found;
+      position_t start;
+      longint t0;
+      bit ok;
+      configure(4, 4, 4, shift);
+      start_placed_search(TRACK_EN, phase, offset, t0);
+      wait_toa(2 * PHASES * 4 * 4 + 2000, found, ok);
+      if (!ok) begin
+        miss({what, ": no detection"});
+        finish_bench();
+      end
+      start = position_from(found.index, found.shift, 4);
+      signal.add(pulse_segment(future_sample(), 4, g0 + t0 + position_samples(start, 4) + distance));
+      check_search(what, found, 1, model, regs);
+      expect_equal({what, " peak"}, model.peak, 2 * phase + offset);
+      if (model.peak == model.indices - 1 && model.right_energy != model.energy[0][0])
+        miss("model: the right neighbour of index M - 1 is not index 0");
+      if (model.peak == 0 && model.left_energy != model.energy[PHASES - 1][1])
+        miss("model: the left neighbour of index 0 is not index M - 1");
+      if (model.left_energy == 0 || model.right_energy == 0) miss({what, ": a neighbour has no energy"});
+
+      track_loop = null;
+      track_carries = 0;
+      track_phase_carries = 0;
+      pulse_follows = 1;
+      pulse_distance = distance;
+      tracking_done = 0;
+      fork
+        follow_tracking(model, 1, 1000, 0.0, 1);
+        watch_frequency(limit, 4);
+      join
+      pulse_follows = 0;
+      check_track_regs(4);
+      $display("%s: loop frequency %0d, %0d offset carries, %0d phase carries, latency %0d", what,
+               track_loop.freq, track_carries, track_phase_carries, track_latency_max);
+      if (track_phase_carries < PHASES)
+        miss($sformatf("%s: %0d phase carries, fewer than one turn of the time axis", what, track_phase_carries));
+    endtask
+
+    task run_track_wrap();
+      toa_event_t found;
+      logic [31:0] value;
+      int level = 700;
+      int updates = 0;
+      bit ok;
+      watchdog_us = 60;
+      bring_up();
+      set_loop(255, 255);
+      set_thresh(32'h0000_8030);
+      reg_write(LOSS_LEVEL, level);
+      reg_write(IRQ_ENABLE, 32'(1 << IRQ_LOST));
+
+      // peak at index M - 1, whose right neighbour is index 0; the pulse then
+      // stays two samples late, and the first step carries into phase 0
+      calibrate("calibration search");
+      wind_up(30, 1, 0, 2, 32767, "late pulse");
+
+      // LOSS_COUNT = 0 counts as 1: one lost symbol ends tracking, and
+      // without AUTO_RESTART the sequencer goes idle
+      quiet_now();
+      do begin
+        wait_toa(PHASES * 4 + 200, found, ok);
+        if (!ok) break;
+        updates++;
+      end while (found.energy >= level && updates < 4);
+      if (!ok || found.energy >= level) miss("no symbol fell below LOSS_LEVEL");
+      wait_cycles(3 * PHASES * 4);
+      if (toa_events.size() != 0) miss("tracking went on after a lost symbol with LOSS_COUNT = 0");
+      reg_read(IRQ_STATUS, value);
+      if (!value[IRQ_LOST]) miss("LOST is not raised");
+      expect_irq_port(1, "with LOST raised and enabled");
+      reg_read(STATUS, value);
+      expect_equal("STATE after LOST without AUTO_RESTART", value[2:0], STATE_IDLE);
+      clear_irqs();
+
+      // peak at index 0 with shift 7; the pulse stays two samples early, and
+      // the first step carries back into phase 30
+      wind_up(0, 0, 7, -2, -32768, "early pulse");
+      stop_and_check_idle(4);
+    endtask
+
 
 
 
@@ -1943,6 +2053,7 @@ package acq_bench_pkg;
         "ebuf": run_ebuf();
         "loss": run_loss();
         "slot4": run_slot4();
+        "track_wrap": run_track_wrap();
         default: miss({"unknown run ", test_name});
       endcase
       finish_bench();

@@ -12,6 +12,7 @@
 //   "+test=ebuf"
 //   "+test=loss"
 //   "+test=slot4"
+//   "+test=track_wrap"
 // +test=model checks the reference model alone and is not one of the runs.
 module acq_tb;
 
