@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
   }
 }
 set per_column [expr {[llength $memories] / 2}]
-set column_height [expr {$per_column * [microns [[[lindex $memories 0] getMaster] getHeight]]}]
+set column_height [expr {$per_column * ([microns [[[lindex $memories 0] getMaster] getHeight]] + $memory_stack_gap)}]
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
 set core_height [expr {$column_height + $south_band + $north_band}]
@@ -55,8 +55,10 @@ set memory_width [microns [[[lindex $memories 0] getMaster] getWidth]]
 set west_x [snap $core_x0 $macro_grid up]
 set east_x [snap [expr {$core_x1 - $memory_width}] $macro_grid down]
 set column_y [expr {$core_y0 + $south_band}]
-place_macro_column [lrange $memories 0 [expr {$per_column - 1}]] $west_x $column_y MY $macro_grid
-place_macro_column [lrange $memories $per_column end] $east_x $column_y R0 $macro_grid
+place_macro_column [lrange $memories 0 [expr {$per_column - 1}]] $west_x $column_y MY $macro_grid \
+  $memory_stack_gap
+place_macro_column [lrange $memories $per_column end] $east_x $column_y R0 $macro_grid \
+  $memory_stack_gap
 
 # Taps. Rows stop short of the memories by the halo, and no row piece is
 # left between a memory and the core edge. Row ends are snapped to the site

@@ -15,9 +15,12 @@ set build_dir $::env(BUILD_DIR)
 file mkdir $build_dir/reports
 set_thread_count $::env(THREADS)
 
-set corner SS
-if {[info exists ::env(CORNER)]} {
-  set corner $::env(CORNER)
+# A stage may name several corners before it sources this file.
+if {![info exists corner]} {
+  set corner SS
+  if {[info exists ::env(CORNER)]} {
+    set corner $::env(CORNER)
+  }
 }
 read_kit $corner fakeregfile_64x64
 
@@ -29,6 +32,8 @@ set south_band 2.16
 set north_band 11.88
 set memory_master fakeregfile_64x64
 set macro_grid 0.048
+# Stacked memories keep their M4 edge shapes a spacing apart.
+set memory_stack_gap 0.08
 set row_halo_x 1.08
 set row_halo_y 0.54
 set tap_master TAPCELL_ASAP7_75t_R
@@ -61,3 +66,25 @@ set clock_layers M4-M6
 set place_density 0.60
 set port_buffer BUFx2_ASAP7_75t_R
 set placed_setup_share 0.05
+
+# clock tree
+# LVT buffers keep the insertion short. The memories' clock pins are built
+# ahead of the registers, so that their read data leaves earlier in the cycle.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 25
+set memory_clock_lead 60
+set adc_clock_delay 100
+set hold_margin 5
+set repair_corners {SS FF}
+set report_corners {SS TT FF}
+
+# routing and finish
+# Each threshold flavour needs fillers of its own implant.
+set filler_masters {}
+foreach flavour {R L SL} {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${size}_ASAP7_75t_$flavour
+  }
+}

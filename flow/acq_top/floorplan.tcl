@@ -143,7 +143,9 @@ add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
-define_pdn_grid -name lanes -macro -cells $lane_master -voltage_domains CORE
+# The strip's M5 and M6 straps keep clear of the lanes' edge shapes and side pins.
+define_pdn_grid -name lanes -macro -cells $lane_master -voltage_domains CORE \
+  -halo $lane_grid_halo
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name memories -macro -cells $memory_masters -voltage_domains CORE \
   -halo [list $row_halo_x $row_halo_y]

@@ -15,9 +15,12 @@ set build_dir $::env(BUILD_DIR)
 file mkdir $build_dir/reports
 set_thread_count $::env(THREADS)
 
-set corner SS
-if {[info exists ::env(CORNER)]} {
-  set corner $::env(CORNER)
+# A stage may name several corners before it sources this file.
+if {![info exists corner]} {
+  set corner SS
+  if {[info exists ::env(CORNER)]} {
+    set corner $::env(CORNER)
+  }
 }
 
 # The lane comes as its abstract: the LEF and the timing view of this corner.
@@ -26,8 +29,8 @@ if {[info exists ::env(LANE_ABSTRACT)]} {
 } else {
   set lane_abstract [file dirname $build_dir]/acq_lane/abstract
 }
-set lane_views [list $lane_abstract/acq_lane.lef $lane_abstract/acq_lane_$corner.lib]
-foreach file $lane_views {
+set lane_views [list $lane_abstract/acq_lane.lef $lane_abstract/acq_lane_%s.lib]
+foreach file [list $lane_abstract/acq_lane.lef {*}[lmap one $corner {format $lane_abstract/acq_lane_%s.lib $one}]] {
   if {![file exists $file]} {
     error "lane view $file is missing: run the lane's abstract stage first"
   }
@@ -57,6 +60,7 @@ set hold_strip_density 30
 
 # power grid
 set rail_width 0.018
+set lane_grid_halo {1.0 0.5 1.0 0.5}
 set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 4.32
@@ -86,3 +90,25 @@ set clock_layers M4-M7
 set place_density 0.60
 set port_buffer BUFx2_ASAP7_75t_R
 set placed_setup_share 0.05
+
+# clock tree
+# The lanes' views carry their own insertion, so the tree reaches their pins
+# earlier than the strip's registers. It leaves the lanes' register leaves
+# about 40 ps after the strip's at SS (run r05), which is the lead that the
+# capture flops need for hold on the stream, so they get no extra lead.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_max_skew 25
+set capture_clock_lead 0
+set hold_margin 5
+set report_corners {SS TT FF}
+
+# routing and finish
+# Each threshold flavour needs fillers of its own implant.
+set filler_masters {}
+foreach flavour {R L SL} {
+  foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_masters ${size}_ASAP7_75t_$flavour
+  }
+}

@@ -29,9 +29,10 @@ proc kit_liberty_files {corner} {
   return $files
 }
 
-# Macros whose views live beside the cells take only their name; a block's
-# own views come as a list of LEF and Liberty paths.
-proc read_kit {corner macros {block_views {}}} {
+# Macros whose views live beside the cells take only their name. A block's
+# own views come as a LEF and a Liberty path in which %s stands for the corner.
+# With several corners each gets its own libraries.
+proc read_kit {corners macros {block_views {}}} {
   global kit_dir kit_flavours
   read_lef $kit_dir/lef/asap7_tech_1x_201209.lef
   foreach flavour $kit_flavours {
@@ -43,14 +44,24 @@ proc read_kit {corner macros {block_views {}}} {
   foreach {lef lib} $block_views {
     read_lef $lef
   }
-  foreach file [kit_liberty_files $corner] {
-    read_liberty $file
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach macro $macros {
-    read_liberty $kit_dir/lib/NLDM/$macro.lib
-  }
-  foreach {lef lib} $block_views {
-    read_liberty $lib
+  foreach corner $corners {
+    set files [kit_liberty_files $corner]
+    foreach macro $macros {
+      lappend files $kit_dir/lib/NLDM/$macro.lib
+    }
+    foreach {lef lib} $block_views {
+      lappend files [format $lib $corner]
+    }
+    foreach file $files {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $file
+      } else {
+        read_liberty $file
+      }
+    }
   }
 }
 

@@ -20,16 +20,16 @@ proc snap {value grid direction} {
   expr {$steps * $grid}
 }
 
-# Stacks macros upwards from y, abutting, with their lower left corner at x.
+# Stacks macros upwards from y, gap apart, with their lower left corner at x.
 # Every corner lies on the grid (microns) so that M4 pins meet their tracks.
-proc place_macro_column {insts x y orientation grid} {
+proc place_macro_column {insts x y orientation grid {gap 0}} {
   foreach inst $insts {
     set height [microns [[$inst getMaster] getHeight]]
     set at_y [snap $y $grid up]
     place_macro -macro_name [$inst getName] -location [list $x $at_y] \
       -orientation $orientation -exact
     $inst setPlacementStatus FIRM
-    set y [expr {$at_y + $height}]
+    set y [expr {$at_y + $height + $gap}]
   }
   return $y
 }

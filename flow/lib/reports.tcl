@@ -39,7 +39,8 @@ proc report_stage_summary {file stage share} {
     set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP_PRE ENDCAP_POST}} {
+    } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER ENDCAP_PRE ENDCAP_POST}
+              && ![string match DECAP* [$master getName]] && ![string match FILLER* [$master getName]]} {
       incr cells
       set cell_area [expr {$cell_area + $area}]
     }
@@ -56,4 +57,52 @@ proc report_stage_summary {file stage share} {
   puts -nonewline [read $handle]
   close $handle
   return $missed
+}
+
+# Clock arrival at register leaves and at the given pins, per clock and corner
+proc report_clock_latency_summary {file pins} {
+  set out [open $file w]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
+    foreach clock [all_clocks] {
+      set times {}
+      foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[[[ord::get_db] findMaster [get_property [$pin instance] ref_name]] isBlock]} {
+          continue
+        }
+        set arrival [pin_clock_arrival $pin $clock $corner]
+        if {$arrival ne ""} {
+          lappend times $arrival
+        }
+      }
+      if {![llength $times]} {
+        continue
+      }
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      puts $out [format "%-4s %-10s leaves %5d  min %6.1f  mean %6.1f  max %6.1f" $corner \
+        [get_name $clock] [llength $times] [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
+      foreach pin $pins {
+        set arrival [pin_clock_arrival $pin $clock $corner]
+        if {$arrival ne ""} {
+          puts $out [format "%-4s %-10s   %-40s %6.1f  ahead %6.1f" $corner [get_name $clock] \
+            [get_full_name $pin] $arrival [expr {$mean - $arrival}]]
+        }
+      }
+    }
+  }
+  close $out
+}
+
+# Late rising arrival of a clock at a pin, in ps, or empty
+proc pin_clock_arrival {pin clock corner} {
+  set head "([get_name $clock] ^) r "
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  set at [string first $head $text]
+  if {$at < 0} {
+    return ""
+  }
+  if {[scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    return ""
+  }
+  expr {($early + $late) / 2}
 }

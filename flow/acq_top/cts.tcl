@@ -1,0 +1,61 @@
+# Top clock tree: clk_smp to the lanes and the strip, clk_half behind its
+# gate, hclk, then setup and hold repair at SS and FF
+
+set corner {SS FF}
+source flow/acq_top/setup.tcl
+
+read_db $build_dir/2_place.odb
+read_sdc $::env(SDC)
+kit_wire_values
+set_wire_rc -clock -layer $clock_wire_layer
+kit_dont_use
+
+# Capture flops of the lane stream
+set capture_clocks {}
+foreach pin [all_registers -clock_pins] {
+  if {[string match u_capture/* [get_full_name $pin]]} {
+    lappend capture_clocks $pin
+  }
+}
+if {![llength $capture_clocks]} {
+  error "cts: no capture flops found under u_capture"
+}
+if {$capture_clock_lead > 0} {
+  set_clock_latency -$capture_clock_lead $capture_clocks
+}
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew -latency_as_skew
+set_propagated_clock [all_clocks]
+
+# Port budgets now count from the tree's mean arrival.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+
+# Hold, with the delay cells free
+kit_dont_use free
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+# Reports
+set reports $build_dir/reports
+estimate_parasitics -placement
+report_clock_skew > $reports/3_cts_skew.rpt
+report_clock_skew -hold >> $reports/3_cts_skew.rpt
+set lane_clocks [get_pins u_lane*/clk_smp]
+report_clock_latency_summary $reports/3_cts_latency.rpt [concat $lane_clocks [lrange $capture_clocks 0 7]]
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {capacitance slew fanout} > $reports/3_cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/3_cts_hold.rpt
+report_check_types -violators -max_slew -max_capacitance -max_fanout > $reports/3_cts_limits.rpt
+report_cell_usage > $reports/3_cts_cells.rpt
+report_stage_summary $reports/3_cts_summary.rpt cts $placed_setup_share
+
+write_db $build_dir/3_cts.odb
