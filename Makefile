@@ -75,12 +75,15 @@ endef
 
 require = @test -n "$(strip $(2))" || { echo "$(1) is not set: check the design description"; exit 1; }
 
-.PHONY: all synth-lane synth-top floorplan-lane place-lane abstract-lane floorplan-top place-top \
+.PHONY: all synth-lane synth-top floorplan-lane place-lane cts-lane route-lane final-lane abstract-lane cts-top route-top final-top floorplan-top place-top \
 	equiv-lane early-lane early-top bench bench-lane bench-top check-floorplan \
 	check-floorplan-lane check-floorplan-top check-floorplan-top-placed check-floorplan-negative signoff \
+	check-scan check-scan-lane check-scan-top check-scan-negative check-reset check-reset-negative \
+	report-clocks-lane report-clocks-top report-hold-lane report-hold-top report-vt check-reports-negative \
+	flat-timing check-flat-negative \
 	check-tools ci clean
 
-all: place-top
+all: final-top
 
 # Synthesis
 
@@ -128,11 +131,42 @@ place-lane: floorplan-lane
 	&& $(lane_env) ODB=$(LANE_DIR)/2_place.odb $(call run_placed_check,$(LANE_DIR)/reports/2_place_checks.json),\
 	$(LANE_DIR)/2_place.odb $(LANE_DIR)/2_place.def $(LANE_DIR)/2_place.v,$(LANE_DIR)/logs/place.log)
 
+cts-lane: place-lane
+	$(call by_content,$(LANE_DIR)/stamps/cts,$(LANE_DIR)/2_place.odb $(LANE_SDC) $(LANE_CONSTRAINTS) $(LANE_FLOW),\
+	$(tool_versions),\
+	$(lane_env) $(call run_layout,flow/$(LANE)/cts.tcl),\
+	$(LANE_DIR)/3_cts.odb,$(LANE_DIR)/logs/cts.log)
+
+route-lane: cts-lane
+	$(call by_content,$(LANE_DIR)/stamps/route,$(LANE_DIR)/3_cts.odb $(LANE_SDC) $(LANE_CONSTRAINTS) $(LANE_FLOW),\
+	$(tool_versions),\
+	$(lane_env) $(call run_layout,flow/$(LANE)/route.tcl),\
+	$(LANE_DIR)/4_route.odb,$(LANE_DIR)/logs/route.log)
+
+# Hand-off views of a routed level: DEF, netlist and GDS with every cell's layout
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_LEFS := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+KIT_GDS := $(foreach flavour,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+LANE_MACRO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(addsuffix .lef,$(LANE_MACROS)))
+TOP_MACRO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(addsuffix .lef,$(TOP_MACROS)))
+# The kit's memories have no layout.
+EMPTY_CELLS := fake.*
+
+final-lane: route-lane
+	$(call by_content,$(LANE_DIR)/stamps/final,$(LANE_DIR)/4_route.odb scripts/merge_gds.py,\
+	$(tool_versions) $(KIT_GDS),\
+	mkdir -p $(LANE_DIR)/final \
+	&& env ODB=$(LANE_DIR)/4_route.odb DEF=$(LANE_DIR)/final/$(LANE).def VERILOG=$(LANE_DIR)/final/$(LANE).v $(run_export) \
+	&& $(PYTHON) scripts/merge_gds.py --def $(LANE_DIR)/final/$(LANE).def --out $(LANE_DIR)/final/$(LANE).gds \
+	  --lef $(KIT_LEFS) $(LANE_MACRO_LEFS) --gds $(KIT_GDS) --empty '$(EMPTY_CELLS)',\
+	$(LANE_DIR)/final/$(LANE).def $(LANE_DIR)/final/$(LANE).v $(LANE_DIR)/final/$(LANE).gds,$(LANE_DIR)/logs/final.log)
+
 # One session a corner, because a view written with several corners loaded takes
 # the slow corner's clock-to-output. The abstract reads the latest saved stage.
 LANE_CORNERS := SS TT FF
 
-abstract-lane: place-lane
+abstract-lane: route-lane
 	$(call by_content,$(LANE_DIR)/stamps/abstract,$(wildcard $(LANE_DIR)/[2-5]_*.odb) $(LANE_SDC) \
 	$(LANE_CONSTRAINTS) $(LANE_FLOW),\
 	$(tool_versions) $(LANE_CORNERS),\
@@ -157,6 +191,30 @@ place-top: floorplan-top
 	&& env ODB=$(TOP_DIR)/2_place.odb VERILOG=$(TOP_DIR)/2_place.v $(run_export) \
 	&& $(top_env) ODB=$(TOP_DIR)/2_place.odb $(call run_placed_check,$(TOP_DIR)/reports/2_place_checks.json),\
 	$(TOP_DIR)/2_place.odb $(TOP_DIR)/2_place.def $(TOP_DIR)/2_place.v,$(TOP_DIR)/logs/place.log)
+
+cts-top: place-top
+	$(call by_content,$(TOP_DIR)/stamps/cts,$(TOP_DIR)/2_place.odb $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_FLOW),\
+	$(tool_versions),\
+	$(top_env) $(call run_layout,flow/$(TOP)/cts.tcl),\
+	$(TOP_DIR)/3_cts.odb,$(TOP_DIR)/logs/cts.log)
+
+route-top: cts-top
+	$(call by_content,$(TOP_DIR)/stamps/route,$(TOP_DIR)/3_cts.odb $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_FLOW),\
+	$(tool_versions),\
+	$(top_env) $(call run_layout,flow/$(TOP)/route.tcl),\
+	$(TOP_DIR)/4_route.odb,$(TOP_DIR)/logs/route.log)
+
+# The lane's own GDS goes in whole, beside the kit's cells.
+final-top: route-top final-lane
+	$(call by_content,$(TOP_DIR)/stamps/final,$(TOP_DIR)/4_route.odb $(LANE_DIR)/final/$(LANE).gds \
+	$(LANE_DIR)/abstract/$(LANE).lef scripts/merge_gds.py,\
+	$(tool_versions) $(KIT_GDS),\
+	mkdir -p $(TOP_DIR)/final \
+	&& env ODB=$(TOP_DIR)/4_route.odb DEF=$(TOP_DIR)/final/$(TOP).def VERILOG=$(TOP_DIR)/final/$(TOP).v $(run_export) \
+	&& $(PYTHON) scripts/merge_gds.py --def $(TOP_DIR)/final/$(TOP).def --out $(TOP_DIR)/final/$(TOP).gds \
+	  --lef $(KIT_LEFS) $(TOP_MACRO_LEFS) $(LANE_DIR)/abstract/$(LANE).lef \
+	  --gds $(KIT_GDS) $(LANE_DIR)/final/$(LANE).gds --empty '$(EMPTY_CELLS)',\
+	$(TOP_DIR)/final/$(TOP).def $(TOP_DIR)/final/$(TOP).v $(TOP_DIR)/final/$(TOP).gds,$(TOP_DIR)/logs/final.log)
 
 # Equivalence of the placed, scan-stitched lane with its RTL
 
@@ -206,6 +264,115 @@ endif
 signoff:
 	$(SIGNOFF) signoff/$(LANE).toml
 	$(SIGNOFF) signoff/$(TOP).toml
+
+# Scan shift through every chain, on the routed netlists unless named otherwise
+SCAN_LANE_NETLIST ?= $(LANE_DIR)/final/$(LANE).v
+SCAN_TOP_NETLIST ?= $(TOP_DIR)/final/$(TOP).v
+
+check-scan: check-scan-lane check-scan-top
+
+check-scan-lane:
+	THREADS=$(THREADS) tests/scan/run.sh lane $(SCAN_LANE_NETLIST)
+
+check-scan-top:
+	THREADS=$(THREADS) tests/scan/run.sh top $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST)
+
+check-scan-negative:
+	THREADS=$(THREADS) tests/scan/negative.sh $(SCAN_LANE_NETLIST)
+
+# No control output unknown after reset, on the RTL
+check-reset:
+	THREADS=$(THREADS) tests/reset/run.sh
+
+check-reset-negative:
+	THREADS=$(THREADS) tests/reset/negative.sh
+
+# Own reports: clocks, hold and threshold voltages
+# They read the latest saved stage with a clock tree, and its parasitics once routed.
+
+CORNER ?= SS
+REPORT_CORNERS := SS TT FF
+REPORT_MODES := func shift
+
+report_db = $(lastword $(wildcard $(1)/3_cts.odb $(1)/4_route.odb))
+report_spef = $(wildcard $(basename $(call report_db,$(1))).spef)
+lane_report_env = env LEVEL=$(LANE) ODB=$(call report_db,$(LANE_DIR)) SPEF=$(call report_spef,$(LANE_DIR)) \
+	REPORT_DIR=$(LANE_DIR)/reports
+top_report_env = env LEVEL=$(TOP) ODB=$(call report_db,$(TOP_DIR)) SPEF=$(call report_spef,$(TOP_DIR)) \
+	REPORT_DIR=$(TOP_DIR)/reports LANE_ABSTRACT=$(LANE_DIR)/abstract
+
+report-clocks-lane: route-lane
+	$(lane_report_env) CORNER=$(CORNER) $(call run_layout,scripts/clock_tree_report.tcl)
+
+# The lane is a block at the top, so its own insertion comes from its report at the same corner.
+report-clocks-top: route-top report-clocks-lane
+	$(top_report_env) CORNER=$(CORNER) LANE_REPORT=$(LANE_DIR)/reports/clock_tree_$(CORNER).json \
+	$(call run_layout,scripts/clock_tree_report.tcl)
+
+# Every corner and mode runs, and the target fails at the end if one of them missed.
+define hold_reports
+	@failed=0; \
+	for mode in $(REPORT_MODES); do \
+	  for corner in $(REPORT_CORNERS); do \
+	    $(1) MODE=$$mode CORNER=$$corner $(call run_layout,scripts/hold_report.tcl) \
+	      > $(2)/logs/hold_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    echo "== $$mode $$corner"; \
+	    sed -n '/^class/,/^$$/p; /^FAIL/p; /^hold report/p' $(2)/reports/hold_$${mode}_$$corner.rpt 2>/dev/null \
+	      || { tail -n 5 $(2)/logs/hold_$${mode}_$$corner.log; failed=1; }; \
+	  done; \
+	done; \
+	$(1) $(call run_layout,scripts/hold_buffer_share.tcl) > $(2)/logs/hold_buffers.log 2>&1 || failed=1; \
+	grep -E "^(ok|FAIL|hold|delay|standard)" $(2)/logs/hold_buffers.log || tail -n 5 $(2)/logs/hold_buffers.log; \
+	test $$failed -eq 0
+endef
+
+report-hold-lane: route-lane
+	$(call hold_reports,$(lane_report_env),$(LANE_DIR))
+
+report-hold-top: route-top
+	$(call hold_reports,$(top_report_env),$(TOP_DIR))
+
+report-vt: route-lane route-top
+	@failed=0; \
+	$(lane_report_env) $(call run_layout,scripts/vt_share.tcl) > $(LANE_DIR)/logs/vt_share.log 2>&1 || failed=1; \
+	grep -E "^(ok|FAIL|SLVT)" $(LANE_DIR)/logs/vt_share.log || tail -n 5 $(LANE_DIR)/logs/vt_share.log; \
+	$(top_report_env) $(call run_layout,scripts/vt_share.tcl) > $(TOP_DIR)/logs/vt_share.log 2>&1 || failed=1; \
+	grep -E "^(ok|FAIL|SLVT)" $(TOP_DIR)/logs/vt_share.log || tail -n 5 $(TOP_DIR)/logs/vt_share.log; \
+	test $$failed -eq 0
+
+# Each report script must fail on a tight limit, a database without a clock tree or a missing file.
+check-reports-negative: cts-lane
+	RUN_LAYOUT="$(call run_layout,)" TREE_DB=$(LANE_DIR)/3_cts.odb PLACED_DB=$(LANE_DIR)/2_place.odb \
+	NEGATIVE_DIR=$(LANE_DIR)/negative_reports tests/reports/negative.sh
+
+# Flat timing across the hierarchy: both levels' routed netlists, each level's
+# parasitics read for its own instances, one corner and mode a session
+FLAT_DIR := build/flat
+
+flat-timing: final-lane final-top
+	@mkdir -p $(FLAT_DIR); failed=0; \
+	for mode in $(REPORT_MODES); do \
+	  for corner in $(REPORT_CORNERS); do \
+	    env CORNER=$$corner MODE=$$mode TOP_NETLIST=$(TOP_DIR)/final/$(TOP).v LANE_NETLIST=$(LANE_DIR)/final/$(LANE).v \
+	      TOP_SPEF=$(TOP_DIR)/4_route.spef LANE_SPEF=$(LANE_DIR)/4_route.spef SDC=constraints/$(TOP)_$$mode.sdc \
+	      REPORT=$(FLAT_DIR)/flat_$${mode}_$$corner.rpt $(call run_layout,scripts/flat_timing.tcl) \
+	      > $(FLAT_DIR)/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
+	    grep -h "^flat " $(FLAT_DIR)/flat_$${mode}_$$corner.rpt 2>/dev/null \
+	      || { echo "flat $$mode $$corner: no result"; tail -n 3 $(FLAT_DIR)/flat_$${mode}_$$corner.log; failed=1; }; \
+	  done; \
+	done; \
+	test $$failed -eq 0
+
+# The flat timing must fail on a lane netlist that is missing from the link.
+check-flat-negative: final-lane final-top
+	@mkdir -p $(FLAT_DIR)/negative
+	@sed '/^module acq_lane/,/^endmodule/d' $(LANE_DIR)/final/$(LANE).v > $(FLAT_DIR)/negative/no_lane.v
+	@if env CORNER=SS MODE=func TOP_NETLIST=$(TOP_DIR)/final/$(TOP).v LANE_NETLIST=$(FLAT_DIR)/negative/no_lane.v \
+	  TOP_SPEF=$(TOP_DIR)/4_route.spef LANE_SPEF=$(LANE_DIR)/4_route.spef SDC=constraints/$(TOP)_func.sdc \
+	  REPORT=$(FLAT_DIR)/negative/flat.rpt $(call run_layout,scripts/flat_timing.tcl) > $(FLAT_DIR)/negative/flat.log 2>&1; then \
+	  echo "negative flat timing: passed without the lane's netlist"; exit 1; \
+	fi; \
+	grep -m1 -E "flat timing: |Error" $(FLAT_DIR)/negative/flat.log | sed 's/^/negative flat timing: caught: /'
 
 # Floorplan and scan targets
 
