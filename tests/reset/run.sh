@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Four-state reset check of acq_top's RTL: tests/reset/run.sh [FOLDER], where FOLDER holds
+# a copy of the RTL files in place of the repository's
+set -euo pipefail
+
+source_root=${1:-}
+[ -z "$source_root" ] || source_root=$(cd "$source_root" && pwd)
+build=${BUILD_DIR:+$(mkdir -p "$BUILD_DIR" && cd "$BUILD_DIR" && pwd)}
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+source_root=${source_root:-$root}
+build=${build:-build/reset}
+seed=${SEED:-1}
+kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
+mkdir -p "$build"
+
+# The RTL builds its clock multiplexers and gate from kit cells.
+rtl=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/acq_top.json)
+[ -n "$rtl" ] || { echo "reset: no RTL files in designs/acq_top.json"; exit 1; }
+{
+  echo "$kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
+  echo "$kit/asap7sc7p5t_AO_RVT_TT_201020.v"
+  echo "$kit/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+  ls models/*.sv
+  for file in $rtl; do
+    [ -f "$source_root/$file" ] || { echo "reset: no file $source_root/$file" >&2; exit 1; }
+    echo "$source_root/$file"
+  done
+  echo tests/reset/reset_tb.sv
+} > "$build/files.f"
+
+failed=0
+for scenario in both sample bus; do
+  start=$(date +%s)
+  status=0
+  timeout 600 tools/four_state_sim.sh "$build/files.f" reset_tb "$seed" "+scenario=$scenario" > "$build/$scenario.log" 2>&1 \
+    || status=$?
+  grep -E '^(UNKNOWN|RESET CHECK)|read of|: (released|checked)|ERROR|rror:' "$build/$scenario.log" | sed 's/^ *//' || true
+  if [ "$status" -ne 0 ] || ! grep -q "^RESET CHECK PASS ($scenario)" "$build/$scenario.log"; then
+    echo "reset $scenario: FAIL ($(( $(date +%s) - start )) s), see $build/$scenario.log"
+    failed=$((failed + 1))
+  else
+    echo "reset $scenario: PASS ($(( $(date +%s) - start )) s)"
+  fi
+done
+[ "$failed" -eq 0 ]
