@@ -1,0 +1,108 @@
+# Share of hold buffers and delay cells in the standard-cell area of one level
+
+# Settings
+# Each can be set from the environment under its upper-case name.
+proc setting {name default} {
+  set variable [string toupper $name]
+  set ::setting($name) [expr {[info exists ::env($variable)] ? $::env($variable) : $default}]
+}
+setting lane_share_max 8.0
+setting top_share_max 10.0
+# Hold repair names its buffers hold1, hold2 and so on.
+setting hold_buffer_names {hold[0-9]*}
+setting delay_cells {HB[0-9]*}
+
+source scripts/report_common.tcl
+
+set level [require_env LEVEL]
+set database [require_file [require_env ODB] database]
+set report_dir [require_env REPORT_DIR]
+file mkdir $report_dir
+switch $level {
+  acq_lane {
+    set share_max $setting(lane_share_max)
+  }
+  acq_top {
+    set share_max $setting(top_share_max)
+  }
+  default {
+    puts "FAIL unknown level $level"
+    exit 1
+  }
+}
+read_db $database
+
+set lines [list "level $level" "database $database"]
+set faults 0
+
+proc finish {} {
+  set verdict [expr {$::faults ? "FAIL" : "PASS"}]
+  lappend ::lines "hold buffer share $verdict"
+  set out [open $::report_dir/hold_buffers.rpt w]
+  puts $out [join $::lines \n]
+  close $out
+  puts [join $::lines \n]
+  set out [open $::report_dir/hold_buffers.json w]
+  puts $out [format {{"level": "%s", "database": "%s", "cell_area_um2": %.3f, "hold_buffers": %d, "hold_buffer_area_um2": %.3f, "delay_cells": %d, "delay_cell_area_um2": %.3f, "share_pct": %.3f, "delay_cell_share_pct": %.3f, "limit_pct": %s, "pass": %s}} \
+    $::level $::database $::cell_area $::hold_count $::hold_area $::delay_count $::delay_area \
+    $::share $::delay_share $::share_max [expr {$::faults ? "false" : "true"}]]
+  close $out
+  exit [expr {$::faults ? 1 : 0}]
+}
+
+set cell_area 0.0
+set hold_count 0
+set hold_area 0.0
+set delay_count 0
+set delay_area 0.0
+set share 0.0
+set delay_share 0.0
+
+# Hold repair comes with the clock tree, so a database without one has nothing to count yet.
+set widest [widest_clock_net]
+if {![has_clock_tree $widest]} {
+  lappend lines "FAIL no clock tree in $database (a clock net reaches $widest register clock pins),\
+    so hold repair has not run"
+  incr faults
+  finish
+}
+
+# Areas
+# Taps, fillers, decaps and blocks are no standard cells of the count.
+set units [[[ord::get_db] getTech] getDbUnitsPerMicron]
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}
+      || [string match ENDCAP* [$master getType]]} {
+    continue
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  set cell_area [expr {$cell_area + $area}]
+  set delay_cell [string match $setting(delay_cells) [$master getName]]
+  if {$delay_cell} {
+    incr delay_count
+    set delay_area [expr {$delay_area + $area}]
+  }
+  if {$delay_cell || [string match $setting(hold_buffer_names) [$inst getName]]} {
+    incr hold_count
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+if {$cell_area == 0} {
+  lappend lines "FAIL no standard cell in $database"
+  incr faults
+  finish
+}
+set share [expr {100 * $hold_area / $cell_area}]
+set delay_share [expr {100 * $delay_area / $cell_area}]
+
+lappend lines [format "standard-cell area %.1f um2" $cell_area] \
+  [format "hold buffers and delay cells %d, %.2f um2, %.2f%%" $hold_count $hold_area $share] \
+  [format "delay cells alone %d, %.2f um2, %.2f%%" $delay_count $delay_area $delay_share]
+if {$share < $share_max} {
+  lappend lines [format "ok   hold share %.2f%%, under %s%%" $share $share_max]
+} else {
+  lappend lines [format "FAIL hold share %.2f%%, not under %s%%" $share $share_max]
+  incr faults
+}
+finish
