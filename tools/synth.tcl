@@ -65,7 +65,7 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Hierarchy
-# Kept modules hold the instance paths (u_clocks/u_half_mux/u_mux/Y) that the constraints name.
+# Kept modules hold the instance paths (u_clocks/u_half_gate/u_icg/GCLK) that the constraints name.
 # SYNTH_HIERARCHY=in_place or flat gives the other builds of the comparison in tools/README.rst.
 switch $hierarchy {
   keep { set_keep_hierarchy -all -across }
