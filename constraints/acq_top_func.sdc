@@ -7,8 +7,8 @@ set_clock_uncertainty -hold 10 [get_clocks clk_smp]
 
 # clk_half
 # clk_smp gated in every second cycle, so it is high for the first half of each even cycle.
-# It is defined at the clock mux after the gate, where it replaces clk_smp.
-create_generated_clock -name clk_half -source [get_ports clk_smp] -edges {1 2 5} [get_pins u_clocks/u_half_mux/u_mux/Y]
+create_generated_clock -name clk_half -source [get_ports clk_smp] -edges {1 2 5} \
+  [get_pins u_clocks/u_half_gate/u_icg/GCLK]
 set_clock_uncertainty -setup 50 [get_clocks clk_half]
 set_clock_uncertainty -hold 10 [get_clocks clk_half]
 

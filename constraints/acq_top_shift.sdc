@@ -1,15 +1,16 @@
 # acq_top, scan shift mode (ps, fF)
 
 # scan_clk
-# With scan_mode at 1 it reaches every root: clk_smp, clk_half and hclk through the clock
-# muxes, and each lane's ADC side through the lane's scan_clk pin. The setup uncertainty
-# stands for the tester's clock jitter.
+# With scan_mode at 1 it becomes the clk_smp root, which then clocks everything: the lanes
+# (their ADC sides through their scan_clk pins), clk_half through the clock gate held open
+# by its test enable, and hclk through its multiplexer. The setup uncertainty stands for
+# the tester's clock jitter.
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 100 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
 # Test mode on
-# scan_mode selects scan_clk at every clock mux.
+# scan_mode selects scan_clk at the clk_smp root and the clk_smp root for hclk.
 set_case_analysis 1 [get_ports scan_mode]
 # scan_en holds every scan flop in shift for the whole mode.
 set_case_analysis 1 [get_ports scan_en]

@@ -176,8 +176,9 @@ Scan
 ----
 
 The block has eight scan chains, from ``scan_in[n]`` to ``scan_out[n]``, shifted
-by ``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1. ``scan_mode`` switches
-every clock root in the block to ``scan_clk``. Each chain runs west to east
+by ``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1. ``scan_mode`` puts
+``scan_clk`` at the clk_smp root, which then clocks every register of the block
+through the functional trees. Each chain runs west to east
 through the eight lanes and ends in the top, with a lockup latch at every lane
 boundary and wherever the chain changes clock domain or tree branch. ASAP7 scan
 flops have only an inverted output, so a chain can invert its data, and the test

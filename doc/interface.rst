@@ -191,7 +191,8 @@ a register.
    * - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - in/out
      -
-     - Test. The lane switches ``clk_adc`` to ``scan_clk`` when ``scan_mode`` is 1.
+     - Test. The lane switches ``clk_adc`` to ``scan_clk`` when ``scan_mode`` is 1. The top
+       drives ``scan_clk`` from the same clock branch as ``clk_smp``.
    * - ``rst_smp_n``
      - in
      - 1

@@ -453,8 +453,8 @@ branch. clk_half starts at its clock gate near the clock root and only has to
 reach the strip. Its larger budget leaves room for the gate.
 
 clk_half is made by a clock gate on clk_smp whose enable is a divider flop that
-toggles every cycle, and the generated clock is defined on the scan multiplexer
-after the gate (``-edges {1 2 5}`` of clk_smp). A flop-divided clock would have
+toggles every cycle, and the generated clock is defined on the gate's output
+(``-edges {1 2 5}`` of clk_smp). A flop-divided clock would have
 been simpler for the tree, but in zero-delay simulation its registers take the
 new value of a clk_smp register launched at the same edge, so simulation would
 capture the lane stream one clk_half cycle earlier than silicon. The gate keeps
@@ -525,8 +525,14 @@ Modes and scan
 --------------
 
 There are two modes, ``func`` and ``shift``. In shift mode ``scan_mode`` selects
-``scan_clk`` at the roots of clk_smp, clk_half and hclk in the top and at the
-ADC clock in each lane, and ``scan_en`` is held at 1.
+``scan_clk`` at the clk_smp root, and everything else is clocked from that root
+through the functional trees: the lanes' clk_smp pins, their ADC sides through
+their ``scan_clk`` pins (each tied to the lane's own clk_smp branch), clk_half
+through its clock gate, whose test enable ``scan_mode`` holds open, and hclk
+through its multiplexer. ``scan_en`` is held at 1. The first routed runs had
+``scan_clk`` at every root of its own, which gave the shift clock up to 570 ps of
+skew across the block (flat timing, run r05); one root keeps every branch at its
+functional insertion.
 
 Scan flops are swapped in after the floorplan, and the chains are stitched by
 location after a first global placement. There are eight chains. Each runs west

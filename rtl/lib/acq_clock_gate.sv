@@ -3,14 +3,14 @@
 module acq_clock_gate (
   input  logic clk,
   input  logic enable,
+  input  logic test_enable,
   output logic clk_out
 );
 
-  // The test enable stays off: scan takes over a gated clock at the multiplexer after it.
   ICGx1_ASAP7_75t_R u_icg (
     .CLK  (clk),
     .ENA  (enable),
-    .SE   (1'b0),
+    .SE   (test_enable),
     .GCLK (clk_out)
   );
 

@@ -107,10 +107,12 @@ module acq_top (
   logic [7:0]       sts_ebuf_error;
   logic [7:0][7:0]  lane_scan;
 
+  // Each lane's scan clock is its own clk_smp branch, so that its ADC side shifts on the
+  // same clock edge as its sample side.
   acq_lane u_lane0 (
     .clk_smp          (clk_smp_root),
     .clk_adc          (clk_adc0),
-    .scan_clk         (scan_clk),
+    .scan_clk         (clk_smp_root),
     .rst_smp_n        (rst_smp_sync_n),
     .half_phase       (half_phase),
     .adc_data         (adc0_data),
@@ -146,7 +148,7 @@ module acq_top (
   acq_lane u_lane1 (
     .clk_smp          (clk_smp_root),
     .clk_adc          (clk_adc1),
-    .scan_clk         (scan_clk),
+    .scan_clk         (clk_smp_root),
     .rst_smp_n        (rst_smp_sync_n),
     .half_phase       (half_phase),
     .adc_data         (adc1_data),
@@ -182,7 +184,7 @@ module acq_top (
   acq_lane u_lane2 (
     .clk_smp          (clk_smp_root),
     .clk_adc          (clk_adc2),
-    .scan_clk         (scan_clk),
+    .scan_clk         (clk_smp_root),
     .rst_smp_n        (rst_smp_sync_n),
     .half_phase       (half_phase),
     .adc_data         (adc2_data),
@@ -218,7 +220,7 @@ module acq_top (
   acq_lane u_lane3 (
     .clk_smp          (clk_smp_root),
     .clk_adc          (clk_adc3),
-    .scan_clk         (scan_clk),
+    .scan_clk         (clk_smp_root),
     .rst_smp_n        (rst_smp_sync_n),
     .half_phase       (half_phase),
     .adc_data         (adc3_data),
@@ -254,7 +256,7 @@ module acq_top (
   acq_lane u_lane4 (
     .clk_smp          (clk_smp_root),
     .clk_adc          (clk_adc4),
-    .scan_clk         (scan_clk),
+    .scan_clk         (clk_smp_root),
     .rst_smp_n        (rst_smp_sync_n),
     .half_phase       (half_phase),
     .adc_data         (adc4_data),
@@ -290,7 +292,7 @@ module acq_top (
   acq_lane u_lane5 (
     .clk_smp          (clk_smp_root),
     .clk_adc          (clk_adc5),
-    .scan_clk         (scan_clk),
+    .scan_clk         (clk_smp_root),
     .rst_smp_n        (rst_smp_sync_n),
     .half_phase       (half_phase),
     .adc_data         (adc5_data),
@@ -326,7 +328,7 @@ module acq_top (
   acq_lane u_lane6 (
     .clk_smp          (clk_smp_root),
     .clk_adc          (clk_adc6),
-    .scan_clk         (scan_clk),
+    .scan_clk         (clk_smp_root),
     .rst_smp_n        (rst_smp_sync_n),
     .half_phase       (half_phase),
     .adc_data         (adc6_data),
@@ -362,7 +364,7 @@ module acq_top (
   acq_lane u_lane7 (
     .clk_smp          (clk_smp_root),
     .clk_adc          (clk_adc7),
-    .scan_clk         (scan_clk),
+    .scan_clk         (clk_smp_root),
     .rst_smp_n        (rst_smp_sync_n),
     .half_phase       (half_phase),
     .adc_data         (adc7_data),

@@ -32,9 +32,11 @@ module top_clocks (
     .clk_out  (clk_smp_root)
   );
 
+  // In scan mode every register of the block runs from the clk_smp root, so that the
+  // shift clock keeps the functional trees' insertion everywhere.
   acq_clock_mux u_hclk_mux (
     .clk_func (hclk),
-    .clk_test (scan_clk),
+    .clk_test (clk_smp_root),
     .select   (scan_mode),
     .clk_out  (hclk_root)
   );
@@ -49,7 +51,6 @@ module top_clocks (
   // divide by two
   logic [7:0] release_chain;
   logic       divider;
-  logic       half_gated;
 
   always_ff @(posedge clk_smp_root) begin
     release_chain <= {release_chain[6:0], rst_smp_sync_n};
@@ -70,17 +71,13 @@ module top_clocks (
     half_phase <= divider;
   end
 
+  // The gate's test enable lets every clk_smp edge through in scan mode, where the
+  // divider is on a chain.
   acq_clock_gate u_half_gate (
-    .clk     (clk_smp_root),
-    .enable  (divider),
-    .clk_out (half_gated)
-  );
-
-  acq_clock_mux u_half_mux (
-    .clk_func (half_gated),
-    .clk_test (scan_clk),
-    .select   (scan_mode),
-    .clk_out  (clk_half)
+    .clk         (clk_smp_root),
+    .enable      (divider),
+    .test_enable (scan_mode),
+    .clk_out     (clk_half)
   );
 
   // The half-rate reset asserts with the sample reset and is released at the end of the
