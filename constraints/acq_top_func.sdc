@@ -65,10 +65,11 @@ set_output_delay {*}[at_mean_arrival clk_half] -min 0 $results
 # Scan ports
 # scan_en stays free rather than held at 0, so that the shift paths are timed and repaired
 # on the functional clocks too. The lanes take scan_en and scan_in 250 ps into the cycle,
-# and the tree across the row of lanes needs about 150 ps of that. The top's chains end in
-# a lockup latch that opens at the falling edge, so scan_out is late in the cycle.
+# and the repeaters across the row of lanes need about 190 ps of that (run r05). The top's
+# chains end in a lockup latch that opens at the falling edge, so scan_out is late in the
+# cycle.
 set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}[at_mean_arrival clk_smp] -max 100 $scan_inputs
+set_input_delay {*}[at_mean_arrival clk_smp] -max 60 $scan_inputs
 set_input_delay {*}[at_mean_arrival clk_smp] -min 0 $scan_inputs
 set_output_delay {*}[at_mean_arrival clk_smp] -max 250 [get_ports scan_out*]
 set_output_delay {*}[at_mean_arrival clk_smp] -min 0 [get_ports scan_out*]

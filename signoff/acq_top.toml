@@ -26,12 +26,12 @@ modes = ["func"]
 input_ns = [0.0, 2.25]
 
 # scan ports in functional mode: the lanes take scan_en and scan_in 250 ps into the
-# cycle, which leaves the top's tree across the row 150 ps, and the top's chains end in a
-# lockup latch that opens at the falling edge
+# cycle, which leaves the top's repeaters across the row 190 ps, and the top's chains end
+# in a lockup latch that opens at the falling edge
 [[timing.port]]
 name = ["scan_en", "scan_in"]
 modes = ["func"]
-input_ns = [0.0, 0.100]
+input_ns = [0.0, 0.060]
 
 [[timing.port]]
 name = "scan_out"
