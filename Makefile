@@ -75,12 +75,12 @@ endef
 
 require = @test -n "$(strip $(2))" || { echo "$(1) is not set: check the design description"; exit 1; }
 
-.PHONY: all synth-lane synth-top floorplan-lane place-lane cts-lane route-lane final-lane abstract-lane cts-top route-top final-top floorplan-top place-top \
+.PHONY: all synth-lane synth-top floorplan-lane place-lane cts-lane shift-lane route-lane final-lane abstract-lane cts-top shift-top route-top final-top pictures floorplan-top place-top \
 	equiv-lane early-lane early-top bench bench-lane bench-top check-floorplan \
 	check-floorplan-lane check-floorplan-top check-floorplan-top-placed check-floorplan-negative signoff \
 	check-scan check-scan-lane check-scan-top check-scan-negative check-reset check-reset-negative \
 	report-clocks-lane report-clocks-top report-hold-lane report-hold-top report-vt check-reports-negative \
-	flat-timing check-flat-negative \
+	flat-timing check-flat-negative signoff-lane signoff-top report-clocks-lane-all report-clocks-top-all \
 	check-tools ci clean
 
 all: final-top
@@ -137,8 +137,15 @@ cts-lane: place-lane
 	$(lane_env) $(call run_layout,flow/$(LANE)/cts.tcl),\
 	$(LANE_DIR)/3_cts.odb,$(LANE_DIR)/logs/cts.log)
 
-route-lane: cts-lane
-	$(call by_content,$(LANE_DIR)/stamps/route,$(LANE_DIR)/3_cts.odb $(LANE_SDC) $(LANE_CONSTRAINTS) $(LANE_FLOW),\
+# Hold in shift mode, in a session of its own
+shift-lane: cts-lane
+	$(call by_content,$(LANE_DIR)/stamps/shift,$(LANE_DIR)/3_cts.odb $(LANE_CONSTRAINTS) $(LANE_FLOW),\
+	$(tool_versions),\
+	$(lane_env) SHIFT_SDC=constraints/$(LANE)_shift.sdc $(call run_layout,flow/$(LANE)/shift.tcl),\
+	$(LANE_DIR)/3_shift.odb,$(LANE_DIR)/logs/shift.log)
+
+route-lane: shift-lane
+	$(call by_content,$(LANE_DIR)/stamps/route,$(LANE_DIR)/3_shift.odb $(LANE_SDC) $(LANE_CONSTRAINTS) $(LANE_FLOW),\
 	$(tool_versions),\
 	$(lane_env) $(call run_layout,flow/$(LANE)/route.tcl),\
 	$(LANE_DIR)/4_route.odb,$(LANE_DIR)/logs/route.log)
@@ -198,8 +205,14 @@ cts-top: place-top
 	$(top_env) $(call run_layout,flow/$(TOP)/cts.tcl),\
 	$(TOP_DIR)/3_cts.odb,$(TOP_DIR)/logs/cts.log)
 
-route-top: cts-top
-	$(call by_content,$(TOP_DIR)/stamps/route,$(TOP_DIR)/3_cts.odb $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_FLOW),\
+shift-top: cts-top
+	$(call by_content,$(TOP_DIR)/stamps/shift,$(TOP_DIR)/3_cts.odb $(TOP_CONSTRAINTS) $(TOP_FLOW),\
+	$(tool_versions),\
+	$(top_env) SHIFT_SDC=constraints/$(TOP)_shift.sdc $(call run_layout,flow/$(TOP)/shift.tcl),\
+	$(TOP_DIR)/3_shift.odb,$(TOP_DIR)/logs/shift.log)
+
+route-top: shift-top
+	$(call by_content,$(TOP_DIR)/stamps/route,$(TOP_DIR)/3_shift.odb $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_FLOW),\
 	$(tool_versions),\
 	$(top_env) $(call run_layout,flow/$(TOP)/route.tcl),\
 	$(TOP_DIR)/4_route.odb,$(TOP_DIR)/logs/route.log)
@@ -215,6 +228,17 @@ final-top: route-top final-lane
 	  --lef $(KIT_LEFS) $(TOP_MACRO_LEFS) $(LANE_DIR)/abstract/$(LANE).lef \
 	  --gds $(KIT_GDS) $(LANE_DIR)/final/$(LANE).gds --empty '$(EMPTY_CELLS)',\
 	$(TOP_DIR)/final/$(TOP).def $(TOP_DIR)/final/$(TOP).v $(TOP_DIR)/final/$(TOP).gds,$(TOP_DIR)/logs/final.log)
+
+# Pictures of the routed levels, drawn by OpenROAD without the supply nets
+PICTURE_DIR := build/pictures
+
+pictures: final-lane final-top
+	@mkdir -p $(PICTURE_DIR)
+	env QT_QPA_PLATFORM=offscreen DEF=$(LANE_DIR)/final/$(LANE).def LEFS="$(LANE_MACRO_LEFS)" \
+	  PNG=$(PICTURE_DIR)/$(LANE)_route.png RESOLUTION=0.12 openroad -no_init -no_splash -exit flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen DEF=$(TOP_DIR)/final/$(TOP).def \
+	  LEFS="$(TOP_MACRO_LEFS) $(LANE_DIR)/abstract/$(LANE).lef" \
+	  PNG=$(PICTURE_DIR)/$(TOP)_route.png RESOLUTION=0.4 openroad -no_init -no_splash -exit flow/picture.tcl
 
 # Equivalence of the placed, scan-stitched lane with its RTL
 
@@ -260,10 +284,39 @@ early-top: synth-top
 	$(SIGNOFF) signoff/$(TOP).toml --early $(TOP_DIR)/synth/$(TOP).v
 endif
 
-# The whole sign-off, one level at a time, on the layouts that the full flow leaves.
-signoff:
-	$(SIGNOFF) signoff/$(LANE).toml
-	$(SIGNOFF) signoff/$(TOP).toml
+# The whole sign-off, one level at a time, on the routed layouts, then the
+# project's own checks and reports. Every step runs; the target fails if one did.
+SIGNOFF_STEPS := signoff-lane signoff-top check-scan check-reset flat-timing \
+	report-clocks-lane-all report-clocks-top-all report-hold-lane report-hold-top report-vt
+
+signoff: final-top abstract-lane
+	@passed=0; failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed="$$failed $$step"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+signoff-lane: final-lane abstract-lane
+	$(SIGNOFF) signoff/$(LANE).toml --record
+
+signoff-top: final-top
+	$(SIGNOFF) signoff/$(TOP).toml --record
+
+report-clocks-lane-all:
+	@failed=0; for corner in $(REPORT_CORNERS); do \
+	  $(MAKE) --no-print-directory report-clocks-lane CORNER=$$corner || failed=1; \
+	done; test $$failed -eq 0
+
+report-clocks-top-all:
+	@failed=0; for corner in $(REPORT_CORNERS); do \
+	  $(MAKE) --no-print-directory report-clocks-top CORNER=$$corner || failed=1; \
+	done; test $$failed -eq 0
 
 # Scan shift through every chain, on the routed netlists unless named otherwise
 SCAN_LANE_NETLIST ?= $(LANE_DIR)/final/$(LANE).v

@@ -4,7 +4,7 @@
 set corner {SS FF}
 source flow/acq_lane/setup.tcl
 
-read_db $build_dir/3_cts.odb
+read_db $build_dir/3_shift.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -28,6 +28,31 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -latency_as_skew
 set_propagated_clock [all_clocks]
 
+# Each lane's scan_clk pin joins the net at its clk_smp pin, so that in shift
+# mode the lane's ADC side is clocked on the same branch as the rest of it.
+# The buffers that served the pins before are left without loads and go.
+set block [ord::get_db_block]
+foreach lane [instances_of $lane_master] {
+  set branch [[$lane findITerm clk_smp] getNet]
+  set scan_pin [$lane findITerm scan_clk]
+  set old_net [$scan_pin getNet]
+  if {$old_net eq $branch} {
+    continue
+  }
+  $scan_pin disconnect
+  $scan_pin connect $branch
+  while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
+    set driver [[lindex [$old_net getITerms] 0] getInst]
+    if {![[$driver getMaster] isCore] || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set input_net [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old_net
+    set old_net $input_net
+  }
+}
+
 # Port budgets now count from the tree's mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -256,10 +256,14 @@ proc new_net {name} {
 
 # A lockup latch holds the last bit of a domain for half a cycle of the
 # clock that launched it.
-proc lockup_latch {name after master_of} {
+# The latch is clocked by the launching flop's clock. It takes the edge of
+# the capturing flop where that is known, so that it opens half a cycle
+# before that flop captures: a low-open latch ahead of a falling-edge flop
+# opens on the very edge at which that flop captures.
+proc lockup_latch {name after master_of {before ""}} {
   upvar $master_of latch_master
   set block [ord::get_db_block]
-  set edge [flop_edge $after]
+  set edge [flop_edge [expr {$before ne "" ? $before : $after}]]
   set inst [odb::dbInst_create $block $latch_master($edge) $name]
   [$inst findITerm CLK] connect [[$after findITerm CLK] getNet]
   [$inst findITerm D] connect [[$after findITerm QN] getNet]
@@ -459,7 +463,8 @@ proc scan_stitch {in_pattern out_pattern {blocks {}} {start west} {latch_prefix 
     foreach item $order {
       lassign $item key list
       if {$previous ne "" && [lindex $domain($previous) 0] ne [lindex $key 0]} {
-        set net [lockup_latch ${latch_prefix}_${chain}_[incr latches] $previous latch_master]
+        set net [lockup_latch ${latch_prefix}_${chain}_[incr latches] $previous latch_master \
+          [lindex $list 0]]
       }
       foreach inst $list {
         [$inst findITerm SI] connect $net
