@@ -1,7 +1,9 @@
 # acq_lane, functional mode (ps, fF)
 
 # clk_smp
-create_clock -name clk_smp -period 833 [get_ports clk_smp]
+# The top drives scan_clk from the same clock branch as clk_smp, so it carries clk_smp in
+# functional use too. scan_mode at 0 keeps it off the ADC side.
+create_clock -name clk_smp -period 833 [get_ports {clk_smp scan_clk}]
 set_clock_uncertainty -setup 25 [get_clocks clk_smp]
 set_clock_uncertainty -hold 10 [get_clocks clk_smp]
 
@@ -11,7 +13,7 @@ set_clock_uncertainty -setup 25 [get_clocks clk_adc]
 set_clock_uncertainty -hold 10 [get_clocks clk_adc]
 
 # Test mode off
-# scan_mode is 0 in functional use, so u_adc_mux passes clk_adc and scan_clk reaches nothing.
+# scan_mode is 0 in functional use, so u_adc_mux passes clk_adc.
 set_case_analysis 0 [get_ports scan_mode]
 
 # Drivers and loads

@@ -43,7 +43,11 @@ set_output_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports scan_out*]
 # the same share of the shift cycle as the chains.
 set functional_inputs [get_ports {adc_data* half_phase ctl_*}]
 set_input_delay {*}[at_mean_arrival scan_clk] -max 3000 $functional_inputs
-set_input_delay {*}[at_mean_arrival scan_clk] -min 0 $functional_inputs
+set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports {half_phase ctl_*}]
+# The top times its ports against its own registers, whose clock leads the lanes' leaves
+# by about 40 ps, so ADC data from the top's pins may change up to 60 ps before our mean
+# edge (flat timing, run r06).
+set_input_delay {*}[at_mean_arrival scan_clk] -min -60 [get_ports adc_data*]
 set functional_outputs [get_ports {str_* trk_* sts_*}]
 set_output_delay {*}[at_mean_arrival scan_clk] -max 3000 $functional_outputs
 set_output_delay {*}[at_mean_arrival scan_clk] -min 0 $functional_outputs

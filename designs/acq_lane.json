@@ -24,7 +24,7 @@
   "clocks": [
     {"port": "clk_smp", "period_ns": 0.833, "target_ns": 0.833},
     {"port": "clk_adc", "period_ns": 0.833, "target_ns": 0.833},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 0.833, "target_ns": 0.833}
   ],
   "reset": {"port": "rst_smp_n", "active": "low", "sync": true},
   "bench": {
