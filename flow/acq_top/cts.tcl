@@ -24,6 +24,15 @@ if {$capture_clock_lead > 0} {
   set_clock_latency -$capture_clock_lead $capture_clocks
 }
 
+# The lanes' scan_clk pins are off the tree while it is built, since their
+# views know no insertion behind them; they join their lanes' branches after.
+set lane_scan_nets {}
+foreach lane [instances_of $lane_master] {
+  set pin [$lane findITerm scan_clk]
+  lappend lane_scan_nets $lane [[$pin getNet] getName]
+  $pin disconnect
+}
+
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -latency_as_skew
 set_propagated_clock [all_clocks]
@@ -32,24 +41,20 @@ set_propagated_clock [all_clocks]
 # mode the lane's ADC side is clocked on the same branch as the rest of it.
 # The buffers that served the pins before are left without loads and go.
 set block [ord::get_db_block]
-foreach lane [instances_of $lane_master] {
-  set branch [[$lane findITerm clk_smp] getNet]
-  set scan_pin [$lane findITerm scan_clk]
-  set old_net [$scan_pin getNet]
-  if {$old_net eq $branch} {
-    continue
-  }
-  $scan_pin disconnect
-  $scan_pin connect $branch
+foreach {lane old_name} $lane_scan_nets {
+  [$lane findITerm scan_clk] connect [[$lane findITerm clk_smp] getNet]
+}
+foreach old_name [lsort -unique [dict values $lane_scan_nets]] {
+  set old_net [$block findNet $old_name]
   while {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && ![llength [$old_net getBTerms]]} {
     set driver [[lindex [$old_net getITerms] 0] getInst]
-    if {![[$driver getMaster] isCore] || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {![string match BUF* [[$driver getMaster] getName]]} {
       break
     }
-    set input_net [[$driver findITerm A] getNet]
+    set old_net [[$driver findITerm A] getNet]
     odb::dbInst_destroy $driver
-    odb::dbNet_destroy $old_net
-    set old_net $input_net
+    odb::dbNet_destroy [$block findNet $old_name]
+    set old_name [$old_net getName]
   }
 }
 

@@ -93,14 +93,16 @@ set placed_setup_share 0.05
 
 # clock tree
 # The lanes' views carry their own insertion, so the tree reaches their pins
-# earlier than the strip's registers. It leaves the lanes' register leaves
-# about 40 ps after the strip's at SS (run r05), which is the lead that the
-# capture flops need for hold on the stream, so they get no extra lead.
+# earlier than the strip's registers. It left the lanes' register leaves 12
+# to 29 ps after the capture flops at SS (run r06), and the tree builds only
+# about half of a lead asked of the capture flops (9 to 33 ps with 20, run r07),
+# and 40 gave 47 to 63 ps, so they ask for 30 (the 20 to 60 ps that hold on the
+# stream wants).
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 25
-set capture_clock_lead 0
+set capture_clock_lead 30
 set hold_margin 5
 set report_corners {SS TT FF}
 
