@@ -55,13 +55,13 @@ set_input_delay -clock clk_adc -min 25 [get_ports adc_data*]
 
 # Scan ports
 # scan_en stays free rather than held at 0, so that the shift paths are timed and repaired
-# on the functional clocks too. The buffer's falling-edge synchronizer flops are on the
-# chains, so scan_en and scan_in must arrive before the falling edge: 250 ps leaves them
-# 100 ps inside the lane. A chain leaves the lane through a lockup latch that opens at the
+# on the functional clocks too. Only rising-edge flops are on the chains, so scan_en and
+# scan_in may take 450 ps of the cycle outside the lane, which leaves the enable's repeater
+# tree about 300 ps. A chain leaves the lane through a lockup latch that opens at the
 # falling edge, so scan_out is late in the cycle.
-set_input_delay {*}[at_mean_arrival clk_smp] -max 250 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk_smp] -max 450 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk_smp] -min 0 [get_ports scan_en]
-set_input_delay {*}[at_mean_arrival clk_smp] -max 250 [get_ports scan_in*]
+set_input_delay {*}[at_mean_arrival clk_smp] -max 450 [get_ports scan_in*]
 set_input_delay {*}[at_mean_arrival clk_smp] -min 0 [get_ports scan_in*]
 set_output_delay {*}[at_mean_arrival clk_smp] -max 250 [get_ports scan_out*]
 set_output_delay {*}[at_mean_arrival clk_smp] -min 0 [get_ports scan_out*]

@@ -189,8 +189,9 @@ stopped. ``scan_in`` and ``scan_out`` leave 3 ns of the 10 ns shift cycle to the
 tester's side, and the functional ports are timed the same way in this mode.
 
 Only shift is a timed test mode. Capture with ``scan_en`` low is not timed and
-no test patterns are delivered. The reset synchronizers' flops are not on any
-chain.
+no test patterns are delivered. The reset synchronizers' flops, the divider
+that makes clk_half and the elastic buffer's falling-edge synchronizer flops are
+not on any chain.
 
 What is not signed off
 ----------------------

@@ -541,7 +541,13 @@ its east edge, through the channels) and then through the top. A lockup latch
 sits at each lane's scan outputs and wherever a chain changes clock domain or
 tree branch, because in shift mode the branches keep their functional skew.
 ASAP7 scan flops have only an inverted output. The chains therefore invert, and
-the shift test expects it.
+the shift test expects it. Only rising-edge flops are on the chains. A
+falling-edge flop behind a rising-edge one takes its data half a cycle later,
+so its chain would shift one bit short of its length, and a lockup latch that
+keeps the full cycle opens on the edge at which that flop captures, which
+missed hold by 48 ps (run r05). The lane's few falling-edge synchronizer flops
+therefore stay off the chains, and the lane's scan inputs need no longer arrive
+before the falling edge.
 
 Floorplan
 ---------

@@ -41,18 +41,18 @@ name = ["str_*", "trk_*", "sts_*"]
 modes = ["func"]
 output_ns = [0.0, 0.500]
 
-# scan ports in functional mode: the falling-edge synchronizer flops are on the chains,
-# so scan_en and scan_in arrive before the falling edge, and scan_out comes from a lockup
-# latch that opens at the falling edge
+# scan ports in functional mode: only rising-edge flops are on the chains, so scan_en and
+# scan_in may arrive late in the cycle, and scan_out comes from a lockup latch that opens
+# at the falling edge
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.0, 0.250]
+input_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = "scan_in"
 modes = ["func"]
-input_ns = [0.0, 0.250]
+input_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = "scan_out"

@@ -2,13 +2,16 @@
 # after the first global placement
 
 # The kit's scan flops have the drive and threshold flavour of the plain
-# ones, so the twin is found by name.
+# ones, so the twin is found by name. Falling-edge flops get none and stay
+# off the chains: behind a rising-edge flop one takes its data half a cycle
+# later, so the chain shifts a bit short, and a lockup latch that keeps the
+# cycle opens on the very edge at which the flop captures (run r07).
 proc scan_twin {master} {
   set name [$master getName]
-  if {![regexp {^DFF([HL])QNx([0-9]+)_(ASAP7_75t_[A-Z]+)$} $name -> edge drive suffix]} {
+  if {![regexp {^DFFHQNx([0-9]+)_(ASAP7_75t_[A-Z]+)$} $name -> drive suffix]} {
     return ""
   }
-  return [[ord::get_db] findMaster SDF${edge}x${drive}_$suffix]
+  return [[ord::get_db] findMaster SDFHx${drive}_$suffix]
 }
 
 proc is_scan_flop {inst} {
@@ -74,7 +77,7 @@ proc drives_clock {inst} {
 # on the enable port. The kit's twins have more pins, so odb cannot swap the
 # master in place: a new instance takes over the old one's nets.
 # Flops with an asynchronous set or clear have no twin and stay off the
-# chains too.
+# chains too, like the falling-edge ones.
 proc scan_swap {enable_port} {
   set block [ord::get_db_block]
   set enable [port_net $enable_port]
