@@ -81,7 +81,7 @@ require = @test -n "$(strip $(2))" || { echo "$(1) is not set: check the design 
 	check-scan check-scan-lane check-scan-top check-scan-negative check-reset check-reset-negative \
 	report-clocks-lane report-clocks-top report-hold-lane report-hold-top report-vt check-reports-negative \
 	flat-timing check-flat-negative signoff-lane signoff-top report-clocks-lane-all report-clocks-top-all \
-	check-tools ci clean
+	check-tools ci ci-scan clean
 
 all: final-top
 
@@ -258,7 +258,7 @@ equiv-lane: place-lane
 
 # Sign-off checks
 
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 EARLY_TOP ?= synth
 
 bench: bench-lane bench-top
@@ -475,7 +475,12 @@ check-tools:
 	echo "tools: $(tool_versions)"
 
 CI_STEPS := synth-lane place-lane equiv-lane check-floorplan-lane check-floorplan-negative \
-	check-floorplan-top synth-top early-lane early-top bench-lane bench-top
+	check-floorplan-top synth-top early-lane early-top bench-lane bench-top \
+	check-reset check-reset-negative ci-scan check-reports-negative
+
+# CI shifts the placed lane's chains, since it does not route.
+ci-scan: place-lane
+	$(MAKE) --no-print-directory check-scan-lane check-scan-negative SCAN_LANE_NETLIST=$(LANE_DIR)/2_place.v
 
 ci:
 	@passed=0; failed=0; \

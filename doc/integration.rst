@@ -204,8 +204,11 @@ the README. Until then, note the following:
 - The macros are the kit's abstract memories, with typical-only timing views
   derated by 10% and assumed power. Every figure that rests on them is an
   estimate.
-- The insertion and skew checks across the hierarchy run on flat timing, and
-  their scripts come with the first routed layout.
+- Insertion, skew and the capture flops' lead across the hierarchy are the
+  project's own report (``make report-clocks-top``), which adds the lane's
+  insertion from the lane's own report to the top's arrivals at the lane pins.
+  Flat timing (``make flat-timing``) times both levels' netlists with each
+  level's parasitics, one corner and mode a session.
 - DRC covers what the kit's deck checks, and no more.
 - The IR-drop figure holds for the assumed bump pattern only.
 - The calibration that sets ALIGN belongs to the radio and is not part of the

@@ -498,6 +498,34 @@ for taps around a peak, and its last tap request reaches the lanes a clk_half
 cycle before the start of a new search, so no run of this bench can make such
 a request.
 
+RTL freeze
+----------
+
+The RTL was frozen after the first routed runs (r05 to r07), whose only RTL
+change was the clocking of shift mode from one root. From the freeze on, the
+coverage check runs in CI beside the bench and the mutants, and an RTL change
+needs a reason from a sign-off report, a review finding or a failing test,
+named in its commit.
+
+Own checks beside the bench
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What it does
+     - Negative test
+   * - Scan shift (``tests/scan``)
+     - Traces every chain of the stitched lane or top netlist against the
+       stitching report, and shifts a pattern through it from X in the
+       four-state simulator with the kit's cell models.
+     - A broken link and two swapped links fail (``make check-scan-negative``).
+   * - Reset (``tests/reset``)
+     - Runs the top's RTL from X through both resets, then each alone, and
+       checks that no control output of the top or of a lane is unknown.
+     - A control register without its reset fails (``make check-reset-negative``).
+
 Limits
 ------
 
@@ -516,7 +544,8 @@ Limits
   current cycle are compared to within one sample of the model only.
 - The two-pass model of 8 hypotheses per cycle has not yet met an RTL built
   that way, since ``HYP_PER_CYCLE`` is 16.
-- Scan is not exercised by this bench.
+- Scan is not exercised by this bench. The scan shift check covers shifting
+  only, without a capture cycle.
 - ``TIME`` is checked against a lower bound only, since the specification does
   not give the depth of the reset synchronizers. The RTL meets the bound
   exactly, and a design that released the write sides later would pass.

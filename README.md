@@ -13,9 +13,15 @@ register port.
 
 <img src="runs/pictures/acq_top_place.png" width="480" alt="acq_top placed: eight lanes along the south edge, memories in the north strip">
 
-**Status: not signed off.** Both levels are synthesized at full size and
-placed on their designed floorplans with scan stitched. Clock trees, routing,
-GDS and the whole sign-off have not been run yet.
+**Status: not signed off.** Both levels are routed, with GDS, clock trees and
+scan. The lane has passed the whole sign-off (SIGNOFF PASS, run
+[r07](runs/r07_lane_signoff.rst)); the top's open items are listed in
+`signoff/pending`.
+
+**RTL freeze** is declared with the commit that brought this line: the RTL in
+`rtl/` is frozen, coverage runs in CI, and an RTL change now needs a reason
+from a sign-off report, a review finding or a failing test, named in its commit
+(see *Thionville-ACQ verification*, section RTL freeze).
 
 ## Targets and results
 
