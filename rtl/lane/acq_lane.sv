@@ -52,8 +52,15 @@ module acq_lane
     .clk_out  (clk_adc_root)
   );
 
-  always_ff @(posedge clk_smp) begin
-    rst_n <= rst_smp_n;
+  // The registered sample reset asserts at once, so that no register and no assertion
+  // acts on its power-up state before the reset has reached it, and is released on the
+  // next clk_smp edge. Its asynchronous clear keeps it off the scan chains.
+  always_ff @(posedge clk_smp or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      rst_n <= 1'b0;
+    end else begin
+      rst_n <= 1'b1;
+    end
   end
 
   acq_reset_sync u_adc_reset (
