@@ -108,12 +108,13 @@ what = "unread_input"
 names = ["htrans[0]"]
 reason = "IDLE and BUSY transfers get the same response, so only htrans[1] is decoded"
 
-# Bumps on the M9 grid. These points stand in until the top's bump pattern is drawn.
+# Bumps on the M9 straps: each rail about every 100 um, the two rails about 50 um apart,
+# in two rows across the 447 x 218 um die. They stand in for the chip's bump pattern.
 [power.sources]
-VDD = [["M9", 50.0, 50.0], ["M9", 150.0, 50.0], ["M9", 250.0, 50.0], ["M9", 350.0, 50.0], ["M9", 450.0, 50.0], ["M9", 550.0, 50.0],
-       ["M9", 50.0, 150.0], ["M9", 150.0, 150.0], ["M9", 250.0, 150.0], ["M9", 350.0, 150.0], ["M9", 450.0, 150.0], ["M9", 550.0, 150.0]]
-VSS = [["M9", 100.0, 50.0], ["M9", 200.0, 50.0], ["M9", 300.0, 50.0], ["M9", 400.0, 50.0], ["M9", 500.0, 50.0], ["M9", 580.0, 50.0],
-       ["M9", 100.0, 150.0], ["M9", 200.0, 150.0], ["M9", 300.0, 150.0], ["M9", 400.0, 150.0], ["M9", 500.0, 150.0], ["M9", 580.0, 150.0]]
+VDD = [["M9", 36.08, 55.0], ["M9", 122.48, 55.0], ["M9", 230.48, 55.0], ["M9", 316.88, 55.0], ["M9", 424.88, 55.0],
+       ["M9", 36.08, 165.0], ["M9", 122.48, 165.0], ["M9", 230.48, 165.0], ["M9", 316.88, 165.0], ["M9", 424.88, 165.0]]
+VSS = [["M9", 76.68, 55.0], ["M9", 184.68, 55.0], ["M9", 271.08, 55.0], ["M9", 357.48, 55.0],
+       ["M9", 76.68, 165.0], ["M9", 184.68, 165.0], ["M9", 271.08, 165.0], ["M9", 357.48, 165.0]]
 
 # Crossings
 
@@ -154,12 +155,6 @@ scheme = "other"
 from = ["scan_in", "u_lane*.scan_out"]
 to = ["u_lane*.scan_in"]
 reason = "scan chain hops into a lane's ADC side, read only while shifting"
-
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*"]
-to = ["scan_out"]
-reason = "a chain that ends in the hclk domain leaves through its lockup latch, read only while shifting"
 
 # Coverage
 
