@@ -501,8 +501,10 @@ sides, and ``hresetn`` for hclk. Each is asserted asynchronously and released
 through a synchronizer in each domain that it resets. Functional flops use the
 synchronized reset as a synchronous reset, because ASAP7 scan flops have no
 asynchronous clear. The flops of the synchronizers keep theirs and stay off the
-scan chains. The lane receives the clk_smp reset already synchronized and takes
-it again into its ADC clock.
+scan chains. The lane receives the clk_smp reset already synchronized, registers
+it once (a flop that clears at once and releases on the next clk_smp edge, so
+that nothing in the lane acts on its power-up state before the reset arrives),
+and takes it again into its ADC clock.
 
 The gate's divider keeps running for four clk_smp edges after ``rst_smp_n`` asserts,
 which lets each clk_half register see its reset on two clk_half edges. clk_half
