@@ -592,6 +592,7 @@ proc drives_clock {inst} {
 set off 0
 set fixed 0
 set clock_makers 0
+set falling 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -603,7 +604,10 @@ foreach inst [$block getInsts] {
     }
   } elseif {[regexp {^DFF[HL]QN} $name] && [drives_clock $inst]} {
     incr clock_makers
-  } elseif {[regexp {^DFF[HL]QN} $name]} {
+  } elseif {[regexp {^DFFLQN} $name]} {
+    # Falling-edge flops stay off the chains, which shift on rising edges only.
+    incr falling
+  } elseif {[regexp {^DFFHQN} $name]} {
     if {[incr off] <= 10} {
       fault "flop [$inst getName] ($name) was not swapped for a scan flop"
     }
@@ -616,7 +620,8 @@ if {$off > 10} {
 }
 if {$off == 0 && $missing_latches == 0 && $chains == $target(chains)} {
   pass "scan: [array size on_chain] flops on $chains chains with lockup latches;\
-    off the chains $fixed flops with an asynchronous reset and $clock_makers making a clock"
+    off the chains $fixed flops with an asynchronous reset, $falling falling-edge flops\
+    and $clock_makers making a clock"
 }
 
 if {$faults > 0} {
