@@ -26,7 +26,7 @@
     {"port": "clk_adc", "period_ns": 0.833, "target_ns": 0.833},
     {"port": "scan_clk", "period_ns": 0.833, "target_ns": 0.833}
   ],
-  "reset": {"port": "rst_smp_n", "active": "low", "sync": true},
+  "reset": {"port": "rst_smp_n", "active": "low", "sync": false},
   "bench": {
     "top": "acq_tb",
     "files": [
