@@ -82,6 +82,79 @@ OCV and the specification's uncertainty, worst over the clocks of the level;
      - not routed
      - not run
      - 3,337
-
-Hold is with ideal clocks before the clock tree, so it is not yet a figure of
-merit. No run has reached the clock tree, routing or sign-off yet.
+   * - `r05 <r05_first_routing.rst>`__
+     - acq_lane
+     - sign-off
+     - +20.9
+     - 0
+     - -48.5 (shift)
+     - 0
+     - 0
+     - 1,431
+   * - `r05 <r05_first_routing.rst>`__
+     - acq_top
+     - routed
+     - -4.3
+     - -4.3
+     - +7.1 (func, estimate)
+     - 0
+     - 0
+     - 3,643
+   * - `r06 <r06_one_shift_root.rst>`__
+     - acq_lane
+     - sign-off
+     - 0 (latch)
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 1,442
+   * - `r06 <r06_one_shift_root.rst>`__
+     - acq_top
+     - routed
+     - +4.5 (estimate)
+     - 0
+     - +7.3 (func, estimate)
+     - 0
+     - 0
+     - 3,628
+   * - `r07 <r07_lane_signoff.rst>`__
+     - acq_lane
+     - sign-off, PASS
+     - +27.2
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 1,424
+   * - `r07 <r07_lane_signoff.rst>`__
+     - acq_top
+     - sign-off, FAIL
+     - +9.2
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 3,691
+   * - `r08 <r08_both_levels.rst>`__
+     - acq_lane
+     - sign-off, PASS
+     - +25.8
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 1,423
+   * - `r08 <r08_both_levels.rst>`__
+     - acq_top
+     - sign-off, FAIL (ir)
+     - +9.0
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 3,641
+Up to r04, hold is with ideal clocks before the clock tree. From r05 the slacks
+are those of the sign-off where a level had one, and otherwise of the flow's
+own extraction or estimate, as marked. Overflow is the global router's, and DRC
+counts the markers that the detailed router left.
