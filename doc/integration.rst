@@ -210,6 +210,8 @@ the README. Until then, note the following:
   Flat timing (``make flat-timing``) times both levels' netlists with each
   level's parasitics, one corner and mode a session.
 - DRC covers what the kit's deck checks, and no more.
-- The IR-drop figure holds for the assumed bump pattern only.
+- The IR-drop figure holds for the assumed bump pattern only. At the top it
+  misses the 2% share by far (run r08), since each lane's 70 mW enters through
+  the M7 to M9 straps; the grid above the lanes is not yet designed for it.
 - The calibration that sets ALIGN belongs to the radio and is not part of the
   block.

@@ -11,12 +11,14 @@ the peak with both neighbours, keeps a 64-tap snapshot of every lane for
 angle-of-arrival firmware, closes the tracking loop and has a 32-bit AHB-Lite
 register port.
 
-<img src="runs/pictures/acq_top_place.png" width="480" alt="acq_top placed: eight lanes along the south edge, memories in the north strip">
+<img src="runs/pictures/acq_top_route.png" width="480" alt="acq_top routed: eight lanes along the south edge, memories and logic in the north strip">
 
 **Status: not signed off.** Both levels are routed, with GDS, clock trees and
-scan. The lane has passed the whole sign-off (SIGNOFF PASS, run
-[r07](runs/r07_lane_signoff.rst)); the top's open items are listed in
-`signoff/pending`.
+scan, and both had a whole sign-off run on one build (run
+[r08](runs/r08_both_levels.rst)). The lane passes it (SIGNOFF PASS). The top
+passes every check but the static IR drop (SIGNOFF FAIL on `ir` alone, now an
+open item), and its outline is 2.05:1 against about 3:1. Open items are listed
+in `signoff/pending`.
 
 **RTL freeze** is declared with the commit that brought this line: the RTL in
 `rtl/` is frozen, coverage runs in CI, and an RTL change now needs a reason
@@ -25,25 +27,35 @@ from a sign-off report, a review finding or a failing test, named in its commit
 
 ## Targets and results
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Search of 992 hypotheses, 8 symbols | 15,872 clk_smp cycles | 15,872 | bench `workload` |
-| Hypotheses per cycle | 8 to 16 | 16 | bench `workload` |
-| Readout | 496 clk_half cycles | 496 | bench `workload` |
-| Tracking latency | 24 clk_smp cycles | 17 | bench `workload` |
-| Placed setup, lane clk_smp (SS, 5% OCV) | -41.7 ps (5% of period) | +18.9 ps | [r04](runs/r04_final_rtl_placement.rst) |
-| Placed setup, top clk_smp / clk_half | -41.7 / -83.3 ps | -26.5 / +73.4 ps | [r04](runs/r04_final_rtl_placement.rst) |
-| Setup and hold at SS, TT and FF, both modes, routed | 0 ps | not run | |
-| Starting utilization, lane / top | 56% | 56.0% at floorplan / 56.7% placed | [r04](runs/r04_final_rtl_placement.rst) |
-| Channels between lanes | 12 um | 10.15 um | [r04](runs/r04_final_rtl_placement.rst) |
-| Top outline | about 3:1 | 2.07:1 (open) | [r04](runs/r04_final_rtl_placement.rst) |
-| SLVT share, lane / top | 32% | 2.7% / 0.2% (synthesis) | [r04](runs/r04_final_rtl_placement.rst) |
-| Cells, total | 173,000 planned | 85,563 (synthesis) | [r04](runs/r04_final_rtl_placement.rst) |
-| Skew, insertion delay, hold-buffer share, IR drop, DRC, LVS | as specified | not run (no clock tree yet) | |
+Figures are from run [r08](runs/r08_both_levels.rst) (SS with 5% OCV unless
+a corner is named); the sign-off's own figures come from its whole runs of
+each level, the others from the project's scripts on the same build.
 
-Bench figures come from the sign-off bench check on the RTL. The cell count is
-half the plan's estimate with the function complete; see
-[r01](runs/r01_first_synthesis.rst).
+| Target | Limit | acq_lane | acq_top | Source |
+|---|---|---|---|---|
+| Search of 992 hypotheses, 8 symbols | 15,872 clk_smp cycles | 15,872 | | bench `workload` |
+| Hypotheses per cycle | 8 to 16 | 16 | | bench `workload` |
+| Readout | 496 clk_half cycles | 496 | | bench `workload` |
+| Tracking latency | 24 clk_smp cycles | 17 | | bench `workload` |
+| Setup, both modes, SS | 0 ps | +25.8 (func), +1,811 (shift) | +9.0 (func), +1,788 (shift) | sign-off |
+| Hold, both modes, SS, TT and FF | 0 ps | +3.8 (shift, FF), +8.0 (func, FF) | +7.3 (both modes, FF) | sign-off |
+| Flat timing across the hierarchy, func / shift | 0 ps | | setup +1.8 / +1,756, hold +7.2 / +7.2 (worst corner) | `make flat-timing` |
+| Insertion, clk_smp | 300 ps in a lane, 280 ps to the latest lane pin, 595 ps in all | 182.2 | 249.8 to the lane pins, 406.4 (strip), 418.7 (lane leaves) | `make report-clocks-*` |
+| Insertion, clk_half | 714 ps | | 404.4 | `make report-clocks-top` |
+| Skew | 80 ps in a lane, 100 ps across the hierarchy | 59.9 (memories 49.7 to 56.6 ahead) | 52.9; lane pins 11.6 apart (15) | `make report-clocks-*` |
+| clk_half capture flops ahead of the lanes' launch flops | 20 to 60 ps | | 28.5 to 48.0 | `make report-clocks-top` |
+| Hold buffers and delay cells, share of cell area | 8% lane, 10% top | 2.78% | 3.25% | `make report-hold-*` |
+| SLVT share of cells | 32% | 9.08% | 6.16% | `make report-vt` |
+| Static IR drop | 1% lane, 2% top (3% shared) | 0.60% | 27.7% VDD, 46.0% VSS (open) | sign-off |
+| DRC, LVS | no error beyond a stock block's | pass, pass | pass, pass | sign-off |
+| Starting utilization | 56% | 55.9% at floorplan | 55.9% at floorplan, with the lanes as blocks | floorplan check |
+| Channels between lanes | 12 um | | 10.07 um | floorplan check |
+| Top outline | about 3:1 | | 2.05:1 (open) | floorplan check |
+| Cells | 173,000 planned | 8,886 | 14,164 own, 85,172 in all | sign-off |
+
+The cell count is half the plan's estimate with the function complete; see
+[r01](runs/r01_first_synthesis.rst). Figures that rest on the kit's abstract
+memories (typical-only timing, assumed power) are estimates.
 
 ## Build and test
 
@@ -52,23 +64,27 @@ The test command is
     make ci
 
 which `.ci/run` calls after installing what a fresh machine lacks. It runs the
-sign-off command's lock, design, bench and mutants checks on both levels,
-synthesis and placement of the lane with its placed checks (unconstrained
-endpoints, constraints that match nothing, illegal macros, unconnected
-supplies), equivalence of the placed lane with its RTL, the early sign-off of
-both levels, and the floorplan and scan check with its negative test. A CI run
-takes about 26 minutes on 15 cores, most of it in the two mutants checks
-(about 7 and 13 minutes), which is over the 20 minutes aimed at.
+sign-off command's lock, design, bench, mutants and coverage checks on both
+levels; synthesis, placement, clock tree and routing of the lane, with its
+placed checks (unconstrained endpoints, constraints that match nothing, illegal
+macros, unconnected supplies); equivalence of the placed lane with its RTL; the
+early sign-off of both levels; the floorplan and scan check; the reset check,
+the scan shift of the placed lane and the report scripts, each with its
+negative test. A CI run took 25 minutes on 15 cores beside other work, most of
+it in the two mutants checks, which is over the 20 minutes aimed at.
 
-Other targets: `make place-top` (both levels to placement), `make
-abstract-lane` (the lane's LEF and Liberty per corner), `make signoff` (the
-whole sign-off; it needs a routed layout, which the flow does not make yet).
-Set `THREADS` (default 4). `build/` holds everything that is built.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
+whole sign-off of the lane and then of the top, and then the project's own
+checks: scan shift of the routed netlists, the reset check, flat timing, the
+clock, hold and VT reports. Other targets: `make final-top` (both levels to
+GDS), `make abstract-lane` (the lane's LEF and Liberty per corner), `make
+pictures`. Set `THREADS` (default 4); results repeat at a fixed thread count.
+`build/` holds everything that is built.
 
 ## Tools
 
 The project needs the sign-off command `signoff`, OpenROAD (for pictures),
-Verilator, and the synthesis, layout, simulation and equivalence tools that
+KLayout's Python module (for the GDS merge, run by `$PYTHON_EXE` where set), Verilator, and the synthesis, layout, simulation and equivalence tools that
 [tools/README.rst](tools/README.rst) names with their versions. Everything that
 names those four tools is in `tools/`. Only SIGNOFF PASS from `signoff` is a
 sign-off; the items that are still open are listed in `signoff/pending`.
@@ -80,10 +96,10 @@ sign-off; the items that are still open are listed in `signoff/pending`.
 | `rtl/` | SystemVerilog: `acq_pkg`, wrappers in `lib/`, the lane in `lane/`, the top in `top/` |
 | `models/` | Behavioural models of the four memory macros, with their LEF pins |
 | `tb/` | The self-checking top-level testbench and its reference model |
-| `tests/` | Unit smoke benches of the lane and the top |
+| `tests/` | Unit smoke benches, the scan shift and reset checks, the report scripts' negative test |
 | `constraints/` | SDC of both levels in modes `func` and `shift` |
 | `designs/`, `signoff/` | Design descriptions and sign-off configurations, locked limits, open items |
-| `flow/` | Floorplan, power grid, scan, placement and abstract scripts of each level |
-| `scripts/` | The floorplan and scan check |
+| `flow/` | Floorplan, power grid, scan, placement, clock tree, shift-mode hold, routing and abstract scripts of each level |
+| `scripts/` | The floorplan and scan check, the GDS merge, the clock, hold and VT reports, flat timing |
 | `doc/` | Specification (`plan.rst`), interface, lane timing, verification plan, design review, integration notes |
 | `runs/` | Run table, run records and layout pictures |
