@@ -64,10 +64,10 @@ set_output_delay {*}[at_mean_arrival clk_half] -min 0 $results
 
 # Scan ports
 # scan_en stays free rather than held at 0, so that the shift paths are timed and repaired
-# on the functional clocks too. The lanes take scan_en and scan_in 250 ps into the cycle,
-# and the repeaters across the row of lanes need about 190 ps of that (run r05). The top's
-# chains end in a lockup latch that opens at the falling edge, so scan_out is late in the
-# cycle.
+# on the functional clocks too. The repeaters across the row of lanes take about 190 ps
+# (run r05), which the 60 ps here leaves room for even against the lanes' first budget of
+# 250 ps; the lanes now take 450 ps (run r07). The top's chains end in a lockup latch that
+# opens at the falling edge, so scan_out is late in the cycle.
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}[at_mean_arrival clk_smp] -max 60 $scan_inputs
 set_input_delay {*}[at_mean_arrival clk_smp] -min 0 $scan_inputs

@@ -184,6 +184,11 @@ boundary and wherever the chain changes clock domain or tree branch. ASAP7 scan
 flops have only an inverted output, so a chain can invert its data, and the test
 program must take the stitched chain order and polarity from the final netlist.
 
+In functional mode ``scan_en`` and ``scan_in`` are timed too, with an input
+delay of 60 ps against clk_smp, because the repeaters across the row of lanes
+take about 190 ps before the lanes' own budget of 450 ps. The chip holds ``scan_en``
+and ``scan_mode`` at 0 in functional use.
+
 While the chains shift, both resets must stay released and the ADC clocks
 stopped. ``scan_in`` and ``scan_out`` leave 3 ns of the 10 ns shift cycle to the
 tester's side, and the functional ports are timed the same way in this mode.

@@ -25,9 +25,9 @@ name = "hresetn"
 modes = ["func"]
 input_ns = [0.0, 2.25]
 
-# scan ports in functional mode: the lanes take scan_en and scan_in 250 ps into the
-# cycle, which leaves the top's repeaters across the row 190 ps, and the top's chains end
-# in a lockup latch that opens at the falling edge
+# scan ports in functional mode: the top's repeaters across the row take about 190 ps of
+# the lanes' budget (450 ps since run r07), and the top's chains end in a lockup latch that
+# opens at the falling edge
 [[timing.port]]
 name = ["scan_en", "scan_in"]
 modes = ["func"]
