@@ -92,7 +92,13 @@ middle of the row and 322 mV at the east end, where the nearest VSS point is 65
 um away. Closing the 2% share needs a grid above the lanes built for that
 current (wider and denser M8 and M9, more points) and is listed in
 ``signoff/pending``. Everything else passed, and the whole sign-off run is
-SIGNOFF FAIL on ``ir`` alone.
+SIGNOFF FAIL on ``ir`` alone. With the row in place, ``--only power,ir`` on the
+same layout gives:
+
+.. code-block:: text
+
+   PASS  power        12 of 12 items passed
+   OPEN  ir           0 of 2 items passed
 
 Own checks
 ----------
