@@ -70,7 +70,7 @@ placed checks (unconstrained endpoints, constraints that match nothing, illegal
 macros, unconnected supplies); equivalence of the placed lane with its RTL; the
 early sign-off of both levels; the floorplan and scan check; the reset check,
 the scan shift of the placed lane and the report scripts, each with its
-negative test. A CI run took 25 minutes on 15 cores beside other work, most of
+negative test. A CI run on a clean checkout takes about 26 minutes on 15 cores, most of
 it in the two mutants checks, which is over the 20 minutes aimed at.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
