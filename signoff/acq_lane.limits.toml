@@ -35,3 +35,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.0]
+
+# outline at the specification's 56% starting utilization, fixed at RTL freeze
+# (6,010 um2 for the frozen netlist); 2% for rounding to rows and sites
+[[goal]]
+figure = "die_area_um2"
+max = 6130

@@ -85,3 +85,9 @@ max = 496
 [[goal]]
 figure = "bench_track_latency"
 max = 24
+
+# outline at the specification's 56% starting utilization with the lanes as blocks, fixed at
+# RTL freeze (97,388 um2 for the frozen netlist); 2% for rounding to rows and sites
+[[goal]]
+figure = "die_area_um2"
+max = 99300
