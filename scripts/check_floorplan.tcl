@@ -26,6 +26,9 @@ set target(utilization_tolerance) 0.01
 set target(chains) 8
 set target(channel_um) 12.0
 set target(centre_share) 0.05
+# The top's outline is about 3:1.
+set target(aspect) 3.0
+set target(aspect_tolerance) 0.1
 switch $level {
   acq_lane {
     set target(top_layer) M6
@@ -165,8 +168,16 @@ proc utilization {block} {
   list $cells $macros $area [expr {($cells + $macros) / $area}]
 }
 
-puts [format "     outline %.1f x %.1f um (%.2f:1)" [um [$die dx]] [um [$die dy]] \
-  [expr {double([$die dx]) / [$die dy]}]]
+# Outline
+set aspect [expr {double([$die dx]) / [$die dy]}]
+set figure [format "outline %.1f x %.1f um (%.2f:1)" [um [$die dx]] [um [$die dy]] $aspect]
+if {$level ne "acq_top"} {
+  puts "     $figure"
+} elseif {abs($aspect / $target(aspect) - 1) > $target(aspect_tolerance)} {
+  fault [format "%s, target about %.0f:1" $figure $target(aspect)]
+} else {
+  pass $figure
+}
 
 lassign [utilization $block] cells macros area share
 set figure [format "%.1f%% (cells %.0f um2, macros and blocks %.0f um2, core %.0f um2)" \
@@ -327,17 +338,18 @@ if {$misplaced == 0} {
 }
 
 # Macro orientation
-# In a lane the macros' pin edges face the accumulator logic in the middle.
+# In a lane every macro's pin edge faces a logic strip: the band beyond it lies
+# in the core and clear of the other macros.
 if {$level eq "acq_lane"} {
-  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
-  set turned 0
-  set count 0
+  set reach [expr {round(2.0 * $dbu)}]
+  set macros {}
   foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![is_block $master]} {
-      continue
+    if {[is_block [$inst getMaster]]} {
+      lappend macros $inst
     }
-    incr count
+  }
+  set turned 0
+  foreach inst $macros {
     set sum 0.0
     set pins 0
     foreach iterm [$inst getITerms] {
@@ -350,14 +362,29 @@ if {$level eq "acq_lane"} {
     }
     set box [$inst getBBox]
     set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set pins_x [expr {$sum / $pins}]
-    if {($pins_x - $centre) * ($middle - $centre) <= 0} {
-      fault "macro [$inst getName] ([$inst getOrient]) turns its pins away from the middle"
+    if {$sum / $pins < $centre} {
+      set band [list [expr {[$box xMin] - $reach}] [$box xMin]]
+      set facing west
+    } else {
+      set band [list [$box xMax] [expr {[$box xMax] + $reach}]]
+      set facing east
+    }
+    lassign $band band_x0 band_x1
+    set blocked [expr {$band_x0 < [$core xMin] || $band_x1 > [$core xMax]}]
+    foreach other $macros {
+      set other_box [$other getBBox]
+      if {$other ne $inst && [$other_box xMin] < $band_x1 && [$other_box xMax] > $band_x0
+          && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+        set blocked 1
+      }
+    }
+    if {$blocked} {
+      fault "macro [$inst getName] ([$inst getOrient]) turns its pins away from the logic ($facing edge)"
       incr turned
     }
   }
   if {$turned == 0} {
-    pass "macro orientation: $count macros face the middle"
+    pass "macro orientation: [llength $macros] macros face logic"
   }
 }
 

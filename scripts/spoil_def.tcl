@@ -38,6 +38,14 @@ switch $fault {
       error "no pin scan_in\[0\] in $source"
     }
   }
+  square-outline {
+    # the die grows north until it is 2:1
+    if {![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text -> x0 y0 x1 y1]} {
+      error "no die area in $source"
+    }
+    set y1 [expr {$y0 + ($x1 - $x0) / 2}]
+    regsub {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $text "DIEAREA ( $x0 $y0 ) ( $x1 $y1 )" text
+  }
   default {
     error "unknown fault $fault"
   }

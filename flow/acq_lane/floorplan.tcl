@@ -9,9 +9,8 @@ read_sdc $::env(SDC)
 set block [ord::get_db_block]
 set site [find_site $site_name]
 
-# Outline. The core holds the cells after scan and the memories at the
-# planned utilisation. Its height is the memory column plus a band of rows
-# at each end, and its width follows from the area.
+# Outline. The width comes from the top's row of lanes, and the height from
+# the cells after scan and the memories at the planned utilisation.
 set cell_area 0.0
 set memory_area 0.0
 set memories [instances_of $memory_master]
@@ -28,14 +27,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set per_column [expr {[llength $memories] / 2}]
-set column_height [expr {$per_column * ([microns [[[lindex $memories 0] getMaster] getHeight]] + $memory_stack_gap)}]
 set row_height [microns [$site getHeight]]
 set site_width [microns [$site getWidth]]
-set core_height [expr {$column_height + $south_band + $north_band}]
-set rows [expr {int(ceil($core_height / $row_height))}]
 set core_area [expr {($cell_area + $memory_area) / $utilisation}]
-set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+set sites [expr {int(floor(($lane_width - 2 * $core_margin) / $site_width))}]
+set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
 puts [format "outline: cells %.1f um2 after scan, memories %.1f um2, core %.1f um2 (%d rows of %d sites)" \
   $cell_area $memory_area $core_area $rows $sites]
 
@@ -43,22 +39,31 @@ initialize_floorplan -site $site_name -rows $rows -sites $sites -core_space $cor
 kit_tracks
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Memories. Two columns of four stand against the west and east core edges
-# with their pin edges towards the accumulator between them; the west column
-# is mirrored.
+# Memories
+# Four columns of two, A (mirrored) at the west edge, B and C back to back in
+# the middle, D at the east edge, so that every pin edge faces a logic strip.
+# The west strip serves u_mem0 to u_mem3 and the east strip u_mem4 to u_mem7.
 set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
 set core_x1 [microns [$core xMax]]
 set core_y0 [microns [$core yMin]]
 set core_y1 [microns [$core yMax]]
 set memory_width [microns [[[lindex $memories 0] getMaster] getWidth]]
-set west_x [snap $core_x0 $macro_grid up]
-set east_x [snap [expr {$core_x1 - $memory_width}] $macro_grid down]
-set column_y [expr {$core_y0 + $south_band}]
-place_macro_column [lrange $memories 0 [expr {$per_column - 1}]] $west_x $column_y MY $macro_grid \
-  $memory_stack_gap
-place_macro_column [lrange $memories $per_column end] $east_x $column_y R0 $macro_grid \
-  $memory_stack_gap
+set memory_height [microns [[[lindex $memories 0] getMaster] getHeight]]
+set column_height [expr {2 * $memory_height + $memory_stack_gap}]
+set column_y [snap [expr {($core_y0 + $core_y1 - $column_height) / 2}] $macro_grid up]
+set middle_x [expr {($core_x0 + $core_x1) / 2}]
+set columns [list \
+  [snap $core_x0 $macro_grid up] MY \
+  [snap [expr {$middle_x - $memory_back_gap / 2 - $memory_width}] $macro_grid down] R0 \
+  [snap [expr {$middle_x + $memory_back_gap / 2}] $macro_grid up] MY \
+  [snap [expr {$core_x1 - $memory_width}] $macro_grid down] R0]
+set first 0
+foreach {column_x orientation} $columns {
+  place_macro_column [lrange $memories $first [expr {$first + 1}]] $column_x $column_y $orientation \
+    $macro_grid $memory_stack_gap
+  incr first 2
+}
 
 # Taps. Rows stop short of the memories by the halo, and no row piece is
 # left between a memory and the core edge. Row ends are snapped to the site

@@ -28,12 +28,14 @@ read_kit $corner fakeregfile_64x64
 set utilisation 0.56
 set site_name asap7sc7p5t
 set core_margin 1.08
-set south_band 2.16
-set north_band 11.88
+# Eight lanes and seven channels of 10 um fill the width of a 3:1 top.
+set lane_width 58.4
 set memory_master fakeregfile_64x64
 set macro_grid 0.048
-# Stacked memories keep their M4 edge shapes a spacing apart.
+# Stacked memories keep their M4 edge shapes a spacing apart, and so do the
+# two middle columns, which stand back to back.
 set memory_stack_gap 0.08
+set memory_back_gap 0.096
 set row_halo_x 1.08
 set row_halo_y 0.54
 set tap_master TAPCELL_ASAP7_75t_R
