@@ -67,16 +67,25 @@ set m5_pitch 4.32
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 8.64
+# M7 to M9 carry the lanes' current sideways from the bumps. Over the lanes the
+# top routes no signal on M7, so its straps take nearly every track there.
 set m7_width 0.544
-set m7_spacing 0.128
-set m7_pitch 10.8
+set m7_spacing 0.096
+set m7_pitch 1.28
 # The kit's spacing table asks 1 um beside wires this wide and long.
 set m8_width 1.6
 set m8_spacing 1.0
-set m8_pitch 21.6
+set m8_pitch 5.2
 set m9_width 1.6
 set m9_spacing 1.0
-set m9_pitch 21.6
+set m9_pitch 5.2
+# Bumps: a checkerboard of VDD and VSS over the whole die, pads on the M9 straps.
+# The columns stand at half the lane pitch, so that each lane's centre lies
+# midway between a VDD and a VSS column.
+set bump_columns 16
+set bump_rows 5
+set bump_pitch_x 34.272
+set bump_pad 12.0
 
 # pins
 set pin_layer_across M5
