@@ -8,9 +8,6 @@ proc setting {name default} {
 }
 setting lane_share_max 8.0
 setting top_share_max 10.0
-# Hold repair names its buffers hold1, hold2 and so on.
-setting hold_buffer_names {hold[0-9]*}
-setting delay_cells {HB[0-9]*}
 
 source scripts/report_common.tcl
 
@@ -43,8 +40,9 @@ proc finish {} {
   close $out
   puts [join $::lines \n]
   set out [open $::report_dir/hold_buffers.json w]
-  puts $out [format {{"level": "%s", "database": "%s", "cell_area_um2": %.3f, "hold_buffers": %d, "hold_buffer_area_um2": %.3f, "delay_cells": %d, "delay_cell_area_um2": %.3f, "share_pct": %.3f, "delay_cell_share_pct": %.3f, "limit_pct": %s, "pass": %s}} \
-    $::level $::database $::cell_area $::hold_count $::hold_area $::delay_count $::delay_area \
+  puts $out [format {{"level": "%s", "database": "%s", "cell_area_um2": %.3f, "hold_buffers": %d, "hold_buffer_area_um2": %.3f, "buffers": %d, "buffer_area_um2": %.3f, "delay_cells": %d, "delay_cell_area_um2": %.3f, "repair_delay_cells": %d, "repair_delay_cell_area_um2": %.3f, "share_pct": %.3f, "delay_cell_share_pct": %.3f, "limit_pct": %s, "pass": %s}} \
+    $::level $::database $::cell_area $::hold_count $::hold_area $::buffer_count $::buffer_area \
+    $::delay_count $::delay_area $::repair_delay_count $::repair_delay_area \
     $::share $::delay_share $::share_max [expr {$::faults ? "false" : "true"}]]
   close $out
   exit [expr {$::faults ? 1 : 0}]
@@ -53,8 +51,12 @@ proc finish {} {
 set cell_area 0.0
 set hold_count 0
 set hold_area 0.0
+set buffer_count 0
+set buffer_area 0.0
 set delay_count 0
 set delay_area 0.0
+set repair_delay_count 0
+set repair_delay_area 0.0
 set share 0.0
 set delay_share 0.0
 
@@ -69,21 +71,28 @@ if {![has_clock_tree $widest]} {
 
 # Areas
 # Taps, fillers, decaps and blocks are no standard cells of the count.
-set units [[[ord::get_db] getTech] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}
       || [string match ENDCAP* [$master getType]]} {
     continue
   }
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
+  set area [master_area $master]
   set cell_area [expr {$cell_area + $area}]
-  set delay_cell [string match $setting(delay_cells) [$master getName]]
+  set delay_cell [is_delay_cell $inst]
+  set hold_buffer [is_hold_buffer $inst]
   if {$delay_cell} {
     incr delay_count
     set delay_area [expr {$delay_area + $area}]
+    if {$hold_buffer} {
+      incr repair_delay_count
+      set repair_delay_area [expr {$repair_delay_area + $area}]
+    }
+  } elseif {$hold_buffer} {
+    incr buffer_count
+    set buffer_area [expr {$buffer_area + $area}]
   }
-  if {$delay_cell || [string match $setting(hold_buffer_names) [$inst getName]]} {
+  if {$delay_cell || $hold_buffer} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
   }
@@ -98,7 +107,9 @@ set delay_share [expr {100 * $delay_area / $cell_area}]
 
 lappend lines [format "standard-cell area %.1f um2" $cell_area] \
   [format "hold buffers and delay cells %d, %.2f um2, %.2f%%" $hold_count $hold_area $share] \
-  [format "delay cells alone %d, %.2f um2, %.2f%%" $delay_count $delay_area $delay_share]
+  [format "hold repair's buffers %d, %.2f um2" $buffer_count $buffer_area] \
+  [format "delay cells alone %d, %.2f um2, %.2f%%" $delay_count $delay_area $delay_share] \
+  [format "delay cells placed by hold repair %d, %.2f um2" $repair_delay_count $repair_delay_area]
 if {$share < $share_max} {
   lappend lines [format "ok   hold share %.2f%%, under %s%%" $share $share_max]
 } else {

@@ -1,0 +1,94 @@
+# Hold report of the routed levels, written to doc/hold_report.rst
+# Included at the end of the Makefile, after the report variables.
+
+HOLD_DIR ?= build/hold_report
+HOLD_DOC ?= doc/hold_report.rst
+HOLD_STREAM_CORNER := FF
+
+HOLD_LEVEL_FILES := $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),hold_$(mode)_$(corner).json)) \
+	hold_buffers.json
+HOLD_LANE_REPORTS := $(addprefix $(HOLD_DIR)/$(LANE)/,$(HOLD_LEVEL_FILES))
+HOLD_TOP_REPORTS := $(addprefix $(HOLD_DIR)/$(TOP)/,$(HOLD_LEVEL_FILES))
+HOLD_STREAM_REPORT := $(HOLD_DIR)/flat/stream_hold_$(HOLD_STREAM_CORNER).json
+
+HOLD_SCRIPTS := scripts/report_common.tcl scripts/timing_session.tcl flow/lib/kit.tcl
+HOLD_LANE_VIEWS := $(LANE_DIR)/abstract/$(LANE).lef $(addprefix $(LANE_DIR)/abstract/$(LANE)_,$(addsuffix .lib,$(REPORT_CORNERS)))
+
+.PHONY: hold-report hold-report-doc hold-report-files check-hold-report-negative
+
+# The document names its run, so it is checked before any stage runs.
+ifneq ($(filter hold-report hold-report-doc,$(MAKECMDGOALS)),)
+ifeq ($(strip $(RUN)),)
+$(error RUN is not set: name the run that the hold report is written from, such as RUN=r09)
+endif
+endif
+
+# The flow's stages first, then the reports in a make of their own, so that
+# their time stamps are read after the stages have written the databases.
+hold-report: final-lane final-top abstract-lane
+	@$(MAKE) --no-print-directory hold-report-doc
+
+hold-report-files: $(HOLD_LANE_REPORTS) $(HOLD_TOP_REPORTS) $(HOLD_STREAM_REPORT)
+
+# Exit 1 leaves the document written with the figures over their limit named.
+hold-report-doc: hold-report-files
+	$(PYTHON) scripts/hold_report_doc.py --run $(RUN) \
+	  --lane-reports $(HOLD_DIR)/$(LANE) --top-reports $(HOLD_DIR)/$(TOP) --stream $(HOLD_STREAM_REPORT) \
+	  --lane-database $(LANE_DIR)/4_route.odb --lane-parasitics $(LANE_DIR)/4_route.spef \
+	  --lane-view $(LANE_DIR)/abstract --lane-netlist $(LANE_DIR)/final/$(LANE).v \
+	  --top-database $(TOP_DIR)/4_route.odb --top-parasitics $(TOP_DIR)/4_route.spef \
+	  --top-netlist $(TOP_DIR)/final/$(TOP).v --out $(HOLD_DOC)
+
+# One corner and mode of a level a session. A report over its limit still
+# writes its JSON and goes into the document; a run that writes none fails.
+# $(1) level, $(2) level's build folder
+define hold_level_report
+	@mkdir -p $(@D)
+	@rm -f $@
+	@env LEVEL=$(1) ODB=$(2)/4_route.odb SPEF=$(2)/4_route.spef REPORT_DIR=$(@D) LANE_ABSTRACT=$(LANE_DIR)/abstract \
+	  MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) \
+	  $(call run_layout,scripts/hold_report.tcl) > $(@:.json=.log) 2>&1 \
+	  || echo "$(1) $*: over a limit or failed, see $(@:.json=.log)"
+	@test -f $@ || { tail -n 5 $(@:.json=.log); echo "$(1) $*: no report written"; exit 1; }
+	@sed -n '/^class/,/^$$/p; /^FAIL/p' $(@:.json=.rpt)
+endef
+
+define hold_share_report
+	@mkdir -p $(@D)
+	@rm -f $@
+	@env LEVEL=$(1) ODB=$(2)/4_route.odb REPORT_DIR=$(@D) $(call run_layout,scripts/hold_buffer_share.tcl) \
+	  > $(@:.json=.log) 2>&1 || echo "$(1) hold share: over the limit or failed, see $(@:.json=.log)"
+	@test -f $@ || { tail -n 5 $(@:.json=.log); echo "$(1) hold share: no report written"; exit 1; }
+	@grep -E "^(ok|FAIL)" $(@:.json=.rpt)
+endef
+
+$(HOLD_DIR)/$(LANE)/hold_buffers.json: $(LANE_DIR)/4_route.odb scripts/hold_buffer_share.tcl $(HOLD_SCRIPTS)
+	$(call hold_share_report,$(LANE),$(LANE_DIR))
+
+$(HOLD_DIR)/$(TOP)/hold_buffers.json: $(TOP_DIR)/4_route.odb scripts/hold_buffer_share.tcl $(HOLD_SCRIPTS)
+	$(call hold_share_report,$(TOP),$(TOP_DIR))
+
+$(HOLD_DIR)/$(LANE)/hold_%.json: $(LANE_DIR)/4_route.odb $(LANE_DIR)/4_route.spef $(LANE_CONSTRAINTS) \
+	scripts/hold_report.tcl $(HOLD_SCRIPTS)
+	$(call hold_level_report,$(LANE),$(LANE_DIR))
+
+$(HOLD_DIR)/$(TOP)/hold_%.json: $(TOP_DIR)/4_route.odb $(TOP_DIR)/4_route.spef $(TOP_CONSTRAINTS) $(HOLD_LANE_VIEWS) \
+	scripts/hold_report.tcl $(HOLD_SCRIPTS)
+	$(call hold_level_report,$(TOP),$(TOP_DIR))
+
+# The stream from the lanes into the top's capture registers, timed flat
+$(HOLD_STREAM_REPORT): $(LANE_DIR)/final/$(LANE).v $(TOP_DIR)/final/$(TOP).v $(LANE_DIR)/4_route.spef \
+	$(TOP_DIR)/4_route.spef constraints/$(TOP)_func.sdc scripts/stream_hold.tcl scripts/report_common.tcl flow/lib/kit.tcl
+	@mkdir -p $(@D)
+	@rm -f $@
+	@env CORNER=$(HOLD_STREAM_CORNER) MODE=func TOP_NETLIST=$(TOP_DIR)/final/$(TOP).v \
+	  LANE_NETLIST=$(LANE_DIR)/final/$(LANE).v TOP_SPEF=$(TOP_DIR)/4_route.spef LANE_SPEF=$(LANE_DIR)/4_route.spef \
+	  SDC=constraints/$(TOP)_func.sdc REPORT_DIR=$(@D) $(call run_layout,scripts/stream_hold.tcl) > $(@:.json=.log) 2>&1 \
+	  || echo "stream hold: over the limit or failed, see $(@:.json=.log)"
+	@test -f $@ || { tail -n 5 $(@:.json=.log); echo "stream hold: no report written"; exit 1; }
+	@grep -E "^(endpoints|FAIL)" $(@:.json=.rpt)
+
+# The document must not be written from a missing, cut, incomplete or stale report.
+check-hold-report-negative: final-lane final-top abstract-lane
+	@$(MAKE) --no-print-directory hold-report-files
+	HOLD_DIR=$(HOLD_DIR) LANE_DIR=$(LANE_DIR) TOP_DIR=$(TOP_DIR) PYTHON=$(PYTHON) tests/reports/hold_doc_negative.sh
