@@ -78,6 +78,7 @@ require = @test -n "$(strip $(2))" || { echo "$(1) is not set: check the design 
 .PHONY: all synth-lane synth-top floorplan-lane place-lane cts-lane shift-lane route-lane final-lane abstract-lane cts-top shift-top route-top final-top pictures floorplan-top place-top \
 	equiv-lane early-lane early-top bench bench-lane bench-top check-floorplan \
 	check-floorplan-lane check-floorplan-top check-floorplan-top-placed check-floorplan-negative signoff \
+	check-floorplan-top-negative abstract-lane-placed \
 	check-scan check-scan-lane check-scan-top check-scan-negative check-reset check-reset-negative \
 	report-clocks-lane report-clocks-top report-hold-lane report-hold-top report-vt check-reports-negative \
 	flat-timing check-flat-negative signoff-lane signoff-top report-clocks-lane-all report-clocks-top-all \
@@ -173,7 +174,7 @@ final-lane: route-lane
 # the slow corner's clock-to-output. The abstract reads the latest saved stage.
 LANE_CORNERS := SS TT FF
 
-abstract-lane: route-lane
+define lane_abstract
 	$(call by_content,$(LANE_DIR)/stamps/abstract,$(wildcard $(LANE_DIR)/[2-5]_*.odb) $(LANE_SDC) \
 	$(LANE_CONSTRAINTS) $(LANE_FLOW),\
 	$(tool_versions) $(LANE_CORNERS),\
@@ -182,8 +183,18 @@ abstract-lane: route-lane
 	done,\
 	$(LANE_DIR)/abstract/$(LANE).lef $(addprefix $(LANE_DIR)/abstract/$(LANE)_,$(addsuffix .lib,$(LANE_CORNERS))),\
 	$(LANE_DIR)/logs/abstract.log)
+endef
 
-floorplan-top: abstract-lane synth-top
+abstract-lane: route-lane
+	$(lane_abstract)
+
+# CI does not route, so it floorplans the top against the placed lane's views.
+abstract-lane-placed: place-lane
+	$(lane_abstract)
+
+LANE_VIEWS ?= abstract-lane
+
+floorplan-top: $(LANE_VIEWS) synth-top
 	$(call by_content,$(TOP_DIR)/stamps/floorplan,$(TOP_DIR)/synth/$(TOP).v $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_FLOW) \
 	$(LANE_DIR)/abstract/$(LANE).lef $(wildcard $(LANE_DIR)/abstract/$(LANE)_*.lib),\
 	$(tool_versions),\
@@ -263,7 +274,9 @@ EARLY_TOP ?= synth
 
 bench: bench-lane bench-top
 
-SIGNOFF := signoff run -j $(THREADS)
+# The sign-off runs its simulations side by side, so it may take more cores than a layout stage.
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF := signoff run -j $(SIGNOFF_JOBS)
 
 bench-lane:
 	$(SIGNOFF) signoff/$(LANE).toml --only $(BENCH_CHECKS)
@@ -287,7 +300,8 @@ endif
 # The whole sign-off, one level at a time, on the routed layouts, then the
 # project's own checks and reports. Every step runs; the target fails if one did.
 SIGNOFF_STEPS := signoff-lane signoff-top check-scan check-reset flat-timing \
-	report-clocks-lane-all report-clocks-top-all report-hold-lane report-hold-top report-vt
+	report-clocks-lane-all report-clocks-top-all report-hold-lane report-hold-top report-vt \
+	check-floorplan-top-placed check-reports-negative check-flat-negative
 
 signoff: final-top abstract-lane
 	@passed=0; failed=""; \
@@ -463,7 +477,23 @@ check-floorplan-negative: place-lane
 	  echo "negative $$fault: caught (\"$${caught#FAIL }\")"; \
 	done
 
+# The top's check must fail on an outline far from 3:1.
+check-floorplan-top-negative: floorplan-top
+	@mkdir -p $(TOP_DIR)/negative
+	@tclsh scripts/spoil_def.tcl square-outline $(TOP_DIR)/1_floorplan.def $(TOP_DIR)/negative/square-outline.def
+	@if $(call check_level,$(TOP),floorplan,$(TOP_DIR)/negative/square-outline.def) \
+	  > $(TOP_DIR)/negative/square-outline.log 2>&1; then \
+	  echo "negative square-outline: the check passed a 2:1 outline"; exit 1; \
+	fi; \
+	caught=$$(grep -E "^FAIL outline .*target about 3:1" $(TOP_DIR)/negative/square-outline.log | head -n 1) \
+	  || { echo "negative square-outline: the check failed without naming the outline"; \
+	       tail $(TOP_DIR)/negative/square-outline.log; exit 1; }; \
+	echo "negative square-outline: caught (\"$${caught#FAIL }\")"
+
 # CI
+# The lane is placed, not routed: the clock tree, routing and the checks that
+# need them belong to make signoff. The top is floorplanned against the placed
+# lane's views.
 
 check-tools:
 	@absent=""; \
@@ -474,9 +504,9 @@ check-tools:
 	if [ -n "$$absent" ]; then echo "missing from this machine:$$absent"; exit 1; fi; \
 	echo "tools: $(tool_versions)"
 
-CI_STEPS := synth-lane place-lane equiv-lane check-floorplan-lane check-floorplan-negative \
-	check-floorplan-top synth-top early-lane early-top bench-lane bench-top \
-	check-reset check-reset-negative ci-scan check-reports-negative
+CI_STEPS := synth-lane place-lane check-floorplan-lane equiv-lane check-floorplan-negative ci-scan \
+	abstract-lane-placed synth-top check-floorplan-top check-floorplan-top-negative early-lane early-top \
+	bench-lane bench-top check-reset check-reset-negative
 
 # CI shifts the placed lane's chains, since it does not route.
 ci-scan: place-lane
@@ -486,7 +516,7 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  if $(MAKE) --no-print-directory $$step LANE_VIEWS=abstract-lane-placed; then \
 	    passed=$$((passed + 1)); echo "=== $$step passed"; \
 	  else \
 	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
@@ -494,6 +524,9 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Hand-off views and the hold report
+include $(sort $(wildcard mk/*.mk))
 
 clean:
 	rm -rf $(LANE_DIR) $(TOP_DIR)

@@ -65,13 +65,15 @@ The test command is
 
 which `.ci/run` calls after installing what a fresh machine lacks. It runs the
 sign-off command's lock, design, bench, mutants and coverage checks on both
-levels; synthesis, placement, clock tree and routing of the lane, with its
-placed checks (unconstrained endpoints, constraints that match nothing, illegal
-macros, unconnected supplies); equivalence of the placed lane with its RTL; the
-early sign-off of both levels; the floorplan and scan check; the reset check,
-the scan shift of the placed lane and the report scripts, each with its
-negative test. A CI run on a clean checkout takes about 26 minutes on 15 cores, most of
-it in the two mutants checks, which is over the 20 minutes aimed at.
+levels; synthesis and placement of the lane, with its placed checks
+(unconstrained endpoints, constraints that match nothing, illegal macros,
+unconnected supplies); equivalence of the placed lane with its RTL; the early
+sign-off of both levels; the floorplan and scan check of the placed lane and of
+the top's floorplan (against the placed lane's views), with their planted
+faults; the scan shift of the placed lane and the reset check, each with its
+negative test. Clock trees, routing and the checks that need them belong to
+`make signoff`. Layout stages run at 8 threads, as in the release build, and
+the sign-off checks at 14.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 whole sign-off of the lane and then of the top, and then the project's own
