@@ -181,3 +181,52 @@ First review
      - ``track_late``, ``track_early``, ``slot4`` and ``workload``:
        ``toa_index`` and ``toa_shift`` against the loop model at every update,
        and the TRACK register.
+
+Floorplan and grid review
+-------------------------
+
+The revised floorplan and power grid (*Thionville-ACQ plan*, sections Floorplan
+and Power) were reviewed in the same way after the first full pass, against the
+budgets. The runs that cover these cases are layout runs, recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The grid was fed at 18 points on the M9 straps in two rows, both in
+       the strip and in the band below the lanes, which no bump plan asked
+       for. A lane's 100 mA then had to travel up to 50 um sideways through
+       straps of 0.4 ohm a square, and the top dropped 27.7% and 46.0%
+       against its 2% share.
+     - high
+     - A checkerboard of 80 bumps over the whole die, lanes included, with
+       rows 36 um apart, at a pitch derived from the current density. The
+       grid above the lanes takes most of the M7 to M9 tracks. The bump map
+       is the package's requirement in the integration notes.
+     - Top ``ir`` in run r09, both nets under 2%.
+   * - F2
+     - The VSS drop was 1.66 times the VDD drop on a grid meant to be
+       symmetric.
+     - medium
+     - Both nets had the same straps and via cuts within 3%, but five VDD
+       feed columns against four VSS ones, and none of VSS near the east end.
+       Every bump position now alternates between the nets, and each lane's
+       centre lies midway between a VDD and a VSS column.
+     - Both nets' ``ir`` figures in run r09, and the cause in its run record.
+   * - F3
+     - With four columns of two macros across a 58 um lane, an outer column
+       whose pin edge faced the back of an inner macro would cross it on M6
+       alone, its 206 signal pins taking about half of the M6 tracks there.
+     - medium
+     - Columns A (mirrored), B and C back to back, D, with a logic strip
+       between A and B and another between C and D, so every pin edge faces
+       logic. The floorplan check fails a macro whose pin edge faces the core
+       edge or another macro.
+     - Lane global route with no overflow and placed setup of +19.7 ps in run
+       r09, and the floorplan check's planted fault ``turned-macro``.

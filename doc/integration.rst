@@ -1,72 +1,179 @@
 Thionville-ACQ integration
 ==========================
 
-The chip receives ``acq_top`` as one hard block of about 600 x 200 um (a first
-estimate, recorded in ``runs/`` once the top is placed). The eight lanes are
-hardened blocks inside it and are not placed by the chip. The block has one
-supply, a sample clock, eight forwarded ADC clocks, a bus clock, a scan clock
-and two resets. Its function, ports and registers are specified in
-*Thionville-ACQ interface*, and its floorplan and clocking in *Thionville-ACQ
-plan*.
+The chip receives ``acq_top`` as one hard block of 540.5 x 179.3 um (3.02:1, run
+r09). The eight lanes are hardened blocks of 58.374 x 102.33 um inside it, in
+one row along the south edge with channels of 10.17 um between them, and the
+chip places none of them. The strip of 70.3 um above the lanes holds the top's
+logic, with its five memories against the north edge. The block has one supply,
+a sample clock, eight forwarded ADC clocks, a bus clock, a scan clock and two
+resets. Its function, ports and registers are specified in *Thionville-ACQ
+interface*, and its floorplan and clocking are derived in *Thionville-ACQ plan*.
 
-Hand-off views
---------------
+Views
+-----
+
+``make handoff`` writes every view from the routed layouts into
+``build/handoff/``, one folder for ``acq_top`` and one for ``acq_lane``, and
+``make check-handoff`` reads them back in a fresh timing session. The chip
+integrates ``acq_top`` from its GDS, LEF, Liberty (SS, TT and FF) and the
+constraints of both modes. The lane's netlist and parasitics are there for flat
+timing of the chip, which reads both netlists and applies the lane's parasitics
+once for each of ``u_lane0`` to ``u_lane7``.
+
+``make handoff`` collects the views of both levels from their routed
+databases, one folder a level: ``build/handoff/acq_lane/`` and
+``build/handoff/acq_top/``. Each file carries the level's name in place of
+``<level>`` below.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Files
      - Contents
    * - GDS
-     - ``acq_top`` with the eight lanes merged in.
+     - ``<level>.gds``
+     - Final layout. The top's has the eight lanes merged in.
    * - LEF
-     - Abstract of ``acq_top``: outline, pins, routing obstructions on M1 to M7,
-       supply pins on M9.
+     - ``<level>.lef``
+     - Abstract written from the routed database: outline, pins, supply
+       pins on M9 at the top, and obstructions over every layer in use (M1
+       to M9 at the top).
    * - Liberty
-     - ``acq_top`` at SS, TT and FF. Each is written in a session of its own,
-       so that the fast view keeps the fast clock-to-output, and from
-       constraints without the ports' driving cells, which would otherwise be
-       counted into every arc.
+     - ``<level>_SS.lib``, ``<level>_TT.lib``, ``<level>_FF.lib``
+     - Timing view of the functional mode, written in a session of its own
+       for each corner, so that the fast view keeps the fast clock-to-output,
+       and from constraints without the ports' driving cells, which would
+       otherwise be counted into every arc.
    * - Netlist
-     - Final Verilog of ``acq_top`` and of ``acq_lane``, scan stitched.
+     - ``<level>.v``
+     - Final Verilog, scan stitched, without taps, fillers and decaps. The
+       top instantiates ``acq_lane`` as ``u_lane0`` to ``u_lane7``.
    * - SPEF
-     - Extracted parasitics of ``acq_top`` and of ``acq_lane``. ASAP7 has one
-       RC set, so one file per level serves every corner.
+     - ``<level>.spef``
+     - Parasitics extracted from the routed database. The kit's RC rules
+       hold one model, so the same file serves SS, TT and FF.
    * - SDC
-     - Constraints for the ``func`` and ``shift`` modes.
+     - ``<level>_func.sdc``, ``<level>_shift.sdc``
+     - Constraints of both modes, standing alone (see below).
 
-All views are built by the Makefile from a clean checkout. For flat timing of
-the chip, read both netlists and apply the lane's SPEF once for each instance
-``u_lane0`` to ``u_lane7``.
+The constraints in ``constraints/`` take their port budgets from the sign-off
+command's helper, which looks up the register clock pin nearest each clock's
+mean arrival in the current layout. The hand-off copies name that pin
+instead, as ``-reference_pin``, picked once on the routed layout with SS, TT
+and FF loaded, and they set every clock propagated. The rest is the same
+text, comments and timing exceptions included, so the files are Tcl with
+variables and loops, in ps and fF. Before a copy is kept it is read back
+alone, and it must give exactly the constraints of the original.
 
-Pins and sides
---------------
+The GDS, netlists and SPEF are copied on every run. The top's LEF and Liberty
+and the stand-alone constraints are written again only when the routed
+databases, parasitics, constraints or scripts have changed. Any routed stage
+that is out of date is rebuilt first.
 
-.. list-table::
+``make check-handoff`` reads the views as the chip's timer will, in a fresh
+OpenSTA session for each level, mode and corner. The top is read as its
+netlist with the lane's Liberty view, and each level with its own SPEF and
+stand-alone constraints. The check fails on a file that is missing or gives
+a warning as it is read, an instance that does not link, a net with loads
+that the SPEF lacks, a constraint that matches nothing and an unconstrained
+endpoint. It prints the endpoint count and the worst setup and hold slack of
+each session, and keeps its logs in ``build/handoff/check/``.
+``make check-handoff-negative`` spoils five inputs (a pin that does not
+exist, missing output delays, constraints that still use the helper, a
+missing SPEF and a lane view under another cell name) and expects the check
+to fail on each with the fault named.
+
+The Liberty views describe the functional mode only. In shift mode the lane's
+view checks its ADC-side inputs against ``clk_adc``, which is stopped, so
+shift timing through the lanes is taken from flat timing rather than from
+these views.
+
+Pins
+----
+
+Every signal pin is on M5 at the south or north edge of the die, as a shape of
+24 x 84 nm. The west and east edges have none, and the supply pins are the M9
+straps of section Supply. The positions below are pin centres in um from the
+die's lower left corner (run r09), and the LEF is the reference.
+
+The ADC pins of each lane lie right under the lane's own ADC pins, with the
+clock at the lane's centre and the data just west of it. The chip should place
+each ADC south of its lane and keep its clock and data routes together.
+
+.. list-table:: South edge
+   :header-rows: 1
+
+   * - Lane
+     - Lane outline, x
+     - ``adc<n>_data[0]`` to ``[7]``
+     - ``clk_adc<n>``
+   * - 0
+     - 1.152 to 59.526
+     - 19.356 to 28.428
+     - 30.348
+   * - 1
+     - 69.696 to 128.070
+     - 87.900 to 97.020
+     - 98.892
+   * - 2
+     - 138.240 to 196.614
+     - 156.444 to 165.564
+     - 167.244
+   * - 3
+     - 206.784 to 265.158
+     - 224.988 to 234.108
+     - 235.980
+   * - 4
+     - 275.328 to 333.702
+     - 293.628 to 302.652
+     - 304.524
+   * - 5
+     - 343.872 to 402.246
+     - 362.508 to 371.244
+     - 373.068
+   * - 6
+     - 412.416 to 470.790
+     - 430.572 to 439.308
+     - 441.612
+   * - 7
+     - 480.960 to 539.334
+     - 499.116 to 507.996
+     - 510.156
+
+``clk_smp`` (270.252) and ``rst_smp_n`` (272.220) enter in the channel between
+lanes 3 and 4. On the north edge the pins of each group are in the order of
+their names, and ``scan_en`` sits alone at the centre, because it reaches every
+lane and most flops.
+
+.. list-table:: North edge
    :header-rows: 1
 
    * - Group
      - Ports
-     - Side
-   * - ADC, lane ``n``
-     - ``clk_adc<n>``, ``adc<n>_data[7:0]``
-     - South, below lane ``n``
-   * - Sample clock and reset
-     - ``clk_smp``, ``rst_smp_n``
-     - South, centre
-   * - AHB-Lite
-     - ``hclk``, ``hresetn`` and the slave signals
-     - North, centre
-   * - Results
-     - ``toa_*``, ``irq``
-     - North
+     - x
    * - Test
-     - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - North
+     - ``scan_clk``, ``scan_in[7:0]``, ``scan_mode``, ``scan_out[7:0]``
+     - 5.628 to 130.524
+   * - AHB-Lite
+     - ``haddr[12:0]``, ``hclk``, ``hrdata[31:0]``
+     - 138.300 to 273.516
+   * - Scan enable
+     - ``scan_en``
+     - 270.348, between ``hrdata[30]`` and ``hrdata[31]``
+   * - AHB-Lite
+     - ``hready``, ``hreadyout``, ``hresetn``, ``hresp``, ``hsel``,
+       ``hsize[2:0]``, ``htrans[1:0]``, ``hwdata[31:0]``, ``hwrite``
+     - 277.068 to 403.068
+   * - Results
+     - ``irq``, ``toa_early[31:0]``, ``toa_energy[31:0]``, ``toa_index[9:0]``,
+       ``toa_late[31:0]``, ``toa_phase``, ``toa_shift[2:0]``, ``toa_valid``
+     - 406.908 to 538.044
 
-The ADC pins of each lane lie directly below that lane, so the chip should place
-each ADC south of its lane and keep its clock and data routes together. Pin
-layers and positions are those of the LEF.
+Inside the block each lane has its ADC pins on its south edge, its clock,
+reset, control, stream and test pins on its north edge, and its scan inputs and
+outputs on M6 at its west and east edges, so the chains cross the channels.
 
 Clocks
 ------
@@ -75,148 +182,263 @@ Clocks
    :header-rows: 1
 
    * - Clock
-     - Source in the chip
-     - Notes
+     - Port
+     - Period
+     - Relation
+     - Insertion from the port at SS, limit in parentheses (run r08)
    * - ``clk_smp``
-     - RX PLL, 1.2 GHz
-     - One branch to the port. Inside the block it branches to every lane,
-       with at most 595 ps of insertion from the port.
+     - south, centre
+     - 833 ps
+     - Main clock, from the RX PLL. One tree feeds the strip and every lane.
+     - 406.4 ps to the strip, 418.7 ps to the lanes' registers (595)
+   * - clk_half
+     - none
+     - 1666 ps
+     - ``clk_smp`` gated in every second cycle. Every rising edge is a
+       rising edge of ``clk_smp``.
+     - 404.4 ps (714)
    * - ``clk_adc0`` to ``clk_adc7``
-     - Forwarded by each ADC with its data
-     - Same PLL, unknown phase, asynchronous to every other clock.
+     - south, at each lane's centre
+     - 833 ps
+     - Same PLL as ``clk_smp``, unknown phase. Asynchronous to every other
+       clock and to each other.
+     - inside its lane only
    * - ``hclk``
-     - Bus fabric, 200 MHz
-     - Asynchronous to the sample clock.
+     - north
+     - 5 ns
+     - Bus fabric. Asynchronous.
+     - not reported
    * - ``scan_clk``
-     - Tester, 100 MHz
-     - Shift mode only. ``scan_mode`` must be 0 in functional mode.
+     - north
+     - 10 ns
+     - Tester, shift mode only. Replaces ``clk_smp`` at its root.
+     - not reported
 
-clk_half is made inside the block and is not a port. The result outputs are
-launched on it, and ``toa_phase`` marks its phase at the boundary (see section
-Timing budgets).
+The insertion figures are those of the block's own clock report (``make
+report-clocks-top``), which adds each lane's insertion from its own report to
+the top's arrivals at the lane pins. The Liberty view carries them as the
+clocks' insertion.
 
-The forwarded ADC clocks need two conditions from the chip. Each must reach its
-pin with its own data inside the window given below. And the eight ADC paths,
-from the PLL through the ADCs to the pins, must be matched within one sample
-period (833 ps), because the per-lane ALIGN bit can only correct a difference of
-one sample. The radio's calibration sets ALIGN after every reset and after any
-buffer error (section Elastic buffer and lane alignment of the plan).
+Each ADC clock must reach its pin with its data inside the window of section
+Port budgets, and the chip is responsible for the skew between each ADC clock
+and its data up to the pin. The eight ADC paths, from the PLL through the ADCs
+to the pins, must also be matched within one sample period (833 ps), because a
+lane's ALIGN bit can correct one sample and no more (plan, section Elastic
+buffer and lane alignment).
+
+clk_half is made inside the block and is not a port, but the results are
+launched on it. ``toa_phase`` inverts at every rising edge of clk_half, so it
+gives the clock's phase at the boundary. The results change just after a rising
+edge of clk_half and then hold for the whole clk_half cycle, and the chip's path
+gets the last 0.75 ns of it. A receiver on ``clk_smp`` should capture them on
+the ``clk_smp`` edge that coincides with the next rising edge of clk_half, which
+it finds from ``toa_phase``, and time the path as two ``clk_smp`` cycles.
+clk_half stops during a sample reset and restarts from a known phase, with
+``toa_phase`` at 0.
+
+Port budgets
+------------
+
+The ADC budget counts from the forwarded clock's edge at the pin. All other
+budgets count from the mean arrival of the block's clock at its registers, which
+the Liberty view carries as the clock's insertion. In both modes the
+constraints take every input as driven by a ``BUFx4_ASAP7_75t_R`` and every
+output as loaded with 10 fF.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Max
+     - Min
+   * - ``adc<n>_data[7:0]``, input
+     - ``clk_adc<n>``, rising edge at the pin
+     - 375 ps
+     - 40 ps
+   * - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
+       ``hwdata``, ``hready``, input
+     - ``hclk``
+     - 2.25 ns
+     - 0
+   * - ``hrdata``, ``hreadyout``, ``hresp``, output
+     - ``hclk``
+     - 2.5 ns
+     - 0
+   * - ``toa_*``, ``irq``, output
+     - clk_half
+     - 0.75 ns
+     - 0
+   * - ``scan_en``, ``scan_in[7:0]``, input
+     - ``clk_smp``
+     - 60 ps
+     - 0
+   * - ``scan_out[7:0]``, output
+     - ``clk_smp``
+     - 250 ps
+     - 0
+   * - ``rst_smp_n``, input
+     - none
+     - 833 ps to its synchronizers
+     - no hold check
+
+``scan_mode`` is held at 0 in this mode. ``scan_en`` and ``scan_in`` are timed
+here too, so that the shift paths are repaired on the functional clocks. Their
+60 ps leave room for the repeaters across the row of lanes (about 190 ps, run
+r05) inside the 450 ps that the lanes allow. The chip holds ``scan_en`` and
+``scan_mode`` at 0 in functional use.
+
+.. list-table:: Shift mode
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Max
+     - Min
+   * - ``scan_in[7:0]``, input, and ``scan_out[7:0]``, output
+     - ``scan_clk``
+     - 3 ns
+     - 0
+   * - ADC data and AHB inputs
+     - ``scan_clk``
+     - 3 ns
+     - 0
+   * - AHB outputs, ``toa_*``, ``irq``
+     - ``scan_clk``
+     - 3 ns
+     - 0
+
+In shift mode ``scan_mode``, ``scan_en``, ``rst_smp_n`` and ``hresetn`` are held
+at 1, and ``clk_adc0`` to ``clk_adc7`` at 0.
 
 Resets
 ------
 
-``rst_smp_n`` resets the sample and half-rate domains and the ADC write sides.
-It may be asserted and released at any time, since the block synchronizes it. It
-must stay low for at least four ``clk_smp`` cycles with ``clk_smp`` and the ADC
-clocks running, so that every domain sees it on its own clock. After release the
-lanes start taking samples as soon as their ADC clocks run.
+``rst_smp_n`` resets the sample and half-rate domains and the ADC write sides,
+and ``hresetn`` resets the AHB protocol logic. What each does alone, and what an
+access in the first cycle after each release gets, is specified in the
+interface (section Clocks and resets). The chip must keep to the following:
 
-``hresetn`` resets the AHB protocol logic. It follows AHB-Lite: it may be
-asserted at any time, is released synchronously to ``hclk``, and must be low on
-at least one rising edge of ``hclk``. A transfer in the first cycle after
-release is accepted and completed with wait states.
-
-Either reset may be used alone. While ``rst_smp_n`` is active every AHB access
-ends with ERROR, and while ``hresetn`` is active the engine keeps running with
-its settings. The details are in the interface specification (section Clocks and
-resets).
-
-Power
------
-
-The block has one supply, ``VDD`` and ``VSS``, with no power domains and no
-power switches. Its grid ends in M8 and M9 straps, which carry power only, and
-the chip's bumps land on the M9 straps. The block's own static IR drop is held
-to 3% of the supply from the bumps to its cells, split into 2% in the top and 1%
-in each lane. The bump pattern that this analysis assumes is the one given as
-power sources in the top's sign-off configuration, so a chip with sparser bumps
-over the block must repeat the analysis. The drop in the package and the chip's
-grid up to the bumps is outside this budget.
-
-The macros are counted at 1.5 mW per lane macro (64 in all), 1.0 mW per profile
-macro and 2.5 mW for the snapshot macro. The block's total power comes from the
-workload run and is reported with the sign-off results.
-
-Timing budgets at the boundary
-------------------------------
-
-The AHB and result budgets count from the mean arrival of the block's clock at
-its port registers, which the Liberty view carries as the clock's insertion. The
-ADC budget counts from the forwarded clock's edge at the pin.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - Clock
-     - Budget
-   * - ADC data, each lane
-     - ``clk_adc<n>``, rising edge at the pin
-     - Input delay 40 ps min, 375 ps max, single data rate
-   * - AHB-Lite inputs, ``hresetn`` included
-     - ``hclk``
-     - Input delay 2.25 ns
-   * - AHB-Lite outputs
-     - ``hclk``
-     - Output delay 2.5 ns
-   * - Results and ``irq``
-     - clk_half (internal)
-     - Output delay 0.75 ns
-
-The chip is responsible for the skew between each ADC clock and its data up to
-the block's pin.
-
-The results change only just after a rising edge of clk_half and then hold for a
-whole clk_half cycle (1666 ps), and the chip's path gets the last 0.75 ns of it.
-A receiver on ``clk_smp`` should capture them on the ``clk_smp`` edge that
-coincides with the next clk_half rising edge, which it can find from
-``toa_phase``, and time the path as two ``clk_smp`` cycles.
+- ``rst_smp_n`` may be asserted and released at any time, since the block
+  synchronizes it. It must stay low for at least four ``clk_smp`` cycles with
+  ``clk_smp`` and every ADC clock running, which gives each write side the
+  three ADC clock edges in reset that the interface asks. An ADC clock that
+  stops during the reset leaves its lane with a buffer error.
+- ``hresetn`` follows AHB-Lite. It may be asserted at any time, is released
+  synchronously to ``hclk``, and must be low on at least one rising edge of
+  ``hclk``.
+- Either reset may be used alone, and no order is required between them. At
+  power-up both are held until the clocks run. Firmware should wait for the
+  release of ``rst_smp_n`` before its first access, because every access ends
+  with ERROR while it is active.
+- After every release of ``rst_smp_n``, and after a buffer error, the radio's
+  calibration sets ALIGN again, because either can move a lane by one sample
+  (plan, section Elastic buffer and lane alignment).
+- Both resets stay released while the chains shift.
 
 Scan
 ----
 
-The block has eight scan chains, from ``scan_in[n]`` to ``scan_out[n]``, shifted
-by ``scan_clk`` with ``scan_mode`` and ``scan_en`` at 1. ``scan_mode`` puts
-``scan_clk`` at the clk_smp root, which then clocks every register of the block
-through the functional trees. Each chain runs west to east
-through the eight lanes and ends in the top, with a lockup latch at every lane
-boundary and wherever the chain changes clock domain or tree branch. ASAP7 scan
-flops have only an inverted output, so a chain can invert its data, and the test
-program must take the stitched chain order and polarity from the final netlist.
+The block has eight scan chains, from ``scan_in[n]`` to ``scan_out[n]``, each
+holding ``r09: TBD`` flops. Each chain runs west to east through ``u_lane0`` to
+``u_lane7`` and then through a band of the top's flops. In shift mode
+``scan_mode`` puts ``scan_clk`` at the ``clk_smp`` root, and from there it
+clocks every register of the block through the functional trees: the lanes,
+their ADC sides, clk_half through its clock gate held open, and ``hclk`` through
+its multiplexer. ``scan_en`` is held at 1, and the ADC clocks are stopped.
 
-In functional mode ``scan_en`` and ``scan_in`` are timed too, with an input
-delay of 60 ps against clk_smp, because the repeaters across the row of lanes
-take about 190 ps before the lanes' own budget of 450 ps. The chip holds ``scan_en``
-and ``scan_mode`` at 0 in functional use.
+A lockup latch sits at each lane's scan outputs, wherever a chain changes clock
+domain or tree branch, and before each ``scan_out``, because in shift mode the
+branches keep their functional skew. ASAP7 scan flops have only an inverted
+output, so a chain can invert its data, and the test program must take the
+chain order and polarity from the final netlist. The flops of the reset
+synchronizers, which keep their asynchronous clear, and the lanes' falling-edge
+synchronizer flops are on no chain.
 
-While the chains shift, both resets must stay released and the ADC clocks
-stopped. ``scan_in`` and ``scan_out`` leave 3 ns of the 10 ns shift cycle to the
-tester's side, and the functional ports are timed the same way in this mode.
+Only shift is a timed test mode. Capture with ``scan_en`` low is not timed, and
+no test patterns are delivered. The project's scan check shifts a pattern
+through every chain of the routed netlists (*Thionville-ACQ verification*,
+section Limits, says what it leaves out).
 
-Only shift is a timed test mode. Capture with ``scan_en`` low is not timed and
-no test patterns are delivered. The reset synchronizers' flops, the divider
-that makes clk_half and the elastic buffer's falling-edge synchronizer flops are
-not on any chain.
+Supply
+------
 
-What is not signed off
-----------------------
+The block has one supply, ``VDD`` and ``VSS``, with no power domains and no
+power switches. Its supply pins are vertical M9 straps over the whole die, 1.6
+um wide, with each net at a 5.2 um pitch and the two nets 2.6 um apart. M8 and
+M9 carry power only.
+
+The package must give the block a regular checkerboard array of ``VDD`` and
+``VSS`` bumps over the whole die, lanes included, of 14 columns by 5 rows, with
+pads of 12 um on the M9 straps of their own net. The IR analysis feeds the grid
+at these bumps and nowhere else. ``scripts/bump_map.py`` generates the table
+below from the top's routed DEF and writes the same feed points into the top's
+sign-off configuration.
+
+.. include:: bump_map.rst
+
+The 3% static IR-drop limit counts from the bumps to the cells, and is split
+into 2% in the top and 1% in each lane. A package with fewer bumps over the
+block, or bumps in other places, needs the analysis repeated. The drop in the
+package and in the chip's grid up to the bumps is outside this budget. The block
+draws 583 mW in the workload (run r08, an estimate), about 0.83 A at the
+typical 0.7 V.
+
+Known limits
+------------
 
 The block is signed off only when the sign-off command passes at both levels
-together with the project's own checks. The results of every sign-off run, and
-each target that is still open with its figure, are recorded in ``runs/`` and in
-the README. Until then, note the following:
+together with the project's own checks. In run r08 the lane passed and the top
+failed on the static IR drop alone, with the first grid and a 2.05:1 outline.
+Run r09 rebuilds both levels on the floorplan and grid above, and its verdict is
+``r09: TBD``. The results of every run are recorded in ``runs/`` and in the
+README, and the open items are in ``signoff/pending``.
 
-- The macros are the kit's abstract memories, with typical-only timing views
-  derated by 10% and assumed power. Every figure that rests on them is an
-  estimate.
-- Insertion, skew and the capture flops' lead across the hierarchy are the
-  project's own report (``make report-clocks-top``), which adds the lane's
-  insertion from the lane's own report to the top's arrivals at the lane pins.
-  Flat timing (``make flat-timing``) times both levels' netlists with each
-  level's parasitics, one corner and mode a session.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Figure
+     - Run
+   * - Setup at SS, 5% OCV, worst of both modes
+     - 0 ps
+     - lane +25.8 ps, top +9.0 ps, flat timing +1.8 ps
+     - r08
+   * - Hold at FF, worst of both modes
+     - 0 ps
+     - lane +3.8 ps (shift), top +7.3 ps, flat timing +7.2 ps
+     - r08
+   * - Static IR drop, top
+     - 2%
+     - ``r09: TBD`` (estimate)
+     - r09
+   * - Static IR drop, lane
+     - 1%
+     - ``r09: TBD`` (estimate)
+     - r09
+   * - Power in the workload
+     - not limited
+     - 583 mW (estimate)
+     - r08
+   * - Outline
+     - about 3:1
+     - 540.5 x 179.3 um, 3.02:1
+     - r09
+
+The following limits apply to these figures:
+
+- The memories are the kit's abstract macros, with typical-only timing views
+  derated by 10%. Their power is taken from their Liberty views with the
+  assumed 1.5 mW per 64x64, 1.0 mW per 256x32 and 2.5 mW for the 64x256
+  added, which puts 64.8 of a lane's 70.2 mW in its memories (run r08). Every
+  figure that rests on them is an estimate, and that includes each slack whose
+  path meets a memory, the power and the IR drop.
+- Insertion, skew and the lead of the capture flops across the hierarchy come
+  from the project's own clock report, not from one flat analysis. Flat timing
+  (``make flat-timing``) times both levels' netlists with each level's
+  parasitics, one corner and mode a session.
 - DRC covers what the kit's deck checks, and no more.
-- The IR-drop figure holds for the assumed bump pattern only. At the top it
-  misses the 2% share by far (run r08), since each lane's 70 mW enters through
-  the M7 to M9 straps; the grid above the lanes is not yet designed for it.
+- The IR drop holds for the bump array above only.
 - The calibration that sets ALIGN belongs to the radio and is not part of the
   block.

@@ -11,10 +11,12 @@ the angle-of-arrival firmware, and then follows the timing with a tracking loop.
 It is built in ASAP7 and runs at 1.2 GHz.
 
 The block has two levels. The lane (``acq_lane``) is hardened once and placed
-eight times as ``u_lane0`` to ``u_lane7``. It has about 20,000 cells and eight
-64x64 1R1W macros. The top (``acq_top``) holds everything else, about 13,000
-cells of its own with four 256x32 and one 64x256 single-port macros. That makes
-about 173,000 cells and 69 macros in all.
+eight times as ``u_lane0`` to ``u_lane7``. It has 8,886 cells and eight 64x64
+1R1W macros. The top (``acq_top``) holds everything else, 14,212 cells of its
+own with four 256x32 and one 64x256 single-port macros. That makes about 85,000
+cells and 69 macros in all. These are the counts that synthesis of the frozen
+RTL gave (run r08), about half of the first estimate, and section First
+estimates says why.
 
 What is seen at the ports and in the registers, and the exact arithmetic, is
 specified in *Thionville-ACQ interface*. This plan explains how the design gets
@@ -126,9 +128,10 @@ cycle. We plan for 16, and 8 is accepted. At 8 each lane has four 128x64 macros,
 an address across them holds 8 hypotheses, and a search runs in two passes
 (phases 0 to 15, then 16 to 30) on fresh symbols and takes twice as long. Stream
 words, readout order and the result are the same at both values. The parameter
-is set once, from the first synthesis count, to the value whose total comes
-nearest 173,000 cells. The run record of that synthesis in ``runs/`` gives the
-count and the value chosen.
+was set once, from the first synthesis, to the value whose total came nearest
+the requirements' estimate. That synthesis gave 86,628 cells in all at 16 and
+about 65,600 at 8 (run r01), so the parameter is 16, the top of the accepted
+range.
 
 Lane
 ----
@@ -559,63 +562,165 @@ with 10 um channels between them, and the top's logic and macros fill a strip to
 the north. The lanes route on M1 to M6, the top on M1 to M7, and M8 and M9 carry
 power only.
 
-Lane
-~~~~
+The first pass (run r08) derived the lane's height from its macros, stacked four
+high in two columns (112 um). That made the lane 46.8 x 128.5 um and the top
+447 x 218 um, only 2.05:1. Nothing about 56% rules 3:1 out, so the outline is now
+derived the other way round: the top's area and the 3:1 ratio give the width of
+the row, the row gives the lane's width, and the lane's area gives its height.
 
-A lane's core is its cell area after scan plus its macro area, at 56%. As a
-first estimate, 20,000 cells at 0.13 um² each give 2,640 um², and the eight
-macros of 8.36 x 28 um give 1,873 um², which at 56% is 8,060 um², or 64 x 126
-um. The height is set by the two columns of four macros (112 um). The first
-synthesis gives the measured cell area, and the lane's width follows from it.
-
-Data flows from south to north. The ADC pins and the elastic buffer are at the
-south edge. The macros stand in two columns along the west edge (mirrored) and
-the east edge, with their pin edges facing the accumulator in the middle. The
-stream, tracking and control pins (about 270) are on the north edge, with
-``clk_smp`` at its centre. At one pin every four M5 tracks they take about 52 um
-of the 64. Scan input is on the west edge and scan output on the east.
-
-Top
-~~~
-
-Eight lanes of 64 um with seven 10 um channels are 582 um wide, and with the
-core margins the die is about 600 um. Above the lanes (126 um) the strip must
-hold the 46.8 um snapshot macro, the capture registers and the adder trees,
-which gives about 200 um in height, close to 3:1. A band of rows along the south
-edge, under the lanes, holds the top's buffers for the ADC ports.
+Top outline
+~~~~~~~~~~~
 
 The top's utilization is read as sign-off reads it, with the lanes as blocks:
-its cells, its macros and the eight lane outlines over its core. With 64,500 um²
-of lanes, 2,960 um² of macros and about 1,700 um² of cells on a 600 x 200 um
-core, that is 58%, and the die grows by a few micrometres to start at 56%. This
-is the only reading in which 56%, 3:1 and the 46.8 um macro fit together. Taken
-over the strip alone, 56% would make the strip about 14 um high, lower than the
-macro. The cell density of the strip alone is reported beside it and is low
-(about 10%), which leaves room for the delay cells and the clock tree.
+its cells after scan, its macros and the eight lane outlines over its core. The
+frozen netlists give 2,636 um² of top cells after scan, 2,961 um² of top macros
+and 47,790 um² of lanes, so the core is 95,330 um² at 56%, and about 96,900 um²
+with the core margins. At 3:1 that is 540 x 180 um.
+
+This is the only reading in which 56%, 3:1 and the 46.8 um height of the 64x256
+macro fit together. Taken over the strip alone, 56% would make the strip about
+10 um high, lower than the macro. The cell density of the strip alone is
+reported beside it and is low (about 9% after routing), which leaves room for
+the delay cells and the clock tree.
+
+Lane outline
+~~~~~~~~~~~~
+
+Eight lanes and seven channels of 10 um, with the core margins of 1.08 um and
+the 0.192 um grid on which the lanes are placed, fill 540 um when a lane is
+58.4 um wide. The lane's core is then 1,041 sites (56.2 um) wide. Its cells
+after scan (1,280 um²) and its eight macros (1,873 um²) need 5,629 um² at 56%,
+which is 371 rows (100.2 um). The lane is 58.37 x 102.33 um, or 5,973 um², and
+the top that these lanes give is 540.5 x 179.3 um (3.02:1, 96,910 um²), with
+channels of 10.17 um and a strip of 70.3 um above the lanes.
+
+Four macros of 28 um no longer fit in one column of 100 um, and the kit's
+macros cannot be rotated by 90 degrees, so the eight stand in four columns of
+two, each 56.1 um tall and centred in the height. A column whose pins faced the
+back of another macro would have to cross it on M6 alone, with its 206 signal
+pins taking about half of the M6 tracks over it, so every pin edge faces logic:
+
+.. code-block:: text
+
+   | A (mirrored) | logic | B | C (mirrored) | logic | D |
+     u_mem0, 1            u_mem2, 3  u_mem4, 5          u_mem6, 7
+
+Each add is per hypothesis, so the west strip (11.3 um) serves u_mem0 to u_mem3
+and the east strip u_mem4 to u_mem7. Only the window sum, the code chips and the
+addresses go to both strips. A 3 um band of low placement density runs along
+each pin edge for the hold buffers that the macros' inputs need. The 22 um bands
+above and below the columns hold the rest of the lane.
+
+Data flows from south to north. The ADC pins and the elastic buffer are at the
+south edge. The stream, tracking and control pins (about 270) are on the north
+edge, with ``clk_smp`` at its centre. Scan input is on the west edge and scan
+output on the east, so the chains pass through the channels.
+
+Strip
+~~~~~
 
 In the strip each lane's capture register and control stage sit right above that
 lane. The energy, detection, snapshot, loop, sequencer and register units and
-their five macros are in the middle, with the AHB and result pins above them on
-the north edge. ``clk_smp`` enters at the south centre, runs up the channel
-between lanes 3 and 4 to the clock root at the strip's south centre, and
-branches from there to the north-edge centre of each lane.
+their five macros are in the middle, the macros against the north edge, with the
+AHB and result pins above them. ``clk_smp`` enters at the south centre, runs up
+the channel between lanes 3 and 4 to the clock root at the strip's south centre,
+and branches from there to the north-edge centre of each lane. A band of rows
+along the south edge, under the lanes, holds the top's buffers for the ADC
+ports.
 
 Power
 -----
 
 The lane's grid has M1 rails (doubled on M2) with M5 and M6 straps, which also
-cross the macros' M4 supply pins, and the lane's supply pins are its M6 straps.
-The top adds M7 straps (shared with signals) and the M8 and M9 grid, which is
-fed from a regular bump pattern that the top's sign-off configuration gives as
-the power sources.
+cross the macros' M4 supply pins, and the lane's supply pins are its 23 M6
+straps of each net. The top adds M7 straps, which cross every lane pin, and the
+M8 and M9 grid. The supply arrives through flip-chip bumps on the top's M9
+straps. The specification gives no bump plan, so the block states its own, and
+*Thionville-ACQ integration notes* give it to the package as a requirement.
 
 Because the drops of the two levels add, the 3% static IR-drop limit is split
 into 1% inside a lane, measured from its M6 pins, and 2% at the top, measured
-from the bumps to the top's cells and the lanes' pins. The analysis uses 1.5 mW
-per 64x64 macro, 1.0 mW per 256x32 and 2.5 mW for the 64x256, which puts 12 mW
-of macros in each lane and 6.5 mW in the top. Cell power comes from the workload
-run. The lanes draw equal currents, and the bump pattern is regular along the
-row.
+from the bumps to the top's cells and the lanes' pins. At the typical supply of
+0.7 V the top's share is 14 mV on each rail.
+
+Current
+~~~~~~~
+
+The specification assumes 1.5 mW per 64x64 macro, 1.0 mW per 256x32 and 2.5 mW
+for the 64x256. The sign-off adds these figures to each macro's own Liberty
+power (about 6.6 mW for a 64x64 in the workload), so a lane counts 70.2 mW (run
+r09), of which 64.8 mW are its macros, and draws about 100 mA. Over a lane and
+its channel (68.5 x 102.3 um) that is a current density J of 1.43e-5 A/um². The
+grid is built for this count, which is above the specification's assumption.
+The strip adds about 20 mW spread thinly over 38,000 um².
+
+Grid
+~~~~
+
+The sign-off takes M7 to M9 at 0.40 ohm a square, V6 and V7 at 8.2 ohm a cut and
+V8 at 6.3. M8 and M9 carry nothing but power, and over the lanes the top routes
+no signal on M7, so all three take most of their tracks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps (um)
+     - Pitch of a VDD and VSS pair (um)
+     - Share of the area per net
+     - Sheet resistance per net (ohm)
+   * - M7, vertical
+     - 0.544
+     - 1.28
+     - 42%
+     - 0.94
+   * - M8, horizontal
+     - 1.6
+     - 5.2
+     - 31%
+     - 1.30
+   * - M9, vertical
+     - 1.6
+     - 5.2
+     - 31%
+     - 1.30
+
+M7 and M9 together give about 0.55 ohm a square north and south, and M8 1.3
+ohm east and west. M7 is the widest strap that the layer allows (0.544 um), and
+M8 and M9 keep to 1.6 um with the 1 um spacing that the kit asks beside wide
+wires, since wider wires need wider spacing and gain nothing. Each lane's 23 M6
+pins of a net are crossed by 45 M7 straps of that net, which gives about 1,000
+via arrays a net and lane, so the cuts into a lane add well under 1 mV.
+
+Bumps
+~~~~~
+
+For a uniform load fed from parallel rows of bumps the sideways drop midway
+between two rows is J R L² / 8. With J = 1.43e-5 A/um² and R = 0.55 ohm, 7 mV,
+half the share, allows rows at most 84 um apart, so feed rows must cross the
+lanes and not only the strip. The rest of the share goes to the crowding of
+current round each bump and into the lanes' pins.
+
+The bumps stand in a checkerboard of VDD and VSS over the whole die: 16 columns
+at 34.27 um, half the lane pitch, and 5 rows at 35.86 um, 40 bumps of each net.
+Each lane's centre lies midway between a VDD and a VSS column, so every lane
+sees both rails alike. A bump's pad is taken as 12 um wide, and the IR analysis
+feeds each bump at points one strap width apart along the M9 straps of its net
+under the pad, never over a whole strap. The map is written by a script from the
+routed top (*Thionville-ACQ integration notes*, section Supply).
+
+A model of the grid as two resistive sheets with these bumps gave 5.5 mV. The
+sign-off, which also counts the vias and the lanes' pins, measures 1.57% on VDD
+and 1.67% on VSS (11.0 and 11.7 mV, run r09). A first map of 14 x 5 bumps at
+38.6 um, whose columns did not follow the lanes, gave 1.66% and 1.70%.
+
+The first pass (run r08) had 1.6 um M8 and M9 straps at 21.6 um and 0.544 um M7
+straps at 10.8 um, fed at 10 VDD and 8 VSS points of 1.6 um, and dropped 27.7%
+on VDD and 46.0% on VSS. Both nets had the same straps and the same via cuts
+within 3%, but not the same feed: four VSS columns against five VDD ones, the
+nearest VSS point 65 um from the east end of the row where VDD had one at 1 um.
+The same two-sheet model with those points gives the same ratio (1.64 against
+the measured 1.66), so the feed, not the grid, made VSS worse.
 
 Budgets
 -------
@@ -660,8 +765,21 @@ Budgets
 First estimates
 ---------------
 
-The lane's cell count and area, its outline, the die size, the top's cell area,
-the adder's slack and the delay-cell count above are first estimates. The
-macros' timing rests on typical-only views, and their power on the figures
-above, and the figures derived from them are estimates too. The measured figures
-are recorded in ``runs/`` as each run lands.
+The requirements estimated 20,000 cells a lane and 13,000 at the top, 173,000
+in all, and our first outlines were derived from those counts. The estimate was
+a rough guess, not a count of the units. Synthesis of the frozen RTL gave 8,886
+cells a lane and 14,212 at the top (run r08), about 85,000 in all at 16
+hypotheses per cycle, the top of the accepted range, with the function
+complete. The lane keeps almost all of its state in the macros (32,768 bits
+against about 1,600 registers), and its logic is the set of units in section
+Lane. Per cycle it updates 16 hypotheses with one 16-bit add each for I and
+for Q, in which the code weight is a selection and the sign a carry-in, and the
+buffer, shifter, window, tracking correlators and stream are around them. The
+top came out close to its estimate. Nothing was added to reach the first count,
+and the outlines are derived from the measured counts.
+
+The adder's slack (section Accumulator) and the delay-cell count (section
+Lane-to-top stream) are first estimates, and the measured figures are recorded
+in ``runs/`` as each run lands. The macros' timing rests on typical-only views
+and their power on the figures in section Power, so every figure derived from
+them is an estimate too.
