@@ -154,6 +154,24 @@ OCV and the specification's uncertainty, worst over the clocks of the level;
      - 0
      - 0
      - 3,641
+   * - `r09 <r09_outline_and_grid.rst>`__
+     - acq_lane
+     - sign-off, FAIL (record)
+     - +25.8
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 1,410
+   * - `r09 <r09_outline_and_grid.rst>`__
+     - acq_top
+     - sign-off, FAIL (levels)
+     - +45.7
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 3,846
 Up to r04, hold is with ideal clocks before the clock tree. From r05 the slacks
 are those of the sign-off where a level had one, and otherwise of the flow's
 own extraction or estimate, as marked. Overflow is the global router's, and DRC

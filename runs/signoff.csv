@@ -22,17 +22,17 @@ acq_top,bench_readout_cycles,496
 acq_top,bench_search_cycles,15872
 acq_top,bench_search_to_detection_cycles,16973
 acq_top,bench_track_latency,17
-acq_top,cell_area_um2,3641.36
-acq_top,core_area_um2,95956.3
-acq_top,die_area_um2,97387.7
+acq_top,cell_area_um2,3845.68
+acq_top,core_area_um2,95357.9
+acq_top,die_area_um2,96908
 acq_top,excepted_endpoints,1147
 acq_top,exceptions,13
-acq_top,hold_slack_ns,0.007276
+acq_top,hold_slack_ns,0.007307
 acq_top,max_delays_ns,7.499
 acq_top,period_ns,0.833
-acq_top,power_mw,583.368
+acq_top,power_mw,583.496
 acq_top,search_work,253952
-acq_top,setup_slack_ns,0.008993
-acq_top,synth_cells,14212
+acq_top,setup_slack_ns,0.045723
+acq_top,synth_cells,14194
 acq_top,timed_endpoints,26751
-acq_top,wire_length_um,269463
+acq_top,wire_length_um,301663
