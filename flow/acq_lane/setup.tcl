@@ -78,7 +78,9 @@ set clock_wire_layer M5
 set clock_max_skew 25
 set memory_clock_lead 60
 set adc_clock_delay 100
-set hold_margin 5
+# Flat timing reads hold inside a lane a few ps worse than the lane alone, and
+# a margin of 5 ps left the scan links at 4 to 7 ps at FF (runs r08 and r09).
+set hold_margin 10
 set repair_corners {SS FF}
 set report_corners {SS TT FF}
 
