@@ -299,11 +299,15 @@ endif
 
 # The whole sign-off, one level at a time, on the routed layouts, then the
 # project's own checks and reports. Every step runs; the target fails if one did.
-SIGNOFF_STEPS := signoff-lane signoff-top check-scan check-reset flat-timing \
+# RUN names the run, which the hold report quotes.
+SIGNOFF_STEPS := signoff-lane signoff-top check-floorplan check-scan check-reset flat-timing \
 	report-clocks-lane-all report-clocks-top-all report-hold-lane report-hold-top report-vt \
-	check-floorplan-top-placed check-reports-negative check-flat-negative
+	hold-report handoff check-handoff pictures \
+	check-floorplan-negative check-reports-negative check-flat-negative check-hold-report-negative \
+	check-handoff-negative
 
 signoff: final-top abstract-lane
+	@test -n "$(RUN)" || { echo "RUN is not set: name this run, such as make signoff RUN=r10"; exit 1; }
 	@passed=0; failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \
@@ -316,11 +320,14 @@ signoff: final-top abstract-lane
 	echo "$$passed passed, failed:$${failed:- none}"; \
 	test -z "$$failed"
 
+# The whole runs apply the release bars, under which no item may stay open.
+RELEASE ?= --release
+
 signoff-lane: final-lane abstract-lane
-	$(SIGNOFF) signoff/$(LANE).toml --record
+	$(SIGNOFF) signoff/$(LANE).toml --record $(RELEASE)
 
 signoff-top: final-top
-	$(SIGNOFF) signoff/$(TOP).toml --record
+	$(SIGNOFF) signoff/$(TOP).toml --record $(RELEASE)
 
 report-clocks-lane-all:
 	@failed=0; for corner in $(REPORT_CORNERS); do \
