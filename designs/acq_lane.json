@@ -61,7 +61,7 @@
       "+test=reset_smp",
       "+test=reset_ahb",
       "+test=ahb",
-      "+test=ebuf",
+      "+test=ebuf +scan_period_ns=10",
       "+test=loss",
       "+test=slot4",
       "+test=track_wrap"

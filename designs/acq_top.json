@@ -43,7 +43,7 @@
     {"port": "clk_adc6", "period_ns": 0.833, "target_ns": 0.833},
     {"port": "clk_adc7", "period_ns": 0.833, "target_ns": 0.833},
     {"port": "hclk", "period_ns": 5.0, "target_ns": 5.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_smp_n", "active": "low", "sync": false},
   "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
@@ -69,7 +69,7 @@
       "+test=reset_smp",
       "+test=reset_ahb",
       "+test=ahb",
-      "+test=ebuf",
+      "+test=ebuf +scan_period_ns=10",
       "+test=loss",
       "+test=slot4",
       "+test=track_wrap"

@@ -507,9 +507,8 @@ package acq_bench_pkg;
           end
         end
         if (fits.size() == 0) begin
-          miss($sformatf({"no alignment with TIME in %0d..%0d reproduces the search ",
-                          "(T0 %0d, NOISE %0d, PEAK 0x%08h)"}, g0_low, g0_high, regs.t0, regs.noise,
-                         regs.peak));
+          miss($sformatf("no alignment with TIME in %0d..%0d reproduces the search (T0 %0d, NOISE %0d, PEAK 0x%08h)",
+                         g0_low, g0_high, regs.t0, regs.noise, regs.peak));
           setup.g0 = (g0_low + g0_high) / 2;
           found = new(signal, setup);
           found.run();
@@ -1707,7 +1706,12 @@ package acq_bench_pkg;
       segment_t segment;
       logic [31:0] value;
       longint deadline;
+      longint drift_phases[5] = '{200, 410, 600, period - 7, period + 7};
       watchdog_us = 60;
+
+      // scan_clk, where the run gives it a period, runs while scan_mode is 0, which must
+      // not let it through
+      start_scan_clock();
 
       // eight phases 104 ps apart, then eight more at the ends of the period
       for (int lane = 0; lane < LANES; lane++) adc_drivers[lane].set_phase(52 + 104 * lane);
@@ -1725,8 +1729,21 @@ package acq_bench_pkg;
       expect_buffers_clean("phases 1 to 832 ps");
       calibrate("search at phases 1 to 832 ps");
 
-      // one missing edge
+      // Lane 0's edges drift a whole period later in steps of about 200 ps, with the
+      // sample sequence going on. The step across the falling edge moves only the
+      // falling-edge copy, which is no slip. The step across the rising edge moves the
+      // other copy too, and with both copies off their recorded distances the buffer
+      // reports the slip that a whole period amounts to. The lap bits cannot see it.
       reg_write(IRQ_ENABLE, 32'(1 << IRQ_EBUF));
+      foreach (drift_phases[step]) begin
+        adc_drivers[0].nudge_phase(drift_phases[step]);
+        wait_cycles(8);
+        if (drift_phases[step] == 600) expect_buffers_clean("lane 0 edges moved across the falling edge");
+      end
+      adc_drivers[0].set_phase(1);
+      expect_buffer_error(8'h01, "lane 0 edges a whole period later");
+
+      // one missing edge
       adc_drivers[2].skip_pending = 1;
       expect_buffer_error(8'h04, "missing edge on lane 2");
       reset_smp_only();
@@ -1778,6 +1795,194 @@ package acq_bench_pkg;
       reg_write(CTRL, START);
       finish_search("search with ALIGN", model, found);
       compare_snapshot(model, 5, 7, "ALIGN");
+
+      check_scan_mode();
+    endtask
+
+    //--------------------------------------------------------------------------
+    // Scan mode: every register on scan_clk, clk_half's gate held open
+    //--------------------------------------------------------------------------
+    longint scan_period = 0;
+    bit scan_watch = 0;
+
+    // The first edge falls in the middle of an hclk high phase, so that no scan_clk
+    // edge meets an hclk edge.
+    task start_scan_clock();
+      longint hclk_edge = ahb.hclk_first_edge;
+      if (scan_period == 0) return;
+      if ($time + 2000 > hclk_edge)
+        hclk_edge += (($time + 2000 - hclk_edge) / hclk_period + 1) * hclk_period;
+      top.scan_first_edge = hclk_edge + hclk_period / 4;
+      top.scan_period = scan_period;
+    endtask
+
+    task stop_scan_clock();
+      top.scan_period = 0;
+      #(scan_period);
+    endtask
+
+    // scan_mode changes only while clk_smp, every clk_adc and scan_clk are low, so
+    // that no multiplexer output rises
+    task wait_clocks_low();
+      bit all_low;
+      do begin
+        @(negedge top.clk_smp);
+        #(20);
+        all_low = (top.scan_clk === 1'b0);
+        foreach (adc_drivers[lane]) if (adc_drivers[lane].port.clk !== 1'b0) all_low = 0;
+      end while (!all_low);
+    endtask
+
+    // one read on the bus clocked by scan_clk, with the master's timing
+    task scan_read(logic [12:0] addr, output logic [31:0] value, output longint first_edge,
+                   output longint last_edge);
+      int waits = 0;
+      @(posedge top.scan_clk);
+      first_edge = top.scan_edges;
+      #(master.drive_delay);
+      master.drive_address(xfer(addr));
+      @(posedge top.scan_clk);
+      #(master.drive_delay);
+      master.drive_idle();
+      do begin
+        @(negedge top.scan_clk);
+        waits++;
+        if (waits > 40) begin
+          miss($sformatf("read 0x%04h in scan mode: hreadyout stayed low for 40 scan_clk cycles", addr));
+          finish_bench();
+        end
+      end while (ahb.hreadyout !== 1'b1);
+      if (ahb.hresp !== 1'b0) miss($sformatf("read 0x%04h in scan mode ended with ERROR", addr));
+      value = ahb.hrdata;
+      if ($isunknown(value)) miss($sformatf("read 0x%04h in scan mode returned unknown bits", addr));
+      @(posedge top.scan_clk);
+      last_edge = top.scan_edges;
+    endtask
+
+    // toa_phase inverts at every scan_clk edge and only there, and nothing else moves
+    task watch_scan_outputs(logic [108:0] results, logic valid);
+      logic phase_before = top.toa_phase;
+      bit failed = 0;
+      fork
+        while (scan_watch && !failed) begin
+          @(top.toa_phase);
+          if (scan_watch && top.scan_clk !== 1'b1) begin
+            miss("toa_phase changes in scan mode while scan_clk is low");
+            failed = 1;
+          end
+        end
+        while (scan_watch && !failed) begin
+          @(negedge top.scan_clk);
+          if (top.toa_phase === phase_before) begin
+            miss("toa_phase does not invert at every scan_clk edge in scan mode");
+            failed = 1;
+          end
+          if ({top.toa_index, top.toa_energy, top.toa_early, top.toa_late, top.toa_shift} !== results
+              || top.toa_valid !== valid || top.irq !== 1'b0) begin
+            miss("a result output or irq changes in scan mode");
+            failed = 1;
+          end
+          phase_before = top.toa_phase;
+        end
+      join_none
+    endtask
+
+    // The bus and the clk_half side run on scan_clk. TIME counts scan_clk edges from
+    // where clk_smp left it, and reads an odd and an even number of edges apart differ
+    // by exactly that number.
+    task check_scan_reads(longint time_entry, longint base);
+      logic [31:0] value;
+      longint first_edge;
+      longint last_edge;
+      longint time_read[3];
+      longint time_first[3];
+      scan_read(LOSS_LEVEL, value, first_edge, last_edge);
+      expect_equal("LOSS_LEVEL in scan mode after an hclk write", value, 32'h0001_2345);
+      scan_read(EBUF_ERROR, value, first_edge, last_edge);
+      expect_equal("EBUF_ERROR in scan mode", value, 0);
+      scan_read(STATUS, value, first_edge, last_edge);
+      expect_equal("EBUF_RUN in scan mode", value[15:8], 8'hFF);
+      for (int read = 0; read < 3; read++) begin
+        if (read == 2) @(posedge top.scan_clk);
+        scan_read(TIME, value, first_edge, last_edge);
+        time_read[read] = value;
+        time_first[read] = first_edge;
+        if (value < time_entry + first_edge - base || value > time_entry + last_edge - base)
+          miss($sformatf("TIME reads %0d in scan mode, expected %0d to %0d", value,
+                         time_entry + first_edge - base, time_entry + last_edge - base));
+      end
+      for (int read = 1; read < 3; read++)
+        expect_equal($sformatf("TIME step over %0d scan_clk edges", time_first[read] - time_first[read - 1]),
+                     time_read[read] - time_read[read - 1], time_first[read] - time_first[read - 1]);
+    endtask
+
+    task check_scan_mode();
+      logic [108:0] results;
+      logic valid;
+      logic phase;
+      ahb_xfer xfers[$];
+      longint entry_edge;
+      longint base;
+      longint scanned = 0;
+      longint low;
+      longint high;
+
+      // an idle engine, buffer errors on irq, and LOSS_LEVEL known
+      reg_write(IRQ_ENABLE, 32'(1 << IRQ_EBUF));
+      reg_write(IRQ_STATUS, 32'h3F);
+      reg_write(LOSS_LEVEL, 32'h0001_2345);
+      expect_buffers_clean("before scan mode");
+      if (scan_period > 0) stop_scan_clock();
+      wait_clocks_low();
+      monitor_on = 0;
+      results = {top.toa_index, top.toa_energy, top.toa_early, top.toa_late, top.toa_shift};
+      valid = top.toa_valid;
+      phase = top.toa_phase;
+      entry_edge = top.smp_edges;
+      top.scan_mode = 1;
+
+      // With scan_clk stopped nothing may move while clk_smp, hclk and every clk_adc run
+      // on. No output changes, no buffer takes a sample and the bus ignores a write.
+      xfers.push_back(xfer(LOSS_LEVEL, 1, 32'h0005_4321));
+      fork
+        transfer(xfers);
+        repeat (101) begin
+          @(negedge top.clk_smp);
+          if ({top.toa_index, top.toa_energy, top.toa_early, top.toa_late, top.toa_shift} !== results
+              || top.toa_valid !== valid || top.toa_phase !== phase || top.irq !== 1'b0)
+            miss("an output changes in scan mode while scan_clk is stopped");
+        end
+      join
+      if (xfers[0].waits != 0 || xfers[0].error)
+        miss("the bus answers an hclk transfer in scan mode while scan_clk is stopped");
+
+      // scan_clk clocks everything, clk_half at every edge
+      if (scan_period > 0) begin
+        base = top.scan_edges;
+        start_scan_clock();
+        @(posedge top.scan_clk);
+        scan_watch = 1;
+        watch_scan_outputs(results, valid);
+        check_scan_reads(entry_edge - g0, base);
+        repeat (20) @(posedge top.scan_clk);
+        scan_watch = 0;
+        stop_scan_clock();
+        scanned = top.scan_edges - base;
+      end
+
+      // Back in functional mode the count goes on from the scan_clk edges, and every
+      // buffer kept its distance, since each clock lost the same number of edges.
+      wait_clocks_low();
+      top.scan_mode = 0;
+      g0 += top.smp_edges - entry_edge - scanned;
+      $display("scan mode: %0d clk_smp cycles, %0d scan_clk edges", top.smp_edges - entry_edge, scanned);
+      reset_free_since = top.smp_edges;
+      half_edge_known = 0;
+      monitor_on = 1;
+      wait_cycles(60);
+      expect_buffers_clean("after scan mode");
+      expect_reg(LOSS_LEVEL, 32'h0001_2345, "LOSS_LEVEL after an hclk write in scan mode");
+      read_time(low, high);
     endtask
 
     //--------------------------------------------------------------------------
@@ -2016,8 +2221,10 @@ package acq_bench_pkg;
 
     task main();
       real period_ns;
+      real scan_period_ns;
       if ($value$plusargs("period_ns=%f", period_ns)) period = longint'(period_ns * 1000.0);
       if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+      if ($value$plusargs("scan_period_ns=%f", scan_period_ns)) scan_period = longint'(scan_period_ns * 1000.0);
 
       // Every distinct ADC phase costs the simulator a time step per cycle, so
       // only the runs that need eight phases get them; the others use two.
@@ -2030,7 +2237,8 @@ package acq_bench_pkg;
       master.drive_idle();
       ahb.hresetn = 0;
       ahb.hwdata = '0;
-      top.scan_clk = 0;
+      top.scan_mode = 0;
+      top.scan_en = 0;
       top.rst_smp_n = 0;
       start_clocks();
       fork

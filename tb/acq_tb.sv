@@ -14,6 +14,7 @@
 //   "+test=slot4"
 //   "+test=track_wrap"
 // +test=model checks the reference model alone and is not one of the runs.
+// +scan_period_ns=10 lets ebuf run scan_clk in scan mode, as the lane level's run does.
 module acq_tb;
 
   timeunit 1ps;
@@ -65,8 +66,8 @@ module acq_tb;
     .toa_phase  (top.toa_phase),
     .irq        (top.irq),
     .scan_clk   (top.scan_clk),
-    .scan_mode  (1'b0),
-    .scan_en    (1'b0),
+    .scan_mode  (top.scan_mode),
+    .scan_en    (top.scan_en),
     .scan_in    (8'h00),
     .scan_out   (top.scan_out)
   );

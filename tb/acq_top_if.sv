@@ -6,6 +6,8 @@ interface acq_top_if;
 
   logic        clk_smp;
   logic        scan_clk;
+  logic        scan_mode;
+  logic        scan_en;
   logic        rst_smp_n;
   logic        toa_valid;
   logic [9:0]  toa_index;
@@ -35,6 +37,27 @@ interface acq_top_if;
       #(smp_period / 2);
       clk_smp = 1'b0;
       #(smp_period - smp_period / 2);
+    end
+  end
+
+  // scan_clk is generated here too, because in scan mode it clocks clk_half through the
+  // same gate. Setting scan_period to 0 stops it low at the end of its cycle.
+  longint      scan_period = 0;
+  longint      scan_first_edge = 0;
+  longint      scan_edges = 0;
+
+  initial begin
+    scan_clk = 1'b0;
+    forever begin
+      wait (scan_period > 0);
+      if (scan_first_edge > $time) #(scan_first_edge - $time);
+      while (scan_period > 0) begin
+        scan_edges++;
+        scan_clk = 1'b1;
+        #(scan_period / 2);
+        scan_clk = 1'b0;
+        #(scan_period - scan_period / 2);
+      end
     end
   end
 
