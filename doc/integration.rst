@@ -73,22 +73,42 @@ databases, parasitics, constraints or scripts have changed. Any routed stage
 that is out of date is rebuilt first.
 
 ``make check-handoff`` reads the views as the chip's timer will, in a fresh
-OpenSTA session for each level, mode and corner. The top is read as its
-netlist with the lane's Liberty view, and each level with its own SPEF and
-stand-alone constraints. The check fails on a file that is missing or gives
-a warning as it is read, an instance that does not link, a net with loads
-that the SPEF lacks, a constraint that matches nothing and an unconstrained
-endpoint. It prints the endpoint count and the worst setup and hold slack of
-each session, and keeps its logs in ``build/handoff/check/``.
-``make check-handoff-negative`` spoils five inputs (a pin that does not
-exist, missing output delays, constraints that still use the helper, a
-missing SPEF and a lane view under another cell name) and expects the check
-to fail on each with the fault named.
+OpenSTA session for each level, mode and corner. Each level is read with its
+own SPEF and stand-alone constraints. In functional mode the top is read as its
+netlist with the lane's Liberty view, and in shift mode with the lanes flat, as
+described below. The check fails on a file that is missing or gives a warning
+as it is read, an instance that does not link, a net with loads that the SPEF
+lacks, a constraint that matches nothing and an unconstrained endpoint. It
+prints the endpoint count and the worst setup and hold slack of each session,
+and keeps its logs in ``build/handoff/check/``.
+``make check-handoff-negative`` spoils eight inputs and expects the check to
+fail on each with the fault named. They are a pin that does not exist, missing
+``scan_out`` output delays at the lane and in the top's shift mode, constraints
+that still use the helper, a missing SPEF, a lane view under another cell name,
+a second scan enable held at 0 in shift mode and a top netlist in which the
+``clk_half`` clock gate has another name.
 
 The Liberty views describe the functional mode only. In shift mode the lane's
-view checks its ADC-side inputs against ``clk_adc``, which is stopped, so
-shift timing through the lanes is taken from flat timing rather than from
-these views.
+view would check its ADC-side inputs against ``clk_adc``, which is stopped.
+Shift timing through the lanes is therefore flat. The check reads the lane's
+netlist for ``u_lane0`` to ``u_lane7`` and applies the lane's SPEF to each with
+``read_spef -path``, as flat timing of the chip does.
+
+An OpenSTA user must add one line after the top's shift constraints:
+
+.. code-block:: tcl
+
+   set_case_analysis 0 [get_pins u_clocks/u_half_gate/u_icg/SE]
+
+The shift constraints hold ``scan_mode`` at 1, which reaches the test enable
+(SE) of the ``clk_half`` clock gate and holds the gate open. OpenSTA takes that
+constant as disabling the gate's CLK to GCLK arc, and without the line the
+whole ``clk_half`` domain (about 8,000 endpoints) is left unconstrained. With
+SE at 0 the arc keeps the same delay, and the enable is checked as a clock
+gating input, which is only more pessimistic. OpenSTA then warns (1521) that the
+propagated value 1 on that pin differs from the case value 0. This warning is
+expected, and the check accepts it on that pin alone. The sign-off command
+times the gate correctly without the line.
 
 Pins
 ----
@@ -369,8 +389,10 @@ um wide, with each net at a 5.2 um pitch and the two nets 2.6 um apart. M8 and
 M9 carry power only.
 
 The package must give the block a regular checkerboard array of ``VDD`` and
-``VSS`` bumps over the whole die, lanes included, of 14 columns by 5 rows, with
-pads of 12 um on the M9 straps of their own net. The IR analysis feeds the grid
+``VSS`` bumps over the whole die, lanes included, of 16 columns by 5 rows, with
+pads of 12 um on the M9 straps of their own net. The columns stand at 34.27 um,
+half the lane pitch, so that each lane's centre lies midway between a ``VDD``
+and a ``VSS`` column, and the rows at 35.86 um. The IR analysis feeds the grid
 at these bumps and nowhere else. ``scripts/bump_map.py`` generates the table
 below from the top's routed DEF and writes the same feed points into the top's
 sign-off configuration.

@@ -64,13 +64,16 @@ handoff-sdc: final-lane final-top abstract-lane
 	@grep -h "^handoff sdc: .* count from\|reads the same" $(HANDOFF_DIR)/logs/sdc.log || true
 
 # Check
-# The top is read with the lane's timing view, and the lane by itself, each
-# with its own parasitics and the stand-alone constraints of each mode. The
-# three corners of a mode run side by side.
+# The lane is read by itself, and the top in functional mode with the lane's
+# timing view, each with its own parasitics and the stand-alone constraints of
+# each mode. The lane's views are of the functional mode, so the top's shift
+# mode reads the lanes flat from the lane's netlist and parasitics. The three
+# corners of a mode run side by side.
 # $(1) level, $(2) mode, $(3) corner, $(4) memories, $(5) log
 handoff_check = env LEVEL=$(1) MODE=$(2) CORNER=$(3) MACROS="$(4)" NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v \
 	SPEF=$(HANDOFF_DIR)/$(1)/$(1).spef SDC=$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc \
-	LANE_LIBERTY=$(HANDOFF_DIR)/$(LANE)/$(LANE)_$(3).lib $(HANDOFF_TIMER) scripts/check_handoff.tcl > $(5) 2>&1
+	LANE_LIBERTY=$(HANDOFF_DIR)/$(LANE)/$(LANE)_$(3).lib LANE_NETLIST=$(HANDOFF_DIR)/$(LANE)/$(LANE).v \
+	LANE_SPEF=$(HANDOFF_DIR)/$(LANE)/$(LANE).spef $(HANDOFF_TIMER) scripts/check_handoff.tcl > $(5) 2>&1
 
 check-handoff: handoff
 	@mkdir -p $(HANDOFF_DIR)/check; failed=0; \

@@ -1,5 +1,6 @@
 # Hand-off views read as an integrator's timer reads them, one level, corner and mode a session
-#   LEVEL, CORNER, MODE, NETLIST, SPEF, SDC, MACROS, LANE_LIBERTY (top only)
+#   LEVEL, CORNER, MODE, NETLIST, SPEF, SDC, MACROS
+#   top only: LANE_LIBERTY (func), LANE_NETLIST and LANE_SPEF (shift)
 
 source flow/lib/kit.tcl
 
@@ -36,7 +37,11 @@ proc readable {path what} {
 }
 
 # Runs a step with its messages held back, and counts an error or any
-# warning in them as a fault of that step.
+# warning in them as a fault of that step. The one warning that the top's
+# shift sessions expect is counted apart.
+set expected_warning ""
+set expected_seen 0
+
 proc quietly {what script} {
   sta::redirect_string_begin
   set code [catch {uplevel 1 $script} result]
@@ -44,7 +49,14 @@ proc quietly {what script} {
   if {$code != 0} {
     fault "$what: $result"
   }
-  set warnings [regexp -all -inline -line {^Warning.*$} $text]
+  set warnings {}
+  foreach warning [regexp -all -inline -line {^Warning.*$} $text] {
+    if {$::expected_warning ne "" && $warning eq $::expected_warning} {
+      incr ::expected_seen
+      continue
+    }
+    lappend warnings $warning
+  }
   foreach warning [lrange $warnings 0 19] {
     fault "$what: $warning"
   }
@@ -63,9 +75,17 @@ set sdc [setting SDC]
 set macros [expr {[info exists ::env(MACROS)] ? $::env(MACROS) : ""}]
 puts "check handoff: $level, mode $mode, corner $corner"
 
+# The lane's Liberty views are of the functional mode, and check its ADC-side
+# inputs against clk_adc, which shift mode stops. The top's shift sessions
+# therefore read the lanes flat, as netlists with the lane's own parasitics.
+set flat_lanes [expr {$level eq "acq_top" && $mode eq "shift"}]
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7}
+
 # Files
 set views [list $netlist netlist $spef parasitics $sdc constraints]
-if {$level eq "acq_top"} {
+if {$flat_lanes} {
+  lappend views [setting LANE_NETLIST] "lane netlist" [setting LANE_SPEF] "lane parasitics"
+} elseif {$level eq "acq_top"} {
   lappend views [setting LANE_LIBERTY] "lane timing view"
 }
 set present 1
@@ -105,7 +125,7 @@ if {$code != 0} {
   fault "kit libraries: $result"
   finish
 }
-if {$level eq "acq_top"} {
+if {$level eq "acq_top" && !$flat_lanes} {
   quietly "lane timing view" {
     read_liberty $::env(LANE_LIBERTY)
   }
@@ -113,6 +133,9 @@ if {$level eq "acq_top"} {
 
 # Netlist
 quietly netlist {
+  if {$flat_lanes} {
+    read_verilog $::env(LANE_NETLIST)
+  }
   read_verilog $netlist
   link_design $level
 }
@@ -120,12 +143,28 @@ if {[catch {current_design} design] || $design ne $level} {
   fault "netlist $netlist did not link as $level"
   finish
 }
+if {$flat_lanes} {
+  foreach lane $lanes {
+    set instance [get_cells -quiet $lane]
+    if {$instance eq "" || ![get_property $instance is_hierarchical] || ![llength [get_cells -quiet $lane/*]]} {
+      fault "netlist: $lane is not the lane's netlist"
+    }
+  }
+  if {$faults > 0} {
+    finish
+  }
+}
 
 # Parasitics
 # Outputs that drive nothing, such as unused full-adder carries, have no
 # net to annotate and are left out of the count.
 quietly parasitics {
   read_spef $spef
+  if {$flat_lanes} {
+    foreach lane $lanes {
+      read_spef -path $lane $::env(LANE_SPEF)
+    }
+  }
 }
 set annotation [quietly "parasitic annotation" {
   report_parasitic_annotation -report_unannotated
@@ -161,6 +200,35 @@ quietly constraints {
   read_sdc $sdc
 }
 
+# Shift clock gate
+# The shift constraints hold scan_mode at 1, and it reaches the test enable of
+# the clk_half gate, which holds the gate open. OpenSTA takes SE=1 as a constant
+# that disables the gate's CLK to GCLK arc, so the whole clk_half domain would
+# go untimed. We hold SE at 0 in the timer instead. The arc is the same, and ENA
+# becomes a clock-gating check, which is only more pessimistic. OpenSTA warns
+# once (1521) that the case value differs from the propagated 1 on that pin,
+# and that warning alone is accepted.
+if {$level eq "acq_top" && $mode eq "shift"} {
+  set enable [get_pins -quiet u_clocks/u_half_gate/u_icg/SE]
+  if {$enable eq "" || ![string match ICGx*_ASAP7_75t_* [get_property [get_cells -of_objects $enable] ref_name]]} {
+    fault "shift clock gate: no ICG pin u_clocks/u_half_gate/u_icg/SE in $netlist"
+    finish
+  }
+  set enable_name [get_full_name $enable]
+  set expected_warning "Warning 1521: propagated logic value 1 differs from constraint value of 0 on pin $enable_name."
+  set gated {}
+  quietly "shift clock gate" {
+    set_case_analysis 0 $enable
+    foreach clock [get_property [get_pins u_clocks/u_half_gate/u_icg/GCLK] clocks] {
+      lappend gated [get_full_name $clock]
+    }
+  }
+  if {[lsearch -exact $gated scan_clk] < 0} {
+    fault "shift clock gate: scan_clk does not reach u_clocks/u_half_gate/u_icg/GCLK with SE held at 0"
+  }
+  puts "handoff $level $mode $corner: $enable_name held at 0 in the timer"
+}
+
 # Endpoints
 # The multiple-clock test is left out: it traces the clock network without the
 # case analysis, so it lists the registers behind a scan clock multiplexer whose
@@ -178,15 +246,20 @@ if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?\.\n((?:  \S+\n?)*)}
 
 set slack {}
 foreach side {max min} {
-  sta::redirect_string_begin
-  report_worst_slack -$side -digits 1
-  set text [sta::redirect_string_end]
+  set text [quietly "worst $side slack" {
+    report_worst_slack -$side -digits 1
+  }]
   if {![regexp {worst slack \S+ (-?[0-9.]+|INF)} $text -> value]} {
     fault "no worst slack for $side: $text"
     set value ?
   }
   lappend slack $value
 }
-puts [format "handoff %s %s %s: %d endpoints, %d constrained, %d unconstrained, setup %s ps, hold %s ps" \
-  $level $mode $corner $endpoints [expr {$endpoints - $unconstrained}] $unconstrained {*}$slack]
+if {$expected_warning ne "" && $expected_seen != 1} {
+  fault "shift clock gate: warning 1521 on $enable_name seen $expected_seen times, expected once"
+}
+
+set lane_reading [expr {$flat_lanes ? ", lanes flat" : ""}]
+puts [format "handoff %s %s %s: %d endpoints%s, %d constrained, %d unconstrained, setup %s ps, hold %s ps" \
+  $level $mode $corner $endpoints $lane_reading [expr {$endpoints - $unconstrained}] $unconstrained {*}$slack]
 finish
