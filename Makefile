@@ -422,6 +422,9 @@ check-reports-negative: cts-lane
 # Flat timing across the hierarchy: both levels' routed netlists, each level's
 # parasitics read for its own instances, one corner and mode a session
 FLAT_DIR := build/flat
+# An input that nothing reads is an endpoint without a constraint: IDLE and BUSY
+# transfers get the same response, so htrans[0] is not decoded.
+FLAT_UNREAD := htrans[0]
 
 flat-timing: final-lane final-top
 	@mkdir -p $(FLAT_DIR); failed=0; \
@@ -433,6 +436,11 @@ flat-timing: final-lane final-top
 	      > $(FLAT_DIR)/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
 	    grep -h "^flat " $(FLAT_DIR)/flat_$${mode}_$$corner.rpt 2>/dev/null \
 	      || { echo "flat $$mode $$corner: no result"; tail -n 3 $(FLAT_DIR)/flat_$${mode}_$$corner.log; failed=1; }; \
+	    loose=$$(sed -n '/unconstrained endpoint/,/^[^ ]/{/^  /p}' $(FLAT_DIR)/flat_$${mode}_$$corner.log \
+	      | grep -v -x -F $(foreach port,$(FLAT_UNREAD),-e '  $(port)') || true); \
+	    if [ -n "$$loose" ]; then \
+	      echo "flat $$mode $$corner: FAIL, endpoints without a constraint:" $$loose; failed=1; \
+	    fi; \
 	  done; \
 	done; \
 	test $$failed -eq 0
@@ -447,6 +455,15 @@ check-flat-negative: final-lane final-top
 	  echo "negative flat timing: passed without the lane's netlist"; exit 1; \
 	fi; \
 	grep -m1 -E "flat timing: |Error" $(FLAT_DIR)/negative/flat.log | sed 's/^/negative flat timing: caught: /'
+	@grep -v "scan_out" constraints/$(TOP)_shift.sdc > $(FLAT_DIR)/negative/no_outputs.sdc
+	@env CORNER=SS MODE=shift TOP_NETLIST=$(TOP_DIR)/final/$(TOP).v LANE_NETLIST=$(LANE_DIR)/final/$(LANE).v \
+	  TOP_SPEF=$(TOP_DIR)/4_route.spef LANE_SPEF=$(LANE_DIR)/4_route.spef SDC=$(FLAT_DIR)/negative/no_outputs.sdc \
+	  REPORT=$(FLAT_DIR)/negative/no_outputs.rpt $(call run_layout,scripts/flat_timing.tcl) \
+	  > $(FLAT_DIR)/negative/no_outputs.log 2>&1 || true
+	@loose=$$(sed -n '/unconstrained endpoint/,/^[^ ]/{/^  /p}' $(FLAT_DIR)/negative/no_outputs.log \
+	  | grep -v -x -F $(foreach port,$(FLAT_UNREAD),-e '  $(port)') || true); \
+	if [ -z "$$loose" ]; then echo "negative flat timing: scan_out without output delays passed"; exit 1; fi; \
+	echo "negative flat timing: caught endpoints without a constraint:" $$loose
 
 # Floorplan and scan targets
 

@@ -41,6 +41,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# An endpoint without a required time prints a warning, which make turns into a failure.
+check_setup -unconstrained_endpoints -verbose
+
 # Reports
 set out [open $::env(REPORT) w]
 # in ps, the SDC's unit
