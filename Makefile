@@ -78,7 +78,7 @@ require = @test -n "$(strip $(2))" || { echo "$(1) is not set: check the design 
 .PHONY: all synth-lane synth-top floorplan-lane place-lane cts-lane shift-lane route-lane final-lane abstract-lane cts-top shift-top route-top final-top pictures floorplan-top place-top \
 	equiv-lane early-lane early-top bench bench-lane bench-top check-floorplan \
 	check-floorplan-lane check-floorplan-top check-floorplan-top-placed check-floorplan-negative signoff \
-	check-floorplan-top-negative abstract-lane-placed \
+	check-floorplan-top-negative abstract-lane-placed release \
 	check-scan check-scan-lane check-scan-top check-scan-negative check-reset check-reset-negative \
 	report-clocks-lane report-clocks-top report-hold-lane report-hold-top report-vt check-reports-negative \
 	flat-timing check-flat-negative signoff-lane signoff-top report-clocks-lane-all report-clocks-top-all \
@@ -320,14 +320,19 @@ signoff: final-top abstract-lane
 	echo "$$passed passed, failed:$${failed:- none}"; \
 	test -z "$$failed"
 
-# The whole runs apply the release bars, under which no item may stay open.
-RELEASE ?= --release
-
 signoff-lane: final-lane abstract-lane
-	$(SIGNOFF) signoff/$(LANE).toml --record $(RELEASE)
+	$(SIGNOFF) signoff/$(LANE).toml --record
 
 signoff-top: final-top
-	$(SIGNOFF) signoff/$(TOP).toml --record $(RELEASE)
+	$(SIGNOFF) signoff/$(TOP).toml --record
+
+# The release bars, under which no item may stay open, compare each level's
+# figures with those that make signoff recorded, so they run on its build.
+release: final-top abstract-lane
+	@failed=0; \
+	$(SIGNOFF) signoff/$(LANE).toml --release || failed=1; \
+	$(SIGNOFF) signoff/$(TOP).toml --release || failed=1; \
+	test $$failed -eq 0
 
 report-clocks-lane-all:
 	@failed=0; for corner in $(REPORT_CORNERS); do \
