@@ -58,6 +58,68 @@ foreach old_name [lsort -unique [dict values $lane_scan_nets]] {
   }
 }
 
+# Lane pins
+# The tree balances the lanes' clock pins only to its skew target. A lane whose
+# pin arrives well before the latest one also shortens the lead of its capture
+# flops (lanes 2 and 4 came 12 ps early and left 11.8 ps of lead in the first
+# build of the 3:1 floorplan). Its own leaf buffer, which drives only its two
+# clock pins, steps down in drive until the pin is within the window. A step
+# past the latest pin is taken back.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc lane_pin_arrival {name} {
+  with_output_to_variable text [list report_arrival -scene SS -digits 3 [lindex [get_pins $name/clk_smp] 0]]
+  foreach line [split $text \n] {
+    if {[regexp {^\(clk_smp \^\) r (-?[0-9.]+):(-?[0-9.]+)} $line -> early late]} {
+      return $late
+    }
+  }
+  error "cts: no clk_smp arrival at $name/clk_smp"
+}
+set arrivals {}
+foreach lane [instances_of $lane_master] {
+  dict set arrivals [$lane getName] [lane_pin_arrival [$lane getName]]
+}
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+dict for {name arrival} $arrivals {
+  if {$latest - $arrival <= $lane_pin_window} {
+    continue
+  }
+  set net [[[$block findInst $name] findITerm clk_smp] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [llength [$net getITerms]] != 3} {
+    error "cts: $name/clk_smp is not on a leaf buffer of its own"
+  }
+  set start [lsearch -exact $lane_pin_buffers [[$driver getMaster] getName]]
+  if {$start < 0} {
+    error "cts: $name/clk_smp is driven by [[$driver getMaster] getName], which is not in lane_pin_buffers"
+  }
+  set before [[$driver getMaster] getName]
+  foreach master [lrange $lane_pin_buffers [expr {$start + 1}] end] {
+    set previous [[$driver getMaster] getName]
+    replace_cell [$driver getName] $master
+    estimate_parasitics -placement
+    set arrival [lane_pin_arrival $name]
+    if {$arrival > $latest + $lane_pin_window} {
+      replace_cell [$driver getName] $previous
+      estimate_parasitics -placement
+      set arrival [lane_pin_arrival $name]
+      break
+    }
+    if {$latest - $arrival <= $lane_pin_window} {
+      break
+    }
+  }
+  puts [format "cts: %s/clk_smp %.1f ps before the latest lane pin, driver %s to %s, now %.1f ps" \
+    $name [expr {$latest - [dict get $arrivals $name]}] $before [[$driver getMaster] getName] \
+    [expr {$latest - $arrival}]]
+}
+
 # Port budgets now count from the tree's mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -112,6 +112,10 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_wire_layer M5
 set clock_max_skew 25
 set capture_clock_lead 30
+# A lane pin more than this before the latest lane pin gets a weaker leaf
+# buffer, one step of this list at a time.
+set lane_pin_window 5
+set lane_pin_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 # Flat timing reads hold inside a lane a few ps worse than the lane alone, and
 # a margin of 5 ps left the scan links at 4 to 7 ps at FF (runs r08 and r09).
 set hold_margin 10
