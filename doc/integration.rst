@@ -205,18 +205,18 @@ Clocks
      - Port
      - Period
      - Relation
-     - Insertion from the port at SS, limit in parentheses (run r08)
+     - Insertion from the port at SS, limit in parentheses (run r10)
    * - ``clk_smp``
      - south, centre
      - 833 ps
      - Main clock, from the RX PLL. One tree feeds the strip and every lane.
-     - 406.4 ps to the strip, 418.7 ps to the lanes' registers (595)
+     - 413.2 ps to the strip, 427.1 ps to the lanes' registers (595)
    * - clk_half
      - none
      - 1666 ps
      - ``clk_smp`` gated in every second cycle. Every rising edge is a
        rising edge of ``clk_smp``.
-     - 404.4 ps (714)
+     - 412.6 ps (714)
    * - ``clk_adc0`` to ``clk_adc7``
      - south, at each lane's centre
      - 833 ps
@@ -360,7 +360,8 @@ Scan
 ----
 
 The block has eight scan chains, from ``scan_in[n]`` to ``scan_out[n]``, each
-holding ``r09: TBD`` flops. Each chain runs west to east through ``u_lane0`` to
+holding 2,180 to 2,181 flops: 197 or 198 in each lane and 596 or 597 of the
+top's (run r09). Each chain runs west to east through ``u_lane0`` to
 ``u_lane7`` and then through a band of the top's flops. In shift mode
 ``scan_mode`` puts ``scan_clk`` at the ``clk_smp`` root, and from there it
 clocks every register of the block through the functional trees: the lanes,
@@ -403,18 +404,17 @@ The 3% static IR-drop limit counts from the bumps to the cells, and is split
 into 2% in the top and 1% in each lane. A package with fewer bumps over the
 block, or bumps in other places, needs the analysis repeated. The drop in the
 package and in the chip's grid up to the bumps is outside this budget. The block
-draws 583 mW in the workload (run r08, an estimate), about 0.83 A at the
+draws 583.5 mW in the workload (run r10, an estimate), about 0.83 A at the
 typical 0.7 V.
 
 Known limits
 ------------
 
 The block is signed off only when the sign-off command passes at both levels
-together with the project's own checks. In run r08 the lane passed and the top
-failed on the static IR drop alone, with the first grid and a 2.05:1 outline.
-Run r09 rebuilds both levels on the floorplan and grid above, and its verdict is
-``r09: TBD``. The results of every run are recorded in ``runs/`` and in the
-README, and the open items are in ``signoff/pending``.
+together with the project's own checks. Run r10 (``make signoff`` on a clean
+checkout) gave SIGNOFF PASS for both levels, and every own check passed. The
+results of every run are recorded in ``runs/`` and in the README, and the open
+items, of which there are none, in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -425,35 +425,35 @@ README, and the open items are in ``signoff/pending``.
      - Run
    * - Setup at SS, 5% OCV, worst of both modes
      - 0 ps
-     - lane +25.8 ps, top +9.0 ps, flat timing +1.8 ps
-     - r08
+     - lane +35.0 ps, top +52.2 ps, flat timing +21.0 ps
+     - r10
    * - Hold at FF, worst of both modes
      - 0 ps
-     - lane +3.8 ps (shift), top +7.3 ps, flat timing +7.2 ps
-     - r08
+     - lane +9.6 ps, top +6.1 ps (shift), flat timing +6.7 ps (shift)
+     - r10
    * - Static IR drop, top
      - 2%
-     - ``r09: TBD`` (estimate)
-     - r09
+     - 1.57% on VDD, 1.67% on VSS (estimate)
+     - r10
    * - Static IR drop, lane
      - 1%
-     - ``r09: TBD`` (estimate)
-     - r09
+     - 0.61% on VDD, 0.58% on VSS (estimate)
+     - r10
    * - Power in the workload
      - not limited
-     - 583 mW (estimate)
-     - r08
+     - 583.5 mW (estimate)
+     - r10
    * - Outline
      - about 3:1
      - 540.5 x 179.3 um, 3.02:1
-     - r09
+     - r10
 
 The following limits apply to these figures:
 
 - The memories are the kit's abstract macros, with typical-only timing views
   derated by 10%. Their power is taken from their Liberty views with the
   assumed 1.5 mW per 64x64, 1.0 mW per 256x32 and 2.5 mW for the 64x256
-  added, which puts 64.8 of a lane's 70.2 mW in its memories (run r08). Every
+  added, which puts 64.8 of a lane's 70.3 mW in its memories (run r10). Every
   figure that rests on them is an estimate, and that includes each slack whose
   path meets a memory, the power and the IR drop.
 - Insertion, skew and the lead of the capture flops across the hierarchy come

@@ -11,25 +11,33 @@ the peak with both neighbours, keeps a 64-tap snapshot of every lane for
 angle-of-arrival firmware, closes the tracking loop and has a 32-bit AHB-Lite
 register port.
 
-<img src="runs/pictures/acq_top_route.png" width="480" alt="acq_top routed: eight lanes along the south edge, memories and logic in the north strip">
+<img src="runs/pictures/acq_top_route.png" width="600" alt="acq_top routed: eight lanes in one row along the south edge, memories and logic in the north strip">
 
-**Status: not signed off.** Both levels are routed, with GDS, clock trees and
-scan, and both had a whole sign-off run on one build (run
-[r08](runs/r08_both_levels.rst)). The lane passes it (SIGNOFF PASS). The top
-passes every check but the static IR drop (SIGNOFF FAIL on `ir` alone, now an
-open item), and its outline is 2.05:1 against about 3:1. Open items are listed
-in `signoff/pending`.
+**Release 1.0.** Both levels are signed off: `make signoff RUN=r10` on a clean
+checkout of commit 1349063 gave SIGNOFF PASS for `acq_lane` (28 checks) and
+`acq_top` (29 checks), and every own check, report and negative test passed
+(run [r10](runs/r10_release.rst)). Release 1.0 is that commit; the commits
+after it add only the run's records, its hold report and these documents. The
+release bars (`make release`) are recorded in the same run record.
+`signoff/pending` lists no open item.
 
-**RTL freeze** is declared with the commit that brought this line: the RTL in
-`rtl/` is frozen, coverage runs in CI, and an RTL change now needs a reason
-from a sign-off report, a review finding or a failing test, named in its commit
-(see *Thionville-ACQ verification*, section RTL freeze).
+What stays open is listed under Known limits in *Thionville-ACQ integration
+notes*: the memories are the kit's abstract macros with typical-only timing and
+assumed power, so every figure that rests on them is an estimate; the bench
+checks scan mode but not scan capture; the hand-off Liberty views are
+functional-mode only, and an OpenSTA user must hold one clock-gate pin in shift
+mode (integration notes, section Views).
+
+**RTL freeze** is declared since run r08: the RTL in `rtl/` is frozen, and an
+RTL change needs a reason from a sign-off report, a review finding or a failing
+test, named in its commit (see *Thionville-ACQ verification*, section RTL
+freeze).
 
 ## Targets and results
 
-Figures are from run [r08](runs/r08_both_levels.rst) (SS with 5% OCV unless
-a corner is named); the sign-off's own figures come from its whole runs of
-each level, the others from the project's scripts on the same build.
+Figures are from run [r10](runs/r10_release.rst) (SS with 5% OCV unless a
+corner is named). The sign-off's own figures come from its whole runs of each
+level, the others from the project's scripts on the same build.
 
 | Target | Limit | acq_lane | acq_top | Source |
 |---|---|---|---|---|
@@ -37,25 +45,27 @@ each level, the others from the project's scripts on the same build.
 | Hypotheses per cycle | 8 to 16 | 16 | | bench `workload` |
 | Readout | 496 clk_half cycles | 496 | | bench `workload` |
 | Tracking latency | 24 clk_smp cycles | 17 | | bench `workload` |
-| Setup, both modes, SS | 0 ps | +25.8 (func), +1,811 (shift) | +9.0 (func), +1,788 (shift) | sign-off |
-| Hold, both modes, SS, TT and FF | 0 ps | +3.8 (shift, FF), +8.0 (func, FF) | +7.3 (both modes, FF) | sign-off |
-| Flat timing across the hierarchy, func / shift | 0 ps | | setup +1.8 / +1,756, hold +7.2 / +7.2 (worst corner) | `make flat-timing` |
-| Insertion, clk_smp | 300 ps in a lane, 280 ps to the latest lane pin, 595 ps in all | 182.2 | 249.8 to the lane pins, 406.4 (strip), 418.7 (lane leaves) | `make report-clocks-*` |
-| Insertion, clk_half | 714 ps | | 404.4 | `make report-clocks-top` |
-| Skew | 80 ps in a lane, 100 ps across the hierarchy | 59.9 (memories 49.7 to 56.6 ahead) | 52.9; lane pins 11.6 apart (15) | `make report-clocks-*` |
-| clk_half capture flops ahead of the lanes' launch flops | 20 to 60 ps | | 28.5 to 48.0 | `make report-clocks-top` |
-| Hold buffers and delay cells, share of cell area | 8% lane, 10% top | 2.78% | 3.25% | `make report-hold-*` |
-| SLVT share of cells | 32% | 9.08% | 6.16% | `make report-vt` |
-| Static IR drop | 1% lane, 2% top (3% shared) | 0.60% | 27.7% VDD, 46.0% VSS (open) | sign-off |
+| Setup, both modes, SS | 0 ps | +35.0 (func), +4,737 (shift) | +52.2 (func), +4,595 (shift) | sign-off |
+| Hold, both modes, SS, TT and FF | 0 ps | +9.6 (both modes, FF) | +7.8 (func, FF), +6.1 (shift, FF) | sign-off |
+| Flat timing across the hierarchy, func / shift | 0 ps | | setup +21.0 / +1,775, hold +8.3 / +6.7 (worst corner) | `make flat-timing` |
+| Insertion, clk_smp | 300 ps in a lane, 280 ps to the latest lane pin, 595 ps in all | 184.5 | 254.7 to the lane pins, 413.2 (strip), 427.1 (lane leaves) | `make report-clocks-*` |
+| Insertion, clk_half | 714 ps | | 412.6 | `make report-clocks-top` |
+| Skew | 80 ps in a lane, 100 ps across the hierarchy | 62.2 (memories 45.9 to 53.1 ahead) | 47.6; lane pins 4.5 apart (15) | `make report-clocks-*` |
+| clk_half capture flops ahead of the lanes' launch flops | 20 to 60 ps | | 23.4 to 34.9 | `make report-clocks-top` |
+| Hold buffers and delay cells, share of cell area | 8% lane, 10% top | 2.93% | 5.36% | `make report-hold-*` |
+| SLVT share of cells | 32% | 5.64% | 4.99% | `make report-vt` |
+| Static IR drop | 1% lane, 2% top (3% shared) | 0.61% VDD, 0.58% VSS | 1.57% VDD, 1.67% VSS | sign-off (estimates) |
 | DRC, LVS | no error beyond a stock block's | pass, pass | pass, pass | sign-off |
-| Starting utilization | 56% | 55.9% at floorplan | 55.9% at floorplan, with the lanes as blocks | floorplan check |
-| Channels between lanes | 12 um | | 10.07 um | floorplan check |
-| Top outline | about 3:1 | | 2.05:1 (open) | floorplan check |
-| Cells | 173,000 planned | 8,886 | 14,164 own, 85,172 in all | sign-off |
+| Starting utilization | 56% | 56.0% at floorplan | 56.0% at floorplan, with the lanes as blocks | floorplan check |
+| Channels between lanes | 12 um | | 10.17 um | floorplan check |
+| Outline | about 3:1; goals 6,130 and 99,300 um2 | 58.37 x 102.33 um, 5,973 um2 | 540.5 x 179.3 um (3.02:1), 96,908 um2 | floorplan check, sign-off |
+| Cells | 173,000 planned | 8,886 | 14,249 own, 85,337 in all | sign-off |
 
-The cell count is half the plan's estimate with the function complete; see
-[r01](runs/r01_first_synthesis.rst). Figures that rest on the kit's abstract
-memories (typical-only timing, assumed power) are estimates.
+The cell count is half the plan's first estimate with the function complete;
+see *Thionville-ACQ plan*, section First estimates. Figures that rest on the
+kit's abstract memories (typical-only timing, assumed power) are estimates. The
+hold report (`doc/hold_report.rst`) splits hold by corner, mode and class of
+path and is generated from run r10.
 
 ## Build and test
 
@@ -75,13 +85,22 @@ negative test. Clock trees, routing and the checks that need them belong to
 `make signoff`. Layout stages run at 8 threads, as in the release build, and
 the sign-off checks at 14.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
-whole sign-off of the lane and then of the top, and then the project's own
-checks: scan shift of the routed netlists, the reset check, flat timing, the
-clock, hold and VT reports. Other targets: `make final-top` (both levels to
-GDS), `make abstract-lane` (the lane's LEF and Liberty per corner), `make
-pictures`. Set `THREADS` (default 4); results repeat at a fixed thread count.
-`build/` holds everything that is built.
+A CI run on a clean checkout took 14.4 minutes on 15 cores (16 steps passed,
+on the commit before run r10's), most of it in the two mutants checks.
+
+`make signoff RUN=NAME` rebuilds both levels from a clean checkout to GDS, runs
+the whole sign-off of the lane and then of the top (recording their figures in
+`runs/signoff.csv`), and then the project's own checks: the floorplan and scan
+check, scan shift of the routed netlists, the reset check, flat timing, the
+clock, hold and VT reports, the hold report (`doc/hold_report.rst`), the
+hand-off views and their check, the pictures, and the negative test of each own
+check. `make release` then runs both levels under the sign-off's release bars,
+which compare their figures with the record. Other targets: `make final-top`
+(both levels to GDS), `make abstract-lane` (the lane's LEF and Liberty per
+corner), `make handoff` (every view into `build/handoff/`), `make pictures`.
+Set `THREADS` (default 4) for layout stages and `SIGNOFF_JOBS` for the
+sign-off; results repeat at a fixed thread count, and the records were made at
+8. `build/` holds everything that is built.
 
 ## Tools
 
