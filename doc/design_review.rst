@@ -209,7 +209,7 @@ budgets. The runs that cover these cases are layout runs, recorded in ``runs/``.
        rows 36 um apart, at a pitch derived from the current density. The
        grid above the lanes takes most of the M7 to M9 tracks. The bump map
        is the package's requirement in the integration notes.
-     - Top ``ir`` in run r09, both nets under 2%.
+     - Top ``ir`` in runs r09 and r10, both nets under 2% (1.57% and 1.67%).
    * - F2
      - The VSS drop was 1.66 times the VDD drop on a grid meant to be
        symmetric.
