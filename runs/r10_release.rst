@@ -123,3 +123,20 @@ The hold margin of 10 ps raised the top's hold cells from 3.25% to 5.36% of
 cell area, and about 60% of the top's delay cells come from the repair steps
 that run after hold repair, for which the delay cells stay free. Both stay
 within the budget.
+
+Release bars
+------------
+
+``make release THREADS=8 SIGNOFF_JOBS=12`` ran next on the same build and
+record, the lane and then the top under ``--release``, in 39.2 minutes. Both
+passed, with every figure within its recorded tolerance and no open item:
+
+.. code-block:: text
+
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS acq_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS acq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+CI on a clean checkout of the commit that recorded this run passed its 16 steps
+in 19.7 minutes while the release runs shared the machine (14.4 minutes alone,
+on the commit before r10's).

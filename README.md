@@ -18,8 +18,9 @@ checkout of commit 1349063 gave SIGNOFF PASS for `acq_lane` (28 checks) and
 `acq_top` (29 checks), and every own check, report and negative test passed
 (run [r10](runs/r10_release.rst)). Release 1.0 is that commit; the commits
 after it add only the run's records, its hold report and these documents. The
-release bars (`make release`) are recorded in the same run record.
-`signoff/pending` lists no open item.
+release bars (`make release`) then passed at both levels on the same build
+(SIGNOFF PASS, 29 and 30 checks), as the run record shows. `signoff/pending`
+lists no open item.
 
 What stays open is listed under Known limits in *Thionville-ACQ integration
 notes*: the memories are the kit's abstract macros with typical-only timing and
