@@ -1,10 +1,11 @@
 #!/bin/bash
 # The hand-off check on spoiled views: each case must fail and name its fault.
-# HANDOFF_DIR, NEGATIVE_DIR, LANE, TOP, LANE_MACROS, TOP_MACROS and TIMER come from make.
+# HANDOFF_DIR, NEGATIVE_DIR, LANE, TOP, LANE_MACROS, TOP_MACROS, TIMER, RUN_LAYOUT,
+# TOP_DB and LANE_ABSTRACT come from make.
 
 set -eo pipefail
 
-for name in HANDOFF_DIR NEGATIVE_DIR LANE TOP TIMER; do
+for name in HANDOFF_DIR NEGATIVE_DIR LANE TOP TIMER RUN_LAYOUT TOP_DB LANE_ABSTRACT; do
   if [ -z "${!name}" ]; then
     echo "negative handoff: $name is not set"
     exit 1
@@ -12,8 +13,10 @@ for name in HANDOFF_DIR NEGATIVE_DIR LANE TOP TIMER; do
 done
 lane=$HANDOFF_DIR/$LANE
 top=$HANDOFF_DIR/$TOP
+view=$top/${TOP}_shift_SS.lib
+untimed=$HANDOFF_DIR/work/${TOP}_shift_SS_untimed_ports.txt
 for file in $lane/$LANE.v $lane/$LANE.spef $lane/${LANE}_func.sdc $lane/${LANE}_SS.lib \
-  $top/$TOP.v $top/$TOP.spef $top/${TOP}_func.sdc $top/${TOP}_shift.sdc; do
+  $top/$TOP.v $top/$TOP.spef $top/${TOP}_func.sdc $top/${TOP}_shift.sdc $view $untimed; do
   if [ ! -f "$file" ]; then
     echo "negative handoff: $file is missing, so no case can run"
     exit 1
@@ -66,6 +69,36 @@ cases=(
   "shift-gate-missing $TOP shift $NEGATIVE_DIR/renamed_gate.v $top/${TOP}_shift.sdc $top/$TOP.spef - shift.clock.gate:.no.ICG.pin"
 )
 
+# Shift views that lose the arcs of one port, or the block's cell name
+# $1 pin, $2 output file
+drop_arcs() {
+  python3 - "$view" "$1" "$2" <<'SPOIL'
+import re, sys
+view, pin, out = sys.argv[1:]
+text = open(view).read()
+start = text.index(f'pin("{pin}")')
+body = text.index("{", start)
+depth, end = 0, body
+while True:
+    depth += {"{": 1, "}": -1}.get(text[end], 0)
+    if depth == 0:
+        break
+    end += 1
+block = text[start:end]
+kept = re.sub(r"\n\s*timing\(\) \{.*", "", block, flags=re.S)
+if kept == block:
+    sys.exit(f"no timing group in {pin}")
+open(out, "w").write(text[:start] + kept + "\n    " + text[end:])
+SPOIL
+}
+drop_arcs "hrdata[0]" $NEGATIVE_DIR/view_no_output_arc.lib
+drop_arcs "hwdata[28]" $NEGATIVE_DIR/view_no_input_arc.lib
+sed "s/cell (\"\?$TOP\"\?)/cell (\"${TOP}_renamed\")/" $view > $NEGATIVE_DIR/view_renamed.lib
+if cmp -s $view $NEGATIVE_DIR/view_renamed.lib; then
+  echo "negative handoff: the shift view's cell name was not found to spoil"
+  exit 1
+fi
+
 for entry in "${cases[@]}"; do
   read -r fault level mode netlist sdc spef view message <<< "$entry"
   macros=$LANE_MACROS
@@ -87,3 +120,47 @@ for entry in "${cases[@]}"; do
   caught=${caught#FAIL }
   echo "negative $fault: caught (\"${caught#  }\")"
 done
+
+# name, view, expected message
+view_cases=(
+  "view-output-arc $NEGATIVE_DIR/view_no_output_arc.lib unconstrained:.hrdata\\[0\\]"
+  "view-input-arc $NEGATIVE_DIR/view_no_input_arc.lib input.hwdata\\[28\\].has.a.budget.but.no"
+  "view-cell-name $NEGATIVE_DIR/view_renamed.lib has.no.cell.$TOP"
+)
+
+for entry in "${view_cases[@]}"; do
+  read -r fault spoiled message <<< "$entry"
+  log=$NEGATIVE_DIR/$fault.log
+  if env CORNER=SS VIEW=$spoiled UNTIMED=$untimed NETLIST=$top/$TOP.v PARENT=$NEGATIVE_DIR/$fault.parent.v \
+    timeout 600 $TIMER scripts/check_handoff_view.tcl > $log 2>&1; then
+    echo "negative $fault: the check passed a spoiled view"
+    exit 1
+  fi
+  caught=$(grep -E "^(FAIL .*|  )$message" $log | head -n 1) || {
+    echo "negative $fault: the check failed without naming the fault"
+    tail -n 5 $log
+    exit 1
+  }
+  caught=${caught#FAIL }
+  echo "negative $fault: caught (\"${caught#  }\")"
+done
+
+# The shift views' session on constraints under which scan_clk passes no rising
+# edge through the clk_half gate must write no view.
+{ cat constraints/${TOP}_shift.sdc; echo "set_disable_timing -from CLK -to GCLK [get_cells u_clocks/u_half_gate/u_icg]"; } \
+  > $NEGATIVE_DIR/views_gate_closed.sdc
+log=$NEGATIVE_DIR/views-gate-closed.log
+env MODE=shift CORNER=SS ODB=$TOP_DB SPEF=$top/$TOP.spef SDC=$NEGATIVE_DIR/views_gate_closed.sdc \
+  MACROS="$TOP_MACROS" LANE_MACROS="$LANE_MACROS" LANE_ABSTRACT=$LANE_ABSTRACT TOP_NETLIST=$top/$TOP.v \
+  LANE_NETLIST=$lane/$LANE.v LANE_SPEF=$lane/$LANE.spef OUT_DIR=$NEGATIVE_DIR/views WORK_DIR=$NEGATIVE_DIR/views \
+  $RUN_LAYOUT scripts/handoff_views.tcl > $log 2>&1 || true
+if [ -f $NEGATIVE_DIR/views/${TOP}_shift_SS.lib ]; then
+  echo "negative views-gate-closed: a shift view was written with the clk_half gate closed"
+  exit 1
+fi
+caught=$(grep -o -E "handoff views: scan_clk does not rise at u_clocks/u_half_gate/u_icg/GCLK.*" $log | head -n 1) || {
+  echo "negative views-gate-closed: the views' session stopped without naming the fault"
+  tail -n 5 $log
+  exit 1
+}
+echo "negative views-gate-closed: caught (\"$caught\")"

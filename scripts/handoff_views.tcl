@@ -1,9 +1,11 @@
-# Top abstract: the timing view of one corner (CORNER), and the LEF with the SS view
-#   CORNER, ODB, SPEF, SDC, MACROS, LANE_ABSTRACT, OUT_DIR, WORK_DIR
+# Top abstract: the timing view of one mode and corner, and the LEF with the functional SS view
+#   MODE, CORNER, ODB, SPEF, SDC, MACROS, LANE_ABSTRACT, OUT_DIR, WORK_DIR
+#   shift only: TOP_NETLIST, LANE_NETLIST, LANE_SPEF, LANE_MACROS
 
 source scripts/report_common.tcl
 source flow/lib/kit.tcl
 
+set mode [env_or MODE func]
 set corner [require_env CORNER]
 set database [require_file [require_env ODB] database]
 set spef [require_file [require_env SPEF] parasitics]
@@ -12,12 +14,37 @@ set lane_abstract [require_env LANE_ABSTRACT]
 set out_dir [require_env OUT_DIR]
 set work_dir [require_env WORK_DIR]
 file mkdir $out_dir $work_dir
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7}
 
-require_file $lane_abstract/acq_lane.lef "lane abstract"
-require_file $lane_abstract/acq_lane_$corner.lib "lane timing view"
-read_kit $corner [env_or MACROS ""] [list $lane_abstract/acq_lane.lef $lane_abstract/acq_lane_%s.lib]
-read_db $database
-read_spef $spef
+# Design
+# The functional views take each lane as its timing view. That view checks the
+# lane's ADC inputs against clk_adc, which shift mode stops, so the shift views
+# are written from the flat design: both routed netlists, and each level's
+# parasitics for its own instances.
+if {$mode eq "func"} {
+  require_file $lane_abstract/acq_lane.lef "lane abstract"
+  require_file $lane_abstract/acq_lane_$corner.lib "lane timing view"
+  read_kit $corner [env_or MACROS ""] [list $lane_abstract/acq_lane.lef $lane_abstract/acq_lane_%s.lib]
+  read_db $database
+  read_spef $spef
+} else {
+  set top_netlist [require_file [require_env TOP_NETLIST] "top netlist"]
+  set lane_netlist [require_file [require_env LANE_NETLIST] "lane netlist"]
+  set lane_spef [require_file [require_env LANE_SPEF] "lane parasitics"]
+  read_kit $corner [lsort -unique [concat [env_or MACROS ""] [env_or LANE_MACROS ""]]]
+  read_verilog $lane_netlist
+  read_verilog $top_netlist
+  link_design -hier acq_top
+  foreach lane $lanes {
+    if {![llength [get_cells -quiet $lane/*]]} {
+      error "handoff views: $lane has no cells of the lane's netlist $lane_netlist"
+    }
+  }
+  read_spef $spef
+  foreach lane $lanes {
+    read_spef -path $lane $lane_spef
+  }
+}
 
 # Constraints without driving cells
 # The top's constraints set them unconditionally, so the lines are dropped
@@ -44,13 +71,65 @@ puts -nonewline $file [join $kept \n]
 close $file
 puts "handoff views: $dropped set_driving_cell lines left out of $view_sdc"
 
+# The shift views are new, and are written with the timer set as the
+# sign-off's, so that a parent finds the block's own port figures. The
+# functional views stay as release 1.0 wrote them.
+if {$mode eq "shift"} {
+  puts "handoff views: timer settings [read_timer_settings]"
+}
+
 set ::timing_views 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name acq_top_$corner -cell_name acq_top $out_dir/acq_top_$corner.lib
-puts "handoff views: $out_dir/acq_top_$corner.lib"
-if {$corner eq "SS"} {
+# Shift clock gate
+# The shift constraints hold the test enable of the clk_half gate at 1. A timer
+# that then passes no rising edge through the gate would leave every clk_half
+# register out of the view, so the view is written only if scan_clk rises at
+# the gate's output.
+if {$mode eq "shift"} {
+  set gated [get_pins -quiet u_clocks/u_half_gate/u_icg/GCLK]
+  if {$gated eq ""} {
+    error "handoff views: no clk_half gate u_clocks/u_half_gate/u_icg in $top_netlist"
+  }
+  with_output_to_variable arrival {
+    report_arrival $gated
+  }
+  if {![regexp {\(scan_clk \^\) r [0-9.]+:[0-9.]+} $arrival]} {
+    error "handoff views: scan_clk does not rise at u_clocks/u_half_gate/u_icg/GCLK, so the view would\
+      leave out the clk_half registers"
+  }
+  puts "handoff views: scan_clk rises through the clk_half gate"
+}
+
+# Untimed ports
+# The view has no arc for an output that the block holds constant or for an
+# input that no cell reads, so a parent timer finds them untimed. Their list
+# goes beside the view for the check.
+set untimed {}
+foreach port [all_outputs] {
+  if {[sta::pin_sim_logic_value [sta::get_port_pin $port]] in {0 1}} {
+    lappend untimed [get_full_name $port]
+  }
+}
+foreach port [all_inputs] {
+  set net [get_nets -quiet -of_objects $port]
+  if {$net eq "" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend untimed [get_full_name $port]
+  }
+}
+set view [expr {$mode eq "func" ? "acq_top_$corner" : "acq_top_${mode}_$corner"}]
+set file [open $work_dir/${view}_untimed_ports.txt w]
+puts $file [join $untimed \n]
+close $file
+puts "handoff views: [llength $untimed] ports untimed, listed in $work_dir/${view}_untimed_ports.txt"
+
+# View
+# The functional views keep the names that the chip reads, and the shift views
+# take the mode into their names.
+write_timing_model -library_name $view -cell_name acq_top $out_dir/$view.lib
+puts "handoff views: $out_dir/$view.lib"
+if {$mode eq "func" && $corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/acq_top.lef
   puts "handoff views: $out_dir/acq_top.lef"
 }

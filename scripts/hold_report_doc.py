@@ -221,11 +221,17 @@ def write(args, holds, shares, stream):
         "(``acq_top``) with its eight lanes, at the SS, TT and FF corners in the functional",
         "(``func``) and scan shift (``shift``) modes. It binds at FF, where the lanes' stream,",
         "launched on eight ``clk_smp`` branches, is captured on the divided ``clk_half`` at the top.")
+    if args.release == "1.0":
+        top_kind = "release 1.0's routed top"
+    else:
+        top_kind = f"the routed top of release {args.release}, the ECO on release 1.0's"
     out += paragraph(
-        f"This report was generated from run {args.run} by ``scripts/hold_report_doc.py``",
-        f"(``make hold-report RUN={args.run}``), from the routed databases below and their",
-        "extracted parasitics. The top is timed with each lane as a block with its timing view at",
-        "the same corner, except for the lanes' stream, which is timed flat.")
+        f"This report is of release {args.release}, with {top_kind}. It was generated from run",
+        f"{args.run} by ``scripts/hold_report_doc.py`` (``make hold-report RUN={args.run}``), from",
+        "the routed databases below, with parasitics",
+        "extracted from each level's final DEF as the sign-off extracts them. The top is timed with",
+        "each lane as a block with its timing view at the same corner, except for the lanes'",
+        "stream, which is timed flat.")
     out += table(["Level", "Database", "Parasitics", "Lane view"], [
         ["``acq_lane``", f"``{args.lane_database}``", f"``{args.lane_parasitics}``", "(none)"],
         ["``acq_top``", f"``{args.top_database}``", f"``{args.top_parasitics}``",
@@ -236,6 +242,19 @@ def write(args, holds, shares, stream):
         "constraints of each mode set. The memories have typical timing views only, which the",
         "constraints derate twice as far as the cells, so the macro rows are estimates. So are the",
         "top's rows, in as far as they rest on the lane's timing view.")
+    out += paragraph(
+        "The constraints count each port delay from a register clock pin, and the reports take",
+        "the pin that the sign-off takes: the rising-edge register clock pin nearest the clock's",
+        "mean arrival over all its register clock pins (memories and lanes left out), measured",
+        "with the parasitics read. Run by the layout tool, the sign-off's helper would pick",
+        "another pin by a rule of its own, and the same path would get another figure in the two",
+        "reports. The report files in ``build/hold_report/`` name the pin that each session takes.",
+        "With the layout tool's timer set as",
+        "the sign-off's (``tools/report_timer.tcl``), a path from an input port has the sign-off's",
+        "figure within 1 ps. Where two pins lie equally near the mean, to a few hundredths of a",
+        "ps, the two timers can still take different ones. Paths to output ports are timed",
+        "stricter than by the sign-off, because the layout tool's timer takes the reference pin's",
+        "early arrival for setup and its late one for hold, with the common clock path credited.")
 
     # Summary
     out += heading("Summary", "-")
@@ -399,6 +418,7 @@ def write(args, holds, shares, stream):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--run", required=True)
+    parser.add_argument("--release", required=True, help="release that the routed top belongs to, such as 1.1")
     parser.add_argument("--lane-reports", required=True)
     parser.add_argument("--top-reports", required=True)
     parser.add_argument("--stream", required=True)

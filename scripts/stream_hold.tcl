@@ -47,6 +47,7 @@ foreach lane $lanes {
   }
 }
 
+read_timer_settings
 read_spef $top_spef
 foreach lane $lanes {
   read_spef -path [get_full_name $lane] $lane_spef

@@ -1,28 +1,30 @@
 #!/usr/bin/env bash
 # The hold report's document must not be written from a bad report. Run from
-# the repository's root after the hold reports, with HOLD_DIR, LANE_DIR and
-# TOP_DIR as the make fragment sets them.
+# the repository's root after the hold reports, with HOLD_DIR, LANE_DIR,
+# TOP_DB and TOP_FINAL as the make fragment sets them.
 set -uo pipefail
 
 hold_dir=${HOLD_DIR:?HOLD_DIR is not set}
 lane_dir=${LANE_DIR:?LANE_DIR is not set}
-top_dir=${TOP_DIR:?TOP_DIR is not set}
+top_db=${TOP_DB:?TOP_DB is not set}
+top_final=${TOP_FINAL:?TOP_FINAL is not set}
 python=${PYTHON:-python3}
 out=$hold_dir/negative
 stream=flat/stream_hold_FF.json
 
-for file in acq_lane/hold_func_FF.json acq_top/hold_func_SS.json acq_top/hold_shift_TT.json $stream; do
+for file in acq_lane/hold_func_FF.json acq_top/hold_func_SS.json acq_top/hold_shift_TT.json $stream \
+  parasitics/acq_lane.spef parasitics/acq_top.spef; do
   test -f "$hold_dir/$file" || { echo "negative: $hold_dir/$file is missing, run the hold reports first"; exit 1; }
 done
 
 generate() {
   local reports=$1 document=$2
-  "$python" scripts/hold_report_doc.py --run negative \
+  "$python" scripts/hold_report_doc.py --run negative --release 1.1 \
     --lane-reports "$reports/acq_lane" --top-reports "$reports/acq_top" --stream "$reports/$stream" \
-    --lane-database "$lane_dir/4_route.odb" --lane-parasitics "$lane_dir/4_route.spef" \
+    --lane-database "$lane_dir/4_route.odb" --lane-parasitics "$hold_dir/parasitics/acq_lane.spef" \
     --lane-view "$lane_dir/abstract" --lane-netlist "$lane_dir/final/acq_lane.v" \
-    --top-database "$top_dir/4_route.odb" --top-parasitics "$top_dir/4_route.spef" \
-    --top-netlist "$top_dir/final/acq_top.v" --out "$document"
+    --top-database "$top_db" --top-parasitics "$hold_dir/parasitics/acq_top.spef" \
+    --top-netlist "$top_final/acq_top.v" --out "$document"
 }
 
 # A fresh copy of the reports with their time stamps
