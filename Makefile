@@ -75,7 +75,7 @@ endef
 
 require = @test -n "$(strip $(2))" || { echo "$(1) is not set: check the design description"; exit 1; }
 
-.PHONY: all synth-lane synth-top floorplan-lane place-lane cts-lane shift-lane route-lane final-lane abstract-lane cts-top shift-top route-top final-top pictures floorplan-top place-top \
+.PHONY: all synth-lane synth-top floorplan-lane place-lane cts-lane shift-lane route-lane final-lane abstract-lane cts-top shift-top route-top final-top pictures pictures-cells floorplan-top place-top \
 	equiv-lane early-lane early-top bench bench-lane bench-top check-floorplan \
 	check-floorplan-lane check-floorplan-top check-floorplan-top-placed check-floorplan-negative signoff \
 	check-floorplan-top-negative abstract-lane-placed release \
@@ -250,6 +250,22 @@ pictures: final-lane final-top
 	env QT_QPA_PLATFORM=offscreen DEF=$(TOP_DIR)/final/$(TOP).def \
 	  LEFS="$(TOP_MACRO_LEFS) $(LANE_DIR)/abstract/$(LANE).lef" \
 	  PNG=$(PICTURE_DIR)/$(TOP)_route.png RESOLUTION=0.4 openroad -no_init -no_splash -exit flow/picture.tcl
+	$(MAKE) --no-print-directory pictures-cells pictures-eco
+
+# The top's cells, placed and routed, over the whole die at about 1,200 pixels
+# wide, and the middle of the strip routed at 0.2 um a pixel
+TOP_PICTURE_LEFS = $(TOP_MACRO_LEFS) $(LANE_DIR)/abstract/$(LANE).lef
+STRIP_AREA := 150 95 390 179.28
+
+pictures-cells: place-top final-top
+	@mkdir -p $(PICTURE_DIR)
+	env QT_QPA_PLATFORM=offscreen CELLS=1 DEF=$(TOP_DIR)/2_place.def LEFS="$(TOP_PICTURE_LEFS)" \
+	  PNG=$(PICTURE_DIR)/$(TOP)_place_cells.png RESOLUTION=0.45 openroad -no_init -no_splash -exit flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen CELLS=1 DEF=$(TOP_DIR)/final/$(TOP).def LEFS="$(TOP_PICTURE_LEFS)" \
+	  PNG=$(PICTURE_DIR)/$(TOP)_route_cells.png RESOLUTION=0.45 openroad -no_init -no_splash -exit flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen CELLS=1 DEF=$(TOP_DIR)/final/$(TOP).def LEFS="$(TOP_PICTURE_LEFS)" \
+	  AREA="$(STRIP_AREA)" PNG=$(PICTURE_DIR)/$(TOP)_strip_cells.png RESOLUTION=0.2 \
+	  openroad -no_init -no_splash -exit flow/picture.tcl
 
 # Equivalence of the placed, scan-stitched lane with its RTL
 
@@ -302,11 +318,13 @@ endif
 # RUN names the run, which the hold report quotes.
 SIGNOFF_STEPS := signoff-lane signoff-top check-floorplan check-scan check-reset flat-timing \
 	report-clocks-lane-all report-clocks-top-all report-hold-lane report-hold-top report-vt \
+	signoff-eco check-eco-frozen check-floorplan-eco check-scan-eco check-reset-eco flat-timing-eco \
+	report-clocks-eco-all report-hold-eco report-vt-eco \
 	hold-report handoff check-handoff pictures \
 	check-floorplan-negative check-reports-negative check-flat-negative check-hold-report-negative \
-	check-handoff-negative
+	check-handoff-negative bench-eco-negative
 
-signoff: final-top abstract-lane
+signoff: final-top abstract-lane final-eco
 	@test -n "$(RUN)" || { echo "RUN is not set: name this run, such as make signoff RUN=r10"; exit 1; }
 	@passed=0; failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
@@ -328,10 +346,11 @@ signoff-top: final-top
 
 # The release bars, under which no item may stay open, compare each level's
 # figures with those that make signoff recorded, so they run on its build.
-release: final-top abstract-lane
+release: final-top abstract-lane final-eco
 	@failed=0; \
 	$(SIGNOFF) signoff/$(LANE).toml --release || failed=1; \
 	$(SIGNOFF) signoff/$(TOP).toml --release || failed=1; \
+	$(SIGNOFF) signoff/$(ECO).toml --release || failed=1; \
 	test $$failed -eq 0
 
 report-clocks-lane-all:
@@ -535,7 +554,7 @@ check-tools:
 
 CI_STEPS := synth-lane place-lane check-floorplan-lane equiv-lane check-floorplan-negative ci-scan \
 	abstract-lane-placed synth-top check-floorplan-top check-floorplan-top-negative early-lane early-top \
-	bench-lane bench-top check-reset check-reset-negative
+	bench-lane bench-top check-reset check-reset-negative bench-eco early-eco
 
 # CI shifts the placed lane's chains, since it does not route.
 ci-scan: place-lane
