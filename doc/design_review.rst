@@ -230,3 +230,46 @@ budgets. The runs that cover these cases are layout runs, recorded in ``runs/``.
        edge or another macro.
      - Lane global route with no overflow and placed setup of +19.7 ps in run
        r09, and the floorplan check's planted fault ``turned-macro``.
+
+Review of release 1.1
+---------------------
+
+The detection floor of release 1.1 changes the detection rule and one register,
+and nothing of the architecture, so its review worked the interface and the
+ECO plan through the cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A quiet input whose profile sum stays below ``M`` gives a noise of 0
+       and thresholds of 0, so a single hypothesis with ``E = 1`` is
+       detected, a snapshot is taken and tracking starts on nothing.
+     - high
+     - Both thresholds are taken from ``max(noise, NOISE_MIN)``, with
+       ``NOISE_MIN`` at 16 after reset, above the largest energy of such an
+       input at any ``T1`` of 1.0 or more.
+     - Bench run ``short_slot`` (quiet input at the reset THRESH, and at
+       ``NOISE_MIN = 0``), and ``make bench-eco-negative`` on release 1.0.
+   * - E2
+     - The multiply reads its inputs over nine cycles. A floor read in each
+       of them would let a write of ``NOISE_MIN`` during detection build one
+       threshold from two floors.
+     - medium
+     - The floor is taken once, at the edge where detection starts, and the
+       interface states which search a write counts for.
+     - Bench run ``ahb`` (writes before, across and after the start of
+       detection, two of them inside it).
+   * - E3
+     - ``T1`` and ``T2`` have the same exposure as E2, one bit a cycle, in
+       release 1.0 already.
+     - low
+     - Not changed, since release 1.0's logic stays as it is. The interface
+       now states the outcome (section Where requests meet).
+     - None: the bench writes T1 and T2 outside detection only.

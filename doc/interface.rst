@@ -6,6 +6,10 @@ and in the register map. The testbench and the reference model are written from
 it, so every number that they need is given here once. The derivation of the
 sizes and budgets is in the plan.
 
+This is the interface of release 1.1. It differs from release 1.0 only in the
+detection floor ``NOISE_MIN`` (sections Detection and Register map), which was
+added by an ECO on the routed top. The lanes and every port are unchanged.
+
 Notation
 --------
 
@@ -420,10 +424,29 @@ sum and keeps the largest energy and its index (the lowest index on a tie).
 Then:
 
 1. ``noise = floor(sum / M)``.
-2. ``thr1 = (T1 * noise) >> 4`` and ``thr2 = (T2 * noise) >> 4``.
-3. The peak ``h`` is the largest energy. It is a candidate if ``E[h] > thr1``.
-4. The neighbours are ``E[h-1]`` and ``E[h+1]``, modulo ``M``.
-5. A candidate is detected if ``E[h-1] + E[h] + E[h+1] > thr2``.
+2. ``n = max(noise, NOISE_MIN)``.
+3. ``thr1 = (T1 * n) >> 4`` and ``thr2 = (T2 * n) >> 4``.
+4. The peak ``h`` is the largest energy. It is a candidate if ``E[h] > thr1``.
+5. The neighbours are ``E[h-1]`` and ``E[h+1]``, modulo ``M``.
+6. A candidate is detected if ``E[h-1] + E[h] + E[h+1] > thr2``.
+
+``NOISE_MIN`` (THRESH bits 31:20) is a floor under the noise, added in release
+1.1. Release 1.0 used ``n = noise``, so a search whose profile sum stayed below
+``M`` (992 at S = 64) had a noise of 0 and both thresholds at 0, and a single
+hypothesis with ``E = 1`` was detected. A quiet input, such as an ADC that
+steps its LSB now and then, then raised DETECT, took a snapshot and started
+tracking on nothing. Take an input that is 0 except for single-LSB steps so
+sparse that the windows of any one hypothesis hold at most one step in I and
+one in Q in each lane. Every hypothesis then has ``|I| + |Q| <= 2`` in each
+lane and ``E <= 16`` over the eight lanes. The reset value of ``NOISE_MIN`` is
+16, so such an input is never a candidate at any ``T1`` of 1.0 (0x10) or more.
+``NOISE_MIN = 0`` gives the rule of release 1.0 exactly. The NOISE register
+keeps the measured ``noise``, not ``n``.
+
+The detection takes ``NOISE_MIN`` once per search, at the clk_half edge at which
+STATE changes from 2 (readout) to 3 (detect). A write that is applied before
+that edge counts for this search, so a write during the search or the readout
+sets this search's thresholds, and a later write counts from the next search.
 
 On a detection the top sets ``PEAK``, ``PEAK_ENERGY``, ``PEAK_LEFT``,
 ``PEAK_RIGHT``, raises DETECT and gives one ``toa_valid`` with ``toa_index = h``,
@@ -512,8 +535,10 @@ several cycles of each data phase.
    * - 0x1814
      - THRESH
      - RW
-     - 0x00048030
-     - 7:0 T1, 15:8 T2 (both unsigned, 4 fraction bits), 19:16 LOSS_COUNT
+     - 0x01048030
+     - 7:0 T1, 15:8 T2 (both unsigned, 4 fraction bits), 19:16 LOSS_COUNT,
+       31:20 NOISE_MIN (release 1.1, reset 16; 0 in release 1.0, where
+       the field reads 0 and ignores writes)
    * - 0x1818
      - LOOP
      - RW
@@ -555,7 +580,7 @@ several cycles of each data phase.
      - NOISE
      - RO
      - 0
-     - noise of the last search
+     - measured ``noise`` of the last search, before the floor ``NOISE_MIN``
    * - 0x1838
      - PEAK
      - RO
@@ -615,7 +640,8 @@ START in any state aborts the current operation and starts a search with the
 settings in the registers. STOP returns to idle. A write of CONFIG, CODE0,
 CODE1 or ALIGN outside the idle state ends with ERROR and changes nothing, so
 the settings always equal the values in use. THRESH, LOOP, LOSS_LEVEL and
-IRQ_ENABLE take effect at once. When START and STOP are written together, STOP
+IRQ_ENABLE take effect at once, except that the detection takes ``NOISE_MIN``
+at its start (section Detection). When START and STOP are written together, STOP
 wins. START or STOP during the snapshot leaves the partial snapshot unheld.
 SNAP_RELEASE has no effect when no snapshot is held.
 
@@ -668,6 +694,17 @@ Where requests meet
    * - CTRL
      - START and STOP in one write
      - STOP wins.
+   * - THRESH.NOISE_MIN
+     - A write and the start of detection in the same clk_half cycle
+     - The detection takes the old value. The new one counts from the next
+       search.
+   * - THRESH.T1 and T2
+     - A write during detection, between STATE 3 and the result
+     - The multiply reads one bit of ``T1`` and of ``T2`` per clk_half
+       cycle, most significant first, so that detection's thresholds may take
+       the upper bits from the old value and the lower bits from the new one.
+       Firmware writes T1 and T2 outside detection. This is so in both
+       releases.
    * - IRQ_STATUS
      - A write of 1 and a new event in the same clk_half cycle
      - The event wins and the bit stays set.

@@ -312,6 +312,12 @@ are read back from the profile. With a noise of 400 and ``T1`` of 2.5, for
 example, the first threshold is 1000. The exact formulas and their rounding are
 in the interface specification (section Detection).
 
+Release 1.1 puts a floor under the noise. Both thresholds are taken from the
+larger of the measured noise and ``NOISE_MIN`` (THRESH bits 31:20, 16 after
+reset). In release 1.0 a quiet input, whose profile sum stays below ``M``, had a
+noise of 0 and thresholds of 0, so a single hypothesis with an energy of 1 was
+detected. Section Release 1.1 describes how the change was made.
+
 Snapshot
 ~~~~~~~~
 
@@ -761,6 +767,60 @@ Budgets
    * - Tracking latency
      - 24 clk_smp cycles
      - bench figure and lane assertion
+
+Release 1.1
+-----------
+
+Release 1.1 adds the detection floor ``NOISE_MIN`` as an ECO on the routed top
+of release 1.0, so that release 1.0's RTL and scripts stay as they are and
+``make`` still builds it. The lanes, the ports, the clocks and the floorplan
+do not change.
+
+The RTL change is a patch of three files of the top (``eco/rtl.patch``). The
+register file holds ``NOISE_MIN`` in the free bits 31:20 of THRESH and returns
+it on a read. The detection takes it into a 12-bit register when it starts, and
+its multiply by ``T1`` and ``T2`` takes the larger of the noise and that
+register. Taking it once keeps a write during the nine cycles of the multiply
+from mixing two floors into one threshold. The patch adds 24 registers and
+changes the next state of 52 others: the read data bits 31:20 for THRESH, and
+the two 20-bit addends of the multiply. The testbench patch
+(``eco/tb.patch``) adds the quiet input of section Detection, the release 1.0
+rule with ``NOISE_MIN = 0``, the threshold boundaries and the update rule.
+
+``make`` applies both patches to a copy of the sources under ``build/`` and
+synthesizes the patched top as release 1.0's was synthesized. The ECO then
+takes from that netlist the fan-in cones of the changed and the new registers,
+down to register outputs, ports and block pins, which the routed top has under
+the same names. The changed registers are listed in the ECO's settings
+(``flow/acq_top_eco/setup.tcl``), and the new ones are found by name. No other
+register may change, and the sign-off's equivalence check proves it, because it
+compares the whole final netlist with the patched synthesis.
+
+On release 1.0's routed database the stage removes the fillers, adds the cones'
+cells and moves each changed register's data input to its new cone. The old
+logic that nothing reads any more is removed. Each new cell starts at the mean
+place of the cells it connects to and is legalized with every other cell
+locked. A new register takes the clock leaf and scan enable of the nearest
+clk_half register of release 1.0, at most three to a leaf, and follows it on
+its scan chain, so the chain keeps one clock domain between its lockup latches.
+Timing repair may then size and buffer only the new cells and the nets that
+meet them, and every other cell and net of release 1.0 is held as it is. Only
+the nets that meet a new cell are routed again, on top of the old wires. A
+second round repairs hold in shift mode, as release 1.0's flow does in a
+session of its own. Fillers close the rows again at the end of each round.
+
+The sign-off configuration of the ECO's top (``signoff/acq_top_eco.toml``) has
+the same locked limits and a frozen table against release 1.0's routed top.
+Ports, pins, their order, the outline, the place of every cell that the ECO did
+not add, and the clock tree must be unchanged, except for the new registers'
+connections to the tree and the cells of the old logic, which are listed by
+name. The table is generated from the ECO stage's reports
+(``scripts/eco_frozen.py``), and ``make check-eco-frozen`` fails when the
+committed table is not the ECO's. Its goals bound the change by its size:
+the patch brings 486 cells, repair may add up to 75% more on the new nets, no
+cell of release 1.0 is resized or moved, and each added cell may take two
+nets into the routing. The figures of the ECO are in the run record of release
+1.1.
 
 First estimates
 ---------------

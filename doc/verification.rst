@@ -34,7 +34,8 @@ Files
        generates clk_smp and scan_clk, and ``acq_ahb_if`` generates hclk.
 
 The bench check of the sign-off command builds the bench with Verilator and
-runs all twelve runs, which take about 20 seconds of simulation together. A run
+runs all twelve runs, which take about 20 seconds of simulation together (21 to
+23 with the checks of release 1.1). A run
 can be repeated by hand with the RTL files of ``designs/acq_top.json``, then the
 bench files in the order given there, and ``+test=NAME +period_ns=0.833``. The
 simulators that the team uses are listed in ``tools/README.rst``.
@@ -173,7 +174,8 @@ The model follows the specification's formulas and is tested alone by
 
 For each search the model computes all lanes' accumulators (16-bit), the
 magnitudes (``|I| + |Q|`` saturated to 65535), the energy profile, the noise
-``floor(sum / M)``, both thresholds, the peak with the lowest index on a tie,
+``floor(sum / M)``, the floor ``n = max(noise, NOISE_MIN)`` and both thresholds
+from it, the peak with the lowest index on a tie,
 its neighbours modulo ``M``, the snapshot words and SEARCH_CYCLES and
 READOUT_CYCLES. When SEARCH_CYCLES reads ``2·N·31·S`` after the first search,
 the model switches to the two-pass search of 8 hypotheses per cycle.
@@ -266,7 +268,8 @@ Runs
        (5, 20), and ``S = 32`` with the peak placed at (5, 15).
      - The ``S = 32`` search reports (5, 15), index 95, with (6, 0) as its
        right neighbour. Disabled offsets, including the old peak's (5, 20),
-       read 0, and NOISE shows that they stayed out of the mean.
+       read 0, and NOISE shows that they stayed out of the mean. Then the
+       floor checks of release 1.1 (see below).
    * - ``snapshot``
      - ``S = 64``, ``N = 1`` searches with peaks placed at (30, 10), (12, 0)
        twice, (20, 31) and (7, 9).
@@ -305,7 +308,8 @@ Runs
        during a search, THRESH taking effect during a search, ``irq`` masked by
        IRQ_ENABLE, a profile read during the readout that ends after the
        detection with the new value, and a snapshot read right after it that
-       returns the new snapshot word.
+       returns the new snapshot word. In release 1.1 also NOISE_MIN written
+       around the start of detection (see below).
    * - ``ebuf``
      - Lanes at eight phases 104 ps apart (52 to 780 ps), then after a reset at
        1 to 625 ps and 832 ps. Lane 0's edges drift a whole period later. One
@@ -433,6 +437,132 @@ Review findings and special cases
    * - Saturation of the loop filter, LOSS_COUNT = 0, LOST without
        AUTO_RESTART
      - ``track_wrap``.
+
+Release 1.1 checks
+------------------
+
+Release 1.1 adds the detection floor ``NOISE_MIN`` (THRESH bits 31:20, reset
+16). The released ``tb/`` stays as it is, and the bench of release 1.1 is
+``eco/tb.patch``, which ``make eco-sources`` applies with the RTL patch to the
+copy in ``build/acq_top_eco/src``. The ECO's sign-off builds the bench from that
+copy. The twelve runs keep their names, and the new checks sit in
+``short_slot`` and ``ahb``, which now take 36 and 26 us of simulated time
+instead of 10 and 14.
+
+The model takes ``n = max(noise, NOISE_MIN)`` for both thresholds and still
+compares NOISE with the measured noise. The bench gives it the NOISE_MIN of the
+last THRESH write, or of the reset value 0x01048030, which every run now
+expects after reset. The runs that never write THRESH therefore search with a
+floor of 16, and those that write bits 31:20 as 0 (``loss``, ``track_wrap`` and
+two searches of ``ahb``) use the rule of release 1.0.
+
+Two inputs are new. The *quiet input* is the one that the specification
+describes. It has no pulses and no noise, and every lane steps its LSB once in
+I and once in Q, all at one sample of the search, which is placed once
+SEARCH_T0 is known. The two windows that hold that sample give ``|I| + |Q| = 2``
+in each lane, so 32 hypotheses reach ``E = 16``, the most such an input allows,
+and the peak's neighbour sum is 32. The energy sum is 512, a noise of 0 at
+``S = 64``, 2 at ``S = 16`` and 8 at ``S = 4`` with ``N = 8``. The *held ADC*
+gives +7 in I and Q on every sample. The code's chips sum to 4, so at ``S = 4``
+and ``N = 32`` every hypothesis has ``E = 8·2·7·4·4·32 = 57,344``, and so has
+the noise, well beyond the 12 bits of NOISE_MIN.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 40 30
+
+   * - Check
+     - Run
+     - Rule
+     - Release 1.0
+   * - THRESH
+     - ``ahb``, ``reset_smp``, ``short_slot``
+     - Reads 0x01048030 after reset, also after ``rst_smp_n`` from
+       0xA5A36028, and all 32 bits read back as written.
+     - Reads 0x00048030, and bits 31:20 read 0.
+   * - Quiet input at the reset THRESH
+     - ``short_slot``
+     - ``S = 64``, ``N = 1``. No ``toa_valid``, DONE raised, DETECT and
+       DETECTED clear, NOISE 0.
+     - Detected: ``toa_valid``, DETECT and DETECTED, no DONE.
+   * - NOISE_MIN = 0
+     - ``short_slot``
+     - The same input with THRESH 0x00048030 is detected, with the peak of
+       ``E = 16`` at the lowest index, its neighbours and the ``toa_*`` ports
+       as the model gives them.
+     - Passes, as it should.
+   * - Floor against thr1
+     - ``short_slot``
+     - ``S = 16``, T1 = 1.0. NOISE_MIN 15 gives thr1 15 and a detection,
+       16 gives thr1 = E = 16 and none.
+     - Detects at 16.
+   * - Floor against thr2
+     - ``short_slot``
+     - T1 = 1.0, T2 = 0x23. NOISE_MIN 14 gives thr2 30 and a detection, 15
+       gives thr2 32, the neighbour sum, and none.
+     - Detects at 15.
+   * - Noise above the floor
+     - ``short_slot``
+     - Quiet input at ``S = 4``, NOISE 8, NOISE_MIN 7. T1 = 1.875 detects
+       (thr1 15), T1 = 2.0 does not (thr1 16). Held ADC at NOISE_MIN 16:
+       T1 = 0.9375 detects, T1 = 1.0 gives thr1 = E and does not.
+     - Passes, since release 1.0 uses the noise too. A floor that replaces
+       the noise fails both, and a noise compared on 12 bits fails the held
+       ADC.
+   * - Large floors
+     - ``short_slot``
+     - A noise-free pulse train at ``S = 8`` (NOISE 70). A first search gives
+       E and the sum of three, and the floors follow from them. At
+       T1 = T2 = 0x13, NOISE_MIN 2748 gives thr1 = E - 1 and a detection, 2749
+       gives thr1 = E and none. At T1 = 0.25 and T2 = 0x1E, 4061 gives
+       thr2 = sum - 2 and a detection, 4062 gives thr2 = sum and none.
+     - Detects at 2749 and 4062.
+   * - NOISE_MIN written during a search
+     - ``ahb``
+     - Ten ``S = 16`` searches of the quiet input at T1 = T2 = 1.0 and
+       NOISE_MIN 16, each with NOISE_MIN 15 written between two STATUS reads.
+       A write counts or not as described below, and each search matches the
+       model for the floor that it took. One more search after the last write
+       takes 15.
+     - Detects after each of the five writes that came after the start of
+       detection.
+
+The write check relies on the order of accesses. Every accepted transfer makes
+exactly one access on the clk_half side, in turn, so the write was applied after
+the first STATUS read and before the second. If the second read still shows
+STATE 1 or 2, the write came before the change from readout to detect and must
+count. If the first already shows 3 or later, it came after that change and must
+not. If the two reads straddle the change, either outcome passes, and the
+search must then match the model for the floor that its outcome implies. The
+first read is issued from 450 clk_smp cycles before the end of the readout to
+110 after it. In the last runs two writes counted (one in the search, one in
+the readout), three straddled the change, and five came after it. Two of these
+had STATE 3 on both sides, so they fell inside the detection, and fail a design
+that reads NOISE_MIN during the detection rather than at its start.
+
+With release 1.0's RTL the patched bench fails ``short_slot``, ``ahb`` and
+``reset_smp`` and passes the other nine runs. ``make bench-eco-negative`` runs
+it and requires the quiet input's miss in ``short_slot`` and a late write's
+miss in ``ahb``:
+
+.. code-block:: text
+
+   fail run/test=short_slot: BENCH FAIL (12 misses)
+   fail run/test=reset_smp: BENCH FAIL (1 misses)
+   fail run/test=ahb: BENCH FAIL (10 misses)
+   MISS at 15782845 ps, cycle 18935: quiet input at the reset THRESH: a detection was reported
+   MISS at 17512845 ps, cycle 21012: NOISE_MIN write 5: the design       detected, the model does not
+
+The mutant check of the ECO caught 27 of 30 and 17 of 20 in control logic, with
+the six survivors listed under Mutants. None of its draws fell in the floor's
+logic, so the floor was also mutated by hand in a copy of the patched RTL: the
+larger of noise and floor turned into the smaller, the floor in place of the
+noise, the noise alone in thr1, the noise compared on 12 bits, bit 0 or bit 11
+of the floor stuck, and the floor read during the detection instead of taken
+at its start. ``short_slot`` or ``ahb`` failed each of them, the last only
+through the two writes inside the detection. Coverage of the ECO's RTL is 100%
+of lines (1,376) and 99.8% of branches (539 of 540), with the same branch
+unreached as before.
 
 Mutants
 -------
@@ -597,3 +727,6 @@ Limits
   exactly, and a design that released the write sides later would pass.
 - No ADC clock stops in any run. With no clk_adc edge while the lane's reset
   is active, the write pointer keeps its old value into the next start.
+- A NOISE_MIN write in the same clk_half cycle as the start of detection cannot
+  be placed from the ports. The writes that straddle that start are held to
+  either outcome, and the few cycles around it are not pinned down.
