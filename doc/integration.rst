@@ -10,16 +10,29 @@ a sample clock, eight forwarded ADC clocks, a bus clock, a scan clock and two
 resets. Its function, ports and registers are specified in *Thionville-ACQ
 interface*, and its floorplan and clocking are derived in *Thionville-ACQ plan*.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the detection floor ``NOISE_MIN`` (*Thionville-ACQ
+interface*, sections Detection and Register map) and is otherwise release 1.0.
+It was made as an ECO on release 1.0's routed top, so the outline, the ports and
+their pins, the lanes, the clock tree and the placement of every cell of release
+1.0 are unchanged, and the chip's floorplan, bump map and pin plan need no
+change. The top's GDS, netlist, parasitics and timing views are new. Firmware
+sees one change: THRESH resets to 0x01048030, and its bits 31:20 hold
+``NOISE_MIN``. Firmware written for release 1.0 that rewrites THRESH with bits
+31:20 at 0 gets release 1.0's detection rule.
+
 Views
 -----
 
 ``make handoff`` writes every view from the routed layouts into
 ``build/handoff/``, one folder for ``acq_top`` and one for ``acq_lane``, and
 ``make check-handoff`` reads them back in a fresh timing session. The chip
-integrates ``acq_top`` from its GDS, LEF, Liberty (SS, TT and FF) and the
-constraints of both modes. The lane's netlist and parasitics are there for flat
-timing of the chip, which reads both netlists and applies the lane's parasitics
-once for each of ``u_lane0`` to ``u_lane7``.
+integrates ``acq_top`` from its GDS, LEF, Liberty (SS, TT and FF, for each
+mode) and the constraints of both modes. The lane's netlist and parasitics are
+there for flat timing of the chip, which reads both netlists and applies the
+lane's parasitics once for each of ``u_lane0`` to ``u_lane7``.
 
 ``make handoff`` collects the views of both levels from their routed
 databases, one folder a level: ``build/handoff/acq_lane/`` and
@@ -46,6 +59,12 @@ databases, one folder a level: ``build/handoff/acq_lane/`` and
        for each corner, so that the fast view keeps the fast clock-to-output,
        and from constraints without the ports' driving cells, which would
        otherwise be counted into every arc.
+   * - Liberty, shift
+     - ``acq_top_shift_SS.lib``, ``acq_top_shift_TT.lib``,
+       ``acq_top_shift_FF.lib``
+     - Timing view of the top in shift mode, written in the same way from the
+       flat design (see below). Its library is ``acq_top_shift_<corner>``
+       and its cell ``acq_top``.
    * - Netlist
      - ``<level>.v``
      - Final Verilog, scan stitched, without taps, fillers and decaps. The
@@ -72,6 +91,22 @@ and the stand-alone constraints are written again only when the routed
 databases, parasitics, constraints or scripts have changed. Any routed stage
 that is out of date is rebuilt first.
 
+The top's views are those of release 1.1, from the ECO's routed top
+(``build/acq_top_eco/``). The lane is the same in both releases. Four make
+variables name release 1.0's routed top instead, and a hand-off folder of its
+own keeps the two apart:
+
+.. code-block:: sh
+
+   make handoff check-handoff HANDOFF_DIR=build/handoff_1.0 \
+     HANDOFF_TOP_DB=build/acq_top/4_route.odb \
+     HANDOFF_TOP_SPEF=build/acq_top/4_route.spef \
+     HANDOFF_TOP_FINAL=build/acq_top/final \
+     HANDOFF_TOP_STAGE=final-top
+
+``HANDOFF_TOP_STAGE`` is the make target that builds that top (``final-eco``
+for release 1.1). The lane's views always come from the lane's own build.
+
 ``make check-handoff`` reads the views as the chip's timer will, in a fresh
 OpenSTA session for each level, mode and corner. Each level is read with its
 own SPEF and stand-alone constraints. In functional mode the top is read as its
@@ -81,18 +116,45 @@ as it is read, an instance that does not link, a net with loads that the SPEF
 lacks, a constraint that matches nothing and an unconstrained endpoint. It
 prints the endpoint count and the worst setup and hold slack of each session,
 and keeps its logs in ``build/handoff/check/``.
-``make check-handoff-negative`` spoils eight inputs and expects the check to
+
+The top's shift views are then read as the chip reads a block, in a session
+for each corner. The parent holds one ``acq_top`` with a port for each of its
+ports, and sets the shift mode of section Port budgets at them. Because the
+budgets count from the block's clock insertion, the parent times them against
+a virtual ``scan_clk`` whose latency is the view's clock tree path on
+``scan_clk`` at a sharp edge, and drives ``scan_clk`` with no cell. The check
+fails on a view that gives a warning or lacks the cell ``acq_top``, an input
+with a budget but no setup and hold arc, and an unconstrained endpoint. The
+block holds 38 of the upper ``toa_*`` result bits at 0, and the view has no
+arc for them, so these outputs are the one kind of unconstrained endpoint that
+is accepted, and an integrator's timer will list them too. At FF the worst
+hold of release 1.1's view is then +5.8 ps on ``hwdata[28]``, against +6.5 ps
+in the block's sign-off (run r12).
+
+``make check-handoff-negative`` spoils eleven inputs and expects the check to
 fail on each with the fault named. They are a pin that does not exist, missing
 ``scan_out`` output delays at the lane and in the top's shift mode, constraints
 that still use the helper, a missing SPEF, a lane view under another cell name,
-a second scan enable held at 0 in shift mode and a top netlist in which the
-``clk_half`` clock gate has another name.
+a second scan enable held at 0 in shift mode, a top netlist in which the
+``clk_half`` clock gate has another name, and three shift views of the top:
+one without the arcs of ``hrdata[0]``, one without those of ``hwdata[28]`` and
+one whose cell has another name. It also runs the shift views' session on
+constraints that close the ``clk_half`` gate, which must stop without a view.
 
-The Liberty views describe the functional mode only. In shift mode the lane's
-view would check its ADC-side inputs against ``clk_adc``, which is stopped.
-Shift timing through the lanes is therefore flat. The check reads the lane's
-netlist for ``u_lane0`` to ``u_lane7`` and applies the lane's SPEF to each with
-``read_spef -path``, as flat timing of the chip does.
+The lane's Liberty views describe the functional mode only. In shift mode the
+lane's view would check its ADC-side inputs against ``clk_adc``, which is
+stopped. Shift timing through the lanes is therefore flat. The check reads the
+lane's netlist for ``u_lane0`` to ``u_lane7`` and applies the lane's SPEF to
+each with ``read_spef -path``, as flat timing of the chip does. The top's shift
+views are written from the same flat design, so that the ADC data inputs keep
+their arcs. A view written with the lanes as their views had none for the 64
+ADC data inputs.
+
+The shift views are written with the layout tool's timer set as the sign-off's
+(``tools/report_timer.tcl``), so that a parent finds the block's own port
+figures. The functional views are left as release 1.0 wrote them. They time
+the inputs of a gate that carry one net as switching together, and on such a
+path their hold arcs can be a few ps stricter than the sign-off.
 
 An OpenSTA user must add one line after the top's shift constraints:
 
@@ -108,7 +170,11 @@ SE at 0 the arc keeps the same delay, and the enable is checked as a clock
 gating input, which is only more pessimistic. OpenSTA then warns (1521) that the
 propagated value 1 on that pin differs from the case value 0. This warning is
 expected, and the check accepts it on that pin alone. The sign-off command
-times the gate correctly without the line.
+times the gate correctly without the line. A chip that reads the top's shift
+views needs no such line, since the gate lies inside the view. Before it writes
+them, ``make handoff`` checks that ``scan_clk`` rises at the gate's output,
+because a view written without that edge would leave out every ``clk_half``
+register.
 
 Pins
 ----
@@ -205,18 +271,19 @@ Clocks
      - Port
      - Period
      - Relation
-     - Insertion from the port at SS, limit in parentheses (run r10)
+     - Insertion from the port at SS, limit in parentheses (run r12, release
+       1.1)
    * - ``clk_smp``
      - south, centre
      - 833 ps
      - Main clock, from the RX PLL. One tree feeds the strip and every lane.
-     - 413.2 ps to the strip, 427.1 ps to the lanes' registers (595)
+     - 413.0 ps to the strip, 427.1 ps to the lanes' registers (595)
    * - clk_half
      - none
      - 1666 ps
      - ``clk_smp`` gated in every second cycle. Every rising edge is a
        rising edge of ``clk_smp``.
-     - 412.6 ps (714)
+     - 416.4 ps (714)
    * - ``clk_adc0`` to ``clk_adc7``
      - south, at each lane's centre
      - 833 ps
@@ -404,17 +471,18 @@ The 3% static IR-drop limit counts from the bumps to the cells, and is split
 into 2% in the top and 1% in each lane. A package with fewer bumps over the
 block, or bumps in other places, needs the analysis repeated. The drop in the
 package and in the chip's grid up to the bumps is outside this budget. The block
-draws 583.5 mW in the workload (run r10, an estimate), about 0.83 A at the
+draws 583.6 mW in the workload (run r12, an estimate), about 0.83 A at the
 typical 0.7 V.
 
 Known limits
 ------------
 
 The block is signed off only when the sign-off command passes at both levels
-together with the project's own checks. Run r10 (``make signoff`` on a clean
-checkout) gave SIGNOFF PASS for both levels, and every own check passed. The
-results of every run are recorded in ``runs/`` and in the README, and the open
-items, of which there are none, in ``signoff/pending``.
+together with the project's own checks. Run r12 (``make signoff`` on a clean
+checkout) gave SIGNOFF PASS for the lane, release 1.0's top and release 1.1's
+top, and every own check passed. The results of every run are recorded in
+``runs/`` and in the README, and the open items, of which there are none, in
+``signoff/pending``. Where the releases differ, release 1.1's figure is given.
 
 .. list-table::
    :header-rows: 1
@@ -426,34 +494,35 @@ items, of which there are none, in ``signoff/pending``.
    * - Setup at SS, 5% OCV, worst of both modes
      - 0 ps
      - lane +35.0 ps, top +52.2 ps, flat timing +21.0 ps
-     - r10
+     - r12
    * - Hold at FF, worst of both modes
      - 0 ps
-     - lane +9.6 ps, top +6.1 ps (shift), flat timing +6.7 ps (shift)
-     - r10
+     - lane +9.6 ps, top +6.5 ps (shift; +6.1 in release 1.0), flat timing
+       +6.9 ps (shift)
+     - r12
    * - Static IR drop, top
      - 2%
      - 1.57% on VDD, 1.67% on VSS (estimate)
-     - r10
+     - r12
    * - Static IR drop, lane
      - 1%
      - 0.61% on VDD, 0.58% on VSS (estimate)
-     - r10
+     - r12
    * - Power in the workload
      - not limited
-     - 583.5 mW (estimate)
-     - r10
+     - 583.6 mW (estimate)
+     - r12
    * - Outline
      - about 3:1
      - 540.5 x 179.3 um, 3.02:1
-     - r10
+     - r12
 
 The following limits apply to these figures:
 
 - The memories are the kit's abstract macros, with typical-only timing views
   derated by 10%. Their power is taken from their Liberty views with the
   assumed 1.5 mW per 64x64, 1.0 mW per 256x32 and 2.5 mW for the 64x256
-  added, which puts 64.8 of a lane's 70.3 mW in its memories (run r10). Every
+  added, which puts 64.8 of a lane's 70.3 mW in its memories (runs r10 to r12). Every
   figure that rests on them is an estimate, and that includes each slack whose
   path meets a memory, the power and the IR drop.
 - Insertion, skew and the lead of the capture flops across the hierarchy come
@@ -464,3 +533,6 @@ The following limits apply to these figures:
 - The IR drop holds for the bump array above only.
 - The calibration that sets ALIGN belongs to the radio and is not part of the
   block.
+- A write of T1 or T2 during detection can give that detection thresholds from
+  a mix of their old and new bits (*Thionville-ACQ interface*, section Where
+  requests meet). Firmware writes them outside detection.

@@ -190,6 +190,33 @@ OCV and the specification's uncertainty, worst over the clocks of the level;
      - 0
      - 0
      - 3,864
+   * - `r12 <r12_release_1_1.rst>`__
+     - acq_lane
+     - sign-off, PASS
+     - +35.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 1,416
+   * - `r12 <r12_release_1_1.rst>`__
+     - acq_top, release 1.0
+     - sign-off, PASS
+     - +52.2
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 3,864
+   * - `r12 <r12_release_1_1.rst>`__
+     - acq_top, release 1.1 (ECO)
+     - sign-off, PASS
+     - +52.2
+     - 0
+     - +6.5
+     - not reported by the incremental route
+     - 0
+     - 3,909
 Up to r04, hold is with ideal clocks before the clock tree. From r05 the slacks
 are those of the sign-off where a level had one, and otherwise of the flow's
 own extraction or estimate, as marked. Overflow is the global router's, and DRC

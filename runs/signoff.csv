@@ -36,3 +36,22 @@ acq_top,setup_slack_ns,0.052232
 acq_top,synth_cells,14249
 acq_top,timed_endpoints,26751
 acq_top,wire_length_um,302433
+acq_top_eco,bench_hyp_per_cycle,16
+acq_top_eco,bench_readout_cycles,496
+acq_top_eco,bench_search_cycles,15872
+acq_top_eco,bench_search_to_detection_cycles,16973
+acq_top_eco,bench_track_latency,17
+acq_top_eco,cell_area_um2,3909.42
+acq_top_eco,core_area_um2,95357.9
+acq_top_eco,die_area_um2,96908
+acq_top_eco,excepted_endpoints,1183
+acq_top_eco,exceptions,13
+acq_top_eco,hold_slack_ns,0.006488
+acq_top_eco,max_delays_ns,7.499
+acq_top_eco,period_ns,0.833
+acq_top_eco,power_mw,583.559
+acq_top_eco,search_work,253952
+acq_top_eco,setup_slack_ns,0.052232
+acq_top_eco,synth_cells,14370
+acq_top_eco,timed_endpoints,26871
+acq_top_eco,wire_length_um,306768

@@ -11,62 +11,90 @@ the peak with both neighbours, keeps a 64-tap snapshot of every lane for
 angle-of-arrival firmware, closes the tracking loop and has a 32-bit AHB-Lite
 register port.
 
-<img src="runs/pictures/acq_top_route.png" width="600" alt="acq_top routed: eight lanes in one row along the south edge, memories and logic in the north strip">
+<img src="runs/pictures/acq_top_eco_route.png" width="600" alt="acq_top of release 1.1 routed: eight lanes in one row along the south edge, memories and logic in the north strip">
 
-**Release 1.0.** Both levels are signed off: `make signoff RUN=r10` on a clean
-checkout of commit 1349063 gave SIGNOFF PASS for `acq_lane` (28 checks) and
-`acq_top` (29 checks), and every own check, report and negative test passed
-(run [r10](runs/r10_release.rst)). Release 1.0 is that commit; the commits
-after it add only the run's records, its hold report and these documents. The
-release bars (`make release`) then passed at both levels on the same build
-(SIGNOFF PASS, 29 and 30 checks), as the run record shows. `signoff/pending`
-lists no open item.
+**Release 1.1** adds a floor under the detection noise (`NOISE_MIN`, THRESH
+bits 31:20, 16 after reset), so that a quiet input no longer raises a
+detection at the reset thresholds (*Thionville-ACQ interface*, section
+Detection). It was made as an ECO on the routed top of release 1.0: the RTL
+and bench changes are patches in `eco/`, which make applies to a copy under
+`build/`, and the ECO's stages in `flow/acq_top_eco/` edit release 1.0's
+routed database (*Thionville-ACQ plan*, section Release 1.1). The lanes, the
+ports and pins, the outline and the place of every cell of release 1.0 are
+unchanged. `make` (target `all`) still builds release 1.0 exactly, and
+`make final-eco` builds release 1.1 from it.
+
+Both releases are signed off. `make signoff RUN=r12` on a clean checkout of
+commit 492e53f gave SIGNOFF PASS for `acq_lane` (28 checks), `acq_top` of
+release 1.0 (29 checks) and `acq_top_eco`, the top of release 1.1 (30 checks,
+its frozen table against release 1.0's routed top among them), and every own
+check, report and negative test passed (run [r12](runs/r12_release_1_1.rst)).
+The release bars (`make release`) then passed for all three on the same build (SIGNOFF PASS, 29, 30 and 31 checks), as the run record shows. `signoff/pending` lists no open item.
+
+Release 1.0 is commit 1349063 (run [r10](runs/r10_release.rst)), and release
+1.1 is commit 492e53f; the commits after it add the run's records, the hold
+report and these documents. The figures below are of release 1.1 where its
+top differs, and the lane is the same in both. The hand-off views that
+`make handoff` writes are release 1.1's; the integration notes give the
+variables for release 1.0's.
 
 What stays open is listed under Known limits in *Thionville-ACQ integration
 notes*: the memories are the kit's abstract macros with typical-only timing and
 assumed power, so every figure that rests on them is an estimate; the bench
-checks scan mode but not scan capture; the hand-off Liberty views are
-functional-mode only, and an OpenSTA user must hold one clock-gate pin in shift
-mode (integration notes, section Views).
+checks scan mode but not scan capture; and a write of T1 or T2 during
+detection can mix their old and new bits (interface, section Where requests
+meet), as in release 1.0.
 
-**RTL freeze** is declared since run r08: the RTL in `rtl/` is frozen, and an
-RTL change needs a reason from a sign-off report, a review finding or a failing
-test, named in its commit (see *Thionville-ACQ verification*, section RTL
-freeze).
+**RTL freeze** is declared since run r08: the RTL in `rtl/` is release 1.0's
+and stays as it is. Release 1.1's RTL change is `eco/rtl.patch`.
 
 ## Targets and results
 
-Figures are from run [r10](runs/r10_release.rst) (SS with 5% OCV unless a
-corner is named). The sign-off's own figures come from its whole runs of each
-level, the others from the project's scripts on the same build.
+Figures are from run [r12](runs/r12_release_1_1.rst) (SS with 5% OCV unless a
+corner is named), which rebuilt release 1.0 exactly as run r10 had. The
+sign-off's own figures come from its whole runs of each level, the others from
+the project's scripts on the same build. The lane is the same in both releases,
+and a top figure that release 1.1 left unchanged stands once.
 
-| Target | Limit | acq_lane | acq_top | Source |
-|---|---|---|---|---|
-| Search of 992 hypotheses, 8 symbols | 15,872 clk_smp cycles | 15,872 | | bench `workload` |
-| Hypotheses per cycle | 8 to 16 | 16 | | bench `workload` |
-| Readout | 496 clk_half cycles | 496 | | bench `workload` |
-| Tracking latency | 24 clk_smp cycles | 17 | | bench `workload` |
-| Setup, both modes, SS | 0 ps | +35.0 (func), +4,737 (shift) | +52.2 (func), +4,595 (shift) | sign-off |
-| Hold, both modes, SS, TT and FF | 0 ps | +9.6 (both modes, FF) | +7.8 (func, FF), +6.1 (shift, FF) | sign-off |
-| Flat timing across the hierarchy, func / shift | 0 ps | | setup +21.0 / +1,775, hold +8.3 / +6.7 (worst corner) | `make flat-timing` |
-| Insertion, clk_smp | 300 ps in a lane, 280 ps to the latest lane pin, 595 ps in all | 184.5 | 254.7 to the lane pins, 413.2 (strip), 427.1 (lane leaves) | `make report-clocks-*` |
-| Insertion, clk_half | 714 ps | | 412.6 | `make report-clocks-top` |
-| Skew | 80 ps in a lane, 100 ps across the hierarchy | 62.2 (memories 45.9 to 53.1 ahead) | 47.6; lane pins 4.5 apart (15) | `make report-clocks-*` |
-| clk_half capture flops ahead of the lanes' launch flops | 20 to 60 ps | | 23.4 to 34.9 | `make report-clocks-top` |
-| Hold buffers and delay cells, share of cell area | 8% lane, 10% top | 2.93% | 5.36% | `make report-hold-*` |
-| SLVT share of cells | 32% | 5.64% | 4.99% | `make report-vt` |
-| Static IR drop | 1% lane, 2% top (3% shared) | 0.61% VDD, 0.58% VSS | 1.57% VDD, 1.67% VSS | sign-off (estimates) |
-| DRC, LVS | no error beyond a stock block's | pass, pass | pass, pass | sign-off |
-| Starting utilization | 56% | 56.0% at floorplan | 56.0% at floorplan, with the lanes as blocks | floorplan check |
-| Channels between lanes | 12 um | | 10.17 um | floorplan check |
-| Outline | about 3:1; goals 6,130 and 99,300 um2 | 58.37 x 102.33 um, 5,973 um2 | 540.5 x 179.3 um (3.02:1), 96,908 um2 | floorplan check, sign-off |
-| Cells | 173,000 planned | 8,886 | 14,249 own, 85,337 in all | sign-off |
+| Target | Limit | acq_lane | acq_top, release 1.0 | acq_top, release 1.1 | Source |
+|---|---|---|---|---|---|
+| Search of 992 hypotheses, 8 symbols | 15,872 clk_smp cycles | 15,872 | | same | bench `workload` |
+| Hypotheses per cycle | 8 to 16 | 16 | | same | bench `workload` |
+| Readout | 496 clk_half cycles | 496 | | same | bench `workload` |
+| Tracking latency | 24 clk_smp cycles | 17 | | same | bench `workload` |
+| Setup, both modes, SS | 0 ps | +35.0 (func), +4,737 (shift) | +52.2 (func), +4,595 (shift) | +52.2 (func), +4,595 (shift) | sign-off |
+| Hold, both modes, SS, TT and FF | 0 ps | +9.6 (both modes, FF) | +7.8 (func, FF), +6.1 (shift, FF) | +7.8 (func, FF), +6.5 (shift, FF) | sign-off |
+| Flat timing across the hierarchy, func / shift | 0 ps | | setup +21.0 / +1,775, hold +8.3 / +6.7 (worst corner) | setup +21.0 / +1,775, hold +8.3 / +6.9 | `make flat-timing`, `make flat-timing-eco` |
+| Insertion, clk_smp | 300 ps in a lane, 280 ps to the latest lane pin, 595 ps in all | 184.5 | 254.7 to the lane pins, 413.2 (strip), 427.1 (lane leaves) | 254.7, 413.0, 427.1 | `make report-clocks-*` |
+| Insertion, clk_half | 714 ps | | 412.6 | 416.4 | `make report-clocks-*` |
+| Skew | 80 ps in a lane, 100 ps across the hierarchy | 62.2 (memories 45.9 to 53.1 ahead) | 47.6; lane pins 4.5 apart (15) | 47.5; 4.5 | `make report-clocks-*` |
+| clk_half capture flops ahead of the lanes' launch flops | 20 to 60 ps | | 23.4 to 34.9 | 22.3 to 34.9 | `make report-clocks-*` |
+| Hold buffers and delay cells, share of cell area | 8% lane, 10% top | 2.93% | 5.36% | 5.46% | `make report-hold-*` |
+| SLVT share of cells | 32% | 5.64% | 4.99% | 5.03% | `make report-vt*` |
+| Static IR drop | 1% lane, 2% top (3% shared) | 0.61% VDD, 0.58% VSS | 1.57% VDD, 1.67% VSS | 1.57% VDD, 1.67% VSS | sign-off (estimates) |
+| DRC, LVS | no error beyond a stock block's | pass, pass | pass, pass | pass, pass | sign-off |
+| Starting utilization | 56% | 56.0% at floorplan | 56.0% at floorplan, with the lanes as blocks | unchanged (57.3% after the ECO) | floorplan check |
+| Channels between lanes | 12 um | | 10.17 um | unchanged | floorplan check |
+| Outline | about 3:1; goals 6,130 and 99,300 um2 | 58.37 x 102.33 um, 5,973 um2 | 540.5 x 179.3 um (3.02:1), 96,908 um2 | unchanged | floorplan check, sign-off |
+| Cells | 173,000 planned | 8,886 | 14,249 own, 85,209 in all | 14,370 own in synthesis, 85,330 in all | sign-off |
+
+The ECO of release 1.1 changed the routed top by these figures of the
+sign-off's frozen check, each within the goal that its configuration derives
+from the change's size:
+
+| Figure | Goal | Release 1.1 |
+|---|---|---|
+| Cells added (cones, buffers, hold cells) | at most 850 | 720 |
+| Cells of the old logic removed | at most 486 | 141 |
+| Cells of release 1.0 resized | 0 | 0 |
+| Cells of release 1.0 moved | 0 | 0 |
+| Nets routed again | at most 1,700 | 1,353 |
 
 The cell count is half the plan's first estimate with the function complete;
 see *Thionville-ACQ plan*, section First estimates. Figures that rest on the
 kit's abstract memories (typical-only timing, assumed power) are estimates. The
 hold report (`doc/hold_report.rst`) splits hold by corner, mode and class of
-path and is generated from run r10.
+path; it is of release 1.1 and generated from run r12.
 
 ## Build and test
 
@@ -82,26 +110,34 @@ unconnected supplies); equivalence of the placed lane with its RTL; the early
 sign-off of both levels; the floorplan and scan check of the placed lane and of
 the top's floorplan (against the placed lane's views), with their planted
 faults; the scan shift of the placed lane and the reset check, each with its
-negative test. Clock trees, routing and the checks that need them belong to
-`make signoff`. Layout stages run at 8 threads, as in the release build, and
-the sign-off checks at 14.
+negative test. For release 1.1 it applies the patches in `eco/` and runs the
+lock, design and bench checks of the ECO's configuration, and its early
+sign-off on the patched synthesis. Clock trees, routing, the ECO's layout
+stages and the checks that need them belong to `make signoff`. Layout stages
+run at 8 threads, as in the release build, and the sign-off checks at 14.
 
-A CI run on a clean checkout took 14.4 minutes on 15 cores (16 steps passed,
-on the commit before run r10's), most of it in the two mutants checks.
+A CI run on a clean checkout of commit 0e3be8e, alone on 15 cores with an
+empty home folder, passed its 18 steps in 13.1 minutes, most of it in the two
+mutants checks.
 
-`make signoff RUN=NAME` rebuilds both levels from a clean checkout to GDS, runs
-the whole sign-off of the lane and then of the top (recording their figures in
-`runs/signoff.csv`), and then the project's own checks: the floorplan and scan
-check, scan shift of the routed netlists, the reset check, flat timing, the
-clock, hold and VT reports, the hold report (`doc/hold_report.rst`), the
-hand-off views and their check, the pictures, and the negative test of each own
-check. `make release` then runs both levels under the sign-off's release bars,
-which compare their figures with the record. Other targets: `make final-top`
-(both levels to GDS), `make abstract-lane` (the lane's LEF and Liberty per
-corner), `make handoff` (every view into `build/handoff/`), `make pictures`.
-Set `THREADS` (default 4) for layout stages and `SIGNOFF_JOBS` for the
-sign-off; results repeat at a fixed thread count, and the records were made at
-8. `build/` holds everything that is built.
+`make signoff RUN=NAME` rebuilds both levels of release 1.0 from a clean
+checkout to GDS, then the ECO of release 1.1 on release 1.0's routed top. It
+runs the whole sign-off of the lane, of release 1.0's top and of release 1.1's
+top (recording their figures in `runs/signoff.csv`), and then the project's own
+checks on both tops: the floorplan and scan check, scan shift of the routed
+netlists, the reset check, flat timing, the clock, hold and VT reports, and for
+release 1.1 also the check that the committed frozen table is the ECO's. Then
+the hold report (`doc/hold_report.rst`), the hand-off views and their check,
+the pictures, and the negative test of each own check. `make release` then
+runs all three configurations under the sign-off's release bars, which compare
+their figures with the record. Other targets: `make final-top` (release 1.0,
+both levels to GDS), `make final-eco` (release 1.1's top to GDS),
+`make abstract-lane` (the lane's LEF and Liberty per corner), `make handoff`
+(every view into `build/handoff/`), `make bench-eco-negative` (release 1.1's
+bench must fail on release 1.0's RTL), `make pictures`. Set `THREADS`
+(default 4) for layout stages and `SIGNOFF_JOBS` for the sign-off; results
+repeat at a fixed thread count, and the records were made at 8. `build/` holds
+everything that is built.
 
 ## Tools
 
@@ -115,13 +151,14 @@ sign-off; the items that are still open are listed in `signoff/pending`.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog: `acq_pkg`, wrappers in `lib/`, the lane in `lane/`, the top in `top/` |
+| `rtl/` | SystemVerilog of release 1.0: `acq_pkg`, wrappers in `lib/`, the lane in `lane/`, the top in `top/` |
+| `eco/` | Release 1.1's patches of the RTL and the testbench, against release 1.0's files |
 | `models/` | Behavioural models of the four memory macros, with their LEF pins |
-| `tb/` | The self-checking top-level testbench and its reference model |
+| `tb/` | The self-checking top-level testbench and its reference model, as released with 1.0 |
 | `tests/` | Unit smoke benches, the scan shift and reset checks, the report scripts' negative test |
 | `constraints/` | SDC of both levels in modes `func` and `shift` |
 | `designs/`, `signoff/` | Design descriptions and sign-off configurations, locked limits, open items |
-| `flow/` | Floorplan, power grid, scan, placement, clock tree, shift-mode hold, routing and abstract scripts of each level |
+| `flow/` | Floorplan, power grid, scan, placement, clock tree, shift-mode hold, routing and abstract scripts of each level, and the ECO's stages of release 1.1 (`flow/acq_top_eco/`) |
 | `scripts/` | The floorplan and scan check, the GDS merge, the clock, hold and VT reports, flat timing |
 | `doc/` | Specification (`plan.rst`), interface, lane timing, verification plan, design review, integration notes |
 | `runs/` | Run table, run records and layout pictures |
