@@ -116,8 +116,8 @@ sign-off on the patched synthesis. Clock trees, routing, the ECO's layout
 stages and the checks that need them belong to `make signoff`. Layout stages
 run at 8 threads, as in the release build, and the sign-off checks at 14.
 
-A CI run on a clean checkout of commit 0e3be8e, alone on 15 cores with an
-empty home folder, passed its 18 steps in 13.1 minutes, most of it in the two
+A CI run on a clean checkout of commit 32a651d, alone on 15 cores with an
+empty home folder, passed its 18 steps in 17.1 minutes, most of it in the two
 mutants checks.
 
 `make signoff RUN=NAME` rebuilds both levels of release 1.0 from a clean
