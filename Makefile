@@ -28,8 +28,12 @@ TOP_DIR := build/$(TOP)
 
 LANE_RTL := $(call design_value,designs/$(LANE).json,files)
 TOP_RTL := $(call design_value,designs/$(TOP).json,files)
-LANE_SDC ?= $(or $(firstword $(call design_value,designs/$(LANE).json,flow sdc)),constraints/$(LANE)_func.sdc)
-TOP_SDC ?= $(or $(firstword $(call design_value,designs/$(TOP).json,flow sdc)),constraints/$(TOP)_func.sdc)
+# Constraints by level name. A derivative grade names the release's constraints,
+# where its levels keep their ports and clocks.
+LANE_CONSTRAINT_STEM = constraints/$(LANE)
+TOP_CONSTRAINT_STEM = constraints/$(TOP)
+LANE_SDC ?= $(or $(firstword $(call design_value,designs/$(LANE).json,flow sdc)),$(LANE_CONSTRAINT_STEM)_func.sdc)
+TOP_SDC ?= $(or $(firstword $(call design_value,designs/$(TOP).json,flow sdc)),$(TOP_CONSTRAINT_STEM)_func.sdc)
 LANE_RESETS := rst_smp_n
 TOP_RESETS := rst_smp_n hresetn
 
@@ -47,8 +51,8 @@ LANE_SLOW_LIB = $(firstword $(wildcard $(LANE_DIR)/abstract/$(LANE)_SS.lib $(LAN
 
 LANE_FLOW = $(sort $(wildcard flow/lib/* flow/$(LANE)/*))
 TOP_FLOW = $(sort $(wildcard flow/lib/* flow/$(TOP)/*))
-LANE_CONSTRAINTS = $(sort $(wildcard constraints/$(LANE)_*))
-TOP_CONSTRAINTS = $(sort $(wildcard constraints/$(TOP)_*))
+LANE_CONSTRAINTS = $(sort $(wildcard $(LANE_CONSTRAINT_STEM)_*))
+TOP_CONSTRAINTS = $(sort $(wildcard $(TOP_CONSTRAINT_STEM)_*))
 
 # Rebuild by content
 # A stage runs again only when the hash of its input files and settings differs
@@ -142,7 +146,7 @@ cts-lane: place-lane
 shift-lane: cts-lane
 	$(call by_content,$(LANE_DIR)/stamps/shift,$(LANE_DIR)/3_cts.odb $(LANE_CONSTRAINTS) $(LANE_FLOW),\
 	$(tool_versions),\
-	$(lane_env) SHIFT_SDC=constraints/$(LANE)_shift.sdc $(call run_layout,flow/$(LANE)/shift.tcl),\
+	$(lane_env) SHIFT_SDC=$(LANE_CONSTRAINT_STEM)_shift.sdc $(call run_layout,flow/$(LANE)/shift.tcl),\
 	$(LANE_DIR)/3_shift.odb,$(LANE_DIR)/logs/shift.log)
 
 route-lane: shift-lane
@@ -219,7 +223,7 @@ cts-top: place-top
 shift-top: cts-top
 	$(call by_content,$(TOP_DIR)/stamps/shift,$(TOP_DIR)/3_cts.odb $(TOP_CONSTRAINTS) $(TOP_FLOW),\
 	$(tool_versions),\
-	$(top_env) SHIFT_SDC=constraints/$(TOP)_shift.sdc $(call run_layout,flow/$(TOP)/shift.tcl),\
+	$(top_env) SHIFT_SDC=$(TOP_CONSTRAINT_STEM)_shift.sdc $(call run_layout,flow/$(TOP)/shift.tcl),\
 	$(TOP_DIR)/3_shift.odb,$(TOP_DIR)/logs/shift.log)
 
 route-top: shift-top
@@ -455,7 +459,7 @@ flat-timing: final-lane final-top
 	for mode in $(REPORT_MODES); do \
 	  for corner in $(REPORT_CORNERS); do \
 	    env CORNER=$$corner MODE=$$mode TOP_NETLIST=$(TOP_DIR)/final/$(TOP).v LANE_NETLIST=$(LANE_DIR)/final/$(LANE).v \
-	      TOP_SPEF=$(TOP_DIR)/4_route.spef LANE_SPEF=$(LANE_DIR)/4_route.spef SDC=constraints/$(TOP)_$$mode.sdc \
+	      TOP_SPEF=$(TOP_DIR)/4_route.spef LANE_SPEF=$(LANE_DIR)/4_route.spef SDC=$(TOP_CONSTRAINT_STEM)_$$mode.sdc \
 	      REPORT=$(FLAT_DIR)/flat_$${mode}_$$corner.rpt $(call run_layout,scripts/flat_timing.tcl) \
 	      > $(FLAT_DIR)/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
 	    grep -h "^flat " $(FLAT_DIR)/flat_$${mode}_$$corner.rpt 2>/dev/null \
@@ -474,12 +478,12 @@ check-flat-negative: final-lane final-top
 	@mkdir -p $(FLAT_DIR)/negative
 	@sed '/^module acq_lane/,/^endmodule/d' $(LANE_DIR)/final/$(LANE).v > $(FLAT_DIR)/negative/no_lane.v
 	@if env CORNER=SS MODE=func TOP_NETLIST=$(TOP_DIR)/final/$(TOP).v LANE_NETLIST=$(FLAT_DIR)/negative/no_lane.v \
-	  TOP_SPEF=$(TOP_DIR)/4_route.spef LANE_SPEF=$(LANE_DIR)/4_route.spef SDC=constraints/$(TOP)_func.sdc \
+	  TOP_SPEF=$(TOP_DIR)/4_route.spef LANE_SPEF=$(LANE_DIR)/4_route.spef SDC=$(TOP_CONSTRAINT_STEM)_func.sdc \
 	  REPORT=$(FLAT_DIR)/negative/flat.rpt $(call run_layout,scripts/flat_timing.tcl) > $(FLAT_DIR)/negative/flat.log 2>&1; then \
 	  echo "negative flat timing: passed without the lane's netlist"; exit 1; \
 	fi; \
 	grep -m1 -E "flat timing: |Error" $(FLAT_DIR)/negative/flat.log | sed 's/^/negative flat timing: caught: /'
-	@grep -v "scan_out" constraints/$(TOP)_shift.sdc > $(FLAT_DIR)/negative/no_outputs.sdc
+	@grep -v "scan_out" $(TOP_CONSTRAINT_STEM)_shift.sdc > $(FLAT_DIR)/negative/no_outputs.sdc
 	@env CORNER=SS MODE=shift TOP_NETLIST=$(TOP_DIR)/final/$(TOP).v LANE_NETLIST=$(LANE_DIR)/final/$(LANE).v \
 	  TOP_SPEF=$(TOP_DIR)/4_route.spef LANE_SPEF=$(LANE_DIR)/4_route.spef SDC=$(FLAT_DIR)/negative/no_outputs.sdc \
 	  REPORT=$(FLAT_DIR)/negative/no_outputs.rpt $(call run_layout,scripts/flat_timing.tcl) \
