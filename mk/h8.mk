@@ -13,11 +13,18 @@ H8_TOP := acq_top_h8
 H8_DIR := build/h8
 H8_SRC := $(H8_DIR)/src
 
+# H8's stage scripts run release 1.0's where the step is the same, so those
+# count among their inputs.
+H8_LANE_FLOW := $(sort $(wildcard flow/lib/* flow/h8/* flow/acq_lane/* flow/$(H8_LANE)/*))
+H8_TOP_FLOW := $(sort $(wildcard flow/lib/* flow/h8/* flow/acq_top/* flow/$(H8_TOP)/*))
+
 # The settings of H8's own make. Own checks that write outside a level's folder
 # write under build/h8.
 H8_SETTINGS := GRADE=h8 LANE=$(H8_LANE) TOP=$(H8_TOP) \
 	LANE_CONSTRAINT_STEM=constraints/acq_lane TOP_CONSTRAINT_STEM=constraints/acq_top \
-	FLAT_DIR=$(H8_DIR)/flat PICTURE_DIR=$(H8_DIR)/pictures
+	FLAT_DIR=$(H8_DIR)/flat PICTURE_DIR=$(H8_DIR)/pictures SCAN_DIR=$(H8_DIR)/scan RESET_DIR=$(H8_DIR)/reset \
+	LANE_FLOW="$(H8_LANE_FLOW)" TOP_FLOW="$(H8_TOP_FLOW)"
+
 
 ifneq ($(GRADE),h8)
 
@@ -38,5 +45,48 @@ sources-h8:
 
 h8-%: sources-h8
 	$(MAKE) --no-print-directory $(H8_SETTINGS) $*
+
+# H8's whole sign-off and own checks, on its routed levels. Every step runs,
+# and the target fails if one did. make signoff runs it after release 1.0's and
+# 1.1's steps.
+H8_SIGNOFF_STEPS := signoff-lane signoff-top check-floorplan check-floorplan-top-negative check-scan check-reset \
+	flat-timing report-clocks-lane-all report-clocks-top-all report-hold-lane report-hold-top report-vt \
+	pictures-h8 check-floorplan-negative check-reports-negative check-flat-negative
+
+.PHONY: signoff-h8
+signoff-h8: sources-h8
+	@passed=0; failed=""; \
+	for step in $(H8_SIGNOFF_STEPS); do \
+	  echo "=== h8 $$step"; \
+	  if $(MAKE) --no-print-directory $(H8_SETTINGS) $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed="$$failed $$step"; \
+	  fi; \
+	done; \
+	echo "h8: $$passed passed, failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+SIGNOFF_STEPS += signoff-h8
+
+else
+
+# Pictures of H8's levels: each routed level's wires, and its placed and
+# routed cells
+H8_LANE_LEFS = $(LANE_MACRO_LEFS)
+H8_TOP_LEFS = $(TOP_MACRO_LEFS) $(LANE_DIR)/abstract/$(LANE).lef
+draw = env QT_QPA_PLATFORM=offscreen $(1) openroad -no_init -no_splash -exit flow/picture.tcl
+
+.PHONY: pictures-h8
+pictures-h8: place-lane final-lane place-top final-top
+	@mkdir -p $(PICTURE_DIR)
+	$(call draw,DEF=$(LANE_DIR)/final/$(LANE).def LEFS="$(H8_LANE_LEFS)" PNG=$(PICTURE_DIR)/$(LANE)_route.png RESOLUTION=0.1)
+	$(call draw,CELLS=1 DEF=$(LANE_DIR)/2_place.def LEFS="$(H8_LANE_LEFS)" PNG=$(PICTURE_DIR)/$(LANE)_place_cells.png \
+	  RESOLUTION=0.1)
+	$(call draw,DEF=$(TOP_DIR)/final/$(TOP).def LEFS="$(H8_TOP_LEFS)" PNG=$(PICTURE_DIR)/$(TOP)_route.png RESOLUTION=0.4)
+	$(call draw,CELLS=1 DEF=$(TOP_DIR)/2_place.def LEFS="$(H8_TOP_LEFS)" PNG=$(PICTURE_DIR)/$(TOP)_place_cells.png \
+	  RESOLUTION=0.4)
+	$(call draw,CELLS=1 DEF=$(TOP_DIR)/final/$(TOP).def LEFS="$(H8_TOP_LEFS)" PNG=$(PICTURE_DIR)/$(TOP)_route_cells.png \
+	  RESOLUTION=0.4)
 
 endif

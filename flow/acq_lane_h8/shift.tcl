@@ -1,0 +1,4 @@
+# H8 lane shift-mode hold repair: release 1.0's lane script with H8's settings
+
+source flow/h8/release_stage.tcl
+release_stage flow/acq_lane/shift.tcl {acq_lane acq_lane_h8}
