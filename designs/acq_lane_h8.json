@@ -67,7 +67,7 @@
     ],
     "inc": [],
     "instance": "dut.u_lane0",
-    "seconds": 21,
+    "seconds": 25,
     "plusargs": [
       "+test=workload",
       "+test=track_late",

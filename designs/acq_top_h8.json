@@ -113,7 +113,7 @@
       "build/h8/src/tb/acq_tb.sv"
     ],
     "inc": [],
-    "seconds": 21,
+    "seconds": 25,
     "plusargs": [
       "+test=workload",
       "+test=track_late",

@@ -673,6 +673,95 @@ for taps around a peak, and its last tap request reaches the lanes a clk_half
 cycle before the start of a new search, so no run of this bench can make such
 a request.
 
+Derivative H8
+-------------
+
+H8 is the same RTL at ``HYP_PER_CYCLE = 8``, and it runs the bench of release
+1.1 with a patch of its own. ``make sources-h8`` applies release 1.1's patches
+and then ``h8/rtl.patch`` and ``h8/tb.patch`` to a copy under
+``build/h8/src``, and ``signoff/acq_lane_h8.toml`` and
+``signoff/acq_top_h8.toml`` run the same twelve runs on it. At 8 a search makes
+two passes and takes twice as long, which the bench as released does not
+allow for everywhere. The patch changes these places, and its header gives
+the reason for each:
+
+- The bench expects two passes from reset on, and fails a first search that
+  shows one, so the H8 bench fails release 1.1's RTL. It cannot learn the
+  count from SEARCH_CYCLES first, because ``reset_smp`` and others wait on a
+  search before any has finished.
+- Every wait that was sized for one pass of a search takes the number of
+  passes.
+- The quiet input of the floor checks steps in both halves of the search, so
+  that phases 16 to 30 see it too. Every floor check then gives the figures of
+  release 1.1 (NOISE 8 at ``S = 4``, floors 2748 and 4061).
+- ``track_late`` searches with ``N = 1``, so that its search spans two grid
+  symbols as at 16 and tracking starts as far from the drifting pulse. With
+  ``N = 2`` the loop overshot to 2.08 samples at update 13, past the bound of
+  two samples. It now follows the same track as at 16 (worst error 1.67).
+- ``short_slot`` takes 54 us, so its watchdog is 90 us.
+
+The other runs keep their settings, so ``workload`` and ``track_early`` search
+in two passes over 8 and 4 symbols, and ``reset_smp`` and ``reset_ahb`` assert
+their resets in the middle of a two-pass search. Both levels pass lock, design,
+bench, coverage and mutants, from
+``signoff run signoff/acq_lane_h8.toml --only lock,design,bench,mutants,coverage``
+and the same for ``acq_top_h8`` (the checks of ``make h8-bench-lane`` and
+``make h8-bench-top``). The twelve runs took 19.6 to 22.3 s of simulation
+together. ``workload`` prints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - H8
+   * - ``search_cycles``
+     - 31,744
+   * - ``hyp_per_cycle``
+     - 8
+   * - ``readout_cycles``
+     - 496
+   * - ``track_latency``
+     - 17
+   * - ``search_to_detection_cycles``
+     - 32,845
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants caught (all, control)
+   * - ``acq_lane_h8``
+     - 100% (420 of 420)
+     - 99.4% (169 of 170)
+     - 27 of 30, 19 of 20
+   * - ``acq_top_h8``
+     - 100% (1,376 of 1,376)
+     - 99.8% (539 of 540)
+     - 27 of 30, 16 of 20
+
+The branch not reached is the zero tap word, as at 16. The lane's four
+survivors and six of the top's seven are those listed under Mutants, for the
+same reasons. The seventh is new:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why it survives
+   * - ``top_seq``: bit 2 of ``slots_left`` inverted in every cycle of a slot
+       but its last
+     - A slot of ``S/2`` clk_half cycles flips the bit ``S/2 - 1`` times.
+       Where that is even the flips cancel. Where it is odd the count steps
+       down from a flipped value at the end of each slot, and it still
+       reaches 0 in the right slot whenever it starts from an odd value. At 8
+       it starts from ``62·N - 1``, which is always odd, so no search changes
+       length and the mutant changes no output. The proof gives up on it after
+       its minute. At 16 an odd ``N`` starts the count from an even value, and
+       ``ebuf`` kills it.
+
 RTL freeze
 ----------
 
@@ -717,8 +806,13 @@ Limits
   cannot be timed from the ports and are not tested.
 - Tracking symbols in which a carry moves a window's start back behind the
   current cycle are compared to within one sample of the model only.
-- The two-pass model of 8 hypotheses per cycle has not yet met an RTL built
-  that way, since ``HYP_PER_CYCLE`` is 16.
+- The two-pass model of 8 hypotheses per cycle meets an RTL built that way
+  only in H8 (see Derivative H8).
+- At 8, ``track_late`` with the released ``N = 2`` overshoots to 2.08 samples,
+  past the two-sample bound, because its search spans four grid symbols and
+  tracking starts further from the drifting pulse. The H8 bench runs it with
+  ``N = 1``, so the bound is shown at 8 only for that search. The design
+  followed the loop model exactly in both settings.
 - Scan shift is not exercised by this bench, whose scan mode keeps ``scan_en``
   at 0, and the scan shift check covers shifting only, without a capture
   cycle.
