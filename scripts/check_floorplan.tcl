@@ -2,6 +2,25 @@
 
 set level $::env(LEVEL)
 set stage $::env(STAGE)
+
+# Level names
+# A grade of its own names its lane and top in LANE and TOP.
+set lane_name acq_lane
+if {[info exists ::env(LANE)] && $::env(LANE) ne ""} {
+  set lane_name $::env(LANE)
+}
+set top_name acq_top
+if {[info exists ::env(TOP)] && $::env(TOP) ne ""} {
+  set top_name $::env(TOP)
+}
+if {$level eq $lane_name} {
+  set role lane
+} elseif {$level eq $top_name} {
+  set role top
+} else {
+  error "unknown level $level (lane $lane_name, top $top_name)"
+}
+
 set kit $::env(FLOW_HOME)/platforms/asap7/lef
 set faults 0
 
@@ -29,18 +48,12 @@ set target(centre_share) 0.05
 # The top's outline is about 3:1.
 set target(aspect) 3.0
 set target(aspect_tolerance) 0.1
-switch $level {
-  acq_lane {
-    set target(top_layer) M6
-    set target(supply_layer) M6
-  }
-  acq_top {
-    set target(top_layer) M7
-    set target(supply_layer) M9
-  }
-  default {
-    error "unknown level $level"
-  }
+if {$role eq "lane"} {
+  set target(top_layer) M6
+  set target(supply_layer) M6
+} else {
+  set target(top_layer) M7
+  set target(supply_layer) M9
 }
 
 # Flow settings
@@ -90,7 +103,7 @@ foreach flavour {R L SL} {
 foreach lef [lsort [glob $kit/fake*.lef]] {
   read_lef $lef
 }
-if {$level eq "acq_top"} {
+if {$role eq "top"} {
   read_lef $::env(LANE_LEF)
 }
 
@@ -111,7 +124,7 @@ proc is_block {master} {
 }
 
 proc is_lane {inst} {
-  expr {[[$inst getMaster] getName] eq "acq_lane"}
+  expr {[[$inst getMaster] getName] eq $::lane_name}
 }
 
 proc is_scan_flop {master} {
@@ -171,7 +184,7 @@ proc utilization {block} {
 # Outline
 set aspect [expr {double([$die dx]) / [$die dy]}]
 set figure [format "outline %.1f x %.1f um (%.2f:1)" [um [$die dx]] [um [$die dy]] $aspect]
-if {$level ne "acq_top"} {
+if {$role ne "top"} {
   puts "     $figure"
 } elseif {abs($aspect / $target(aspect) - 1) > $target(aspect_tolerance)} {
   fault [format "%s, target about %.0f:1" $figure $target(aspect)]
@@ -271,11 +284,11 @@ proc side_of {box} {
 
 # Rules per port: side, and the stretch of that edge (microns) where the pin must lie
 proc rule_for {name} {
-  global level lanes die target
+  global role lanes die target
   set width [um [$die dx]]
   set centre [expr {[um [$die xMin]] + $width / 2}]
   set slack [expr {$target(centre_share) * $width}]
-  if {$level eq "acq_lane"} {
+  if {$role eq "lane"} {
     switch -glob -- $name {
       adc_data* - clk_adc { return [list south {}] }
       scan_in* { return [list west {}] }
@@ -299,7 +312,7 @@ proc rule_for {name} {
   }
 }
 
-if {$level eq "acq_top" && [llength $lanes] != 8} {
+if {$role eq "top" && [llength $lanes] != 8} {
   fault "[llength $lanes] lane instances, expected 8"
 }
 set misplaced 0
@@ -340,7 +353,7 @@ if {$misplaced == 0} {
 # Macro orientation
 # In a lane every macro's pin edge faces a logic strip: the band beyond it lies
 # in the core and clear of the other macros.
-if {$level eq "acq_lane"} {
+if {$role eq "lane"} {
   set reach [expr {round(2.0 * $dbu)}]
   set macros {}
   foreach inst [$block getInsts] {
@@ -389,7 +402,7 @@ if {$level eq "acq_lane"} {
 }
 
 # Channels between lanes
-if {$level eq "acq_top" && [llength $lanes] == 8} {
+if {$role eq "top" && [llength $lanes] == 8} {
   set widest 0.0
   set previous ""
   set row ""

@@ -126,7 +126,7 @@ foreach inst [get_cells *] {
     if {![get_property $pin is_clock]} {
       continue
     }
-    if {[get_property $inst ref_name] eq "acq_lane"} {
+    if {[get_property $inst ref_name] eq $lane_name} {
       lappend lane_pins $pin
     } else {
       lappend macro_pins $pin
@@ -183,8 +183,8 @@ dict for {clock pins} $leaves {
 }
 lappend lines ""
 
-switch $level {
-  acq_lane {
+switch $role {
+  lane {
     if {![dict exists $leaves clk_smp]} {
       fault "no register of clk_smp found"
       finish
@@ -282,7 +282,7 @@ switch $level {
     }
   }
 
-  acq_top {
+  top {
     foreach clock {clk_smp clk_half} {
       if {![dict exists $leaves $clock]} {
         fault "no register of $clock found"

@@ -17,11 +17,44 @@ foreach name {TOP_NETLIST LANE_NETLIST TOP_SPEF LANE_SPEF SDC} {
 }
 set corner $::env(CORNER)
 
+# Level names
+# A grade of its own names its levels in LANE and TOP.
+set lane_name acq_lane
+if {[info exists ::env(LANE)] && $::env(LANE) ne ""} {
+  set lane_name $::env(LANE)
+}
+set top_name acq_top
+if {[info exists ::env(TOP)] && $::env(TOP) ne ""} {
+  set top_name $::env(TOP)
+}
+
+# The memories of both levels, from their design descriptions
+proc design_macros {design} {
+  set file designs/$design.json
+  if {![file readable $file]} {
+    error "flat timing: no design description $file"
+  }
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {"macros":\s*\[([^]]*)\]} $text -> names]} {
+    error "flat timing: $file has no macros list"
+  }
+  lmap {quoted name} [regexp -all -inline {"([^"]+)"} $names] { set name }
+}
+
+set memories [design_macros $lane_name]
+foreach name [design_macros $top_name] {
+  if {$name ne $lane_name && $name ni $memories} {
+    lappend memories $name
+  }
+}
+
 # Kit and memory views only: the lane is read as its netlist, not its view.
-read_kit $corner {fakeregfile_64x64 fakeram7_256x32 fakeram7_64x256}
+read_kit $corner $memories
 read_verilog $::env(LANE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-link_design -hier acq_top
+link_design -hier $top_name
 
 set lanes {}
 foreach index {0 1 2 3 4 5 6 7} {

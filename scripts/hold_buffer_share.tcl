@@ -15,17 +15,16 @@ set level [require_env LEVEL]
 set database [require_file [require_env ODB] database]
 set report_dir [require_env REPORT_DIR]
 file mkdir $report_dir
-switch $level {
-  acq_lane {
-    set share_max $setting(lane_share_max)
-  }
-  acq_top {
-    set share_max $setting(top_share_max)
-  }
-  default {
-    puts "FAIL unknown level $level"
-    exit 1
-  }
+# A grade of its own names its levels in LANE and TOP.
+set lane_name [env_or LANE acq_lane]
+set top_name [env_or TOP acq_top]
+if {$level eq $lane_name} {
+  set share_max $setting(lane_share_max)
+} elseif {$level eq $top_name} {
+  set share_max $setting(top_share_max)
+} else {
+  puts "FAIL unknown level $level (lane $lane_name, top $top_name)"
+  exit 1
 }
 read_db $database
 

@@ -9,10 +9,8 @@ proc setting {name default} {
 setting hold_slack_min 0
 setting listed_below 10
 setting worst_listed 20
-setting lane_master acq_lane
 setting scan_ports {scan_in* scan_out* scan_en}
 setting lockup_latches {scan_lockup* D[HL]Lx*}
-setting top_level acq_top
 setting stream_lanes {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7}
 setting stream_capture {u_capture/*}
 setting stream_launch clk_smp
@@ -21,6 +19,8 @@ setting stream_listed 10
 setting trace_cells_max 50000
 
 source scripts/timing_session.tcl
+setting lane_master $lane_name
+setting top_level $top_name
 
 set lines $session_head
 set classes {cross-domain macro scan other}

@@ -6,7 +6,23 @@ set level [require_env LEVEL]
 set corner [env_or CORNER SS]
 set mode [env_or MODE func]
 set database [require_file [require_env ODB] database]
-set sdc [require_file [env_or SDC constraints/${level}_$mode.sdc] constraints]
+
+# Level names
+# A grade of its own gives its lane and top names in LANE and TOP, and may time
+# them with the release's constraints, named by a stem for each level.
+set lane_name [env_or LANE acq_lane]
+set top_name [env_or TOP acq_top]
+if {$level eq $lane_name} {
+  set role lane
+  set constraint_stem [env_or LANE_CONSTRAINT_STEM constraints/$level]
+} elseif {$level eq $top_name} {
+  set role top
+  set constraint_stem [env_or TOP_CONSTRAINT_STEM constraints/$level]
+} else {
+  puts "FAIL unknown level $level (lane $lane_name, top $top_name)"
+  exit 1
+}
+set sdc [require_file [env_or SDC ${constraint_stem}_$mode.sdc] constraints]
 set spef [env_or SPEF ""]
 if {$spef ne ""} {
   require_file $spef parasitics
@@ -15,21 +31,35 @@ set report_dir [require_env REPORT_DIR]
 file mkdir $report_dir
 
 # Views
-source flow/lib/kit.tcl
-switch $level {
-  acq_lane {
-    read_kit $corner fakeregfile_64x64
-  }
-  acq_top {
-    set lane_abstract [env_or LANE_ABSTRACT build/acq_lane/abstract]
-    read_kit $corner {fakeram7_256x32 fakeram7_64x256} \
-      [list [require_file $lane_abstract/acq_lane.lef "lane abstract"] \
-      [require_file $lane_abstract/acq_lane_$corner.lib "lane timing view"]]
-  }
-  default {
-    puts "FAIL unknown level $level"
+# Memories come from the level's design description. The top's list also
+# names the lane and the lane's own memories, which the abstract covers.
+proc design_macros {design} {
+  set file [require_file designs/$design.json "design description"]
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {"macros":\s*\[([^]]*)\]} $text -> names]} {
+    puts "FAIL $file has no macros list"
     exit 1
   }
+  lmap {quoted name} [regexp -all -inline {"([^"]+)"} $names] { set name }
+}
+
+source flow/lib/kit.tcl
+if {$role eq "lane"} {
+  read_kit $corner [design_macros $level]
+} else {
+  set in_lane [concat $lane_name [design_macros $lane_name]]
+  set memories {}
+  foreach name [design_macros $level] {
+    if {$name ni $in_lane} {
+      lappend memories $name
+    }
+  }
+  set lane_abstract [env_or LANE_ABSTRACT build/$lane_name/abstract]
+  read_kit $corner $memories \
+    [list [require_file $lane_abstract/$lane_name.lef "lane abstract"] \
+    [require_file $lane_abstract/${lane_name}_$corner.lib "lane timing view"]]
 }
 read_db $database
 

@@ -10,28 +10,31 @@ top_db=${TOP_DB:?TOP_DB is not set}
 top_final=${TOP_FINAL:?TOP_FINAL is not set}
 python=${PYTHON:-python3}
 out=$hold_dir/negative
+# A grade of its own names its levels in LANE and TOP.
+lane=${LANE:-acq_lane}
+top=${TOP:-acq_top}
 stream=flat/stream_hold_FF.json
 
-for file in acq_lane/hold_func_FF.json acq_top/hold_func_SS.json acq_top/hold_shift_TT.json $stream \
-  parasitics/acq_lane.spef parasitics/acq_top.spef; do
+for file in $lane/hold_func_FF.json $top/hold_func_SS.json $top/hold_shift_TT.json $stream \
+  parasitics/$lane.spef parasitics/$top.spef; do
   test -f "$hold_dir/$file" || { echo "negative: $hold_dir/$file is missing, run the hold reports first"; exit 1; }
 done
 
 generate() {
   local reports=$1 document=$2
   "$python" scripts/hold_report_doc.py --run negative --release 1.1 \
-    --lane-reports "$reports/acq_lane" --top-reports "$reports/acq_top" --stream "$reports/$stream" \
-    --lane-database "$lane_dir/4_route.odb" --lane-parasitics "$hold_dir/parasitics/acq_lane.spef" \
-    --lane-view "$lane_dir/abstract" --lane-netlist "$lane_dir/final/acq_lane.v" \
-    --top-database "$top_db" --top-parasitics "$hold_dir/parasitics/acq_top.spef" \
-    --top-netlist "$top_final/acq_top.v" --out "$document"
+    --lane-reports "$reports/$lane" --top-reports "$reports/$top" --stream "$reports/$stream" \
+    --lane-database "$lane_dir/4_route.odb" --lane-parasitics "$hold_dir/parasitics/$lane.spef" \
+    --lane-view "$lane_dir/abstract" --lane-netlist "$lane_dir/final/$lane.v" \
+    --top-database "$top_db" --top-parasitics "$hold_dir/parasitics/$top.spef" \
+    --top-netlist "$top_final/$top.v" --out "$document"
 }
 
 # A fresh copy of the reports with their time stamps
 copy() {
   rm -rf "$out/$1"
   mkdir -p "$out/$1/flat"
-  cp -p -r "$hold_dir/acq_lane" "$hold_dir/acq_top" "$out/$1/"
+  cp -p -r "$hold_dir/$lane" "$hold_dir/$top" "$out/$1/"
   cp -p "$hold_dir/$stream" "$out/$1/flat/"
 }
 
@@ -86,13 +89,13 @@ expect_failure() {
   fi
 }
 
-missing() { rm "$case_dir/acq_top/hold_shift_TT.json"; }
-cut_short() { truncate -s 200 "$case_dir/acq_lane/hold_func_FF.json"; }
-no_class() { edit "$case_dir/acq_top/hold_func_SS.json" 'del report["classes"]["scan"]'; }
-no_figure() { edit "$case_dir/acq_lane/hold_func_FF.json" 'report["classes"]["macro"]["worst"] = None'; }
+missing() { rm "$case_dir/$top/hold_shift_TT.json"; }
+cut_short() { truncate -s 200 "$case_dir/$lane/hold_func_FF.json"; }
+no_class() { edit "$case_dir/$top/hold_func_SS.json" 'del report["classes"]["scan"]'; }
+no_figure() { edit "$case_dir/$lane/hold_func_FF.json" 'report["classes"]["macro"]["worst"] = None'; }
 no_paths() { edit "$case_dir/$stream" 'report["paths"]["checks"] = []'; }
-other_database() { edit "$case_dir/acq_top/hold_func_SS.json" 'report["database"] = "build/old/4_route.odb"'; }
-stale() { touch -d '2000-01-01' "$case_dir/acq_lane/hold_buffers.json"; }
+other_database() { edit "$case_dir/$top/hold_func_SS.json" 'report["database"] = "build/old/4_route.odb"'; }
+stale() { touch -d '2000-01-01' "$case_dir/$lane/hold_buffers.json"; }
 
 expect_failure missing-report "hold_shift_TT.json is missing" missing
 expect_failure cut-report "hold_func_FF.json can't be parsed" cut_short

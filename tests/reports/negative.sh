@@ -8,7 +8,9 @@ set -uo pipefail
 run_layout=${RUN_LAYOUT:?RUN_LAYOUT is not set}
 tree_db=${TREE_DB:?TREE_DB is not set}
 placed_db=${PLACED_DB:?PLACED_DB is not set}
-out=${NEGATIVE_DIR:-build/acq_lane/negative_reports}
+# A grade of its own names its lane in LANE.
+lane=${LANE:-acq_lane}
+out=${NEGATIVE_DIR:-build/$lane/negative_reports}
 mkdir -p "$out"
 
 for file in "$tree_db" "$placed_db"; do
@@ -22,7 +24,7 @@ expect_failure() {
   local name=$1 message=$2 script=$3
   shift 3
   local log=$out/$name.log
-  if env LEVEL=acq_lane REPORT_DIR="$out/$name" "$@" $run_layout "scripts/$script.tcl" > "$log" 2>&1; then
+  if env LEVEL="$lane" REPORT_DIR="$out/$name" "$@" $run_layout "scripts/$script.tcl" > "$log" 2>&1; then
     echo "negative $name: $script passed a bad input"
     failed=1
     return

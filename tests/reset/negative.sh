@@ -6,8 +6,9 @@ set -euo pipefail
 build=${BUILD_DIR:+$(mkdir -p "$BUILD_DIR" && cd "$BUILD_DIR" && pwd)}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-build=${build:-build/reset/negative}
-rtl=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/acq_top.json)
+build=${build:-${RESET_DIR:-build/reset}/negative}
+top=${TOP:-acq_top}
+rtl=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "designs/$top.json")
 
 # fault, file, sed program, the output that must be reported
 cases=(
@@ -16,7 +17,10 @@ cases=(
 )
 
 for item in "${cases[@]}"; do
-  IFS='|' read -r fault file program output <<< "$item"
+  IFS='|' read -r fault name program output <<< "$item"
+  # A grade of its own keeps its sources under a folder of its own.
+  file=$(printf '%s\n' $rtl | grep -x -E "(.*/)?$name") \
+    || { echo "negative $fault: no $name among the sources of $top"; exit 1; }
   copy=$build/$fault/rtl
   rm -rf "$copy"
   for source in $rtl; do

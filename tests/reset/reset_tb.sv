@@ -1,5 +1,10 @@
-// Four-state reset check of acq_top: no output of the top or of a lane is unknown after reset
+// Four-state reset check of the top: no output of the top or of a lane is unknown after reset
 `timescale 1ps / 1ps
+
+// A grade of its own gives its top's module name ahead of this file.
+`ifndef TOP_MODULE
+`define TOP_MODULE acq_top
+`endif
 
 module reset_tb;
 
@@ -61,7 +66,7 @@ module reset_tb;
     #2500 hclk = ~hclk;
   end
 
-  acq_top dut (
+  `TOP_MODULE dut (
     .clk_smp    (clk_smp),
     .rst_smp_n  (rst_smp_n),
     .clk_adc0   (clk_adc[0]),

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Four-state reset check of acq_top's RTL: tests/reset/run.sh [FOLDER], where FOLDER holds
+# Four-state reset check of the top's RTL: tests/reset/run.sh [FOLDER], where FOLDER holds
 # a copy of the RTL files in place of the repository's
 set -euo pipefail
 
@@ -9,14 +9,17 @@ build=${BUILD_DIR:+$(mkdir -p "$BUILD_DIR" && cd "$BUILD_DIR" && pwd)}
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 source_root=${source_root:-$root}
-build=${build:-build/reset}
+build=${build:-${RESET_DIR:-build/reset}}
 seed=${SEED:-1}
+# A grade of its own names its top in TOP, and its design description lists its sources.
+top=${TOP:-acq_top}
 kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
 
 # The RTL builds its clock multiplexers and gate from kit cells.
-rtl=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' designs/acq_top.json)
-[ -n "$rtl" ] || { echo "reset: no RTL files in designs/acq_top.json"; exit 1; }
+rtl=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "designs/$top.json")
+[ -n "$rtl" ] || { echo "reset: no RTL files in designs/$top.json"; exit 1; }
+printf '`define TOP_MODULE %s\n' "$top" > "$build/names.sv"
 {
   echo "$kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
   echo "$kit/asap7sc7p5t_AO_RVT_TT_201020.v"
@@ -26,6 +29,7 @@ rtl=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))
     [ -f "$source_root/$file" ] || { echo "reset: no file $source_root/$file" >&2; exit 1; }
     echo "$source_root/$file"
   done
+  echo "$build/names.sv"
   echo tests/reset/reset_tb.sv
 } > "$build/files.f"
 

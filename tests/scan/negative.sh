@@ -4,12 +4,13 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-netlist=${1:-build/acq_lane/2_place.v}
+lane=${LANE:-acq_lane}
+netlist=${1:-build/$lane/2_place.v}
 [ -f "$netlist" ] && netlist=$(cd "$(dirname "$netlist")" && pwd)/$(basename "$netlist")
 build=${BUILD_DIR:+$(mkdir -p "$BUILD_DIR" && cd "$BUILD_DIR" && pwd)}
 cd "$root"
-build=${build:-build/scan/negative}
-lane_report=${LANE_SCAN_REPORT:-build/acq_lane/reports/2_place_scan.rpt}
+build=${build:-${SCAN_DIR:-build/scan}/negative}
+lane_report=${LANE_SCAN_REPORT:-build/$lane/reports/2_place_scan.rpt}
 mkdir -p "$build/good"
 
 # flop order of the sound netlist

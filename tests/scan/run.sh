@@ -32,9 +32,12 @@ build=${BUILD_DIR:+$(mkdir -p "$BUILD_DIR" && cd "$BUILD_DIR" && pwd)}
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-build=${build:-build/scan/$level}
+build=${build:-${SCAN_DIR:-build/scan}/$level}
 seed=${SEED:-1}
-lane_report=$(absolute "${LANE_SCAN_REPORT:-build/acq_lane/reports/2_place_scan.rpt}")
+# A grade of its own names its levels in LANE and TOP.
+lane=${LANE:-acq_lane}
+top=${TOP:-acq_top}
+lane_report=$(absolute "${LANE_SCAN_REPORT:-build/$lane/reports/2_place_scan.rpt}")
 kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 mkdir -p "$build/cells"
 start=$(date +%s)
@@ -43,10 +46,10 @@ start=$(date +%s)
 if [ "$level" = lane ]; then
   trace_args=(-netlist "$netlist" -report "$lane_report")
 else
-  top_report=$(absolute "${TOP_SCAN_REPORT:-build/acq_top/reports/2_place_scan.rpt}")
+  top_report=$(absolute "${TOP_SCAN_REPORT:-build/$top/reports/2_place_scan.rpt}")
   trace_args=(-netlist "$netlist" -report "$top_report" -lane-netlist "$lane_netlist" -lane-report "$lane_report")
 fi
-rm -f "$build/plusargs.f" "$build/chains.txt" "$build/order.txt" "$build/shift.log"
+rm -f "$build/plusargs.f" "$build/chains.txt" "$build/order.txt" "$build/shift.log" "$build/names.sv"
 trace=0
 tclsh tests/scan/chains.tcl "${trace_args[@]}" -out "$build" > "$build/trace.log" 2>&1 || trace=$?
 cat "$build/trace.log"
@@ -70,11 +73,15 @@ for flavour in R L SL; do
 done
 grep -q 'buf #0.01 (QN, ' "$build/cells/SEQ_RVT_TT_220101_R.v" || { echo "scan $level: no flop output found in the kit model"; exit 1; }
 
+# The bench takes the module names from these macros.
+printf '`define LANE_MODULE %s\n`define TOP_MODULE %s\n' "$lane" "$top" > "$build/names.sv"
+
 {
   printf '%s\n' "${cells[@]}"
   ls models/*.sv
   [ -z "$lane_netlist" ] || echo "$lane_netlist"
   echo "$netlist"
+  echo "$build/names.sv"
   echo tests/scan/scan_shift_tb.sv
 } > "$build/files.f"
 

@@ -1,6 +1,14 @@
 // Scan shift through every chain of a stitched netlist, lane or top
 `timescale 1ns / 1ps
 
+// A grade of its own gives its module names ahead of this file.
+`ifndef LANE_MODULE
+`define LANE_MODULE acq_lane
+`endif
+`ifndef TOP_MODULE
+`define TOP_MODULE acq_top
+`endif
+
 // Drives a random bit stream into each chain and compares scan_out with the stream
 // delayed by the chain's length (+lengthN) and inverted where +invertN is 1. scan_in
 // changes at the falling edge of scan_clk and scan_out is sampled 1 ns before the next
@@ -112,7 +120,7 @@ module scan_shift_check #(
 
 endmodule
 
-// acq_lane: the top drives clk_smp from scan_clk in this mode, and scan_mode puts
+// The lane: the top drives clk_smp from scan_clk in this mode, and scan_mode puts
 // scan_clk on the ADC side. The reset stays released.
 module scan_lane_tb;
 
@@ -126,7 +134,7 @@ module scan_lane_tb;
     .scan_out (scan_out)
   );
 
-  acq_lane dut (
+  `LANE_MODULE dut (
     .clk_smp          (scan_clk),
     .clk_adc          (1'b0),
     .adc_data         (8'h00),
@@ -164,7 +172,7 @@ module scan_lane_tb;
 
 endmodule
 
-// acq_top: scan_clk reaches every root through the clock multiplexers. The functional
+// The top: scan_clk reaches every root through the clock multiplexers. The functional
 // clocks are stopped and both resets stay released.
 module scan_top_tb;
 
@@ -178,7 +186,7 @@ module scan_top_tb;
     .scan_out (scan_out)
   );
 
-  acq_top dut (
+  `TOP_MODULE dut (
     .clk_smp    (1'b0),
     .rst_smp_n  (1'b1),
     .clk_adc0   (1'b0),
