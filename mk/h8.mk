@@ -77,6 +77,15 @@ H8_LANE_LEFS = $(LANE_MACRO_LEFS)
 H8_TOP_LEFS = $(TOP_MACRO_LEFS) $(LANE_DIR)/abstract/$(LANE).lef
 draw = env QT_QPA_PLATFORM=offscreen $(1) openroad -no_init -no_splash -exit flow/picture.tcl
 
+# The outline of both levels from their synthesized netlists
+.PHONY: outline-h8
+outline-h8: synth-lane synth-top
+	@mkdir -p $(H8_DIR)
+	env LANE_NETLIST=$(LANE_DIR)/synth/$(LANE).v TOP_NETLIST=$(TOP_DIR)/synth/$(TOP).v \
+	  $(call run_layout,scripts/h8_outline.tcl) > $(H8_DIR)/outline.log 2>&1 \
+	  || { tail -n 5 $(H8_DIR)/outline.log; exit 1; }
+	@grep -E "^(lane|top|die)" $(H8_DIR)/outline.log
+
 .PHONY: pictures-h8
 pictures-h8: place-lane final-lane place-top final-top
 	@mkdir -p $(PICTURE_DIR)
