@@ -273,3 +273,87 @@ ECO plan through the cases below.
      - Not changed, since release 1.0's logic stays as it is. The interface
        now states the outcome (section Where requests meet).
      - None: the bench writes T1 and T2 outside detection only.
+
+Review of derivative H8
+-----------------------
+
+The plan's section Derivative H8 and the two H8 limits files were reviewed in
+the same way before H8's implementation. The review worked the ordinary cases
+through at 8 hypotheses per cycle (the read-back at ``S = 4``, the 496-cycle
+readout, the snapshot's last tap, the 31,744-cycle search, the north-edge pins,
+the hold share and the lane's current) and found them sound. The faults it
+showed are below. The runs that cover them are H8 layout runs, recorded in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - Spare cells for later fixes serve no function, against the requirement
+       that every cell does. A spare flop is a register that the synthesized
+       netlist lacks and that sits on no chain, so the floorplan and scan
+       check fails on it, and equivalence has to account for it.
+     - high
+     - No spare cells. A later change of H8 is a functional ECO on its routed
+       database, as release 1.1 was.
+     - The floorplan and scan check and equivalence on the placed and routed
+       H8 levels: ``make h8-check-floorplan``, ``make h8-equiv-lane`` and the
+       sign-off's ``equiv`` of both H8 levels. In run r13 every flop was on a
+       chain (1,301 in the lane, 4,793 at the top) and equivalence passed at
+       both levels.
+   * - R15
+     - The outline missed 56%. A 46 x 81 um lane with 1.08 um margins has a
+       3,456 um² core for about 2,024 um² of cells and macros (58.5%), and a
+       440 x 147 um top then holds 57.9%.
+     - medium
+     - Both levels are solved together from H8's own first synthesis with
+       their margins counted, which gives a lane of 47.898 x 84.780 um and a
+       top of 456.192 x 152.280 um (*Thionville-ACQ plan*, section H8
+       outline).
+     - The floorplan check at 56% on both H8 levels from the first placement.
+       In run r13 the lane held 56.0% at its floorplan and 57.4% placed, and
+       the top 55.9% and 57.1% at 3.00:1.
+   * - R16
+     - The H8 limits had no die-area goal, and a goal taken from the first
+       placement would pass whatever that placement measures.
+     - medium
+     - The goals are computed from the H8 synthesis at 56% plus 2%, as at
+       release 1.0's RTL freeze, which gives 4,142 um² for the lane and
+       70,858 um² for the top. They are locked before closure.
+     - ``goals`` in the sign-off of both H8 levels, once the goals are locked.
+   * - R17
+     - CI took 17.1 minutes, most of it in the two mutants checks. Two more
+       levels with a search twice as long and a lane through placement would
+       put it past 25 minutes.
+     - medium
+     - Independent checks run side by side on the cores, and a timed CI run on
+       a clean checkout shows the whole within 20 minutes.
+     - The timed CI run on a clean checkout with H8 in it.
+   * - R18
+     - The deliverable holds one design, and the sizing rule sets the
+       parameter once (16, nearest the estimate), so a second pair of levels
+       could read as a second design or a sweep.
+     - medium
+     - Not changed in kind. H8 is the same RTL at a value of the parameter
+       that the specification accepts, delivered as a second grade with its
+       own sign-off and release. The documents give the figures of each grade
+       without ranking them.
+     - The README and the plan (section Derivative H8), read for this. The
+       repository holds no comparison study.
+   * - R19
+     - A row of four macro columns in the lane leaves about 5.2 um for each
+       logic strip, while each strip faces two pin edges whose halos and
+       hold-buffer bands take about 8.2 um.
+     - low
+     - Dropped. The lane's macros stand in two columns of two facing one
+       central strip of about 29 um.
+     - Placement overflow and placed timing of the chosen floorplan. In run
+       r13 the H8 lane placed without overflow and with +35.6 ps of setup on
+       clk_smp at SS before clock trees, and routed with +26.5 ps (clk_smp)
+       and +46.4 ps (clk_adc) at SS and no routing violations.

@@ -10,6 +10,12 @@ This is the interface of release 1.1. It differs from release 1.0 only in the
 detection floor ``NOISE_MIN`` (sections Detection and Register map), which was
 added by an ECO on the routed top. The lanes and every port are unchanged.
 
+It is also the interface of H8, the grade built at 8 hypotheses per cycle, whose
+top and lane are ``acq_top_h8`` and ``acq_lane_h8``. H8 has release 1.1's
+ports, registers, clocks, modes and results. It differs only in how long a
+search takes (section Search) and so in what SEARCH_CYCLES reads. ID reads the
+same in both grades.
+
 Notation
 --------
 
@@ -330,14 +336,27 @@ position ``(31n + c)*S + 2o``. The correlation of hypothesis (p, o) is
 
 ``A(p, o) = sum over n = 0..N-1, c = 0..30 of code[(c - p) mod 31] * W(T0 + (31n + c)*S + 2o)``
 
-with the search shift ``d`` = ``CONFIG.SHIFT`` held constant. This is the planned
-size of 16 hypotheses per cycle. At 8 hypotheses per cycle the search runs twice
-as long: phases 0 to 15 are taken from grid symbols 0 to N-1 and phases 16 to 30
-from grid symbols N to 2N-1, each with symbol numbers counted from the start of
-its own half in the sum above. A pulse train that
-starts with chip 0 in slot ``p`` at offset ``o`` therefore peaks at (p, o). I and Q
-are accumulated as 16-bit two's complement words, which cannot overflow for
-N up to 32. A search takes ``N*31*S`` clk_smp cycles (15,872 at N = 8, S = 64).
+with the search shift ``d`` = ``CONFIG.SHIFT`` held constant. The sum holds as
+written in releases 1.0 and 1.1, at 16 hypotheses per cycle. In H8, at 8
+hypotheses per cycle, the search runs twice as long: phases 0 to 15 are taken
+from grid symbols 0 to N-1 and phases 16 to 30 from grid symbols N to 2N-1, each
+with symbol numbers counted from the start of its own half in the sum above. A
+pulse train that starts with chip 0 in slot ``p`` at offset ``o`` therefore
+peaks at (p, o). I and Q are accumulated as 16-bit two's complement words, which
+cannot overflow for N up to 32.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Search (clk_smp cycles)
+     - Full search of 8 symbols (N = 8, S = 64)
+   * - Releases 1.0 and 1.1
+     - ``N*31*S``
+     - 15,872 cycles (13.2 us)
+   * - H8
+     - ``2*N*31*S``
+     - 31,744 cycles (26.5 us)
 
 The magnitude of a hypothesis is ``|I| + |Q|`` saturated to 65535, with
 ``|-32768| = 32768``. The energy of index ``h`` is the sum of the eight lanes'
@@ -358,8 +377,8 @@ order, with no gap:
 2. For phase 30, for each j = 0..ceil(S/4)-1: A = (30, 2j), B = (30, 2j+1). When
    S/2 is odd, B of the last word is all zeros.
 
-That is ``15*S/2 + ceil(S/4)`` words, 496 at S = 64, and every word at S = 64
-carries two valid hypotheses.
+That is ``15*S/2 + ceil(S/4)`` words, 496 at S = 64 in both grades, and every
+word at S = 64 carries two valid hypotheses.
 
 A tap read (``ctl_tap_valid``) returns hypothesis (``ctl_tap_phase``,
 ``ctl_tap_offset``) as A of one stream word, with B all zeros. Tap reads may be
@@ -627,8 +646,8 @@ several cycles of each data phase.
      - 0
      - clk_smp cycles that the last search kept the lanes accumulating, from
        grid position 0 to the end of the last slot of its last symbol
-       (``N*31*S`` at 16 hypotheses per cycle, ``2*N*31*S`` at 8), counted in
-       the sequencer's search state
+       (``N*31*S`` in releases 1.0 and 1.1, ``2*N*31*S`` in H8, section
+       Search), counted in the sequencer's search state
    * - 0x185C
      - READOUT_CYCLES
      - RO

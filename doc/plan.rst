@@ -18,6 +18,11 @@ cells and 69 macros in all. These are the counts that synthesis of the frozen
 RTL gave (run r08), about half of the first estimate, and section First
 estimates says why.
 
+The same RTL is also built at 8 hypotheses per cycle as a second grade, H8,
+with levels ``acq_lane_h8`` and ``acq_top_h8``. Section Derivative H8 describes
+it. Everywhere else this plan describes the grade at 16, which releases 1.0 and
+1.1 are.
+
 What is seen at the ports and in the registers, and the exact arithmetic, is
 specified in *Thionville-ACQ interface*. This plan explains how the design gets
 there and derives its sizes and budgets. Sizes marked as first estimates are
@@ -131,7 +136,8 @@ words, readout order and the result are the same at both values. The parameter
 was set once, from the first synthesis, to the value whose total came nearest
 the requirements' estimate. That synthesis gave 86,628 cells in all at 16 and
 about 65,600 at 8 (run r01), so the parameter is 16, the top of the accepted
-range.
+range. H8 builds the same RTL at 8, the low end of the range (section
+Derivative H8).
 
 Lane
 ----
@@ -821,6 +827,274 @@ the patch brings 486 cells, repair may add up to 75% more on the new nets, no
 cell of release 1.0 is resized or moved, and each added cell may take two
 nets into the routing. The figures of the ECO are in the run record of release
 1.1.
+
+Derivative H8
+-------------
+
+H8 is the design at ``HYP_PER_CYCLE = 8``, the low end of the range that the
+specification accepts. It is meant for products that can wait twice as long for
+a search. It has release 1.1's function, detection floor included, and the same
+ports, registers, clocks, modes, constraints and targets. Each lane has four
+128x64 1R1W macros instead of eight 64x64. H8 needs new base layers, so it is a
+full implementation from synthesis and not an ECO. It has its own sign-off and
+its own release, and it stands beside releases 1.0 and 1.1, which keep building
+exactly as they were recorded.
+
+H8 is not a second design, a sweep or a comparison. The repository holds one
+RTL, and the two grades are two values of its sizing parameter. The documents
+give the figures of each grade without ranking them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.0 and 1.1
+     - H8
+   * - ``HYP_PER_CYCLE``
+     - 16
+     - 8
+   * - Lane and top
+     - ``acq_lane``, ``acq_top``
+     - ``acq_lane_h8``, ``acq_top_h8``
+   * - Lane memories
+     - eight 64x64
+     - four 128x64
+   * - Macros in all
+     - 69
+     - 37
+   * - Full search of 8 symbols (clk_smp cycles)
+     - 15,872 (13.2 us)
+     - 31,744 (26.5 us)
+   * - Readout (clk_half cycles)
+     - 496 (0.83 us)
+     - 496 (0.83 us)
+
+The H8 sources are made by ``make sources-h8``. It copies release 1.0's RTL and
+bench to ``build/h8/src`` and applies release 1.1's patches from ``eco/`` and
+then the derivative's from ``h8/``. The derivative's RTL patch sets
+``HYP_PER_CYCLE`` to 8 and renames the lane and the top, so that the views of
+both grades can stand in one library. Its bench patch lets the released bench
+expect two passes and gives it longer waits where a search is waited on.
+``rtl/``, ``eco/`` and ``tb/`` are never changed for H8. The instance names are
+those of release 1.0. The lanes are ``u_lane0`` to ``u_lane7``, and a lane's
+memories are ``u_accum/u_mem0`` to ``u_mem3`` (``g_128x64.u_macro``), while
+``u_mem4`` to ``u_mem7`` stay empty. The limits of the H8 levels are release
+1.0's with the 128x64's assumed power (section H8 power), a ceiling of 13,000
+cells for the lane and 8 hypotheses per cycle as the top's goal.
+
+Memory map at 8
+~~~~~~~~~~~~~~~
+
+An address across the four macros holds 8 hypotheses, so the 31 phases of an
+offset take four groups. Address ``4*o + g`` holds phases ``8*g`` to
+``8*g + 7`` of offset ``o``, and macro ``m`` holds phases ``8*g + 2*m`` (bits
+31:0) and ``8*g + 2*m + 1`` (bits 63:32). The unused phase 31 is the upper half
+of macro 3 at ``g = 3``, and it is never written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Address
+     - Phases
+     - Pass
+   * - 0
+     - ``4*o``
+     - 0 to 7
+     - first
+   * - 1
+     - ``4*o + 1``
+     - 8 to 15
+     - first
+   * - 2
+     - ``4*o + 2``
+     - 16 to 23
+     - second
+   * - 3
+     - ``4*o + 3``
+     - 24 to 30
+     - second
+
+As at 16, the lane reads one address in all its macros in each clk_smp cycle,
+adds the signed window sum and writes the word back. In pass ``k`` the slot
+positions ``2*o`` and ``2*o + 1`` take addresses ``4*o + 2*k`` and
+``4*o + 2*k + 1``, and both use the window sum of offset ``o``. A pass therefore
+sweeps half the memory once per slot. At the shortest slot (``S = 4``) a pass
+sweeps four addresses, so a word is read again four cycles after its last read,
+as at 16. The kit's view gives the 128x64 the same timing as the 64x64, and the
+accumulator's one-cycle read, sign and add is unchanged.
+
+Two-pass search
+~~~~~~~~~~~~~~~
+
+A search runs two passes of ``N`` symbols each on the same slot grid. The first
+pass accumulates phases 0 to 15 from grid symbols 0 to ``N - 1``, and the second
+accumulates phases 16 to 30 from grid symbols ``N`` to ``2N - 1``. Each pass
+clears its own words in slot 0 of its first symbol, where the read data is
+masked to zero. The code ring turns at every slot through both passes, so the
+chip of phase ``p`` in slot ``c`` is ``code[(c - p) mod 31]`` in either pass.
+Every hypothesis still integrates ``N`` symbols.
+
+A search takes ``2 * N * 31 * S`` clk_smp cycles. A full search of eight symbols
+takes 31,744 cycles (26.5 us), and SEARCH_CYCLES reads that count. Note that
+the transmitter's preamble must last ``2N`` symbols from ``T0`` for the phases
+of the second pass to see ``N`` of them.
+
+The readout is the same stream as at 16 and takes 496 clk_half cycles. Phase
+pair ``j`` (phases ``2*j`` and ``2*j + 1``) is read from macro ``j mod 4`` at
+group ``floor(j/4)``, and phase 30 from macro 3 at ``g = 3`` on both clk_smp
+edges of a clk_half cycle. Tap reads use the same map.
+
+Worked example at 8
+~~~~~~~~~~~~~~~~~~~
+
+Take the transmitter of section Worked example, whose pulse gives hypothesis
+phase 5, offset 12 (index 172). In H8 the lane meets it at address 48
+(``g = 0``) in macro 2, as the second hypothesis of the word, and accumulates it
+in the first pass from grid symbols 0 to 7. It ends the search at
+3200 + 1920j, with a magnitude of 5120, as at 16.
+
+A pulse that lands in slot 21 at offset 12 has phase 21 and index
+32*21 + 12 = 684. The lane meets it at address 50 (``g = 2``) in macro 2, again
+as the second hypothesis, and accumulates it in the second pass from grid
+symbols 8 to 15. Phase 30 at the same offset is the lower half of macro 3 at
+address 51, whose upper half is the unused phase 31.
+
+H8 outline
+~~~~~~~~~~
+
+The outline is derived from H8's own first synthesis (run r13), as release
+1.0's was, but both levels are solved together and the core margins are
+counted. Flops are counted at the area of their scan twins, because scan
+replaces them after the floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Cell area after scan (um²)
+     - Memories (um²)
+   * - ``acq_lane_h8``
+     - 6,659
+     - 990.6
+     - 1,123.6 (four 128x64)
+   * - ``acq_top_h8``, own
+     - 14,408
+     - 2,654.7
+     - 2,960.6 (four 256x32, one 64x256)
+
+That is 67,680 cells in all (8 x 6,659 + 14,408) and 37 macros. Synthesized
+again with the lane's timing view, as the layout takes it, the top has 14,284
+cells and 2,653.8 um² after scan, which gives the same outline.
+
+The lane's width is the free variable. For a given width the lane's height
+follows from its cells and memories at 56% inside its core margins of 1.08 um.
+The top's height then follows from its cells, its five memories and the eight
+lane outlines at 56%, with the lanes in one row and channels of 10 um. The lane
+pitch is rounded up to the 0.192 um grid on which the lanes are placed.
+``scripts/h8_outline.tcl`` steps the width by 0.1 um and keeps the one that
+brings the top nearest 3:1.
+
+A width of 47.9 um gives a lane core of 847 sites (45.738 um). The lane's
+2,114.2 um² of cells and memories need 3,775.4 um² at 56%, which is 306 rows
+(82.62 um), so the lane is 47.898 x 84.780 um. Its pitch is 57.984 um, and the
+channels are 10.09 um. The top's 5,615.3 um² of cells and memories and the
+32,486.3 um² of lanes need 556 rows of a 454.032 um core, so the top is
+456.192 x 152.280 um (3.00:1). The top's floorplan places the lanes above a
+4.32 um band of rows for the ADC port buffers, as in release 1.0, and this
+leaves a strip of 60.9 um above the lanes, which holds the 46.8 um 64x256
+macro.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Die area (um²)
+     - Die-area goal (um²)
+   * - ``acq_lane_h8``
+     - 47.898 x 84.780
+     - 4,060.8
+     - 4,142
+   * - ``acq_top_h8``
+     - 456.192 x 152.280
+     - 69,468.9
+     - 70,858
+
+The goals are computed as at release 1.0's RTL freeze, from the synthesis at
+56% plus 2% for rounding to rows and sites, and not from what a placement
+measures. They join the H8 limits when these are locked, before closure. The
+floorplan check holds both levels to 56% from the first placement.
+
+H8 lane floorplan
+~~~~~~~~~~~~~~~~~
+
+The four macros stand in two columns of two against the west and east core
+edges. A 128x64 is 8.36 x 33.6 um with its pins on the west edge, so the west
+column is mirrored and both pin edges face one central strip of about 29 um,
+which holds the accumulator. The west column holds ``u_mem0`` (south) and
+``u_mem1``, so phases ``8*g`` to ``8*g + 3`` of every group, and the east column
+holds ``u_mem2`` and ``u_mem3`` with the other four.
+
+.. code-block:: text
+
+              north: stream, tracking and control pins, clk_smp at the centre
+            +--------+--------------------------------+--------+
+   scan in  | u_mem1 |                                | u_mem3 |  scan out
+            |        |  central strip, about 29 um    |        |
+            | u_mem0 |  accumulator                   | u_mem2 |
+            +--------+--------------------------------+--------+
+               MY     south: ADC pins, elastic buffer     R0
+
+The columns are 67.28 um tall (two macros and the 0.08 um gap that keeps their
+M4 edge shapes apart) in a core of 82.62 um, so the bands above and below them
+are about 7.7 um high. As at 16, data flows from south to north. The ADC pins
+and the elastic buffer are at the south edge, and the stream, tracking and
+control pins are on the north edge, with ``clk_smp`` at its centre. Scan input
+is on the west edge and scan output on the east. Each pin edge has the row halo
+(1.08 um) and a 3 um band of low placement density for the hold buffers that
+the macros' inputs need.
+
+The east column stands half an M5 pitch (0.024 um) off the 0.048 um grid on
+which macros are placed. On the grid the router's access vias to its pins fell
+in the end-of-line keep-out of the macro's M4 supply bars, which end 0.024 um
+from its pins. The first routing of the lane in run r13 had 602 violations
+along that edge and none after the shift.
+
+A row of four columns, in the manner of release 1.0's lane, was dropped. It
+would leave two logic strips of about 5 um, and each would face two pin edges
+whose halos and hold-buffer bands take about 8 um.
+
+In run r13 the lane was placed with a setup slack of +35.6 ps on clk_smp at SS
+before clock trees. Routed, it has +26.5 ps on clk_smp and +46.4 ps on clk_adc
+at SS, with no routing violations, and the sign-off reads +42.3 ps.
+
+H8 top floorplan
+~~~~~~~~~~~~~~~~
+
+The top is laid out as release 1.0's (section Strip). The eight H8 lanes stand
+in one row along the south edge, each lane's capture and control stage above
+it, and the five macros in the middle of the strip against the north edge.
+``clk_smp`` enters at the south centre and runs up the channel between lanes 3
+and 4.
+
+H8 power
+~~~~~~~~
+
+The specification gives no figure for the 128x64. We assume 3.0 mW for each,
+twice the 64x64's 1.5 mW, because it holds twice the words and is read and
+written every cycle as the 64x64 is. A lane's memories then keep the assumed
+12 mW. The grid has release 1.0's layers and straps, and the bump map is
+derived as release 1.0's was, with its columns following the H8 lane pitch.
+The IR-drop split is the same, 1% in a lane and 2% at the top.
+
+H8 in CI
+~~~~~~~~
+
+CI runs H8's lock, design and bench checks at both levels, and takes the H8
+lane through placement with its placed checks, its early sign-off and
+equivalence. The README gives the exact schedule.
 
 First estimates
 ---------------

@@ -217,6 +217,33 @@ OCV and the specification's uncertainty, worst over the clocks of the level;
      - not reported by the incremental route
      - 0
      - 3,909
+   * - `r13 <r13_h8_first_pass.rst>`__
+     - acq_lane_h8, first routing
+     - detailed route, not converged
+     - not extracted
+     - not extracted
+     - not extracted
+     - 0
+     - 682
+     - not reported
+   * - `r13 <r13_h8_first_pass.rst>`__
+     - acq_lane_h8
+     - sign-off, PASS
+     - +42.3
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 1,097
+   * - `r13 <r13_h8_first_pass.rst>`__
+     - acq_top_h8
+     - sign-off, FAIL (hold in shift mode; a crossing, since listed)
+     - +46.8
+     - 0
+     - -5.4
+     - 0
+     - 0
+     - 3,792
 Up to r04, hold is with ideal clocks before the clock tree. From r05 the slacks
 are those of the sign-off where a level had one, and otherwise of the flow's
 own extraction or estimate, as marked. Overflow is the global router's, and DRC

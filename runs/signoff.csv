@@ -17,6 +17,24 @@ acq_lane,setup_slack_ns,0.035023
 acq_lane,synth_cells,8886
 acq_lane,timed_endpoints,9608
 acq_lane,wire_length_um,86695.3
+acq_lane_h8,bench_hyp_per_cycle,8
+acq_lane_h8,bench_readout_cycles,496
+acq_lane_h8,bench_search_cycles,31744
+acq_lane_h8,bench_search_to_detection_cycles,32845
+acq_lane_h8,bench_track_latency,17
+acq_lane_h8,cell_area_um2,1096.78
+acq_lane_h8,core_area_um2,3778.87
+acq_lane_h8,die_area_um2,4060.79
+acq_lane_h8,excepted_endpoints,225
+acq_lane_h8,exceptions,9
+acq_lane_h8,hold_slack_ns,0.009379
+acq_lane_h8,max_delays_ns,2.499
+acq_lane_h8,period_ns,0.833
+acq_lane_h8,power_mw,42.4841
+acq_lane_h8,setup_slack_ns,0.042273
+acq_lane_h8,synth_cells,6659
+acq_lane_h8,timed_endpoints,7590
+acq_lane_h8,wire_length_um,44087.9
 acq_top,bench_hyp_per_cycle,16
 acq_top,bench_readout_cycles,496
 acq_top,bench_search_cycles,15872
@@ -55,3 +73,22 @@ acq_top_eco,setup_slack_ns,0.052232
 acq_top_eco,synth_cells,14370
 acq_top_eco,timed_endpoints,26871
 acq_top_eco,wire_length_um,306768
+acq_top_h8,bench_hyp_per_cycle,8
+acq_top_h8,bench_readout_cycles,496
+acq_top_h8,bench_search_cycles,31744
+acq_top_h8,bench_search_to_detection_cycles,32845
+acq_top_h8,bench_track_latency,17
+acq_top_h8,cell_area_um2,3791.75
+acq_top_h8,core_area_um2,68159.3
+acq_top_h8,die_area_um2,69468.9
+acq_top_h8,excepted_endpoints,1189
+acq_top_h8,exceptions,13
+acq_top_h8,hold_slack_ns,-0.005449
+acq_top_h8,max_delays_ns,7.499
+acq_top_h8,period_ns,0.833
+acq_top_h8,power_mw,361.096
+acq_top_h8,search_work,253952
+acq_top_h8,setup_slack_ns,0.046791
+acq_top_h8,synth_cells,14284
+acq_top_h8,timed_endpoints,26869
+acq_top_h8,wire_length_um,279190
