@@ -556,26 +556,16 @@ check-tools:
 	if [ -n "$$absent" ]; then echo "missing from this machine:$$absent"; exit 1; fi; \
 	echo "tools: $(tool_versions)"
 
+# make ci runs these steps side by side in the groups of mk/ci.mk.
 CI_STEPS := synth-lane place-lane check-floorplan-lane equiv-lane check-floorplan-negative ci-scan \
 	abstract-lane-placed synth-top check-floorplan-top check-floorplan-top-negative early-lane early-top \
-	bench-lane bench-top check-reset check-reset-negative bench-eco early-eco
+	bench-lane bench-top check-reset check-reset-negative bench-eco early-eco \
+	h8-synth-lane h8-place-lane h8-check-floorplan-lane h8-equiv-lane h8-check-floorplan-negative h8-ci-scan \
+	h8-early-lane h8-synth-top h8-early-top h8-bench-lane h8-bench-top
 
 # CI shifts the placed lane's chains, since it does not route.
 ci-scan: place-lane
 	$(MAKE) --no-print-directory check-scan-lane check-scan-negative SCAN_LANE_NETLIST=$(LANE_DIR)/2_place.v
-
-ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step LANE_VIEWS=abstract-lane-placed; then \
-	    passed=$$((passed + 1)); echo "=== $$step passed"; \
-	  else \
-	    failed=$$((failed + 1)); echo "=== $$step FAILED"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
 
 # Hand-off views and the hold report
 include $(sort $(wildcard mk/*.mk))

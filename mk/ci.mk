@@ -1,0 +1,108 @@
+# CI side by side
+
+# The steps of CI_STEPS run in groups, one after another within a group and the
+# groups side by side. The stamps of a build stage are not locked, so a stage is
+# built by exactly one step, and every other step that reads it either follows
+# that step in its group or waits for it (ci_after).
+
+CI_DIR := build/ci
+
+CI_GROUPS := bench-top bench-lane lane lane-checks eco h8-lane h8-top
+
+# The mutants of the top take longest, so they start at once with the most cores.
+ci_steps.bench-top := bench-top
+ci_steps.bench-lane := bench-lane
+ci_steps.lane := synth-lane place-lane abstract-lane-placed synth-top check-floorplan-top \
+	check-floorplan-top-negative early-top
+ci_steps.lane-checks := check-floorplan-lane check-floorplan-negative equiv-lane ci-scan early-lane \
+	check-reset check-reset-negative
+ci_steps.eco := bench-eco early-eco
+ci_steps.h8-lane := h8-synth-lane h8-place-lane h8-check-floorplan-lane h8-check-floorplan-negative \
+	h8-equiv-lane h8-ci-scan h8-early-lane
+ci_steps.h8-top := h8-synth-top h8-early-top h8-bench-lane h8-bench-top
+
+# Waits across groups
+ci_after.check-floorplan-lane := place-lane
+ci_after.early-eco := abstract-lane-placed
+# Every H8 step first brings the patched sources up to date, so they are made
+# once by the first step before another H8 group starts.
+ci_after.h8-synth-top := h8-synth-lane
+
+# Cores of each group, for its layout stages (THREADS) and its sign-off runs
+# (SIGNOFF_JOBS). For the first four to five minutes the groups ask for 25 of
+# the 15 cores, because the layout steps and early runs keep few of theirs busy.
+# After that only the mutants and H8's benches run, on 15.
+ci_cores.bench-top := 8
+ci_cores.bench-lane := 5
+ci_cores.lane := 3
+ci_cores.lane-checks := 2
+ci_cores.eco := 2
+ci_cores.h8-lane := 3
+ci_cores.h8-top := 2
+
+ci_settings.h8-bench-lane := BENCH_CHECKS=lock,design,bench
+ci_settings.h8-bench-top := BENCH_CHECKS=lock,design,bench
+
+ci_scheduled := $(foreach group,$(CI_GROUPS),$(ci_steps.$(group)))
+ci_group_of = $(firstword $(foreach group,$(CI_GROUPS),$(if $(filter $(1),$(ci_steps.$(group))),$(group))))
+ci_cores_of = $(or $(ci_cores.$(call ci_group_of,$(1))),2)
+
+# Each step is a make of its own, with its group's cores and a sign-off folder of its own.
+ci_settings = CI=true CI_STEP=$(1) LANE_VIEWS=abstract-lane-placed \
+	THREADS=$(call ci_cores_of,$(1)) SIGNOFF_JOBS=$(call ci_cores_of,$(1)) \
+	SIGNOFF='signoff run -j $(call ci_cores_of,$(1)) --out $(CI_DIR)/signoff/$(1)' $(ci_settings.$(1))
+
+# Order within a group: each step waits for the one before it and for its ci_after.
+ci_chain = $(if $(2),$(eval ci-step-$(firstword $(2)): $(addprefix ci-step-,$(1) $(ci_after.$(firstword $(2)))))\
+	$(call ci_chain,$(firstword $(2)),$(wordlist 2,$(words $(2)),$(2))))
+$(foreach group,$(CI_GROUPS),$(call ci_chain,,$(ci_steps.$(group))))
+
+# A step's own make builds one prerequisite at a time, because synth-top, for one,
+# reads the lane's view that abstract-lane-placed writes.
+ifdef CI_STEP
+.NOTPARALLEL:
+endif
+
+.PHONY: ci $(addprefix ci-step-,$(ci_scheduled))
+
+# A step always succeeds as a make target, so that every step runs; its result
+# goes to build/ci/results and its output to build/ci/logs.
+$(addprefix ci-step-,$(ci_scheduled)): ci-step-%:
+	@mkdir -p $(CI_DIR)/logs $(CI_DIR)/results
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $* $(call ci_settings,$*) > $(CI_DIR)/logs/$*.log 2>&1; then \
+	  result=passed; \
+	else \
+	  result=FAILED; \
+	fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$$result $$seconds" > $(CI_DIR)/results/$*; \
+	echo "=== $* $$result ($$seconds s, $(call ci_cores_of,$*) cores)"
+
+# Summary in the order of CI_STEPS. A step that no group runs, or that a group
+# runs without CI_STEPS listing it, counts as failed.
+ci:
+	@rm -rf $(CI_DIR)/logs $(CI_DIR)/results $(CI_DIR)/signoff
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(words $(CI_GROUPS)) $(addprefix ci-step-,$(ci_scheduled)) || true; \
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if [ ! -f $(CI_DIR)/results/$$step ]; then \
+	    echo "=== $$step FAILED: no CI group runs it"; \
+	    failed=$$((failed + 1)); \
+	  elif read -r result seconds < $(CI_DIR)/results/$$step && [ "$$result" = passed ]; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "=== $$step FAILED after $$seconds s, the end of $(CI_DIR)/logs/$$step.log:"; \
+	    tail -n 40 $(CI_DIR)/logs/$$step.log; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	for step in $(filter-out $(CI_STEPS),$(ci_scheduled)); do \
+	  echo "=== $$step FAILED: a CI group runs it, but CI_STEPS does not list it"; \
+	  failed=$$((failed + 1)); \
+	done; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "CI took $$((seconds / 60)) min $$((seconds % 60)) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -102,23 +102,29 @@ The test command is
 
     make ci
 
-which `.ci/run` calls after installing what a fresh machine lacks. It runs the
-sign-off command's lock, design, bench, mutants and coverage checks on both
-levels; synthesis and placement of the lane, with its placed checks
-(unconstrained endpoints, constraints that match nothing, illegal macros,
-unconnected supplies); equivalence of the placed lane with its RTL; the early
-sign-off of both levels; the floorplan and scan check of the placed lane and of
-the top's floorplan (against the placed lane's views), with their planted
-faults; the scan shift of the placed lane and the reset check, each with its
-negative test. For release 1.1 it applies the patches in `eco/` and runs the
-lock, design and bench checks of the ECO's configuration, and its early
-sign-off on the patched synthesis. Clock trees, routing, the ECO's layout
-stages and the checks that need them belong to `make signoff`. Layout stages
-run at 8 threads, as in the release build, and the sign-off checks at 14.
+which `.ci/run` calls after installing what a fresh machine lacks. It runs
+these checks for each grade:
 
-A CI run on a clean checkout of commit 32a651d, alone on 15 cores with an
-empty home folder, passed its 18 steps in 17.1 minutes, most of it in the two
-mutants checks.
+| Grade | What CI runs |
+|---|---|
+| Release 1.0 | The sign-off command's lock, design, bench, mutants and coverage checks on both levels. Synthesis and placement of the lane with its placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), equivalence of the placed lane with its RTL, and the early sign-off of the placed lane and of the top's synthesized netlist. The floorplan and scan check of the placed lane and of the top's floorplan (against the placed lane's views), the scan shift of the placed lane and the reset check, each with its negative test |
+| Release 1.1 | The lock, design and bench checks of the ECO's configuration on the sources with the patches of `eco/`, and its early sign-off on the patched synthesis |
+| H8 | The lock, design and bench checks of both levels. Synthesis and placement of the lane with its placed checks, equivalence of the placed lane with its RTL, the floorplan and scan check of the placed lane with its negative test, the scan shift of the placed lane, and the early sign-off of the placed lane and of the top's synthesized netlist |
+
+Clock trees, routing, the ECO's layout stages, the layout of H8's top, H8's
+mutants and coverage, and the checks that need them belong to `make signoff`.
+
+The steps run in groups side by side, each group with its own share of the
+cores (`mk/ci.mk`). Within a group they run one after another, so that a build
+stage is made once, by one step, before the steps that read it. Every step
+runs even when another fails. Its log stays in `build/ci/logs`, each sign-off
+run writes to its own folder in `build/ci/signoff`, and the summary at the end
+shows the end of each failed step's log. Layout stages run at 2 or 3 threads in
+CI, against 8 in the recorded builds.
+
+A CI run on a clean checkout with an empty home folder passed its 29 steps in
+8.5 minutes on the 15 cores. The top's mutants check sets that time, at 8.4
+minutes on its 8 cores.
 
 `make signoff RUN=NAME` rebuilds both levels of release 1.0 from a clean
 checkout to GDS, then the ECO of release 1.1 on release 1.0's routed top. It
