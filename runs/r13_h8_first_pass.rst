@@ -102,7 +102,8 @@ The sign-off passes every check::
 
   SIGNOFF PASS acq_lane_h8: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-It reads setup +42.3 ps, hold +9.4 ps, 42.5 mW and 6,659 synthesized cells.
+It reads setup +42.3 ps, hold +9.4 ps, 42.5 mW, a static IR drop of 0.36% and
+6,659 synthesized cells.
 The bench gives ``search_cycles`` 31,744, ``hyp_per_cycle`` 8,
 ``readout_cycles`` 496 and ``track_latency`` 17 at both levels. The whole run
 took 12.4 minutes at 8 cores, most of it in the mutants (737 s).
@@ -135,8 +136,8 @@ only while shifting, when scan_clk clocks both, so the crossing is listed in
 shift stage repairs hold on placement estimates with a margin of 10 ps, and no
 later stage repairs shift mode, so routed parasitics left them short. Release
 1.0 has the same kind of path at +6.5 ps. It stands in ``signoff/pending``.
-The other figures: setup +46.8 ps, 361.1 mW, 14,284 synthesized cells, static
-IR drop within its limit. The whole run took 38 minutes at 8 cores.
+The other figures: setup +46.8 ps, 361.1 mW, a static IR drop of 1.02% and
+14,284 synthesized cells. The whole run took 38 minutes at 8 cores.
 
 Own checks
 ----------

@@ -48,6 +48,20 @@ meet), as in release 1.0.
 **RTL freeze** is declared since run r08: the RTL in `rtl/` is release 1.0's
 and stays as it is. Release 1.1's RTL change is `eco/rtl.patch`.
 
+**Derivative H8** is in progress and not released. It is the same design at 8
+hypotheses per cycle, the low end that the specification accepts, with four
+128x64 memories a lane, for products that can wait twice as long for a search
+(31,744 clk_smp cycles, 26.5 us). Its levels are `acq_lane_h8` and
+`acq_top_h8`; `h8/` holds its patches, which make applies after release 1.1's
+to a copy under `build/h8`, and `make h8-TARGET` runs any target of the
+Makefile for H8 (*Thionville-ACQ plan*, section Derivative H8). Its first full
+pass (run [r13](runs/r13_h8_first_pass.rst)) took both levels to GDS and
+through the whole sign-off and every own check: the lane signed off, and the
+top misses hold in shift mode at FF by 5.4 ps on two AHB write-data inputs,
+which `signoff/pending` lists. Closure, hand-off views and its release are the
+next job. Releases 1.0 and 1.1 build exactly as before: no input of their
+layout builds has changed, and `make -n` prints the same commands for them.
+
 ## Targets and results
 
 Figures are from run [r12](runs/r12_release_1_1.rst) (SS with 5% OCV unless a
@@ -96,6 +110,43 @@ kit's abstract memories (typical-only timing, assumed power) are estimates. The
 hold report (`doc/hold_report.rst`) splits hold by corner, mode and class of
 path; it is of release 1.1 and generated from run r12.
 
+### H8, run r13
+
+These figures are of H8's first full pass, run [r13](runs/r13_h8_first_pass.rst),
+against the same targets, and belong to H8 alone.
+
+| Target | Limit | acq_lane_h8 | acq_top_h8 | Source |
+|---|---|---|---|---|
+| Search of 992 hypotheses, 8 symbols | 31,744 clk_smp cycles at 8 | 31,744 | same | bench `workload` |
+| Hypotheses per cycle | 8 to 16 | 8 | same | bench `workload` |
+| Readout, tracking latency | 496 clk_half, 24 clk_smp cycles | 496, 17 | same | bench `workload` |
+| Setup, SS | 0 ps | +42.3 | +46.8 | sign-off |
+| Hold, both modes, SS, TT and FF | 0 ps | +9.4 | -5.4 (shift, FF), open | sign-off |
+| Flat timing, func / shift | 0 ps | | setup +32.8 / +1,553.7, hold +8.3 / +8.3 (worst corner) | `make h8-flat-timing` |
+| Insertion, clk_smp | 300, 280 and 595 ps | 162.4 | 216.9 to the lane pins, 361.7 (strip), 366.2 (lane leaves) | `make h8-report-clocks-*` |
+| Insertion, clk_half | 714 ps | | 353.3 | `make h8-report-clocks-*` |
+| Skew | 80 ps in a lane, 100 ps across the hierarchy | 58.5 | 47.5; lane pins 7.3 apart (15) | `make h8-report-clocks-*` |
+| clk_half capture flops ahead of the lanes' launch flops | 20 to 60 ps | | 30.3 to 44.2 | `make h8-report-clocks-*` |
+| Hold buffers and delay cells | 8% lane, 10% top | 4.23% | 4.15% | `make h8-report-hold-*` |
+| SLVT share of cells | 32% | 3.80% | 5.80% | `make h8-report-vt` |
+| Static IR drop | 1% lane, 2% top | 0.36% | 1.02% | sign-off (estimates) |
+| DRC, LVS | no error beyond a stock block's | pass, pass | pass, pass | sign-off |
+| Starting utilization | 56% | 56.0% at floorplan | 55.9% at floorplan | floorplan check |
+| Outline | about 3:1; goals to be locked | 47.90 x 84.78 um, 4,061 um2 | 456.2 x 152.3 um (3.00:1), 69,469 um2, channels 10.09 um | floorplan check |
+| Cells | 13,000 a lane | 6,659 | 14,284 own, 67,556 in all | synthesis |
+
+The die-area goals that the H8 synthesis gives at 56% plus 2% are 4,142 um2
+for the lane and 70,858 um2 for the top; they are not in the locked limits
+yet. What is weak in H8 besides the hold miss: flat timing and the top's own
+session disagree on the same shift-mode paths at FF (+8.3 against -4.5 ps) for
+a reason not found yet; its bench runs `track_late` with one symbol, because
+with two the tracking overshoots the two-sample bound at 8 (2.08 samples); a
+new mutant survivor at the top can change no output at 8
+(*Thionville-ACQ verification plan*, section Derivative H8); the ID register
+reads the same in both grades, so firmware tells them apart by SEARCH_CYCLES;
+and a preamble must last twice the search's symbols from T0 for the second
+pass to integrate all of them.
+
 ## Build and test
 
 The test command is
@@ -122,12 +173,13 @@ run writes to its own folder in `build/ci/signoff`, and the summary at the end
 shows the end of each failed step's log. Layout stages run at 2 or 3 threads in
 CI, against 8 in the recorded builds.
 
-A CI run on a clean checkout with an empty home folder passed its 29 steps in
-8.5 minutes on the 15 cores. The top's mutants check sets that time, at 8.4
-minutes on its 8 cores.
+A CI run on a clean checkout of commit 88655a7 with an empty home folder
+passed its 29 steps in 8 min 21 s on the 15 cores. The top's mutants check
+sets that time, at 501 s on its 8 cores.
 
 `make signoff RUN=NAME` rebuilds both levels of release 1.0 from a clean
-checkout to GDS, then the ECO of release 1.1 on release 1.0's routed top. It
+checkout to GDS, then the ECO of release 1.1 on release 1.0's routed top, and
+last both H8 levels (`make signoff-h8`, whose steps are listed in `mk/h8.mk`). It
 runs the whole sign-off of the lane, of release 1.0's top and of release 1.1's
 top (recording their figures in `runs/signoff.csv`), and then the project's own
 checks on both tops: the floorplan and scan check, scan shift of the routed
@@ -159,12 +211,13 @@ sign-off; the items that are still open are listed in `signoff/pending`.
 |---|---|
 | `rtl/` | SystemVerilog of release 1.0: `acq_pkg`, wrappers in `lib/`, the lane in `lane/`, the top in `top/` |
 | `eco/` | Release 1.1's patches of the RTL and the testbench, against release 1.0's files |
+| `h8/` | H8's patches of the RTL and the testbench, applied after release 1.1's |
 | `models/` | Behavioural models of the four memory macros, with their LEF pins |
 | `tb/` | The self-checking top-level testbench and its reference model, as released with 1.0 |
 | `tests/` | Unit smoke benches, the scan shift and reset checks, the report scripts' negative test |
 | `constraints/` | SDC of both levels in modes `func` and `shift` |
 | `designs/`, `signoff/` | Design descriptions and sign-off configurations, locked limits, open items |
-| `flow/` | Floorplan, power grid, scan, placement, clock tree, shift-mode hold, routing and abstract scripts of each level, and the ECO's stages of release 1.1 (`flow/acq_top_eco/`) |
+| `flow/` | Floorplan, power grid, scan, placement, clock tree, shift-mode hold, routing and abstract scripts of each level, the ECO's stages of release 1.1 (`flow/acq_top_eco/`), and H8's settings and lane floorplan (`flow/acq_lane_h8/`, `flow/acq_top_h8/`), whose other stages run release 1.0's scripts (`flow/h8/`) |
 | `scripts/` | The floorplan and scan check, the GDS merge, the clock, hold and VT reports, flat timing |
 | `doc/` | Specification (`plan.rst`), interface, lane timing, verification plan, design review, integration notes |
 | `runs/` | Run table, run records and layout pictures |
