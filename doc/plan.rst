@@ -1086,7 +1086,9 @@ The specification gives no figure for the 128x64. We assume 3.0 mW for each,
 twice the 64x64's 1.5 mW, because it holds twice the words and is read and
 written every cycle as the 64x64 is. A lane's memories then keep the assumed
 12 mW. The grid has release 1.0's layers and straps, and the bump map is
-derived as release 1.0's was, with its columns following the H8 lane pitch.
+derived as release 1.0's was, with its columns following the H8 lane pitch:
+16 x 5 bumps at 28.99 x 30.46 um, whose table ``make h8-bump-map-h8`` writes to
+``doc/bump_map_h8.rst`` with the feed points of the sign-off's IR analysis.
 The IR-drop split is the same, 1% in a lane and 2% at the top.
 
 H8 in CI

@@ -77,6 +77,14 @@ H8_LANE_LEFS = $(LANE_MACRO_LEFS)
 H8_TOP_LEFS = $(TOP_MACRO_LEFS) $(LANE_DIR)/abstract/$(LANE).lef
 draw = env QT_QPA_PLATFORM=offscreen $(1) openroad -no_init -no_splash -exit flow/picture.tcl
 
+# The bump map of H8's die into its sign-off configuration and the table of
+# the integration notes, from the routed top's straps
+.PHONY: bump-map-h8
+bump-map-h8: final-top
+	$(PYTHON) scripts/bump_map.py --def $(TOP_DIR)/final/$(TOP).def --level $(TOP) \
+	  --settings flow/acq_top/setup.tcl flow/$(TOP)/setup.tcl \
+	  --toml signoff/$(TOP).toml --table doc/bump_map_h8.rst
+
 # The outline of both levels from their synthesized netlists
 .PHONY: outline-h8
 outline-h8: synth-lane synth-top
