@@ -244,6 +244,24 @@ OCV and the specification's uncertainty, worst over the clocks of the level;
      - 0
      - 0
      - 3,792
+   * - `r14 <r14_h8_clean_checkout.rst>`__
+     - acq_lane_h8
+     - sign-off, PASS
+     - +42.3
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 1,097
+   * - `r14 <r14_h8_clean_checkout.rst>`__
+     - acq_top_h8
+     - sign-off, OPEN (hold in shift mode)
+     - +46.8
+     - 0
+     - -5.4
+     - 0
+     - 0
+     - 3,792
 Up to r04, hold is with ideal clocks before the clock tree. From r05 the slacks
 are those of the sign-off where a level had one, and otherwise of the flow's
 own extraction or estimate, as marked. Overflow is the global router's, and DRC

@@ -56,9 +56,11 @@ hypotheses per cycle, the low end that the specification accepts, with four
 to a copy under `build/h8`, and `make h8-TARGET` runs any target of the
 Makefile for H8 (*Thionville-ACQ plan*, section Derivative H8). Its first full
 pass (run [r13](runs/r13_h8_first_pass.rst)) took both levels to GDS and
-through the whole sign-off and every own check: the lane signed off, and the
-top misses hold in shift mode at FF by 5.4 ps on two AHB write-data inputs,
-which `signoff/pending` lists. Closure, hand-off views and its release are the
+through the whole sign-off and every own check, and `make signoff-h8` on a
+clean checkout repeated every figure (run [r14](runs/r14_h8_clean_checkout.rst)):
+the lane is signed off (SIGNOFF PASS), and the top is SIGNOFF OPEN on its one
+miss, hold in shift mode at FF by 5.4 ps on two AHB write-data inputs, which
+`signoff/pending` lists. Closure, hand-off views and its release are the
 next job. Releases 1.0 and 1.1 build exactly as before: no input of their
 layout builds has changed, and `make -n` prints the same commands for them.
 
@@ -110,10 +112,11 @@ kit's abstract memories (typical-only timing, assumed power) are estimates. The
 hold report (`doc/hold_report.rst`) splits hold by corner, mode and class of
 path; it is of release 1.1 and generated from run r12.
 
-### H8, run r13
+### H8, runs r13 and r14
 
 These figures are of H8's first full pass, run [r13](runs/r13_h8_first_pass.rst),
-against the same targets, and belong to H8 alone.
+repeated exactly by run [r14](runs/r14_h8_clean_checkout.rst) on a clean
+checkout, against the same targets, and belong to H8 alone.
 
 | Target | Limit | acq_lane_h8 | acq_top_h8 | Source |
 |---|---|---|---|---|
