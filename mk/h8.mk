@@ -82,8 +82,7 @@ draw = env QT_QPA_PLATFORM=offscreen $(1) openroad -no_init -no_splash -exit flo
 .PHONY: bump-map-h8
 bump-map-h8: final-top
 	$(PYTHON) scripts/bump_map.py --def $(TOP_DIR)/final/$(TOP).def --level $(TOP) \
-	  --settings flow/acq_top/setup.tcl flow/$(TOP)/setup.tcl \
-	  --toml signoff/$(TOP).toml --table doc/bump_map_h8.rst
+	  --settings flow/$(TOP)/setup.tcl --toml signoff/$(TOP).toml --table doc/bump_map_h8.rst
 
 # The outline of both levels from their synthesized netlists
 .PHONY: outline-h8

@@ -11,10 +11,14 @@ report-hold-top``.
 Every figure is run r13's. The sign-off wrote the same rows to
 ``runs/signoff.csv``, the pictures are byte-equal to those committed with r13,
 and flat timing gave the same six lines. So the H8 layout and its figures
-rebuild from the committed files alone. Between the two runs H8's settings
-files were rewritten to run release 1.0's with only their differences set.
-Rebuilt from the new files in the working tree, both levels gave byte-identical
-routed databases and lane views, so the final stages did not run again.
+rebuild from the committed files alone.
+
+After this run H8's settings files were rewritten for a while to run release
+1.0's with only their differences set. Both levels rebuilt from them to
+byte-identical databases, but the floorplan check reads a level's sizes from
+its own settings file as plain assignments, and CI on that commit (91f12d7)
+failed ``h8-check-floorplan-lane`` with 9 faults ("sets no utilisation", "has
+no halo"). The settings files are back as they were in this run.
 
 ::
 
