@@ -335,8 +335,8 @@ showed are below. The runs that cover them are H8 layout runs, recorded in
      - Independent checks run side by side on the cores, and a timed CI run on
        a clean checkout shows the whole within 20 minutes.
      - The timed CI run on a clean checkout with H8 in it: on a clean clone of
-       commit 88655a7 with an empty home folder, 29 of 29 steps passed in
-       8 min 21 s, set by the top's mutants check (501 s on 8 cores).
+       commit c87d6e5 with an empty home folder, 29 of 29 steps passed in
+       8 min 17 s, set by the top's mutants check (496 s on 8 cores).
    * - R18
      - The deliverable holds one design, and the sizing rule sets the
        parameter once (16, nearest the estimate), so a second pair of levels

@@ -1097,8 +1097,8 @@ H8 in CI
 CI runs H8's lock, design and bench checks at both levels, and takes the H8
 lane through placement with its placed checks, its early sign-off and
 equivalence. These steps run in groups beside the releases' steps, each group
-on its own share of the cores, and on a clean checkout of commit 88655a7 the
-whole took 8 min 21 s, set by the releases' top mutants check. H8's mutants and
+on its own share of the cores, and on a clean checkout of commit c87d6e5 the
+whole took 8 min 17 s, set by the releases' top mutants check. H8's mutants and
 coverage run in ``make signoff``. The README gives the exact schedule.
 
 First estimates

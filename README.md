@@ -176,9 +176,9 @@ run writes to its own folder in `build/ci/signoff`, and the summary at the end
 shows the end of each failed step's log. Layout stages run at 2 or 3 threads in
 CI, against 8 in the recorded builds.
 
-A CI run on a clean checkout of commit 88655a7 with an empty home folder
-passed its 29 steps in 8 min 21 s on the 15 cores. The top's mutants check
-sets that time, at 501 s on its 8 cores.
+A CI run on a clean checkout of commit c87d6e5 with an empty home folder
+passed its 29 steps in 8 min 17 s on the 15 cores (8 min 21 s on 88655a7).
+The top's mutants check sets that time, at 496 s on its 8 cores.
 
 `make signoff RUN=NAME` rebuilds both levels of release 1.0 from a clean
 checkout to GDS, then the ECO of release 1.1 on release 1.0's routed top, and
