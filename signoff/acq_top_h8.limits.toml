@@ -85,3 +85,9 @@ max = 496
 [[goal]]
 figure = "bench_track_latency"
 max = 24
+
+# outline at the specification's 56% starting utilization with the lanes as blocks, from the H8
+# synthesis after scan (run r13: 69,469 um2); 2% for rounding to rows and sites
+[[goal]]
+figure = "die_area_um2"
+max = 70858
