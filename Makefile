@@ -232,13 +232,18 @@ route-top: shift-top
 	$(top_env) $(call run_layout,flow/$(TOP)/route.tcl),\
 	$(TOP_DIR)/4_route.odb,$(TOP_DIR)/logs/route.log)
 
+# The last stage of the routed top, which a grade may follow with stages of its own
+TOP_ROUTED_STAGE ?= route-top
+TOP_ROUTED_DB ?= $(TOP_DIR)/4_route.odb
+TOP_ROUTED_SPEF ?= $(TOP_DIR)/4_route.spef
+
 # The lane's own GDS goes in whole, beside the kit's cells.
-final-top: route-top final-lane
-	$(call by_content,$(TOP_DIR)/stamps/final,$(TOP_DIR)/4_route.odb $(LANE_DIR)/final/$(LANE).gds \
+final-top: $(TOP_ROUTED_STAGE) final-lane
+	$(call by_content,$(TOP_DIR)/stamps/final,$(TOP_ROUTED_DB) $(LANE_DIR)/final/$(LANE).gds \
 	$(LANE_DIR)/abstract/$(LANE).lef scripts/merge_gds.py,\
 	$(tool_versions) $(KIT_GDS),\
 	mkdir -p $(TOP_DIR)/final \
-	&& env ODB=$(TOP_DIR)/4_route.odb DEF=$(TOP_DIR)/final/$(TOP).def VERILOG=$(TOP_DIR)/final/$(TOP).v $(run_export) \
+	&& env ODB=$(TOP_ROUTED_DB) DEF=$(TOP_DIR)/final/$(TOP).def VERILOG=$(TOP_DIR)/final/$(TOP).v $(run_export) \
 	&& $(PYTHON) scripts/merge_gds.py --def $(TOP_DIR)/final/$(TOP).def --out $(TOP_DIR)/final/$(TOP).gds \
 	  --lef $(KIT_LEFS) $(TOP_MACRO_LEFS) $(LANE_DIR)/abstract/$(LANE).lef \
 	  --gds $(KIT_GDS) $(LANE_DIR)/final/$(LANE).gds --empty '$(EMPTY_CELLS)',\
@@ -396,7 +401,7 @@ CORNER ?= SS
 REPORT_CORNERS := SS TT FF
 REPORT_MODES := func shift
 
-report_db = $(lastword $(wildcard $(1)/3_cts.odb $(1)/4_route.odb))
+report_db = $(lastword $(wildcard $(1)/3_cts.odb $(1)/4_route.odb $(1)/5_hold.odb))
 report_spef = $(wildcard $(basename $(call report_db,$(1))).spef)
 lane_report_env = env LEVEL=$(LANE) ODB=$(call report_db,$(LANE_DIR)) SPEF=$(call report_spef,$(LANE_DIR)) \
 	REPORT_DIR=$(LANE_DIR)/reports
@@ -407,7 +412,7 @@ report-clocks-lane: route-lane
 	$(lane_report_env) CORNER=$(CORNER) $(call run_layout,scripts/clock_tree_report.tcl)
 
 # The lane is a block at the top, so its own insertion comes from its report at the same corner.
-report-clocks-top: route-top report-clocks-lane
+report-clocks-top: $(TOP_ROUTED_STAGE) report-clocks-lane
 	$(top_report_env) CORNER=$(CORNER) LANE_REPORT=$(LANE_DIR)/reports/clock_tree_$(CORNER).json \
 	$(call run_layout,scripts/clock_tree_report.tcl)
 
@@ -431,10 +436,10 @@ endef
 report-hold-lane: route-lane
 	$(call hold_reports,$(lane_report_env),$(LANE_DIR))
 
-report-hold-top: route-top
+report-hold-top: $(TOP_ROUTED_STAGE)
 	$(call hold_reports,$(top_report_env),$(TOP_DIR))
 
-report-vt: route-lane route-top
+report-vt: route-lane $(TOP_ROUTED_STAGE)
 	@failed=0; \
 	$(lane_report_env) $(call run_layout,scripts/vt_share.tcl) > $(LANE_DIR)/logs/vt_share.log 2>&1 || failed=1; \
 	grep -E "^(ok|FAIL|SLVT)" $(LANE_DIR)/logs/vt_share.log || tail -n 5 $(LANE_DIR)/logs/vt_share.log; \
@@ -459,7 +464,7 @@ flat-timing: final-lane final-top
 	for mode in $(REPORT_MODES); do \
 	  for corner in $(REPORT_CORNERS); do \
 	    env CORNER=$$corner MODE=$$mode TOP_NETLIST=$(TOP_DIR)/final/$(TOP).v LANE_NETLIST=$(LANE_DIR)/final/$(LANE).v \
-	      TOP_SPEF=$(TOP_DIR)/4_route.spef LANE_SPEF=$(LANE_DIR)/4_route.spef SDC=$(TOP_CONSTRAINT_STEM)_$$mode.sdc \
+	      TOP_SPEF=$(TOP_ROUTED_SPEF) LANE_SPEF=$(LANE_DIR)/4_route.spef SDC=$(TOP_CONSTRAINT_STEM)_$$mode.sdc \
 	      REPORT=$(FLAT_DIR)/flat_$${mode}_$$corner.rpt $(call run_layout,scripts/flat_timing.tcl) \
 	      > $(FLAT_DIR)/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
 	    grep -h "^flat " $(FLAT_DIR)/flat_$${mode}_$$corner.rpt 2>/dev/null \
@@ -478,14 +483,14 @@ check-flat-negative: final-lane final-top
 	@mkdir -p $(FLAT_DIR)/negative
 	@sed '/^module acq_lane/,/^endmodule/d' $(LANE_DIR)/final/$(LANE).v > $(FLAT_DIR)/negative/no_lane.v
 	@if env CORNER=SS MODE=func TOP_NETLIST=$(TOP_DIR)/final/$(TOP).v LANE_NETLIST=$(FLAT_DIR)/negative/no_lane.v \
-	  TOP_SPEF=$(TOP_DIR)/4_route.spef LANE_SPEF=$(LANE_DIR)/4_route.spef SDC=$(TOP_CONSTRAINT_STEM)_func.sdc \
+	  TOP_SPEF=$(TOP_ROUTED_SPEF) LANE_SPEF=$(LANE_DIR)/4_route.spef SDC=$(TOP_CONSTRAINT_STEM)_func.sdc \
 	  REPORT=$(FLAT_DIR)/negative/flat.rpt $(call run_layout,scripts/flat_timing.tcl) > $(FLAT_DIR)/negative/flat.log 2>&1; then \
 	  echo "negative flat timing: passed without the lane's netlist"; exit 1; \
 	fi; \
 	grep -m1 -E "flat timing: |Error" $(FLAT_DIR)/negative/flat.log | sed 's/^/negative flat timing: caught: /'
 	@grep -v "scan_out" $(TOP_CONSTRAINT_STEM)_shift.sdc > $(FLAT_DIR)/negative/no_outputs.sdc
 	@env CORNER=SS MODE=shift TOP_NETLIST=$(TOP_DIR)/final/$(TOP).v LANE_NETLIST=$(LANE_DIR)/final/$(LANE).v \
-	  TOP_SPEF=$(TOP_DIR)/4_route.spef LANE_SPEF=$(LANE_DIR)/4_route.spef SDC=$(FLAT_DIR)/negative/no_outputs.sdc \
+	  TOP_SPEF=$(TOP_ROUTED_SPEF) LANE_SPEF=$(LANE_DIR)/4_route.spef SDC=$(FLAT_DIR)/negative/no_outputs.sdc \
 	  REPORT=$(FLAT_DIR)/negative/no_outputs.rpt $(call run_layout,scripts/flat_timing.tcl) \
 	  > $(FLAT_DIR)/negative/no_outputs.log 2>&1 || true
 	@loose=$$(sed -n '/unconstrained endpoint/,/^[^ ]/{/^  /p}' $(FLAT_DIR)/negative/no_outputs.log \

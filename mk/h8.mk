@@ -23,7 +23,8 @@ H8_TOP_FLOW := $(sort $(wildcard flow/lib/* flow/h8/* flow/acq_top/* flow/$(H8_T
 H8_SETTINGS := GRADE=h8 LANE=$(H8_LANE) TOP=$(H8_TOP) \
 	LANE_CONSTRAINT_STEM=constraints/acq_lane TOP_CONSTRAINT_STEM=constraints/acq_top \
 	FLAT_DIR=$(H8_DIR)/flat PICTURE_DIR=$(H8_DIR)/pictures SCAN_DIR=$(H8_DIR)/scan RESET_DIR=$(H8_DIR)/reset \
-	LANE_FLOW="$(H8_LANE_FLOW)" TOP_FLOW="$(H8_TOP_FLOW)"
+	LANE_FLOW="$(H8_LANE_FLOW)" TOP_FLOW="$(H8_TOP_FLOW)" \
+	TOP_ROUTED_STAGE=hold-top TOP_ROUTED_DB=build/$(H8_TOP)/5_hold.odb TOP_ROUTED_SPEF=build/$(H8_TOP)/5_hold.spef
 
 
 ifneq ($(GRADE),h8)
@@ -70,6 +71,33 @@ signoff-h8: sources-h8
 SIGNOFF_STEPS += signoff-h8
 
 else
+
+# The routed top's hold round in shift mode, on its extracted wires. Both modes
+# are timed before and after it at every corner, one corner a session, and the
+# stage fails if the round leaves either mode missed.
+HOLD_CHECK_CORNERS := SS TT FF
+
+# $(1) label, $(2) database, $(3) parasitics, $(4) modes
+define hold_checks
+	for mode in $(4); do \
+	  for corner in $(HOLD_CHECK_CORNERS); do \
+	    $(top_env) CORNER=$$corner MODE=$$mode LABEL=$(1) CHECK_DB=$(2) CHECK_SPEF=$(3) \
+	      SDC=$(TOP_CONSTRAINT_STEM)_$$mode.sdc $(call run_layout,flow/$(TOP)/hold_check.tcl) || exit 1; \
+	  done; \
+	done
+endef
+
+.PHONY: hold-top
+hold-top: route-top
+	$(call by_content,$(TOP_DIR)/stamps/hold,$(TOP_DIR)/4_route.odb $(TOP_DIR)/4_route.spef $(TOP_CONSTRAINTS) \
+	$(TOP_FLOW),\
+	$(tool_versions) $(HOLD_CHECK_CORNERS),\
+	$(call hold_checks,before,$(TOP_DIR)/4_route.odb,$(TOP_DIR)/4_route.spef,func) \
+	&& $(top_env) IN_DB=$(TOP_DIR)/4_route.odb IN_SPEF=$(TOP_DIR)/4_route.spef SHIFT_SDC=$(TOP_CONSTRAINT_STEM)_shift.sdc \
+	  $(call run_layout,flow/$(TOP)/hold.tcl) \
+	&& $(call hold_checks,after,$(TOP_DIR)/5_hold.odb,$(TOP_DIR)/5_hold.spef,func shift),\
+	$(TOP_DIR)/5_hold.odb $(TOP_DIR)/5_hold.spef,$(TOP_DIR)/logs/hold.log)
+	@grep -E "^(hold|check):" $(TOP_DIR)/logs/hold.log
 
 # Pictures of H8's levels: each routed level's wires, and its placed and
 # routed cells
