@@ -459,12 +459,22 @@ FLAT_DIR := build/flat
 # transfers get the same response, so htrans[0] is not decoded.
 FLAT_UNREAD := htrans[0]
 
+# The port delays count from the register that the top's own session picks,
+# with the lanes as blocks, as in the top's sign-off.
+# $(1) the top's report settings, $(2) mode, $(3) corner, $(4) file of references
+flat_references = $(1) MODE=$(2) CORNER=$(3) REFERENCES=$(4) REPORT_DIR=$(dir $(4))references \
+	$(call run_layout,scripts/port_references.tcl) > $(basename $(4)).log 2>&1 \
+	|| { tail -n 3 $(basename $(4)).log; echo "flat $(2) $(3): no port references"; false; }
+
 flat-timing: final-lane final-top
 	@mkdir -p $(FLAT_DIR); failed=0; \
 	for mode in $(REPORT_MODES); do \
 	  for corner in $(REPORT_CORNERS); do \
+	    $(call flat_references,$(top_report_env),$$mode,$$corner,$(FLAT_DIR)/references_$${mode}_$$corner.txt) \
+	      || { failed=1; continue; }; \
 	    env CORNER=$$corner MODE=$$mode TOP_NETLIST=$(TOP_DIR)/final/$(TOP).v LANE_NETLIST=$(LANE_DIR)/final/$(LANE).v \
 	      TOP_SPEF=$(TOP_ROUTED_SPEF) LANE_SPEF=$(LANE_DIR)/4_route.spef SDC=$(TOP_CONSTRAINT_STEM)_$$mode.sdc \
+	      REFERENCES=$(FLAT_DIR)/references_$${mode}_$$corner.txt \
 	      REPORT=$(FLAT_DIR)/flat_$${mode}_$$corner.rpt $(call run_layout,scripts/flat_timing.tcl) \
 	      > $(FLAT_DIR)/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
 	    grep -h "^flat " $(FLAT_DIR)/flat_$${mode}_$$corner.rpt 2>/dev/null \
@@ -478,19 +488,41 @@ flat-timing: final-lane final-top
 	done; \
 	test $$failed -eq 0
 
-# The flat timing must fail on a lane netlist that is missing from the link.
+# The flat timing must fail on a lane netlist that is missing from the link, on
+# missing output delays, and without the top's port references or with one in a lane.
 check-flat-negative: final-lane final-top
 	@mkdir -p $(FLAT_DIR)/negative
+	@$(call flat_references,$(top_report_env),func,SS,$(FLAT_DIR)/negative/references_func_SS.txt)
+	@$(call flat_references,$(top_report_env),shift,SS,$(FLAT_DIR)/negative/references_shift_SS.txt)
 	@sed '/^module acq_lane/,/^endmodule/d' $(LANE_DIR)/final/$(LANE).v > $(FLAT_DIR)/negative/no_lane.v
 	@if env CORNER=SS MODE=func TOP_NETLIST=$(TOP_DIR)/final/$(TOP).v LANE_NETLIST=$(FLAT_DIR)/negative/no_lane.v \
 	  TOP_SPEF=$(TOP_ROUTED_SPEF) LANE_SPEF=$(LANE_DIR)/4_route.spef SDC=$(TOP_CONSTRAINT_STEM)_func.sdc \
+	  REFERENCES=$(FLAT_DIR)/negative/references_func_SS.txt \
 	  REPORT=$(FLAT_DIR)/negative/flat.rpt $(call run_layout,scripts/flat_timing.tcl) > $(FLAT_DIR)/negative/flat.log 2>&1; then \
 	  echo "negative flat timing: passed without the lane's netlist"; exit 1; \
 	fi; \
 	grep -m1 -E "flat timing: |Error" $(FLAT_DIR)/negative/flat.log | sed 's/^/negative flat timing: caught: /'
+	@: > $(FLAT_DIR)/negative/no_references.txt
+	@if env CORNER=SS MODE=func TOP_NETLIST=$(TOP_DIR)/final/$(TOP).v LANE_NETLIST=$(LANE_DIR)/final/$(LANE).v \
+	  TOP_SPEF=$(TOP_ROUTED_SPEF) LANE_SPEF=$(LANE_DIR)/4_route.spef SDC=$(TOP_CONSTRAINT_STEM)_func.sdc \
+	  REFERENCES=$(FLAT_DIR)/negative/no_references.txt REPORT=$(FLAT_DIR)/negative/no_references.rpt \
+	  $(call run_layout,scripts/flat_timing.tcl) > $(FLAT_DIR)/negative/no_references.log 2>&1; then \
+	  echo "negative flat timing: passed without the top's port references"; exit 1; \
+	fi; \
+	grep -m1 -E "flat timing: " $(FLAT_DIR)/negative/no_references.log | sed 's/^/negative flat timing: caught: /'
+	@sed '1s|^\([^ ]*\) .*|\1 u_lane0/u_ctrl/mode_reg/CLK|' $(FLAT_DIR)/negative/references_func_SS.txt \
+	  > $(FLAT_DIR)/negative/lane_reference.txt
+	@if env CORNER=SS MODE=func TOP_NETLIST=$(TOP_DIR)/final/$(TOP).v LANE_NETLIST=$(LANE_DIR)/final/$(LANE).v \
+	  TOP_SPEF=$(TOP_ROUTED_SPEF) LANE_SPEF=$(LANE_DIR)/4_route.spef SDC=$(TOP_CONSTRAINT_STEM)_func.sdc \
+	  REFERENCES=$(FLAT_DIR)/negative/lane_reference.txt REPORT=$(FLAT_DIR)/negative/lane_reference.rpt \
+	  $(call run_layout,scripts/flat_timing.tcl) > $(FLAT_DIR)/negative/lane_reference.log 2>&1; then \
+	  echo "negative flat timing: passed with a port reference inside a lane"; exit 1; \
+	fi; \
+	grep -m1 -E "flat timing: " $(FLAT_DIR)/negative/lane_reference.log | sed 's/^/negative flat timing: caught: /'
 	@grep -v "scan_out" $(TOP_CONSTRAINT_STEM)_shift.sdc > $(FLAT_DIR)/negative/no_outputs.sdc
 	@env CORNER=SS MODE=shift TOP_NETLIST=$(TOP_DIR)/final/$(TOP).v LANE_NETLIST=$(LANE_DIR)/final/$(LANE).v \
 	  TOP_SPEF=$(TOP_ROUTED_SPEF) LANE_SPEF=$(LANE_DIR)/4_route.spef SDC=$(FLAT_DIR)/negative/no_outputs.sdc \
+	  REFERENCES=$(FLAT_DIR)/negative/references_shift_SS.txt \
 	  REPORT=$(FLAT_DIR)/negative/no_outputs.rpt $(call run_layout,scripts/flat_timing.tcl) \
 	  > $(FLAT_DIR)/negative/no_outputs.log 2>&1 || true
 	@loose=$$(sed -n '/unconstrained endpoint/,/^[^ ]/{/^  /p}' $(FLAT_DIR)/negative/no_outputs.log \

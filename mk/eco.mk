@@ -122,8 +122,11 @@ flat-timing-eco: final-lane final-eco
 	@mkdir -p $(ECO_FLAT_DIR); failed=0; \
 	for mode in $(REPORT_MODES); do \
 	  for corner in $(REPORT_CORNERS); do \
+	    $(call flat_references,$(eco_report_env),$$mode,$$corner,$(ECO_FLAT_DIR)/references_$${mode}_$$corner.txt) \
+	      || { failed=1; continue; }; \
 	    env CORNER=$$corner MODE=$$mode TOP_NETLIST=$(ECO_DIR)/final/$(TOP).v LANE_NETLIST=$(LANE_DIR)/final/$(LANE).v \
 	      TOP_SPEF=$(ECO_DIR)/5_eco.spef LANE_SPEF=$(LANE_DIR)/4_route.spef SDC=constraints/$(TOP)_$$mode.sdc \
+	      REFERENCES=$(ECO_FLAT_DIR)/references_$${mode}_$$corner.txt \
 	      REPORT=$(ECO_FLAT_DIR)/flat_$${mode}_$$corner.rpt $(call run_layout,scripts/flat_timing.tcl) \
 	      > $(ECO_FLAT_DIR)/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
 	    grep -h "^flat " $(ECO_FLAT_DIR)/flat_$${mode}_$$corner.rpt 2>/dev/null \

@@ -1,16 +1,16 @@
 # Flat timing of the top with every lane as its routed netlist, one corner and
 # mode a session. Each level's parasitics are read for its own instances, a
 # lane's under the lane's instance path.
-#   CORNER, MODE, TOP_NETLIST, LANE_NETLIST, TOP_SPEF, LANE_SPEF, SDC, REPORT
+#   CORNER, MODE, TOP_NETLIST, LANE_NETLIST, TOP_SPEF, LANE_SPEF, SDC, REFERENCES, REPORT
 
 source flow/lib/kit.tcl
 
-foreach name {CORNER MODE TOP_NETLIST LANE_NETLIST TOP_SPEF LANE_SPEF SDC REPORT} {
+foreach name {CORNER MODE TOP_NETLIST LANE_NETLIST TOP_SPEF LANE_SPEF SDC REFERENCES REPORT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "flat timing: $name is not set"
   }
 }
-foreach name {TOP_NETLIST LANE_NETLIST TOP_SPEF LANE_SPEF SDC} {
+foreach name {TOP_NETLIST LANE_NETLIST TOP_SPEF LANE_SPEF SDC REFERENCES} {
   if {![file readable $::env($name)]} {
     error "flat timing: $name $::env($name) is missing"
   }
@@ -70,15 +70,67 @@ foreach lane $lanes {
   read_spef -path $lane $::env(LANE_SPEF)
 }
 
+# Port budgets
+# The constraints count port delays from the register nearest the mean clock
+# arrival. Flat, the lanes' registers would join that mean and move the
+# reference 15 ps later in shift mode at FF, which read the AHB inputs' hold
+# 15 ps kinder than the top's sign-off did (run r13). The delays count here
+# from the register that the top's own session chose, with the lanes as blocks.
+set port_references [dict create]
+set handle [open $::env(REFERENCES)]
+foreach line [split [string trim [read $handle]] \n] {
+  if {[llength $line] != 2} {
+    error "flat timing: unreadable port reference '$line'"
+  }
+  dict set port_references {*}$line
+}
+close $handle
+
+proc top_reference {clock} {
+  set name [get_name [get_clocks $clock]]
+  if {![dict exists $::port_references $name]} {
+    error "flat timing: the top's session gave no port reference for $name"
+  }
+  if {[regexp {^u_lane[0-9]+/} [dict get $::port_references $name]]} {
+    error "flat timing: port reference [dict get $::port_references $name] of $name lies in a lane,\
+      which the top's sign-off leaves out"
+  }
+  set pin [get_pins -quiet [dict get $::port_references $name]]
+  if {![llength $pin]} {
+    error "flat timing: port reference [dict get $::port_references $name] of $name is not in the flat netlist"
+  }
+  list -clock $name -reference_pin $pin
+}
+
+set handle [open $::env(SDC)]
+set text [read $handle]
+close $handle
+set text [string map {"\[at_mean_arrival " "\[top_reference "} $text]
+if {[regexp {mean_clock_arrival|at_mean_arrival} $text]} {
+  error "flat timing: $::env(SDC) asks the helper for something other than a reference pin"
+}
+set copy [file rootname $::env(REPORT)].sdc
+set handle [open $copy w]
+puts -nonewline $handle $text
+close $handle
+
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+read_sdc $copy
 set_propagated_clock [all_clocks]
 
 # An endpoint without a required time prints a warning, which make turns into a failure.
 check_setup -unconstrained_endpoints -verbose
 
 # Reports
+# The head names what was read, so that a report shows its grade.
 set out [open $::env(REPORT) w]
+puts $out "top $top_name, netlist $::env(TOP_NETLIST), [llength [get_cells *]] cells at its own level"
+puts $out "lane $lane_name, netlist $::env(LANE_NETLIST), [llength [get_cells u_lane0/*]] cells in u_lane0"
+puts $out "parasitics $::env(TOP_SPEF) and, under each lane, $::env(LANE_SPEF)"
+puts $out "memories [join $memories {, }]"
+dict for {clock pin} $port_references {
+  puts $out "port delays on $clock count from $pin"
+}
 # in ps, the SDC's unit
 set setup [sta::format_time [sta::worst_slack_cmd max] 3]
 set hold [sta::format_time [sta::worst_slack_cmd min] 3]
