@@ -67,11 +67,11 @@
     ],
     "inc": [],
     "instance": "dut.u_lane0",
-    "seconds": 25,
+    "seconds": 29,
     "plusargs": [
       "+test=workload",
       "+test=track_late",
-      "+test=track_early",
+      "+test=track_early+track_late +track_symbols=1",
       "+test=short_slot",
       "+test=snapshot",
       "+test=reset_smp",

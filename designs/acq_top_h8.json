@@ -113,11 +113,11 @@
       "build/h8/src/tb/acq_tb.sv"
     ],
     "inc": [],
-    "seconds": 25,
+    "seconds": 29,
     "plusargs": [
       "+test=workload",
       "+test=track_late",
-      "+test=track_early",
+      "+test=track_early+track_late +track_symbols=1",
       "+test=short_slot",
       "+test=snapshot",
       "+test=reset_smp",

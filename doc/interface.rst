@@ -13,8 +13,9 @@ added by an ECO on the routed top. The lanes and every port are unchanged.
 It is also the interface of H8, the grade built at 8 hypotheses per cycle, whose
 top and lane are ``acq_top_h8`` and ``acq_lane_h8``. H8 has release 1.1's
 ports, registers, clocks, modes and results. It differs only in how long a
-search takes (section Search) and so in what SEARCH_CYCLES reads. ID reads the
-same in both grades.
+search takes (section Search), in what SEARCH_CYCLES reads, in how far its
+tracking can follow a drifting pulse after a search (section Tracking), and in
+its ID (section Register map).
 
 Notation
 --------
@@ -421,6 +422,20 @@ The top's loop works on clk_half once per symbol:
 
 The sample position ``2*o_t - d_t`` (plus ``p_t*S``) thus moves by exactly the step.
 
+In H8 a search of ``N`` symbols spans ``2N`` grid symbols, so the first update
+comes ``N`` grid symbols later than at 16, and a drifting pulse is that much
+further from the peak's position when tracking starts. The loop then winds its
+frequency term further and can overshoot. With the bench's drifting pulse
+(``S = 16``, the pulse 26/4096 sample later every slot, 0.197 samples a symbol
+or 397 ppm of the sample clock) and ``N = 2``, H8's track reaches 2.08 samples
+from the pulse, past the two-sample bound, where release 1.1 holds 1.67. In the
+same case H8 holds the bound for drifts up to 0.174 samples a symbol (351 ppm)
+at ``N = 2``, and up to 0.204 samples a symbol (412 ppm) at ``N = 1``, where it
+follows release 1.1's track at ``N = 2`` update for update. The bound at one
+drift depends on where the pulse lies within its two-sample offset at the first
+update, so no search length holds it at every drift (*Thionville-ACQ plan*,
+section Tracking at 8).
+
 Tracking latency is counted from the cycle in which the symbol's last sample
 leaves the shifter to the first cycle in which every lane uses the new shift,
 and is at most 24 clk_smp cycles. The last sample of grid symbol ``n`` is the last
@@ -528,8 +543,8 @@ several cycles of each data phase.
    * - 0x1800
      - ID
      - RO
-     - 0x54414351
-     -
+     - 0x54414351 (H8: 0x54414338)
+     - ASCII "TACQ" (H8: "TAC8")
    * - 0x1804
      - CTRL
      - RW

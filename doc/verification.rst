@@ -680,11 +680,17 @@ H8 is the same RTL at ``HYP_PER_CYCLE = 8``, and it runs the bench of release
 1.1 with a patch of its own. ``make sources-h8`` applies release 1.1's patches
 and then ``h8/rtl.patch`` and ``h8/tb.patch`` to a copy under
 ``build/h8/src``, and ``signoff/acq_lane_h8.toml`` and
-``signoff/acq_top_h8.toml`` run the same twelve runs on it. At 8 a search makes
+``signoff/acq_top_h8.toml`` run it in twelve entries. At 8 a search makes
 two passes and takes twice as long, which the bench as released does not
-allow for everywhere. The patch changes these places, and its header gives
-the reason for each:
+allow for everywhere, and H8 reads an ID of its own. The patch changes these
+places, and its header gives the reason for each:
 
+- ID reads 0x54414338 ("TAC8") in H8 and 0x54414351 in releases 1.0 and 1.1,
+  so that firmware can tell the grades apart. The released bench already
+  checks the ID, in ``reset_smp`` among the reset values, and in ``ahb`` among
+  the reset values, after IDLE and BUSY transfers and twice in pipelined
+  transfers. In H8 these five checks expect H8's value, and an RTL that reads
+  release 1.1's value fails ``reset_smp`` with one miss and ``ahb`` with four.
 - The bench expects two passes from reset on, and fails a first search that
   shows one, so the H8 bench fails release 1.1's RTL. It cannot learn the
   count from SEARCH_CYCLES first, because ``reset_smp`` and others wait on a
@@ -694,20 +700,89 @@ the reason for each:
 - The quiet input of the floor checks steps in both halves of the search, so
   that phases 16 to 30 see it too. Every floor check then gives the figures of
   release 1.1 (NOISE 8 at ``S = 4``, floors 2748 and 4061).
-- ``track_late`` searches with ``N = 1``, so that its search spans two grid
-  symbols as at 16 and tracking starts as far from the drifting pulse. With
-  ``N = 2`` the loop overshot to 2.08 samples at update 13, past the bound of
-  two samples. It now follows the same track as at 16 (worst error 1.67).
+- ``track_late`` keeps the released search with ``N = 2``, which misses its
+  bound at 8 (see below). ``+track_symbols=1`` runs the same drift with
+  ``N = 1``, whose search spans two grid symbols as ``N = 2`` does at 16. That
+  run follows release 1.1's track update for update, with a worst error of
+  1.67 samples.
+- The sign-off allows twelve entries, so ``+test=`` can join runs with ``+``.
+  Joined runs follow one another in one simulation, each from its own
+  bring-up, and the watchdog and the tracking figures start again for each.
+  The ``N = 1`` run shares the entry
+  ``+test=track_early+track_late +track_symbols=1`` with ``track_early``, and
+  both give the same results there as when they run alone.
 - ``short_slot`` takes 54 us, so its watchdog is 90 us.
 
 The other runs keep their settings, so ``workload`` and ``track_early`` search
 in two passes over 8 and 4 symbols, and ``reset_smp`` and ``reset_ahb`` assert
-their resets in the middle of a two-pass search. Both levels pass lock, design,
-bench, coverage and mutants, from
-``signoff run signoff/acq_lane_h8.toml --only lock,design,bench,mutants,coverage``
-and the same for ``acq_top_h8`` (the checks of ``make h8-bench-lane`` and
-``make h8-bench-top``). The twelve runs took 19.6 to 22.3 s of simulation
-together. ``workload`` prints:
+their resets in the middle of a two-pass search.
+
+The released ``track_late`` is the one run that fails at 8, and it stays in
+the bench as an open item of both levels. Its search spans four grid symbols
+instead of two, so the first tracking update comes two symbols later (grid
+symbol 6 instead of 4). The peak is at index 136 in both grades, and the
+pulse, drifting 0.197 samples a symbol, is now 1.37 samples ahead of the
+prompt window at that update instead of 0.97. The sign of late minus early
+then holds for two more updates, and the loop's frequency term winds up to
+2550 instead of 2040, against the 807 that the drift needs. The tracked
+position runs past the pulse and reaches -2.08 samples at update 13, which is
+0.08 past the bound. Through update 7 both tracks take the same steps, 0.39
+samples apart. The design follows the loop model at every update in both
+settings, so the miss comes from the specified search and loop at two passes,
+not from the RTL. We found no design change that avoids it and keeps release
+1.1's function, because the two extra symbols are the second pass, and the
+loop and its start are specified.
+
+The bound depends on where the pulse lies in its two-sample offset at the
+first update, which both the drift and ``N`` move. The released stimulus was
+run at other drift rates, in 1/4096 sample a slot (26 as released), from 0 to
+40 in steps of 2 and from 17 to 31 in steps of 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Search
+     - Bound held
+     - Bound missed
+   * - ``N = 1`` at 8, and ``N = 2`` at 16
+     - 0 to 27, 30 to 32, 36
+     - 28 and 29 (2.20 samples at 28), 34, 38, 40
+   * - ``N = 2`` at 8
+     - 0 to 23, 27 to 40
+     - 24 to 26 (2.38 samples at 24)
+
+From 28 on, the ``N = 2`` search at 8 already sees the pulse in the next
+offset, so tracking starts behind it. ``N = 3`` and ``N = 4`` hold at the
+released drift for the same reason, but ``N = 4`` misses at 12 and 40.
+
+A failing run stops the coverage and mutant checks, which need every run to
+pass with no mutant on. The bench, coverage and mutants checks of both H8
+levels therefore fail on this one run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Item
+     - Report
+   * - ``bench``
+     - ``run/test=track_late``
+     - ``BENCH FAIL (1 misses)``, worst pulse error 2.08 samples
+   * - ``coverage``
+     - ``run``
+     - run ``test=track_late`` does not pass
+   * - ``mutants``
+     - ``run``
+     - with no mutant on, run ``test=track_late`` does not pass
+
+These come from ``signoff run signoff/acq_lane_h8.toml --only
+lock,design,bench,coverage,mutants`` and the same for ``acq_top_h8`` (the
+checks of ``make h8-bench-lane`` and ``make h8-bench-top``), where lock and
+design pass and every other entry passes. The coverage and mutant figures
+below were measured with the same configurations and the released
+``track_late`` entry left out, which is the only difference. The twelve
+entries took 27.5 to 28.7 s of simulation together (418 us simulated).
+``workload`` prints:
 
 .. list-table::
    :header-rows: 1
@@ -810,9 +885,10 @@ Limits
   only in H8 (see Derivative H8).
 - At 8, ``track_late`` with the released ``N = 2`` overshoots to 2.08 samples,
   past the two-sample bound, because its search spans four grid symbols and
-  tracking starts further from the drifting pulse. The H8 bench runs it with
-  ``N = 1``, so the bound is shown at 8 only for that search. The design
-  followed the loop model exactly in both settings.
+  tracking starts further from the drifting pulse. The run stays in H8's bench
+  and fails, and it keeps H8's coverage and mutant checks from running. The
+  bound is shown at 8 for ``N = 1``. The design followed the loop model
+  exactly in both settings.
 - Scan shift is not exercised by this bench, whose scan mode keeps ``scan_en``
   at 0, and the scan shift check covers shifting only, without a capture
   cycle.
