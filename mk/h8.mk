@@ -70,6 +70,15 @@ signoff-h8: sources-h8
 
 SIGNOFF_STEPS += signoff-h8
 
+# H8's levels under the sign-off's release bars, on the build that make signoff
+# recorded
+.PHONY: release-h8
+release-h8: h8-final-top h8-abstract-lane
+	@failed=0; \
+	$(SIGNOFF) signoff/$(H8_LANE).toml --release || failed=1; \
+	$(SIGNOFF) signoff/$(H8_TOP).toml --release || failed=1; \
+	test $$failed -eq 0
+
 else
 
 # The routed top's hold round in shift mode, on its extracted wires. Both modes
@@ -111,6 +120,13 @@ draw = env QT_QPA_PLATFORM=offscreen $(1) openroad -no_init -no_splash -exit flo
 bump-map-h8: final-top
 	$(PYTHON) scripts/bump_map.py --def $(TOP_DIR)/final/$(TOP).def --level $(TOP) \
 	  --settings flow/$(TOP)/setup.tcl --toml signoff/$(TOP).toml --table doc/bump_map_h8.rst
+
+# The pin map of H8's die for the integration notes, from the routed top
+.PHONY: pin-map-h8
+pin-map-h8: final-top abstract-lane
+	@test -n "$(RUN)" || { echo "RUN is not set: name the run that the pin map is read from"; exit 1; }
+	$(PYTHON) scripts/pin_map.py --def $(TOP_DIR)/final/$(TOP).def --lane-lef $(LANE_DIR)/abstract/$(LANE).lef \
+	  --lane $(LANE) --top $(TOP) --run $(RUN) --out doc/pin_map_h8.rst
 
 # The outline of both levels from their synthesized netlists
 .PHONY: outline-h8
