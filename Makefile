@@ -489,7 +489,8 @@ flat-timing: final-lane final-top
 	test $$failed -eq 0
 
 # The flat timing must fail on a lane netlist that is missing from the link, on
-# missing output delays, and without the top's port references or with one in a lane.
+# missing output delays, without the top's port references or with one in a lane,
+# and without the timer settings.
 check-flat-negative: final-lane final-top
 	@mkdir -p $(FLAT_DIR)/negative
 	@$(call flat_references,$(top_report_env),func,SS,$(FLAT_DIR)/negative/references_func_SS.txt)
@@ -519,6 +520,14 @@ check-flat-negative: final-lane final-top
 	  echo "negative flat timing: passed with a port reference inside a lane"; exit 1; \
 	fi; \
 	grep -m1 -E "flat timing: " $(FLAT_DIR)/negative/lane_reference.log | sed 's/^/negative flat timing: caught: /'
+	@if env CORNER=SS MODE=func TOP_NETLIST=$(TOP_DIR)/final/$(TOP).v LANE_NETLIST=$(LANE_DIR)/final/$(LANE).v \
+	  TOP_SPEF=$(TOP_ROUTED_SPEF) LANE_SPEF=$(LANE_DIR)/4_route.spef SDC=$(TOP_CONSTRAINT_STEM)_func.sdc \
+	  REFERENCES=$(FLAT_DIR)/negative/references_func_SS.txt REPORT=$(FLAT_DIR)/negative/no_timer.rpt \
+	  TIMER_SETTINGS=$(FLAT_DIR)/negative/no_timer.tcl \
+	  $(call run_layout,scripts/flat_timing.tcl) > $(FLAT_DIR)/negative/no_timer.log 2>&1; then \
+	  echo "negative flat timing: passed without the timer settings"; exit 1; \
+	fi; \
+	grep -m1 -E "flat timing: " $(FLAT_DIR)/negative/no_timer.log | sed 's/^/negative flat timing: caught: /'
 	@grep -v "scan_out" $(TOP_CONSTRAINT_STEM)_shift.sdc > $(FLAT_DIR)/negative/no_outputs.sdc
 	@env CORNER=SS MODE=shift TOP_NETLIST=$(TOP_DIR)/final/$(TOP).v LANE_NETLIST=$(LANE_DIR)/final/$(LANE).v \
 	  TOP_SPEF=$(TOP_ROUTED_SPEF) LANE_SPEF=$(LANE_DIR)/4_route.spef SDC=$(FLAT_DIR)/negative/no_outputs.sdc \

@@ -118,6 +118,18 @@ set ::clock_tree_built 1
 read_sdc $copy
 set_propagated_clock [all_clocks]
 
+# The timer set as the sign-off's, as in the top's own reports. Without it a
+# gate's inputs on one net switch together, which took 7.4 ps off hwdata[28]'s
+# shift hold at FF in a rebuild of release 1.0.
+set timer_settings tools/report_timer.tcl
+if {[info exists ::env(TIMER_SETTINGS)] && $::env(TIMER_SETTINGS) ne ""} {
+  set timer_settings $::env(TIMER_SETTINGS)
+}
+if {![file readable $timer_settings]} {
+  error "flat timing: timer settings $timer_settings are missing"
+}
+source $timer_settings
+
 # An endpoint without a required time prints a warning, which make turns into a failure.
 check_setup -unconstrained_endpoints -verbose
 
@@ -128,6 +140,7 @@ puts $out "top $top_name, netlist $::env(TOP_NETLIST), [llength [get_cells *]] c
 puts $out "lane $lane_name, netlist $::env(LANE_NETLIST), [llength [get_cells u_lane0/*]] cells in u_lane0"
 puts $out "parasitics $::env(TOP_SPEF) and, under each lane, $::env(LANE_SPEF)"
 puts $out "memories [join $memories {, }]"
+puts $out "timer settings $timer_settings"
 dict for {clock pin} $port_references {
   puts $out "port delays on $clock count from $pin"
 }
