@@ -4,7 +4,9 @@
 # another register than the sign-off's. Two AHB inputs that met there by 14 ps
 # missed by 5 once routed (run r13). This round reads the routed parasitics
 # first and one corner, as the sign-off does, and only its new buffers are
-# placed and routed, on top of the old wires.
+# placed and routed, on top of the old wires. Its port delays still count from
+# the register that the layout tool's helper picks, which can lie a few ps
+# from the sign-off's, and the margin covers that.
 
 set corner FF
 source flow/acq_top_h8/setup.tcl
