@@ -359,3 +359,78 @@ showed are below. The runs that cover them are H8 layout runs, recorded in
        r13 the H8 lane placed without overflow and with +35.6 ps of setup on
        clk_smp at SS before clock trees, and routed with +26.5 ps (clk_smp)
        and +46.4 ps (clk_adc) at SS and no routing violations.
+
+Findings from runs r13 and r14
+------------------------------
+
+Reading the records of H8's first full pass (runs r13 and r14) showed five
+faults. Each is closed by the run, test or check in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R20
+     - The H8 top missed hold in shift mode at FF by 5.4 ps on two AHB
+       write-data inputs. The shift stage repairs on placement estimates with
+       SS and FF loaded together and its constraints read ahead of any
+       parasitics, so it took the port delays from another register than the
+       sign-off (8 ps kinder at FF), and nothing repaired shift mode on the
+       routed wires, which were 10 ps faster than placement priced them.
+     - high
+     - H8's top gains a stage after routing, ``hold-top``: a hold round in
+       shift mode at FF on the extracted parasitics, read as the sign-off
+       reads them, with both modes timed at every corner before and after it
+       (*Thionville-ACQ plan*, section H8 hold round). Releases 1.0 and 1.1
+       do not change.
+     - Run r15: the top's sign-off slack check and own hold report at every
+       corner and mode.
+   * - R21
+     - Flat timing read those paths 15 ps kinder than the top's own session
+       and the sign-off (+10.4 against -4.5 and -5.4 ps), because flat, the
+       lanes' registers joined the mean clock arrival from which the port
+       delays count, and moved the reference register later.
+     - high
+     - Flat timing takes each clock's reference register from the top's own
+       session, with the lanes as blocks, as the sign-off does, and sets the
+       timer as the own reports do, so that a gate's inputs on one net switch
+       one by one (that alone moved release 1.0's ``hwdata[28]`` by 7.4 ps in
+       a rebuild). The report names the netlists, parasitics, memories and
+       timer settings that it read.
+     - On run r13's databases the corrected check reads -4.5 and -1.1 ps on
+       ``hwdata[11]`` and ``hwdata[12]`` in shift mode at FF, as the top's
+       session does. ``check-flat-negative`` sees the check fail without the
+       top's references, with a reference inside a lane and without the timer
+       settings, at both grades in run r15.
+   * - R22
+     - H8's bench replaced the failing released ``track_late`` (``N = 2``)
+       with a run at ``N = 1``, which hid a miss of the tracking bound at 8.
+     - high
+     - The released run stays in as its own entry and fails (2.08 samples
+       against 2), listed in ``signoff/pending`` with the coverage and mutants
+       checks that it stops. The ``N = 1`` run stays beside it. The cause is
+       worked out in *Thionville-ACQ plan*, section Tracking at 8, and the
+       interface states H8's tracking under drift.
+     - H8's bench in run r15 and in CI; the drift sweep of the plan.
+   * - R23
+     - Both grades read the same ID, so firmware could tell them apart only
+       by SEARCH_CYCLES.
+     - medium
+     - H8 reads 0x54414338 ("TAC8"), a one-line change in ``h8/rtl.patch``.
+     - The ID checks of ``reset_smp`` and ``ahb`` in each grade's bench; the
+       H8 bench fails release 1.1's value with five misses.
+   * - R24
+     - H8's stages run release 1.0's scripts with names replaced in their
+       text, so a change to a release script changes both grades, and a
+       replacement can match inside a longer name unseen.
+     - medium
+     - Every replaced occurrence is logged with its line and word, and one
+       inside a longer name is marked. The plan (section Identity and shared
+       scripts) and the integration notes say what a change to either grade's
+       scripts does to the other.
+     - The stage logs of run r15, quoted in its record.

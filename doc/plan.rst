@@ -960,6 +960,60 @@ as the second hypothesis, and accumulates it in the second pass from grid
 symbols 8 to 15. Phase 30 at the same offset is the lower half of macro 3 at
 address 51, whose upper half is the unused phase 31.
 
+Tracking at 8
+~~~~~~~~~~~~~
+
+Tracking starts at the grid symbol after the readout and detection, as at 16,
+but a search of ``N`` symbols now spans ``2N`` grid symbols, so the first
+update comes ``N`` symbols later. A drifting pulse is then further from the
+peak's position. The loop adds ``KI`` to its frequency term for as long as the
+sign of late minus early holds, so a larger start error winds the frequency
+further, and the track overshoots by more once it crosses the pulse.
+
+The bench's ``track_late`` run shows it (``S = 16``, ``N = 2``, ``L = 3``, the
+pulse 26/4096 sample later every slot, which is 0.197 samples a symbol, and
+``KP = KI = 255``). The peak is index 136 in both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 16, ``N = 2``
+     - 8, ``N = 1``
+     - 8, ``N = 2``
+   * - Grid symbols searched
+     - 2
+     - 2
+     - 4
+   * - First update at grid symbol
+     - 4
+     - 4
+     - 6
+   * - Pulse ahead of the prompt window at the first update (samples)
+     - 0.97
+     - 0.97
+     - 1.37
+   * - Largest frequency term (1/4096 sample a symbol)
+     - 2040
+     - 2040
+     - 2550
+   * - Worst error after eight updates (samples)
+     - 1.67 (update 12)
+     - 1.67 (update 12)
+     - 2.08 (update 13)
+
+The design follows the loop model at every update. The bound of two samples
+then depends on where the pulse lies in its two-sample offset at the first
+update, which both the drift and ``N`` move. Run with the same stimulus at other
+drift rates, H8 holds the bound at ``N = 2`` up to 23/4096 sample a slot (0.174
+samples a symbol, 351 ppm) and again from 27 on, and at ``N = 1`` up to 27
+(0.204 samples a symbol, 412 ppm), which is release 1.1's own margin at
+``N = 2``. No search length holds the bound at every drift. We found no design
+change that keeps release 1.1's search sequence and loop: the two extra symbols
+are the second pass, and starting the loop earlier or from an estimate would
+change the specified function. H8 is released with ``track_late`` at ``N = 2``
+open, and its bench also runs the same drift at ``N = 1``.
+
 H8 outline
 ~~~~~~~~~~
 
@@ -1078,6 +1132,50 @@ in one row along the south edge, each lane's capture and control stage above
 it, and the five macros in the middle of the strip against the north edge.
 ``clk_smp`` enters at the south centre and runs up the channel between lanes 3
 and 4.
+
+H8 hold round
+~~~~~~~~~~~~~
+
+H8's top ends with a stage of its own, ``hold-top``, after routing. It reads
+the routed database with its extracted parasitics, the shift constraints and
+the FF corner alone, in that order, as the sign-off does, repairs hold with the
+flow's margin of 10 ps, and places and routes only its new cells on top of the
+old wires. Its port delays count from the register that the layout tool's own
+helper picks, which can lie a few ps from the sign-off's, and the margin
+covers that. Functional and shift timing are then read at SS, TT and FF, one
+corner a session, and the stage fails if either mode misses. ``final-top``
+exports this database.
+
+The stage exists because the shift stage before routing judges shift hold in
+a way the sign-off does not. It loads SS and FF together and reads the
+constraints ahead of any parasitics, so the port delays count from another
+register (about 8 ps later at FF on the AHB inputs in run r13). It also prices
+the wires from placement. In run r13 the AHB input ``hwdata[11]`` met with
++14.2 ps in that stage, +6.2 ps read as the sign-off reads it at placement, and
+-4.5 ps once routed: its port buffer stands 17 um east of its pin, and a
+repeater drives 52 um of wire back west to the hold buffer in front of
+``u_regs``, which placement priced 3.5 ps slower with a 26 ps edge where the
+routed wire gives 16 ps. With the sharper edge the hold buffer was 3.2 ps
+faster too. Release 1.0's same path has its port buffer 5 um from the pin and
+its hold buffer after the register's input gate, right at the flop, and moved
+by less than 1 ps from placement to routing. Run r15 records the round's
+figures.
+
+Identity and shared scripts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ID reads 0x54414338 ("TAC8") in H8, so that firmware can tell the grades
+apart without timing a search. It is a one-line change in ``h8/rtl.patch``.
+
+H8's lane floorplan and its top's hold round are its own scripts. Every other
+stage runs release 1.0's script, read as text with the level names replaced
+(``flow/h8/release_stage.tcl``). A change to a release script therefore
+changes both grades: a rebuild of H8 runs the changed script, and its stamps
+see the change because H8's stages hash the release's scripts among their
+inputs. A change in an H8 script leaves the releases alone. Each replaced name
+is logged with its line and the word around it, and a name that stands inside
+a longer one is marked, so the stage logs show what was mapped. A release
+script that no longer names its level stops the H8 stage.
 
 H8 power
 ~~~~~~~~
