@@ -11,6 +11,7 @@ HANDOFF_SCRIPTS := flow/lib/kit.tcl scripts/report_common.tcl
 # 1.1. Release 1.0's views come from its own routed top with
 # HANDOFF_TOP_DB=build/acq_top/4_route.odb HANDOFF_TOP_SPEF=build/acq_top/4_route.spef
 # HANDOFF_TOP_FINAL=build/acq_top/final HANDOFF_TOP_STAGE=final-top, and a HANDOFF_DIR of its own.
+# H8's settings are in h8_views.mk.
 HANDOFF_TOP_DB ?= $(ECO_DIR)/5_eco.odb
 HANDOFF_TOP_SPEF ?= $(ECO_DIR)/5_eco.spef
 HANDOFF_TOP_FINAL ?= $(ECO_DIR)/final
@@ -34,13 +35,13 @@ handoff-lane: final-lane abstract-lane
 # views take the lanes flat, from their routed netlist and parasitics.
 handoff-top: $(HANDOFF_TOP_STAGE) final-lane abstract-lane
 	$(call by_content,$(HANDOFF_DIR)/stamps/top_views,$(HANDOFF_TOP_DB) $(HANDOFF_TOP_SPEF) \
-	$(HANDOFF_TOP_FINAL)/$(TOP).v $(TOP_SDC) constraints/$(TOP)_shift.sdc $(LANE_DIR)/final/$(LANE).v \
+	$(HANDOFF_TOP_FINAL)/$(TOP).v $(TOP_SDC) $(TOP_CONSTRAINT_STEM)_shift.sdc $(LANE_DIR)/final/$(LANE).v \
 	$(LANE_DIR)/4_route.spef $(LANE_DIR)/abstract/$(LANE).lef $(wildcard $(LANE_DIR)/abstract/$(LANE)_*.lib) \
 	$(HANDOFF_SCRIPTS) scripts/handoff_views.tcl tools/report_timer.tcl,\
 	$(tool_versions) $(HANDOFF_CORNERS) $(TOP_MACROS) $(LANE_MACROS),\
 	for corner in $(HANDOFF_CORNERS); do \
 	  for mode in func shift; do \
-	    sdc=$(TOP_SDC); if [ $$mode = shift ]; then sdc=constraints/$(TOP)_shift.sdc; fi; \
+	    sdc=$(TOP_SDC); if [ $$mode = shift ]; then sdc=$(TOP_CONSTRAINT_STEM)_shift.sdc; fi; \
 	    env MODE=$$mode CORNER=$$corner ODB=$(HANDOFF_TOP_DB) SPEF=$(HANDOFF_TOP_SPEF) SDC=$$sdc \
 	      MACROS="$(TOP_MACROS)" LANE_MACROS="$(LANE_MACROS)" LANE_ABSTRACT=$(LANE_DIR)/abstract \
 	      TOP_NETLIST=$(HANDOFF_TOP_FINAL)/$(TOP).v LANE_NETLIST=$(LANE_DIR)/final/$(LANE).v \
@@ -59,13 +60,14 @@ handoff-top: $(HANDOFF_TOP_STAGE) final-lane abstract-lane
 # Each mode's constraints are read with the helpers on the routed layout and
 # written out with the helper calls expanded. The result is then read alone,
 # and both sessions must write back the same constraints.
-# $(1) level, $(2) its routed database, $(3) its parasitics, $(4) its memories, $(5) more settings
+# $(1) level, $(2) its constraints' stem, $(3) its routed database, $(4) its parasitics, $(5) its memories,
+# $(6) more settings
 define handoff_constraints
 	for mode in $(HANDOFF_MODES); do \
-	  env LEVEL=$(1) ODB=$(2) SPEF=$(3) SDC=constraints/$(1)_$$mode.sdc MACROS="$(4)" $(5) \
+	  env LEVEL=$(1) ODB=$(3) SPEF=$(4) SDC=$(2)_$$mode.sdc MACROS="$(5)" $(6) \
 	    WRITTEN=$(HANDOFF_WORK)/$(1)_$$mode.original.sdc STANDALONE=$(HANDOFF_DIR)/$(1)/$(1)_$$mode.sdc \
 	    $(call run_layout,scripts/handoff_sdc.tcl) || exit 1; \
-	  env LEVEL=$(1) ODB=$(2) SDC=$(HANDOFF_DIR)/$(1)/$(1)_$$mode.sdc MACROS="$(4)" $(5) \
+	  env LEVEL=$(1) ODB=$(3) SDC=$(HANDOFF_DIR)/$(1)/$(1)_$$mode.sdc MACROS="$(5)" $(6) \
 	    WRITTEN=$(HANDOFF_WORK)/$(1)_$$mode.standalone.sdc $(call run_layout,scripts/handoff_sdc.tcl) || exit 1; \
 	  cmp $(HANDOFF_WORK)/$(1)_$$mode.original.sdc $(HANDOFF_WORK)/$(1)_$$mode.standalone.sdc || exit 1; \
 	  echo "handoff sdc: $(1) $$mode reads the same alone"; \
@@ -78,8 +80,8 @@ handoff-sdc: final-lane $(HANDOFF_TOP_STAGE) abstract-lane
 	$(wildcard $(LANE_DIR)/abstract/$(LANE)_*.lib) $(HANDOFF_SCRIPTS) scripts/handoff_sdc.tcl,\
 	$(tool_versions) $(HANDOFF_MODES) $(LANE_MACROS) $(TOP_MACROS),\
 	mkdir -p $(HANDOFF_WORK) \
-	&& $(call handoff_constraints,$(LANE),$(LANE_DIR)/4_route.odb,$(LANE_DIR)/4_route.spef,$(LANE_MACROS)) \
-	&& $(call handoff_constraints,$(TOP),$(HANDOFF_TOP_DB),$(HANDOFF_TOP_SPEF),$(TOP_MACROS),LANE_ABSTRACT=$(LANE_DIR)/abstract),\
+	&& $(call handoff_constraints,$(LANE),$(LANE_CONSTRAINT_STEM),$(LANE_DIR)/4_route.odb,$(LANE_DIR)/4_route.spef,$(LANE_MACROS)) \
+	&& $(call handoff_constraints,$(TOP),$(TOP_CONSTRAINT_STEM),$(HANDOFF_TOP_DB),$(HANDOFF_TOP_SPEF),$(TOP_MACROS),LANE_ABSTRACT=$(LANE_DIR)/abstract),\
 	$(foreach level,$(LANE) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc)),\
 	$(HANDOFF_DIR)/logs/sdc.log)
 	@grep -h "^handoff sdc: .* count from\|reads the same" $(HANDOFF_DIR)/logs/sdc.log || true

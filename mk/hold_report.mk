@@ -4,8 +4,8 @@
 HOLD_DIR ?= build/hold_report
 HOLD_DOC ?= doc/hold_report.rst
 
-# The routed top of the report: the ECO's, which is release 1.1. Release 1.0's
-# comes with HOLD_RELEASE=1.0 HOLD_TOP_DB=build/acq_top/4_route.odb
+# The routed top of the report: the ECO's, which is release 1.1, or H8's from h8_views.mk.
+# Release 1.0's comes with HOLD_RELEASE=1.0 HOLD_TOP_DB=build/acq_top/4_route.odb
 # HOLD_TOP_FINAL=build/acq_top/final HOLD_TOP_STAGE=final-top.
 HOLD_RELEASE ?= 1.1
 HOLD_TOP_DB ?= $(ECO_DIR)/5_eco.odb
@@ -105,12 +105,12 @@ $(HOLD_DIR)/$(TOP)/hold_%.json: $(HOLD_TOP_DB) $(HOLD_TOP_SPEF) $(TOP_CONSTRAINT
 
 # The stream from the lanes into the top's capture registers, timed flat
 $(HOLD_STREAM_REPORT): $(LANE_DIR)/final/$(LANE).v $(HOLD_TOP_FINAL)/$(TOP).v $(HOLD_LANE_SPEF) $(HOLD_TOP_SPEF) \
-	constraints/$(TOP)_func.sdc scripts/stream_hold.tcl scripts/report_common.tcl flow/lib/kit.tcl tools/report_timer.tcl
+	$(TOP_CONSTRAINT_STEM)_func.sdc scripts/stream_hold.tcl scripts/report_common.tcl flow/lib/kit.tcl tools/report_timer.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
 	@env CORNER=$(HOLD_STREAM_CORNER) MODE=func TOP_NETLIST=$(HOLD_TOP_FINAL)/$(TOP).v \
 	  LANE_NETLIST=$(LANE_DIR)/final/$(LANE).v TOP_SPEF=$(HOLD_TOP_SPEF) LANE_SPEF=$(HOLD_LANE_SPEF) \
-	  SDC=constraints/$(TOP)_func.sdc REPORT_DIR=$(@D) $(call run_layout,scripts/stream_hold.tcl) > $(@:.json=.log) 2>&1 \
+	  SDC=$(TOP_CONSTRAINT_STEM)_func.sdc REPORT_DIR=$(@D) $(call run_layout,scripts/stream_hold.tcl) > $(@:.json=.log) 2>&1 \
 	  || echo "stream hold: over the limit or failed, see $(@:.json=.log)"
 	@test -f $@ || { tail -n 5 $(@:.json=.log); echo "stream hold: no report written"; exit 1; }
 	@grep -E "^(endpoints|FAIL)" $(@:.json=.rpt)

@@ -73,19 +73,21 @@ set netlist [setting NETLIST]
 set spef [setting SPEF]
 set sdc [setting SDC]
 set macros [expr {[info exists ::env(MACROS)] ? $::env(MACROS) : ""}]
+# A grade of its own names its top in TOP.
+set top [expr {[info exists ::env(TOP)] && $::env(TOP) ne "" ? $::env(TOP) : "acq_top"}]
 puts "check handoff: $level, mode $mode, corner $corner"
 
 # The lane's Liberty views are of the functional mode, and check its ADC-side
 # inputs against clk_adc, which shift mode stops. The top's shift sessions
 # therefore read the lanes flat, as netlists with the lane's own parasitics.
-set flat_lanes [expr {$level eq "acq_top" && $mode eq "shift"}]
+set flat_lanes [expr {$level eq $top && $mode eq "shift"}]
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7}
 
 # Files
 set views [list $netlist netlist $spef parasitics $sdc constraints]
 if {$flat_lanes} {
   lappend views [setting LANE_NETLIST] "lane netlist" [setting LANE_SPEF] "lane parasitics"
-} elseif {$level eq "acq_top"} {
+} elseif {$level eq $top} {
   lappend views [setting LANE_LIBERTY] "lane timing view"
 }
 set present 1
@@ -125,7 +127,7 @@ if {$code != 0} {
   fault "kit libraries: $result"
   finish
 }
-if {$level eq "acq_top" && !$flat_lanes} {
+if {$level eq $top && !$flat_lanes} {
   quietly "lane timing view" {
     read_liberty $::env(LANE_LIBERTY)
   }
@@ -208,7 +210,7 @@ quietly constraints {
 # becomes a clock-gating check, which is only more pessimistic. OpenSTA warns
 # once (1521) that the case value differs from the propagated 1 on that pin,
 # and that warning alone is accepted.
-if {$level eq "acq_top" && $mode eq "shift"} {
+if {$level eq $top && $mode eq "shift"} {
   set enable [get_pins -quiet u_clocks/u_half_gate/u_icg/SE]
   if {$enable eq "" || ![string match ICGx*_ASAP7_75t_* [get_property [get_cells -of_objects $enable] ref_name]]} {
     fault "shift clock gate: no ICG pin u_clocks/u_half_gate/u_icg/SE in $netlist"

@@ -13,6 +13,9 @@ for name in HANDOFF_DIR NEGATIVE_DIR LANE TOP TIMER RUN_LAYOUT TOP_DB LANE_ABSTR
 done
 lane=$HANDOFF_DIR/$LANE
 top=$HANDOFF_DIR/$TOP
+# A grade of its own may keep the release's constraints.
+lane_constraints=${LANE_CONSTRAINT_STEM:-constraints/$LANE}
+top_constraints=${TOP_CONSTRAINT_STEM:-constraints/$TOP}
 view=$top/${TOP}_shift_SS.lib
 untimed=$HANDOFF_DIR/work/${TOP}_shift_SS_untimed_ports.txt
 for file in $lane/$LANE.v $lane/$LANE.spef $lane/${LANE}_func.sdc $lane/${LANE}_SS.lib \
@@ -61,7 +64,7 @@ fi
 cases=(
   "missing-pin $LANE func $lane/$LANE.v $NEGATIVE_DIR/missing_pin.sdc $lane/$LANE.spef - constraints:.*not.found"
   "unconstrained $LANE func $lane/$LANE.v $NEGATIVE_DIR/unconstrained.sdc $lane/$LANE.spef - unconstrained.endpoint"
-  "helper $LANE func $lane/$LANE.v constraints/${LANE}_func.sdc $lane/$LANE.spef - name./opt/signoff"
+  "helper $LANE func $lane/$LANE.v ${lane_constraints}_func.sdc $lane/$LANE.spef - name./opt/signoff"
   "no-parasitics $TOP func $top/$TOP.v $top/${TOP}_func.sdc $NEGATIVE_DIR/absent.spef $lane/${LANE}_SS.lib parasitics.*is.missing"
   "unlinked-lane $TOP func $top/$TOP.v $top/${TOP}_func.sdc $top/$TOP.spef $NEGATIVE_DIR/renamed_lane.lib netlist:.*not.found"
   "shift-unconstrained $TOP shift $top/$TOP.v $NEGATIVE_DIR/top_shift_unconstrained.sdc $top/$TOP.spef - unconstrained:.scan_out"
@@ -147,7 +150,7 @@ done
 
 # The shift views' session on constraints under which scan_clk passes no rising
 # edge through the clk_half gate must write no view.
-{ cat constraints/${TOP}_shift.sdc; echo "set_disable_timing -from CLK -to GCLK [get_cells u_clocks/u_half_gate/u_icg]"; } \
+{ cat ${top_constraints}_shift.sdc; echo "set_disable_timing -from CLK -to GCLK [get_cells u_clocks/u_half_gate/u_icg]"; } \
   > $NEGATIVE_DIR/views_gate_closed.sdc
 log=$NEGATIVE_DIR/views-gate-closed.log
 env MODE=shift CORNER=SS ODB=$TOP_DB SPEF=$top/$TOP.spef SDC=$NEGATIVE_DIR/views_gate_closed.sdc \

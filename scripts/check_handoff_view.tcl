@@ -51,7 +51,9 @@ set view [setting VIEW]
 set netlist [setting NETLIST]
 set untimed_list [setting UNTIMED]
 set parent_netlist [setting PARENT]
-puts "check handoff: acq_top shift view, corner $corner"
+# A grade of its own names its top in TOP.
+set top [expr {[info exists ::env(TOP)] && $::env(TOP) ne "" ? $::env(TOP) : "acq_top"}]
+puts "check handoff: $top shift view, corner $corner"
 foreach {path what} [list $view "timing view" $netlist netlist $untimed_list "list of untimed ports"] {
   if {![file readable $path]} {
     fault "$what $path is missing"
@@ -81,8 +83,8 @@ if {$code != 0} {
 quietly "timing view" {
   read_liberty $view
 }
-if {![llength [get_lib_cells -quiet */acq_top]]} {
-  fault "timing view: $view has no cell acq_top"
+if {![llength [get_lib_cells -quiet */$top]]} {
+  fault "timing view: $view has no cell $top"
   finish
 }
 
@@ -95,7 +97,7 @@ set file [open $netlist]
 set inside 0
 while {[gets $file line] >= 0} {
   if {!$inside} {
-    set inside [regexp {^\s*module\s+acq_top\M} $line]
+    set inside [regexp "^\\s*module\\s+$top\\M" $line]
   } elseif {[regexp {^\s*(input|output|inout)\s*(\[\d+:\d+\])?\s*(\w+)\s*;} $line -> direction range name]} {
     lappend ports $name
     lappend lines "  $direction $range $name;"
@@ -105,21 +107,21 @@ while {[gets $file line] >= 0} {
 }
 close $file
 if {![llength $ports]} {
-  fault "netlist: no ports of a module acq_top in $netlist"
+  fault "netlist: no ports of a module $top in $netlist"
   finish
 }
 set file [open $parent_netlist w]
-puts $file "module acq_top_parent ([join $ports {, }]);"
+puts $file "module ${top}_parent ([join $ports {, }]);"
 puts $file [join $lines \n]
-puts $file "  acq_top u_top ([join [lmap name $ports {format ".%s(%s)" $name $name}] {, }]);"
+puts $file "  $top u_top ([join [lmap name $ports {format ".%s(%s)" $name $name}] {, }]);"
 puts $file "endmodule"
 close $file
 quietly "parent with the view" {
   read_verilog $parent_netlist
-  link_design acq_top_parent
+  link_design ${top}_parent
 }
-if {[catch {current_design} design] || $design ne "acq_top_parent"} {
-  fault "the parent with one acq_top of $view did not link"
+if {[catch {current_design} design] || $design ne "${top}_parent"} {
+  fault "the parent with one $top of $view did not link"
   finish
 }
 
@@ -244,6 +246,6 @@ foreach side {max min} {
   }
   lappend slack $value
 }
-puts [format "handoff acq_top shift view %s: %d endpoints, %d unconstrained, %d outputs held constant,\
-  insertion %.1f to %.1f ps, setup %s ps, hold %s ps" $corner $endpoints $unconstrained $held $early $late {*}$slack]
+puts [format "handoff %s shift view %s: %d endpoints, %d unconstrained, %d outputs held constant,\
+  insertion %.1f to %.1f ps, setup %s ps, hold %s ps" $top $corner $endpoints $unconstrained $held $early $late {*}$slack]
 finish

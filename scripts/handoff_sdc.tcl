@@ -9,17 +9,20 @@ set database [require_file [require_env ODB] database]
 set sdc [require_file [require_env SDC] constraints]
 set written [require_env WRITTEN]
 set macros [env_or MACROS ""]
+# A grade of its own names its levels in LANE and TOP.
+set lane_name [env_or LANE acq_lane]
+set top_name [env_or TOP acq_top]
 
 # Views at every corner, so that the reference pins suit them all
 set corners {SS TT FF}
 set block_views {}
-if {$level eq "acq_top"} {
+if {$level eq $top_name} {
   set lane_abstract [require_env LANE_ABSTRACT]
-  require_file $lane_abstract/acq_lane.lef "lane abstract"
+  require_file $lane_abstract/$lane_name.lef "lane abstract"
   foreach corner $corners {
-    require_file $lane_abstract/acq_lane_$corner.lib "lane timing view"
+    require_file $lane_abstract/${lane_name}_$corner.lib "lane timing view"
   }
-  set block_views [list $lane_abstract/acq_lane.lef $lane_abstract/acq_lane_%s.lib]
+  set block_views [list $lane_abstract/$lane_name.lef $lane_abstract/${lane_name}_%s.lib]
 }
 read_kit $corners $macros $block_views
 read_db $database
@@ -79,6 +82,13 @@ foreach word {/opt/signoff sdc.tcl at_mean_arrival mean_clock_arrival clock_arri
 }
 if {[regexp {(?n)^\s*source\s} $text]} {
   error "handoff sdc: the stand-alone constraints of $sdc still source a file"
+}
+
+# A grade that keeps the release's ports and clocks reads the release's
+# constraints, whose comments name the release's level.
+set stem [file rootname [file tail $sdc]]
+if {![string match ${level}_* $stem]} {
+  set text "# $level, with the constraints of [regsub {_[^_]+$} $stem {}], whose ports and clocks it keeps\n$text"
 }
 
 file mkdir [file dirname $standalone]

@@ -15,6 +15,9 @@ set out_dir [require_env OUT_DIR]
 set work_dir [require_env WORK_DIR]
 file mkdir $out_dir $work_dir
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7}
+# A grade of its own names its levels in LANE and TOP, and its views carry those names.
+set lane_name [env_or LANE acq_lane]
+set top_name [env_or TOP acq_top]
 
 # Design
 # The functional views take each lane as its timing view. That view checks the
@@ -22,9 +25,9 @@ set lanes {u_lane0 u_lane1 u_lane2 u_lane3 u_lane4 u_lane5 u_lane6 u_lane7}
 # are written from the flat design: both routed netlists, and each level's
 # parasitics for its own instances.
 if {$mode eq "func"} {
-  require_file $lane_abstract/acq_lane.lef "lane abstract"
-  require_file $lane_abstract/acq_lane_$corner.lib "lane timing view"
-  read_kit $corner [env_or MACROS ""] [list $lane_abstract/acq_lane.lef $lane_abstract/acq_lane_%s.lib]
+  require_file $lane_abstract/$lane_name.lef "lane abstract"
+  require_file $lane_abstract/${lane_name}_$corner.lib "lane timing view"
+  read_kit $corner [env_or MACROS ""] [list $lane_abstract/$lane_name.lef $lane_abstract/${lane_name}_%s.lib]
   read_db $database
   read_spef $spef
 } else {
@@ -34,7 +37,7 @@ if {$mode eq "func"} {
   read_kit $corner [lsort -unique [concat [env_or MACROS ""] [env_or LANE_MACROS ""]]]
   read_verilog $lane_netlist
   read_verilog $top_netlist
-  link_design -hier acq_top
+  link_design -hier $top_name
   foreach lane $lanes {
     if {![llength [get_cells -quiet $lane/*]]} {
       error "handoff views: $lane has no cells of the lane's netlist $lane_netlist"
@@ -118,7 +121,7 @@ foreach port [all_inputs] {
     lappend untimed [get_full_name $port]
   }
 }
-set view [expr {$mode eq "func" ? "acq_top_$corner" : "acq_top_${mode}_$corner"}]
+set view [expr {$mode eq "func" ? "${top_name}_$corner" : "${top_name}_${mode}_$corner"}]
 set file [open $work_dir/${view}_untimed_ports.txt w]
 puts $file [join $untimed \n]
 close $file
@@ -127,9 +130,9 @@ puts "handoff views: [llength $untimed] ports untimed, listed in $work_dir/${vie
 # View
 # The functional views keep the names that the chip reads, and the shift views
 # take the mode into their names.
-write_timing_model -library_name $view -cell_name acq_top $out_dir/$view.lib
+write_timing_model -library_name $view -cell_name $top_name $out_dir/$view.lib
 puts "handoff views: $out_dir/$view.lib"
 if {$mode eq "func" && $corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/acq_top.lef
-  puts "handoff views: $out_dir/acq_top.lef"
+  write_abstract_lef -bloat_occupied_layers $out_dir/$top_name.lef
+  puts "handoff views: $out_dir/$top_name.lef"
 }

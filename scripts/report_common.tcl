@@ -23,6 +23,19 @@ proc require_file {path what} {
   return $path
 }
 
+# Memories and blocks by name, from a level's design description
+proc design_macros {design} {
+  set file [require_file designs/$design.json "design description"]
+  set handle [open $file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {"macros":\s*\[([^]]*)\]} $text -> names]} {
+    puts "FAIL $file has no macros list"
+    exit 1
+  }
+  lmap {quoted name} [regexp -all -inline {"([^"]+)"} $names] { set name }
+}
+
 proc block_masters {} {
   set names {}
   foreach library [[ord::get_db] getLibs] {

@@ -17,11 +17,15 @@ source scripts/report_common.tcl
 
 set corner [env_or CORNER FF]
 set mode [env_or MODE func]
+# A grade of its own names its levels in LANE and TOP, and may time them with
+# the release's constraints.
+set lane_name [env_or LANE acq_lane]
+set top_name [env_or TOP acq_top]
 set top_netlist [require_file [require_env TOP_NETLIST] "top netlist"]
 set lane_netlist [require_file [require_env LANE_NETLIST] "lane netlist"]
 set top_spef [require_file [require_env TOP_SPEF] "top parasitics"]
 set lane_spef [require_file [require_env LANE_SPEF] "lane parasitics"]
-set sdc [require_file [env_or SDC constraints/acq_top_$mode.sdc] constraints]
+set sdc [require_file [env_or SDC [env_or TOP_CONSTRAINT_STEM constraints/$top_name]_$mode.sdc] constraints]
 set report_dir [require_env REPORT_DIR]
 file mkdir $report_dir
 set name stream_hold_$corner
@@ -29,11 +33,17 @@ set name stream_hold_$corner
 # Flat design
 # Loaded as the flat timing loads it: the lanes as their routed netlist, and
 # each level's parasitics for its own instances.
+set memories [design_macros $lane_name]
+foreach macro [design_macros $top_name] {
+  if {$macro ne $lane_name && $macro ni $memories} {
+    lappend memories $macro
+  }
+}
 source flow/lib/kit.tcl
-read_kit $corner {fakeregfile_64x64 fakeram7_256x32 fakeram7_64x256}
+read_kit $corner $memories
 read_verilog $lane_netlist
 read_verilog $top_netlist
-link_design -hier acq_top
+link_design -hier $top_name
 
 set lanes [get_cells -quiet $setting(stream_lanes)]
 if {[llength $lanes] != [llength $setting(stream_lanes)]} {

@@ -33,18 +33,6 @@ file mkdir $report_dir
 # Views
 # Memories come from the level's design description. The top's list also
 # names the lane and the lane's own memories, which the abstract covers.
-proc design_macros {design} {
-  set file [require_file designs/$design.json "design description"]
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  if {![regexp {"macros":\s*\[([^]]*)\]} $text -> names]} {
-    puts "FAIL $file has no macros list"
-    exit 1
-  }
-  lmap {quoted name} [regexp -all -inline {"([^"]+)"} $names] { set name }
-}
-
 source flow/lib/kit.tcl
 if {$role eq "lane"} {
   read_kit $corner [design_macros $level]
