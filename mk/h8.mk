@@ -52,7 +52,8 @@ h8-%: sources-h8
 # 1.1's steps.
 H8_SIGNOFF_STEPS := signoff-lane signoff-top check-floorplan check-floorplan-top-negative check-scan check-reset \
 	flat-timing report-clocks-lane-all report-clocks-top-all report-hold-lane report-hold-top report-vt \
-	pictures-h8 check-floorplan-negative check-reports-negative check-flat-negative
+	hold-report handoff check-handoff pictures-h8 \
+	check-floorplan-negative check-reports-negative check-flat-negative check-hold-report-negative check-handoff-negative
 
 .PHONY: signoff-h8
 signoff-h8: sources-h8
