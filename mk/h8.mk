@@ -23,6 +23,7 @@ H8_TOP_FLOW := $(sort $(wildcard flow/lib/* flow/h8/* flow/acq_top/* flow/$(H8_T
 H8_SETTINGS := GRADE=h8 LANE=$(H8_LANE) TOP=$(H8_TOP) \
 	LANE_CONSTRAINT_STEM=constraints/acq_lane TOP_CONSTRAINT_STEM=constraints/acq_top \
 	FLAT_DIR=$(H8_DIR)/flat PICTURE_DIR=$(H8_DIR)/pictures SCAN_DIR=$(H8_DIR)/scan RESET_DIR=$(H8_DIR)/reset \
+	RESET_ID=54414338 \
 	LANE_FLOW="$(H8_LANE_FLOW)" TOP_FLOW="$(H8_TOP_FLOW)" \
 	TOP_ROUTED_STAGE=hold-top TOP_ROUTED_DB=build/$(H8_TOP)/5_hold.odb TOP_ROUTED_SPEF=build/$(H8_TOP)/5_hold.spef
 

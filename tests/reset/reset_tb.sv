@@ -12,7 +12,7 @@ module reset_tb;
   localparam int SETTLE_CYCLES = 32;
   localparam int CHECK_CYCLES = 64;
   localparam logic [12:0] ID_ADDRESS = 13'h1800;
-  localparam logic [31:0] ID_VALUE = 32'h5441_4351;
+  localparam logic [31:0] ID_VALUE = `EXPECTED_ID;
 
   logic        clk_smp = 1'b0;
   logic        rst_smp_n = 1'b1;

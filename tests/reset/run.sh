@@ -19,7 +19,10 @@ mkdir -p "$build"
 # The RTL builds its clock multiplexers and gate from kit cells.
 rtl=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "designs/$top.json")
 [ -n "$rtl" ] || { echo "reset: no RTL files in designs/$top.json"; exit 1; }
-printf '`define TOP_MODULE %s\n' "$top" > "$build/names.sv"
+# Each grade reads its own ID (H8: 54414338).
+id=${RESET_ID:-54414351}
+[[ "$id" =~ ^[0-9a-fA-F]{8}$ ]] || { echo "reset: RESET_ID $id is not 8 hex digits"; exit 1; }
+printf '`define TOP_MODULE %s\n`define EXPECTED_ID 32'"'"'h%s\n' "$top" "$id" > "$build/names.sv"
 {
   echo "$kit/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
   echo "$kit/asap7sc7p5t_AO_RVT_TT_201020.v"
