@@ -474,6 +474,201 @@ package and in the chip's grid up to the bumps is outside this budget. The block
 draws 583.6 mW in the workload (run r12, an estimate), about 0.83 A at the
 typical 0.7 V.
 
+Derivative H8
+-------------
+
+H8 is the same design at 8 hypotheses a cycle, delivered as a second grade
+beside releases 1.0 and 1.1. The chip receives ``acq_top_h8`` as one hard
+block of 456.192 x 152.280 um (3.00:1), with eight ``acq_lane_h8`` lanes of
+47.898 x 84.780 um in one row along the south edge, 10.09 um apart, and a strip
+of 60.9 um above them with the top's five memories against the north edge. The
+cells are named ``acq_top_h8`` and ``acq_lane_h8``, so both grades' views can
+stand in one library. H8 has release 1.1's ports, clocks, modes, constraints,
+registers and results, detection floor included, and the sections above apply
+to it except where this section says otherwise.
+
+Differences
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - H8
+   * - Search of ``N`` symbols (clk_smp cycles)
+     - ``N*31*S``, 15,872 at N = 8, S = 64
+     - ``2*N*31*S``, 31,744 at N = 8, S = 64
+   * - Preamble from ``T0``
+     - ``N`` symbols
+     - ``2N`` symbols, so that the second pass (phases 16 to 30) sees ``N``
+   * - ID
+     - 0x54414351 ("TACQ")
+     - 0x54414338 ("TAC8")
+   * - Lane memories
+     - eight 64x64
+     - four 128x64, on the grid's half pitch (below)
+   * - Assumed memory power in a lane
+     - 12 mW (eight 1.5 mW)
+     - 12 mW (four 3.0 mW)
+   * - Outline
+     - 540.5 x 179.3 um
+     - 456.192 x 152.280 um
+
+Firmware tells the grades apart by ID, and SEARCH_CYCLES gives the search
+length of either. The readout is 496 clk_half cycles in both. A search takes
+twice as long, so the transmitter's preamble must last ``2N`` symbols from
+``T0``: the first pass takes phases 0 to 15 from grid symbols 0 to ``N - 1``,
+and the second takes phases 16 to 30 from symbols ``N`` to ``2N - 1``.
+
+The lane's east column of memories stands 0.024 um, half an M5 pitch, off the
+0.048 um grid on which the kit places macros, because on the grid the router's
+vias to its pins fell in the keep-out of the macros' M4 supply bars. The lane's
+LEF and GDS carry the shifted position, and the chip sees only the lane's
+outline. The 128x64's power is an assumption of the plan (3.0 mW each), as the
+specification gives none.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The pins follow release 1.0's plan (section Pins above) at H8's lane pitch.
+Every signal pin is on M5 at the south or north edge, the ADC pins of each lane
+lie under the lane's own, and the LEF is the reference. The table is generated
+from the routed top.
+
+.. include:: pin_map_h8.rst
+
+The supply bumps follow H8's lane columns, 16 x 5 at 28.99 x 30.46 um:
+
+.. include:: bump_map_h8.rst
+
+Views of H8
+~~~~~~~~~~~
+
+``make h8-handoff`` writes H8's views as ``make handoff`` writes the
+releases', into ``build/h8/handoff/``, one folder for ``acq_top_h8`` and one
+for ``acq_lane_h8``, with the files of the table in section Views and the H8
+level in place of ``<level>``. The top's GDS has the eight lanes merged in, the
+top has functional and shift Liberty views at SS, TT and FF, and the lane has
+functional ones. ``make h8-check-handoff`` reads them back as for the releases,
+and ``make h8-check-handoff-negative`` sees that check fail on each spoiled
+input.
+
+Every cell, module, library and file carries H8's names, so that H8's views
+and a release's can stand in one library: the cells ``acq_lane_h8`` and
+``acq_top_h8`` in the LEF, Liberty, netlists, SPEF and GDS, the instances
+``u_lane0`` to ``u_lane7`` of ``acq_lane_h8``, and the libraries
+``acq_lane_h8_<corner>``, ``acq_top_h8_<corner>`` and
+``acq_top_h8_shift_<corner>``. The two grades' top GDS share only the kit's
+cells and the router's via cells, 224 names, and each of them has the same
+contents in both.
+
+The top's views come from its routed database after the hold round
+(``build/acq_top_h8/5_hold.odb`` with ``5_hold.spef``), from which
+``final-top`` also exports its DEF, netlist and GDS. The lane's come from its
+own routed build and abstract. H8 keeps release 1.0's ports, clocks and
+constraints, so its stand-alone constraints are written from
+``constraints/acq_lane_*.sdc`` and ``constraints/acq_top_*.sdc``, named after
+the H8 levels, and their first line says whose constraints they are. Their
+reference pins are taken on H8's own routed trees, so H8's copies and the
+releases' must not be swapped.
+
+Each timing view is written in a session of its own for one corner, and at the
+top for one mode, in both grades, because a view written with several corners
+loaded takes the slow corner's delays. The clock-to-output of ``hrdata[0]`` in
+the functional views shows the corners apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``acq_top``, release 1.1
+     - 422.6
+     - 301.9
+     - 233.4
+   * - ``acq_top_h8``
+     - 362.1
+     - 262.2
+     - 206.0
+
+To rebuild H8's views and their checks from a checkout:
+
+.. code-block:: sh
+
+   make h8-handoff h8-check-handoff h8-check-handoff-negative
+
+Any H8 stage that is out of date runs first, from synthesis to the top's hold
+round. ``mk/h8_views.mk`` points the hand-off and the hold report at H8's
+folders and routed top. H8's hold report is ``doc/hold_report_h8.rst``,
+generated by the same script as release 1.1's with
+``make h8-hold-report RUN=<run>``.
+
+Shared scripts
+~~~~~~~~~~~~~~
+
+H8's lane floorplan and its top's hold round (``hold-top``) are scripts of its
+own. Every other H8 stage runs release 1.0's script with the level names
+replaced in its text, and logs each replacement. A change to a release 1.0
+script therefore changes H8 as well, and H8's next rebuild runs it, while a
+change to an H8 script leaves the releases as they are. Release 1.0's layout is
+built by its own scripts alone, so the releases rebuild exactly whatever H8
+does.
+
+Known limits of H8
+~~~~~~~~~~~~~~~~~~
+
+H8's first release is open on one item, the released ``track_late`` run at
+``N = 2``, and on the checks that it stops. Everything else passed in run r15.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Figure
+     - Run
+   * - Tracking of a drifting pulse after a search of ``N = 2`` (bench
+       ``track_late``)
+     - 2 samples
+     - 2.08 samples at the bench's drift of 0.197 samples a symbol; held up to
+       0.174 at ``N = 2`` and up to 0.204 at ``N = 1``
+     - r15
+   * - Setup at SS, worst of both modes
+     - 0 ps
+     - lane +42.3 ps, top +48.9 ps, flat timing +32.6 ps
+     - r15
+   * - Hold at FF, worst of both modes
+     - 0 ps
+     - lane +9.4 ps, top +12.0 ps (both modes), flat timing +9.3 ps
+     - r15
+   * - Static IR drop
+     - 1% lane, 2% top
+     - lane 0.36%, top 1.02% (estimates)
+     - r15
+   * - Power in the workload
+     - not limited
+     - lane 42.5 mW, top 361.2 mW (estimates)
+     - r15
+   * - Outline
+     - goals 4,142 and 70,858 um²
+     - lane 4,060.8 um², top 69,468.9 um² (3.00:1)
+     - r15
+
+The bench's ``track_late`` run at ``N = 2`` fails at 8, and with it the
+sign-off's bench, coverage, mutants and gatesim checks of both H8 levels stand
+open in ``signoff/pending``, so H8 is SIGNOFF OPEN and not SIGNOFF PASS. The
+cause is H8's two-pass search, not the RTL (*Thionville-ACQ plan*, section
+Tracking at 8). A product that needs the two-sample bound at the released
+drift should search with ``N = 1`` or keep the drift under 0.174 samples a
+symbol (351 ppm of the sample clock) at ``N = 2``. Coverage and mutants were
+measured with that run left out (lines 100% at both levels, branches 169 of
+170 and 539 of 540, mutants 27 of 30 at both), but not by the sign-off with it
+in. The limits of release 1.1 above (abstract memories, so timing near them,
+power and IR drop are estimates; scan capture not simulated) hold for H8 too.
+
 Known limits
 ------------
 
@@ -481,8 +676,10 @@ The block is signed off only when the sign-off command passes at both levels
 together with the project's own checks. Run r12 (``make signoff`` on a clean
 checkout) gave SIGNOFF PASS for the lane, release 1.0's top and release 1.1's
 top, and every own check passed. The results of every run are recorded in
-``runs/`` and in the README, and the open items, of which there are none, in
-``signoff/pending``. Where the releases differ, release 1.1's figure is given.
+``runs/`` and in the README, and the open items in ``signoff/pending``, which
+are H8's alone (section Derivative H8). Where the releases differ, release
+1.1's figure is given. Run r15 rebuilt both releases on a clean checkout and
+gave the same figures.
 
 .. list-table::
    :header-rows: 1
