@@ -262,6 +262,34 @@ OCV and the specification's uncertainty, worst over the clocks of the level;
      - 0
      - 0
      - 3,792
+   * - `r15 <r15_h8_release.rst>`__
+     - acq_lane, acq_top, acq_top_eco
+     - sign-off, PASS (rebuilt from a clean checkout, as r12)
+     - as r12
+     - 0
+     - as r12
+     - 0
+     - 0
+     - as r12
+   * - `r15 <r15_h8_release.rst>`__
+     - acq_lane_h8
+     - sign-off, OPEN (track_late at N = 2)
+     - +42.3
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 1,097
+   * - `r15 <r15_h8_release.rst>`__
+     - acq_top_h8
+     - sign-off, OPEN (track_late at N = 2), after the hold round
+     - +48.9
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 3,857
+
 Up to r04, hold is with ideal clocks before the clock tree. From r05 the slacks
 are those of the sign-off where a level had one, and otherwise of the flow's
 own extraction or estimate, as marked. Overflow is the global router's, and DRC

@@ -78,17 +78,17 @@ acq_top_h8,bench_readout_cycles,496
 acq_top_h8,bench_search_cycles,31744
 acq_top_h8,bench_search_to_detection_cycles,32845
 acq_top_h8,bench_track_latency,17
-acq_top_h8,cell_area_um2,3791.75
+acq_top_h8,cell_area_um2,3856.93
 acq_top_h8,core_area_um2,68159.3
 acq_top_h8,die_area_um2,69468.9
-acq_top_h8,excepted_endpoints,1189
+acq_top_h8,excepted_endpoints,1183
 acq_top_h8,exceptions,13
-acq_top_h8,hold_slack_ns,-0.005449
+acq_top_h8,hold_slack_ns,0.011951
 acq_top_h8,max_delays_ns,7.499
 acq_top_h8,period_ns,0.833
-acq_top_h8,power_mw,361.096
+acq_top_h8,power_mw,361.243
 acq_top_h8,search_work,253952
-acq_top_h8,setup_slack_ns,0.046791
-acq_top_h8,synth_cells,14284
+acq_top_h8,setup_slack_ns,0.048857
+acq_top_h8,synth_cells,14304
 acq_top_h8,timed_endpoints,26869
-acq_top_h8,wire_length_um,279190
+acq_top_h8,wire_length_um,282307

@@ -48,21 +48,14 @@ meet), as in release 1.0.
 **RTL freeze** is declared since run r08: the RTL in `rtl/` is release 1.0's
 and stays as it is. Release 1.1's RTL change is `eco/rtl.patch`.
 
-**Derivative H8** is in progress and not released. It is the same design at 8
-hypotheses per cycle, the low end that the specification accepts, with four
-128x64 memories a lane, for products that can wait twice as long for a search
-(31,744 clk_smp cycles, 26.5 us). Its levels are `acq_lane_h8` and
-`acq_top_h8`; `h8/` holds its patches, which make applies after release 1.1's
-to a copy under `build/h8`, and `make h8-TARGET` runs any target of the
-Makefile for H8 (*Thionville-ACQ plan*, section Derivative H8). Its first full
-pass (run [r13](runs/r13_h8_first_pass.rst)) took both levels to GDS and
-through the whole sign-off and every own check, and `make signoff-h8` on a
-clean checkout repeated every figure (run [r14](runs/r14_h8_clean_checkout.rst)):
-the lane is signed off (SIGNOFF PASS), and the top is SIGNOFF OPEN on its one
-miss, hold in shift mode at FF by 5.4 ps on two AHB write-data inputs, which
-`signoff/pending` lists. Closure, hand-off views and its release are the
-next job. Releases 1.0 and 1.1 build exactly as before: no input of their
-layout builds has changed, and `make -n` prints the same commands for them.
+**Derivative H8**, the same design at 8 hypotheses per cycle, is a grade of
+its own with its first release, H8 release 1.0 (section Derivative H8 below).
+Releases 1.0 and 1.1 build exactly as before: run
+[r15](runs/r15_h8_release.rst) rebuilt both on a clean checkout, gave SIGNOFF
+PASS for `acq_lane`, `acq_top` and `acq_top_eco` again, wrote the same rows to
+`runs/signoff.csv` and the same hold report, and `make -n` prints the same
+commands for 64 of their targets as at commit 7a3e09f; the other three are the
+flat timing checks, corrected in this job for every grade.
 
 ## Targets and results
 
@@ -112,43 +105,74 @@ kit's abstract memories (typical-only timing, assumed power) are estimates. The
 hold report (`doc/hold_report.rst`) splits hold by corner, mode and class of
 path; it is of release 1.1 and generated from run r12.
 
-### H8, runs r13 and r14
+## Derivative H8
 
-These figures are of H8's first full pass, run [r13](runs/r13_h8_first_pass.rst),
-repeated exactly by run [r14](runs/r14_h8_clean_checkout.rst) on a clean
-checkout, against the same targets, and belong to H8 alone.
+<img src="runs/pictures/acq_top_h8_route.png" width="600" alt="acq_top_h8 routed: eight H8 lanes in one row along the south edge, the top's memories and logic in the north strip">
+
+H8 is the same design at 8 hypotheses per cycle, the low end that the
+specification accepts, with four 128x64 memories a lane, for products that can
+wait twice as long for a search (31,744 clk_smp cycles, 26.5 us). Its levels
+are `acq_lane_h8` and `acq_top_h8`, and it reads its own ID, 0x54414338.
+`h8/` holds its patches, which make applies after release 1.1's to a copy
+under `build/h8`, and `make h8-TARGET` runs any target of the Makefile for H8
+(*Thionville-ACQ plan*, section Derivative H8). Its stages run release 1.0's
+scripts with its names, except its lane floorplan and the top's hold round
+after routing, so a change to a release script changes H8 too.
+
+**H8 release 1.0 is commit b0f7756**, and it is released with one item open.
+Its design, flow and sign-off configuration are those that run r15 built and
+signed off at commit ed31f26; b0f7756 adds the reset check's expected H8 ID.
+The released bench run `track_late` (N = 2) misses its two-sample tracking
+bound at 8 (2.08 samples): a two-pass search starts tracking two symbols later
+behind a drifting pulse (*Thionville-ACQ plan*, section Tracking at 8). The
+run stays in H8's bench and fails, and with it the sign-off's bench, coverage,
+mutants and gatesim checks stand open in `signoff/pending` at both H8 levels.
+So run [r15](runs/r15_h8_release.rst) gave SIGNOFF OPEN for `acq_lane_h8` (24
+checks passed) and `acq_top_h8` (24 passed, and its levels check open on the
+lane), not SIGNOFF PASS, and under the release bars (`make release-h8`)
+both levels fail on these items alone (25 checks passed at each). Every own check and report of H8 passed except the reset
+check, whose expected ID was release 1.1's; it was corrected in b0f7756 and
+passes on the same build. What H8 holds under drift: the two-sample bound up
+to 0.174 samples a symbol at N = 2, up to 0.204 at N = 1.
+
+Closed in this job: the top's shift-mode hold at FF (-5.4 ps in run r13),
+now +12.0 ps after a hold round on the routed top (`hold-top`); flat timing,
+which read those paths 15 ps kinder than the sign-off and now takes the top's
+port references and timer settings; H8's own ID; the log of every name that
+H8's stages map in release 1.0's scripts; the locked die-area goals. The review
+table lists these as R20 to R24 with their covering runs (*Thionville-ACQ
+design review*). H8's hold report is `doc/hold_report_h8.rst`, its views come
+from `make h8-handoff`, and the integration notes have a section on H8.
+
+Figures are from run [r15](runs/r15_h8_release.rst) (SS with 5% OCV unless a
+corner is named), against the same targets as the releases:
 
 | Target | Limit | acq_lane_h8 | acq_top_h8 | Source |
 |---|---|---|---|---|
 | Search of 992 hypotheses, 8 symbols | 31,744 clk_smp cycles at 8 | 31,744 | same | bench `workload` |
 | Hypotheses per cycle | 8 to 16 | 8 | same | bench `workload` |
 | Readout, tracking latency | 496 clk_half, 24 clk_smp cycles | 496, 17 | same | bench `workload` |
-| Setup, SS | 0 ps | +42.3 | +46.8 | sign-off |
-| Hold, both modes, SS, TT and FF | 0 ps | +9.4 | -5.4 (shift, FF), open | sign-off |
-| Flat timing, func / shift | 0 ps | | setup +32.8 / +1,553.7, hold +8.3 / +8.3 (worst corner) | `make h8-flat-timing` |
-| Insertion, clk_smp | 300, 280 and 595 ps | 162.4 | 216.9 to the lane pins, 361.7 (strip), 366.2 (lane leaves) | `make h8-report-clocks-*` |
-| Insertion, clk_half | 714 ps | | 353.3 | `make h8-report-clocks-*` |
-| Skew | 80 ps in a lane, 100 ps across the hierarchy | 58.5 | 47.5; lane pins 7.3 apart (15) | `make h8-report-clocks-*` |
-| clk_half capture flops ahead of the lanes' launch flops | 20 to 60 ps | | 30.3 to 44.2 | `make h8-report-clocks-*` |
-| Hold buffers and delay cells | 8% lane, 10% top | 4.23% | 4.15% | `make h8-report-hold-*` |
-| SLVT share of cells | 32% | 3.80% | 5.80% | `make h8-report-vt` |
+| Tracking of a drifting pulse (`track_late`, N = 2) | 2 samples | 2.08, open | same | bench |
+| Setup, both modes, SS | 0 ps | +42.3 (func), +1,808 (shift) | +48.9 (func), +1,796 (shift) | sign-off |
+| Hold, both modes, SS, TT and FF | 0 ps | +9.4 (both modes, FF) | +12.0 (both modes, FF) | sign-off |
+| Flat timing, func / shift | 0 ps | | setup +32.6 / +1,753, hold +9.3 / +9.3 (FF) | `make h8-flat-timing` |
+| Insertion, clk_smp | 300 ps in a lane, 280 ps to the latest lane pin, 595 ps in all | 162.4 | 233.7 to the lane pins, 372.0 (top leaves), 382.9 (lane leaves) | `make h8-report-clocks-*` |
+| Insertion, clk_half | 714 ps | | 377.4 | `make h8-report-clocks-*` |
+| Skew | 80 ps in a lane, 100 ps across the hierarchy | 58.5 | 44.3; lane pins 8.0 apart (15) | `make h8-report-clocks-*` |
+| clk_half capture flops ahead of the lanes' launch flops | 20 to 60 ps | | 27.3 to 40.3 | `make h8-report-clocks-*` |
+| Hold buffers and delay cells, share of cell area | 8% lane, 10% top | 4.23% | 5.17% | `make h8-report-hold-*` |
+| SLVT share of cells | 32% | 3.80% | 3.75% | `make h8-report-vt` |
 | Static IR drop | 1% lane, 2% top | 0.36% | 1.02% | sign-off (estimates) |
 | DRC, LVS | no error beyond a stock block's | pass, pass | pass, pass | sign-off |
-| Starting utilization | 56% | 56.0% at floorplan | 55.9% at floorplan | floorplan check |
-| Outline | about 3:1; goals to be locked | 47.90 x 84.78 um, 4,061 um2 | 456.2 x 152.3 um (3.00:1), 69,469 um2, channels 10.09 um | floorplan check |
-| Cells | 13,000 a lane | 6,659 | 14,284 own, 67,556 in all | synthesis |
+| Starting utilization | 56% | 56.0% at floorplan | 55.9% at floorplan, with the lanes as blocks | floorplan check |
+| Outline | about 3:1; goals 4,142 and 70,858 um2 | 47.90 x 84.78 um, 4,061 um2 | 456.2 x 152.3 um (3.00:1), 69,469 um2, channels 10.09 um | floorplan check, sign-off |
+| Cells | 13,000 a lane | 6,659 | 14,304 own, 67,448 in all | sign-off |
 
-The die-area goals that the H8 synthesis gives at 56% plus 2% are 4,142 um2
-for the lane and 70,858 um2 for the top; they are not in the locked limits
-yet. What is weak in H8 besides the hold miss: flat timing and the top's own
-session disagree on the same shift-mode paths at FF (+8.3 against -4.5 ps) for
-a reason not found yet; its bench runs `track_late` with one symbol, because
-with two the tracking overshoots the two-sample bound at 8 (2.08 samples); a
-new mutant survivor at the top can change no output at 8
-(*Thionville-ACQ verification plan*, section Derivative H8); the ID register
-reads the same in both grades, so firmware tells them apart by SEARCH_CYCLES;
-and a preamble must last twice the search's symbols from T0 for the second
-pass to integrate all of them.
+What stays open besides `track_late`: the memories are the kit's abstract
+macros, so timing near them, power and IR drop are estimates, and scan capture
+is not simulated, as for the releases. Coverage and mutants were measured with
+the `track_late` entry left out (lines 100% at both levels, branches 169 of
+170 and 539 of 540, mutants 27 of 30 at both), not by the sign-off with it in.
 
 ## Build and test
 
@@ -176,13 +200,17 @@ run writes to its own folder in `build/ci/signoff`, and the summary at the end
 shows the end of each failed step's log. Layout stages run at 2 or 3 threads in
 CI, against 8 in the recorded builds.
 
-A CI run on a clean checkout of commit c87d6e5 with an empty home folder
-passed its 29 steps in 8 min 17 s on the 15 cores (8 min 21 s on 88655a7).
-The top's mutants check sets that time, at 496 s on its 8 cores.
+A CI run on a clean checkout of commit d4c9582 with an empty home folder
+passed its 29 steps in 10 min 56 s on the 15 cores, while other work shared
+the machine (8 min 17 s on c87d6e5 alone). The releases' top mutants check
+sets that time, at 654 s on its 8 cores. H8's bench checks pass in CI with the
+`track_late` miss open, because `signoff/pending` lists it.
 
 `make signoff RUN=NAME` rebuilds both levels of release 1.0 from a clean
 checkout to GDS, then the ECO of release 1.1 on release 1.0's routed top, and
-last both H8 levels (`make signoff-h8`, whose steps are listed in `mk/h8.mk`). It
+last both H8 levels to GDS, the top's through its hold round (`make
+signoff-h8`, whose steps are listed in `mk/h8.mk`, H8's hold report and views
+among them). It
 runs the whole sign-off of the lane, of release 1.0's top and of release 1.1's
 top (recording their figures in `runs/signoff.csv`), and then the project's own
 checks on both tops: the floorplan and scan check, scan shift of the routed
@@ -191,7 +219,8 @@ release 1.1 also the check that the committed frozen table is the ECO's. Then
 the hold report (`doc/hold_report.rst`), the hand-off views and their check,
 the pictures, and the negative test of each own check. `make release` then
 runs all three configurations under the sign-off's release bars, which compare
-their figures with the record. Other targets: `make final-top` (release 1.0,
+their figures with the record, and `make release-h8` does the same for H8's
+levels. Other targets: `make final-top` (release 1.0,
 both levels to GDS), `make final-eco` (release 1.1's top to GDS),
 `make abstract-lane` (the lane's LEF and Liberty per corner), `make handoff`
 (every view into `build/handoff/`), `make bench-eco-negative` (release 1.1's
@@ -220,7 +249,7 @@ sign-off; the items that are still open are listed in `signoff/pending`.
 | `tests/` | Unit smoke benches, the scan shift and reset checks, the report scripts' negative test |
 | `constraints/` | SDC of both levels in modes `func` and `shift` |
 | `designs/`, `signoff/` | Design descriptions and sign-off configurations, locked limits, open items |
-| `flow/` | Floorplan, power grid, scan, placement, clock tree, shift-mode hold, routing and abstract scripts of each level, the ECO's stages of release 1.1 (`flow/acq_top_eco/`), and H8's settings and lane floorplan (`flow/acq_lane_h8/`, `flow/acq_top_h8/`), whose other stages run release 1.0's scripts (`flow/h8/`) |
-| `scripts/` | The floorplan and scan check, the GDS merge, the clock, hold and VT reports, flat timing |
+| `flow/` | Floorplan, power grid, scan, placement, clock tree, shift-mode hold, routing and abstract scripts of each level, the ECO's stages of release 1.1 (`flow/acq_top_eco/`), and H8's settings, lane floorplan and the top's hold round after routing (`flow/acq_lane_h8/`, `flow/acq_top_h8/`), whose other stages run release 1.0's scripts (`flow/h8/`) |
+| `scripts/` | The floorplan and scan check, the GDS merge, the clock, hold and VT reports, flat timing with the top's port references, the hold report, the hand-off views and their check, the bump and pin maps |
 | `doc/` | Specification (`plan.rst`), interface, lane timing, verification plan, design review, integration notes |
 | `runs/` | Run table, run records and layout pictures |
