@@ -621,7 +621,9 @@ Known limits of H8
 ~~~~~~~~~~~~~~~~~~
 
 H8's first release is open on one item, the released ``track_late`` run at
-``N = 2``, and on the checks that it stops. Everything else passed in run r15.
+``N = 2``, and on the checks that it stops. Everything else passed in run r15,
+the reset check once its expected ID was H8's (commit b0f7756, on the same
+build).
 
 .. list-table::
    :header-rows: 1
