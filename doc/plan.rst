@@ -1195,8 +1195,10 @@ H8 in CI
 CI runs H8's lock, design and bench checks at both levels, and takes the H8
 lane through placement with its placed checks, its early sign-off and
 equivalence. These steps run in groups beside the releases' steps, each group
-on its own share of the cores, and on a clean checkout of commit c87d6e5 the
-whole took 8 min 17 s, set by the releases' top mutants check. H8's mutants and
+on its own share of the cores, and on a clean checkout of commit c3c60f9 the
+whole took 8 min 20 s, set by the releases' top mutants check. H8's bench
+checks pass there with the ``track_late`` miss open, as ``signoff/pending``
+lists it. H8's mutants and
 coverage run in ``make signoff``. The README gives the exact schedule.
 
 First estimates

@@ -200,10 +200,10 @@ run writes to its own folder in `build/ci/signoff`, and the summary at the end
 shows the end of each failed step's log. Layout stages run at 2 or 3 threads in
 CI, against 8 in the recorded builds.
 
-A CI run on a clean checkout of commit d4c9582 with an empty home folder
-passed its 29 steps in 10 min 56 s on the 15 cores, while other work shared
-the machine (8 min 17 s on c87d6e5 alone). The releases' top mutants check
-sets that time, at 654 s on its 8 cores. H8's bench checks pass in CI with the
+A CI run on a clean checkout of commit c3c60f9 with an empty home folder
+passed its 29 steps in 8 min 20 s on the 15 cores (10 min 56 s on d4c9582,
+while other work shared the machine). The releases' top mutants check sets
+that time, at 499 s on its 8 cores. H8's bench checks pass in CI with the
 `track_late` miss open, because `signoff/pending` lists it.
 
 `make signoff RUN=NAME` rebuilds both levels of release 1.0 from a clean
