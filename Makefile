@@ -165,11 +165,16 @@ TOP_MACRO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(addsuffix .lef
 # The kit's memories have no layout.
 EMPTY_CELLS := fake.*
 
-final-lane: route-lane
-	$(call by_content,$(LANE_DIR)/stamps/final,$(LANE_DIR)/4_route.odb scripts/merge_gds.py,\
+# The last stage of the routed lane, which a grade may follow with stages of its own
+LANE_ROUTED_STAGE ?= route-lane
+LANE_ROUTED_DB ?= $(LANE_DIR)/4_route.odb
+LANE_ROUTED_SPEF ?= $(LANE_DIR)/4_route.spef
+
+final-lane: $(LANE_ROUTED_STAGE)
+	$(call by_content,$(LANE_DIR)/stamps/final,$(LANE_ROUTED_DB) scripts/merge_gds.py,\
 	$(tool_versions) $(KIT_GDS),\
 	mkdir -p $(LANE_DIR)/final \
-	&& env ODB=$(LANE_DIR)/4_route.odb DEF=$(LANE_DIR)/final/$(LANE).def VERILOG=$(LANE_DIR)/final/$(LANE).v $(run_export) \
+	&& env ODB=$(LANE_ROUTED_DB) DEF=$(LANE_DIR)/final/$(LANE).def VERILOG=$(LANE_DIR)/final/$(LANE).v $(run_export) \
 	&& $(PYTHON) scripts/merge_gds.py --def $(LANE_DIR)/final/$(LANE).def --out $(LANE_DIR)/final/$(LANE).gds \
 	  --lef $(KIT_LEFS) $(LANE_MACRO_LEFS) --gds $(KIT_GDS) --empty '$(EMPTY_CELLS)',\
 	$(LANE_DIR)/final/$(LANE).def $(LANE_DIR)/final/$(LANE).v $(LANE_DIR)/final/$(LANE).gds,$(LANE_DIR)/logs/final.log)
@@ -473,7 +478,7 @@ flat-timing: final-lane final-top
 	    $(call flat_references,$(top_report_env),$$mode,$$corner,$(FLAT_DIR)/references_$${mode}_$$corner.txt) \
 	      || { failed=1; continue; }; \
 	    env CORNER=$$corner MODE=$$mode TOP_NETLIST=$(TOP_DIR)/final/$(TOP).v LANE_NETLIST=$(LANE_DIR)/final/$(LANE).v \
-	      TOP_SPEF=$(TOP_ROUTED_SPEF) LANE_SPEF=$(LANE_DIR)/4_route.spef SDC=$(TOP_CONSTRAINT_STEM)_$$mode.sdc \
+	      TOP_SPEF=$(TOP_ROUTED_SPEF) LANE_SPEF=$(LANE_ROUTED_SPEF) SDC=$(TOP_CONSTRAINT_STEM)_$$mode.sdc \
 	      REFERENCES=$(FLAT_DIR)/references_$${mode}_$$corner.txt \
 	      REPORT=$(FLAT_DIR)/flat_$${mode}_$$corner.rpt $(call run_layout,scripts/flat_timing.tcl) \
 	      > $(FLAT_DIR)/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
@@ -497,7 +502,7 @@ check-flat-negative: final-lane final-top
 	@$(call flat_references,$(top_report_env),shift,SS,$(FLAT_DIR)/negative/references_shift_SS.txt)
 	@sed '/^module acq_lane/,/^endmodule/d' $(LANE_DIR)/final/$(LANE).v > $(FLAT_DIR)/negative/no_lane.v
 	@if env CORNER=SS MODE=func TOP_NETLIST=$(TOP_DIR)/final/$(TOP).v LANE_NETLIST=$(FLAT_DIR)/negative/no_lane.v \
-	  TOP_SPEF=$(TOP_ROUTED_SPEF) LANE_SPEF=$(LANE_DIR)/4_route.spef SDC=$(TOP_CONSTRAINT_STEM)_func.sdc \
+	  TOP_SPEF=$(TOP_ROUTED_SPEF) LANE_SPEF=$(LANE_ROUTED_SPEF) SDC=$(TOP_CONSTRAINT_STEM)_func.sdc \
 	  REFERENCES=$(FLAT_DIR)/negative/references_func_SS.txt \
 	  REPORT=$(FLAT_DIR)/negative/flat.rpt $(call run_layout,scripts/flat_timing.tcl) > $(FLAT_DIR)/negative/flat.log 2>&1; then \
 	  echo "negative flat timing: passed without the lane's netlist"; exit 1; \
@@ -505,7 +510,7 @@ check-flat-negative: final-lane final-top
 	grep -m1 -E "flat timing: |Error" $(FLAT_DIR)/negative/flat.log | sed 's/^/negative flat timing: caught: /'
 	@: > $(FLAT_DIR)/negative/no_references.txt
 	@if env CORNER=SS MODE=func TOP_NETLIST=$(TOP_DIR)/final/$(TOP).v LANE_NETLIST=$(LANE_DIR)/final/$(LANE).v \
-	  TOP_SPEF=$(TOP_ROUTED_SPEF) LANE_SPEF=$(LANE_DIR)/4_route.spef SDC=$(TOP_CONSTRAINT_STEM)_func.sdc \
+	  TOP_SPEF=$(TOP_ROUTED_SPEF) LANE_SPEF=$(LANE_ROUTED_SPEF) SDC=$(TOP_CONSTRAINT_STEM)_func.sdc \
 	  REFERENCES=$(FLAT_DIR)/negative/no_references.txt REPORT=$(FLAT_DIR)/negative/no_references.rpt \
 	  $(call run_layout,scripts/flat_timing.tcl) > $(FLAT_DIR)/negative/no_references.log 2>&1; then \
 	  echo "negative flat timing: passed without the top's port references"; exit 1; \
@@ -514,14 +519,14 @@ check-flat-negative: final-lane final-top
 	@sed '1s|^\([^ ]*\) .*|\1 u_lane0/u_ctrl/mode_reg/CLK|' $(FLAT_DIR)/negative/references_func_SS.txt \
 	  > $(FLAT_DIR)/negative/lane_reference.txt
 	@if env CORNER=SS MODE=func TOP_NETLIST=$(TOP_DIR)/final/$(TOP).v LANE_NETLIST=$(LANE_DIR)/final/$(LANE).v \
-	  TOP_SPEF=$(TOP_ROUTED_SPEF) LANE_SPEF=$(LANE_DIR)/4_route.spef SDC=$(TOP_CONSTRAINT_STEM)_func.sdc \
+	  TOP_SPEF=$(TOP_ROUTED_SPEF) LANE_SPEF=$(LANE_ROUTED_SPEF) SDC=$(TOP_CONSTRAINT_STEM)_func.sdc \
 	  REFERENCES=$(FLAT_DIR)/negative/lane_reference.txt REPORT=$(FLAT_DIR)/negative/lane_reference.rpt \
 	  $(call run_layout,scripts/flat_timing.tcl) > $(FLAT_DIR)/negative/lane_reference.log 2>&1; then \
 	  echo "negative flat timing: passed with a port reference inside a lane"; exit 1; \
 	fi; \
 	grep -m1 -E "flat timing: " $(FLAT_DIR)/negative/lane_reference.log | sed 's/^/negative flat timing: caught: /'
 	@if env CORNER=SS MODE=func TOP_NETLIST=$(TOP_DIR)/final/$(TOP).v LANE_NETLIST=$(LANE_DIR)/final/$(LANE).v \
-	  TOP_SPEF=$(TOP_ROUTED_SPEF) LANE_SPEF=$(LANE_DIR)/4_route.spef SDC=$(TOP_CONSTRAINT_STEM)_func.sdc \
+	  TOP_SPEF=$(TOP_ROUTED_SPEF) LANE_SPEF=$(LANE_ROUTED_SPEF) SDC=$(TOP_CONSTRAINT_STEM)_func.sdc \
 	  REFERENCES=$(FLAT_DIR)/negative/references_func_SS.txt REPORT=$(FLAT_DIR)/negative/no_timer.rpt \
 	  TIMER_SETTINGS=$(FLAT_DIR)/negative/no_timer.tcl \
 	  $(call run_layout,scripts/flat_timing.tcl) > $(FLAT_DIR)/negative/no_timer.log 2>&1; then \
@@ -530,7 +535,7 @@ check-flat-negative: final-lane final-top
 	grep -m1 -E "flat timing: " $(FLAT_DIR)/negative/no_timer.log | sed 's/^/negative flat timing: caught: /'
 	@grep -v "scan_out" $(TOP_CONSTRAINT_STEM)_shift.sdc > $(FLAT_DIR)/negative/no_outputs.sdc
 	@env CORNER=SS MODE=shift TOP_NETLIST=$(TOP_DIR)/final/$(TOP).v LANE_NETLIST=$(LANE_DIR)/final/$(LANE).v \
-	  TOP_SPEF=$(TOP_ROUTED_SPEF) LANE_SPEF=$(LANE_DIR)/4_route.spef SDC=$(FLAT_DIR)/negative/no_outputs.sdc \
+	  TOP_SPEF=$(TOP_ROUTED_SPEF) LANE_SPEF=$(LANE_ROUTED_SPEF) SDC=$(FLAT_DIR)/negative/no_outputs.sdc \
 	  REFERENCES=$(FLAT_DIR)/negative/references_shift_SS.txt \
 	  REPORT=$(FLAT_DIR)/negative/no_outputs.rpt $(call run_layout,scripts/flat_timing.tcl) \
 	  > $(FLAT_DIR)/negative/no_outputs.log 2>&1 || true

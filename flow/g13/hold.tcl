@@ -1,0 +1,166 @@
+# G13: a hold round at FF in one mode on a routed level's extracted wires, as
+# H8's top does after routing. It reads the parasitics first and one corner,
+# as the sign-off does, and only its new cells are placed and routed, over the
+# old wires. make runs it in functional mode on the routed database and then
+# in shift mode on the result.
+
+set corner FF
+foreach name {LEVEL_SETUP IN_DB IN_SPEF MODE_SDC OUT_DB OUT_SPEF LABEL} {
+  if {![info exists ::env($name)]} {
+    error "$name is not set"
+  }
+}
+source $::env(LEVEL_SETUP)
+set label $::env(LABEL)
+
+read_db $::env(IN_DB)
+kit_wire_values
+set_wire_rc -clock -layer $clock_wire_layer
+kit_dont_use free
+set_routing_layers -signal $signal_layers -clock $clock_layers
+read_spef $::env(IN_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(MODE_SDC)
+set_propagated_clock [all_clocks]
+
+proc worst_hold {} {
+  set path [lindex [find_timing_paths -path_delay min -sort_by_slack] 0]
+  format "%.1f ps at %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]
+}
+
+set block [ord::get_db_block]
+set reports $build_dir/reports
+report_checks -path_delay min -group_path_count 10 -format end > $reports/5_hold_${label}_before.rpt
+puts "hold: $label $corner before [worst_hold]"
+
+# What the routed top has, to tell this round's cells from it
+set masters [dict create]
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  if {[$inst isPlaced]} {
+    dict set places [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+  }
+}
+
+# Fillers out, so that the buffers find room
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $filler_masters} {
+    dict unset masters [$inst getName]
+    dict unset places [$inst getName]
+    odb::dbInst_destroy $inst
+    incr fillers
+  }
+}
+puts "hold: $fillers fillers removed"
+
+global_route -start_incremental
+repair_timing -hold -hold_margin $routed_hold_margin
+
+# Port buffers
+# Repair at the clock tree stage can take an input's buffer away and leave the
+# port driving registers (rst_smp_n after the ID change), which the sign-off
+# refuses. Such a port gets its buffer back here, with the other new cells.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    set master [$iterm getInst]
+    if {![[$master getMaster] isBlock] && ![regexp {^(BUF|HB)} [[$master getMaster] getName]]} {
+      incr bare
+    }
+  }
+  if {$bare} {
+    set name [string map {[ _ ] _} [$bterm getName]]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_$name -net_name port_$name
+    puts "hold: port buffer for [$bterm getName], which drove $bare cells"
+  }
+}
+
+# Repair moves neighbours aside for its buffers: they go back, and only the new
+# cells are legalised, with every routed cell locked.
+set added {}
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    lappend added $inst
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+  }
+}
+puts "hold: $label: [llength $added] buffers added, [llength $resized] cells resized"
+
+set status [dict create]
+dict for {name place} $places {
+  set inst [$block findInst $name]
+  lassign $place x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  dict set status $name [$inst getPlacementStatus]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {name value} $status {
+  [$block findInst $name] setPlacementStatus $value
+}
+check_placement
+set moved 0
+dict for {name place} $places {
+  if {[concat [[$block findInst $name] getLocation] [[$block findInst $name] getOrient]] ne $place} {
+    incr moved
+  }
+}
+puts "hold: $moved routed cells moved"
+if {$moved} {
+  error "hold: legalisation moved $moved routed cells"
+}
+
+# Nets of the new and resized cells are routed again in full.
+set rerouted [dict create]
+foreach inst [concat $added $resized] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set rerouted [$net getName] $net
+    }
+  }
+}
+dict for {name net} $rerouted {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "hold: [dict size $rerouted] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/5_hold_${label}_congestion.rpt
+
+detailed_route -output_drc $reports/5_hold_${label}_drc.rpt -droute_end_iter 64
+filler_placement $filler_masters
+global_connect
+check_placement
+
+set output [open $reports/5_hold_${label}_changes.txt w]
+foreach inst $added {
+  puts $output "added [$inst getName] [[$inst getMaster] getName]"
+}
+foreach inst $resized {
+  puts $output "resized [$inst getName] [dict get $masters [$inst getName]] [[$inst getMaster] getName]"
+}
+close $output
+
+# Extracted timing
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $::env(OUT_SPEF)
+read_spef $::env(OUT_SPEF)
+puts "hold: $label $corner after [worst_hold]"
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/5_hold_${label}.rpt
+report_cell_usage > $reports/5_hold_${label}_cells.rpt
+
+write_db $::env(OUT_DB)
