@@ -17,6 +17,40 @@ search takes (section Search), in what SEARCH_CYCLES reads, in how far its
 tracking can follow a drifting pulse after a search (section Tracking), and in
 its ID (section Register map).
 
+G13 is the speed grade for ADCs that sample at 1.3 GS/s, with top and lane
+``acq_top_g13`` and ``acq_lane_g13``. It is release 1.1's design, with the same
+ports, registers, modes, cycle counts and latencies, run at a faster
+``clk_smp``. Only what is counted in time changes, and its ID:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Releases 1.0 and 1.1
+     - G13
+   * - ``clk_smp`` and ``clk_adc0`` .. ``clk_adc7``
+     - 1.2 GHz (833 ps)
+     - 1.3 GHz (769 ps)
+   * - ``clk_half``
+     - 600 MHz (1666 ps)
+     - 650 MHz (1538 ps)
+   * - Full search of 8 symbols (15,872 clk_smp cycles)
+     - 13.2 us
+     - 12.2 us
+   * - Readout at S = 64 (496 clk_half cycles)
+     - 0.83 us
+     - 0.76 us
+   * - Results (``toa_*``, ``irq``) valid after the clk_half edge
+     - 916 ps (0.75 ns left to the receiver)
+     - 788 ps (0.75 ns left to the receiver)
+   * - ID
+     - 0x54414351 ("TACQ")
+     - 0x54413133 ("TA13")
+
+``hclk`` (200 MHz), ``scan_clk`` (100 MHz), the ADC input window of 40 to
+375 ps against each forwarded clock and the AHB timing are the same in every
+grade.
+
 Notation
 --------
 
@@ -358,6 +392,9 @@ cannot overflow for N up to 32.
    * - H8
      - ``2*N*31*S``
      - 31,744 cycles (26.5 us)
+   * - G13
+     - ``N*31*S``
+     - 15,872 cycles (12.2 us at 1.3 GHz)
 
 The magnitude of a hypothesis is ``|I| + |Q|`` saturated to 65535, with
 ``|-32768| = 32768``. The energy of index ``h`` is the sum of the eight lanes'
@@ -543,8 +580,8 @@ several cycles of each data phase.
    * - 0x1800
      - ID
      - RO
-     - 0x54414351 (H8: 0x54414338)
-     - ASCII "TACQ" (H8: "TAC8")
+     - 0x54414351 (H8: 0x54414338, G13: 0x54413133)
+     - ASCII "TACQ" (H8: "TAC8", G13: "TA13")
    * - 0x1804
      - CTRL
      - RW
