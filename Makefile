@@ -612,7 +612,9 @@ CI_STEPS := synth-lane place-lane check-floorplan-lane equiv-lane check-floorpla
 	abstract-lane-placed synth-top check-floorplan-top check-floorplan-top-negative early-lane early-top \
 	bench-lane bench-top check-reset check-reset-negative bench-eco early-eco \
 	h8-synth-lane h8-place-lane h8-check-floorplan-lane h8-equiv-lane h8-check-floorplan-negative h8-ci-scan \
-	h8-early-lane h8-synth-top h8-early-top h8-bench-lane h8-bench-top
+	h8-early-lane h8-synth-top h8-early-top h8-bench-lane h8-bench-top \
+	g13-synth-lane g13-place-lane g13-check-floorplan-lane g13-equiv-lane g13-check-floorplan-negative g13-ci-scan \
+	g13-early-lane g13-synth-top g13-early-top g13-bench-lane g13-bench-top
 
 # CI shifts the placed lane's chains, since it does not route.
 ci-scan: place-lane

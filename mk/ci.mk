@@ -7,7 +7,7 @@
 
 CI_DIR := build/ci
 
-CI_GROUPS := bench-top bench-lane lane lane-checks eco h8-lane h8-top
+CI_GROUPS := bench-top bench-lane lane lane-checks eco h8-lane h8-top g13-lane g13-top
 
 # The mutants of the top take longest, so they start at once with the most cores.
 ci_steps.bench-top := bench-top
@@ -20,18 +20,26 @@ ci_steps.eco := bench-eco early-eco
 ci_steps.h8-lane := h8-synth-lane h8-place-lane h8-check-floorplan-lane h8-check-floorplan-negative \
 	h8-equiv-lane h8-ci-scan h8-early-lane
 ci_steps.h8-top := h8-synth-top h8-early-top h8-bench-lane h8-bench-top
+ci_steps.g13-lane := g13-synth-lane g13-place-lane g13-check-floorplan-lane g13-check-floorplan-negative \
+	g13-equiv-lane g13-ci-scan g13-early-lane
+ci_steps.g13-top := g13-synth-top g13-early-top g13-bench-lane g13-bench-top
 
 # Waits across groups
 ci_after.check-floorplan-lane := place-lane
 ci_after.early-eco := abstract-lane-placed
-# Every H8 step first brings the patched sources up to date, so they are made
-# once by the first step before another H8 group starts.
+# Every H8 or G13 step first brings its grade's patched sources up to date, so
+# they are made once by the grade's first step before its other groups start.
 ci_after.h8-synth-top := h8-synth-lane
+ci_after.g13-synth-top := g13-synth-lane
+# The G13 lane's early run takes the cores of H8's, so that fewer early runs
+# share the machine at once.
+ci_after.g13-early-lane := h8-early-lane
 
 # Cores of each group, for its layout stages (THREADS) and its sign-off runs
-# (SIGNOFF_JOBS). For the first four to five minutes the groups ask for 25 of
-# the 15 cores, because the layout steps and early runs keep few of theirs busy.
-# After that only the mutants and H8's benches run, on 15.
+# (SIGNOFF_JOBS). While the layout steps and early runs go on, in the first five
+# to eight minutes, the running groups ask for 27 to 30 of the 15 cores, because
+# these steps keep few of theirs busy. After that the mutants, the benches of H8
+# and G13 and the G13 lane's early run ask for 12 to 20.
 ci_cores.bench-top := 8
 ci_cores.bench-lane := 5
 ci_cores.lane := 3
@@ -39,9 +47,13 @@ ci_cores.lane-checks := 2
 ci_cores.eco := 2
 ci_cores.h8-lane := 3
 ci_cores.h8-top := 2
+ci_cores.g13-lane := 3
+ci_cores.g13-top := 2
 
 ci_settings.h8-bench-lane := BENCH_CHECKS=lock,design,bench
 ci_settings.h8-bench-top := BENCH_CHECKS=lock,design,bench
+ci_settings.g13-bench-lane := BENCH_CHECKS=lock,design,bench
+ci_settings.g13-bench-top := BENCH_CHECKS=lock,design,bench
 
 ci_scheduled := $(foreach group,$(CI_GROUPS),$(ci_steps.$(group)))
 ci_group_of = $(firstword $(foreach group,$(CI_GROUPS),$(if $(filter $(1),$(ci_steps.$(group))),$(group))))
