@@ -77,8 +77,9 @@ SIGNOFF_STEPS += signoff-g13
 
 else
 
-# The routed levels' hold round on their extracted wires, at FF in functional
-# mode and then in shift mode (flow/g13/hold.tcl). Both modes are timed before
+# The routed levels' round on their extracted wires (flow/g13/hold.tcl): setup
+# at SS in functional mode where a level asks for it, then hold at FF in
+# functional mode and then in shift mode. Both modes are timed before
 # and after it at every corner, one corner a session, and the stage fails if
 # the round leaves hold missed in either mode or setup missed at SS.
 G13_HOLD_CORNERS := SS TT FF
@@ -96,10 +97,13 @@ endef
 # $(1) level settings, $(2) level, $(3) build folder, $(4) constraint stem
 define g13_hold_round
 	$(call g13_hold_checks,$(1),$(2),before,$(3)/4_route.odb,$(3)/4_route.spef,$(4)) \
-	&& $(1) LABEL=func IN_DB=$(3)/4_route.odb IN_SPEF=$(3)/4_route.spef MODE_SDC=$(4)_func.sdc \
+	&& $(1) LABEL=setup REPAIR=setup IN_DB=$(3)/4_route.odb IN_SPEF=$(3)/4_route.spef MODE_SDC=$(4)_func.sdc \
+	  OUT_DB=$(3)/5_0_setup.odb OUT_SPEF=$(3)/5_0_setup.spef LEVEL_SETUP=flow/$(2)/setup.tcl \
+	  $(call run_layout,flow/g13/hold.tcl) \
+	&& $(1) LABEL=func REPAIR=hold IN_DB=$(3)/5_0_setup.odb IN_SPEF=$(3)/5_0_setup.spef MODE_SDC=$(4)_func.sdc \
 	  OUT_DB=$(3)/5_1_hold.odb OUT_SPEF=$(3)/5_1_hold.spef LEVEL_SETUP=flow/$(2)/setup.tcl \
 	  $(call run_layout,flow/g13/hold.tcl) \
-	&& $(1) LABEL=shift IN_DB=$(3)/5_1_hold.odb IN_SPEF=$(3)/5_1_hold.spef MODE_SDC=$(4)_shift.sdc \
+	&& $(1) LABEL=shift REPAIR=hold IN_DB=$(3)/5_1_hold.odb IN_SPEF=$(3)/5_1_hold.spef MODE_SDC=$(4)_shift.sdc \
 	  OUT_DB=$(3)/5_hold.odb OUT_SPEF=$(3)/5_hold.spef LEVEL_SETUP=flow/$(2)/setup.tcl \
 	  $(call run_layout,flow/g13/hold.tcl) \
 	&& $(call g13_hold_checks,$(1),$(2),after,$(3)/5_hold.odb,$(3)/5_hold.spef,$(4))

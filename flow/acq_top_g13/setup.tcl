@@ -128,6 +128,9 @@ set hold_margin 10
 # reading and the sign-off's differed by 0.3 ps (+12.3 against +12.0, run
 # r15), so it repairs to a few ps alone.
 set routed_hold_margin 3
+# The routed round repairs setup first, at SS in functional mode on the routed
+# wires (run r18). A level without this setting skips that step.
+set routed_setup_repair 1
 set report_corners {SS TT FF}
 
 # routing and finish

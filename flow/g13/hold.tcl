@@ -4,14 +4,27 @@
 # old wires. make runs it in functional mode on the routed database and then
 # in shift mode on the result.
 
-set corner FF
-foreach name {LEVEL_SETUP IN_DB IN_SPEF MODE_SDC OUT_DB OUT_SPEF LABEL} {
+foreach name {LEVEL_SETUP IN_DB IN_SPEF MODE_SDC OUT_DB OUT_SPEF LABEL REPAIR} {
   if {![info exists ::env($name)]} {
     error "$name is not set"
   }
 }
+set repair $::env(REPAIR)
+if {$repair ni {setup hold}} {
+  error "REPAIR is $repair, not setup or hold"
+}
+set corner [expr {$repair eq "setup" ? "SS" : "FF"}]
 source $::env(LEVEL_SETUP)
 set label $::env(LABEL)
+
+# A level that repairs no setup after routing passes its database on as it is.
+if {$repair eq "setup" && !([info exists routed_setup_repair] && $routed_setup_repair)} {
+  puts "hold: $label: no setup repair at this level"
+  read_db $::env(IN_DB)
+  write_db $::env(OUT_DB)
+  file copy -force $::env(IN_SPEF) $::env(OUT_SPEF)
+  exit
+}
 
 read_db $::env(IN_DB)
 kit_wire_values
@@ -55,8 +68,36 @@ foreach inst [$block getInsts] {
 }
 puts "hold: $fillers fillers removed"
 
+# Each net's pins, so that a net that a removed buffer joins is routed again
+proc net_pins {net} {
+  lsort [lmap iterm [$net getITerms] {format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+proc worst_setup {} {
+  set path [lindex [find_timing_paths -path_delay max -sort_by_slack] 0]
+  format "%.1f ps at %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]
+}
+
 global_route -start_incremental
-repair_timing -hold -hold_margin $routed_hold_margin
+
+# Setup comes first, at SS in functional mode, where a level asks for it. The
+# shift stage's hold repair sees no functional setup, and can leave hold cells
+# on a trunk that functional mode no longer needs (scan_en at G13's top, run
+# r18). Buffer removal and sizing here read the routed parasitics as the
+# sign-off does, and the hold runs after it put back what hold needs.
+if {$repair eq "setup"} {
+  puts "hold: $label $corner setup before [worst_setup]"
+  repair_timing -setup -setup_margin 0
+  puts "hold: $label $corner setup after [worst_setup]"
+} else {
+  repair_timing -hold -hold_margin $routed_hold_margin
+}
 
 # Port buffers
 # Repair at the clock tree stage can take an input's buffer away and leave the
@@ -93,8 +134,19 @@ foreach inst [$block getInsts] {
     lappend resized $inst
   }
 }
-puts "hold: $label: [llength $added] buffers added, [llength $resized] cells resized"
+set removed 0
+foreach name [dict keys $masters] {
+  if {[$block findInst $name] eq "NULL"} {
+    dict unset places $name
+    incr removed
+  }
+}
+puts "hold: $label: [llength $added] buffers added, [llength $resized] cells resized, $removed removed"
 
+# A resized cell may need room beside it, so it moves with the new ones.
+foreach inst $resized {
+  dict unset places [$inst getName]
+}
 set status [dict create]
 dict for {name place} $places {
   set inst [$block findInst $name]
@@ -122,7 +174,8 @@ if {$moved} {
   error "hold: legalisation moved $moved routed cells"
 }
 
-# Nets of the new and resized cells are routed again in full.
+# Nets of the new and resized cells, and every net whose pins changed, are
+# routed again in full.
 set rerouted [dict create]
 foreach inst [concat $added $resized] {
   foreach iterm [$inst getITerms] {
@@ -130,6 +183,15 @@ foreach inst [concat $added $resized] {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set rerouted [$net getName] $net
     }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set rerouted $name $net
   }
 }
 dict for {name net} $rerouted {
@@ -160,6 +222,9 @@ extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $::env(OUT_SPEF)
 read_spef $::env(OUT_SPEF)
 puts "hold: $label $corner after [worst_hold]"
+if {$repair eq "setup"} {
+  puts "hold: $label $corner setup at the end [worst_setup]"
+}
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/5_hold_${label}.rpt
 report_cell_usage > $reports/5_hold_${label}_cells.rpt
 
