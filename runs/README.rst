@@ -289,6 +289,42 @@ OCV and the specification's uncertainty, worst over the clocks of the level;
      - 0
      - 0
      - 3,857
+   * - `r16 <r16_g13_deficit.rst>`__
+     - release 1.1 at G13's clocks
+     - timing only, release 1.1's routed levels and flat netlist
+     - -35.9 (lane), -11.9 (top), -35.9 (flat)
+     - -534.2 (lane), -120.6 (top)
+     - +8.3 (flat, FF)
+     - as r15
+     - as r15
+     - as r15
+   * - `r17 <r17_g13_synthesis.rst>`__
+     - both G13 levels
+     - synthesis and outline
+     - -19.2 (lane), -111.6 (top), estimates
+     - estimate
+     - not timed
+     - not routed
+     - not run
+     - 1,284 lane, 2,675 top (after scan)
+   * - `r18 <r18_g13_first_pass.rst>`__
+     - acq_lane_g13
+     - sign-off, PASS
+     - +14.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 1,426
+   * - `r18 <r18_g13_first_pass.rst>`__
+     - acq_top_g13
+     - sign-off, FAIL (slack, scan_en), after the routed round
+     - -21.9
+     - -37.4
+     - +9.2
+     - 0
+     - 0
+     - 3,975
 
 Up to r04, hold is with ideal clocks before the clock tree. From r05 the slacks
 are those of the sign-off where a level had one, and otherwise of the flow's
