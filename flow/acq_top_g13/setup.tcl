@@ -131,6 +131,13 @@ set routed_hold_margin 3
 # The routed round repairs setup first, at SS in functional mode on the routed
 # wires (run r18). A level without this setting skips that step.
 set routed_setup_repair 1
+# Before it, a lane clock pin more than the window ahead of the latest takes
+# the leaf buffer of this list that leaves the pins least spread on the routed
+# wires at SS (run r18 left lane 2 16 ps ahead at FF). The list steps in
+# drive and in threshold.
+set routed_lane_pin_window 5
+set routed_lane_pin_buffers {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_L
+  BUFx5_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_L}
 set report_corners {SS TT FF}
 
 # routing and finish

@@ -84,6 +84,67 @@ proc worst_setup {} {
   format "%.1f ps at %s" [get_property $path slack] [get_full_name [get_property $path endpoint]]
 }
 
+# Lane clock pins
+# The tree steps a lane pin's leaf buffer down on placement estimates, and a
+# step can overshoot the latest pin, so a pin can end up well ahead once
+# routed (lane 2 by 12 ps at SS and 16 ps at FF in run r18). Here each lane pin
+# more than the window ahead of the latest gets the leaf buffer of the list
+# that leaves the pins least spread on the routed wires.
+proc lane_pin_middle {name} {
+  with_output_to_variable text [list report_arrival -digits 3 [lindex [get_pins $name/clk_smp] 0]]
+  foreach line [split $text \n] {
+    if {[regexp {^\(clk_smp \^\) r (-?[0-9.]+):(-?[0-9.]+)} $line -> early late]} {
+      return [expr {($early + $late) / 2}]
+    }
+  }
+  error "hold: no clk_smp arrival at $name/clk_smp"
+}
+
+proc lane_pin_spread {lanes} {
+  set middles [lmap lane $lanes {lane_pin_middle [$lane getName]}]
+  expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}
+}
+
+proc balance_lane_pins {} {
+  global lane_master routed_lane_pin_buffers routed_lane_pin_window
+  set lanes [instances_of $lane_master]
+  puts [format "hold: lane clock pins spread %.1f ps at SS before" [lane_pin_spread $lanes]]
+  foreach lane $lanes {
+    set middles [dict create]
+    foreach other $lanes {
+      dict set middles [$other getName] [lane_pin_middle [$other getName]]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $middles]]
+    if {$latest - [dict get $middles [$lane getName]] <= $routed_lane_pin_window} {
+      continue
+    }
+    set net [[$lane findITerm clk_smp] getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [llength [$net getITerms]] != 3} {
+      error "hold: [$lane getName]/clk_smp is not on a leaf buffer of its own"
+    }
+    set before [[$driver getMaster] getName]
+    set best $before
+    set best_spread [lane_pin_spread $lanes]
+    foreach master $routed_lane_pin_buffers {
+      replace_cell [$driver getName] $master
+      set spread [lane_pin_spread $lanes]
+      if {$spread < $best_spread - 0.5} {
+        set best $master
+        set best_spread $spread
+      }
+    }
+    replace_cell [$driver getName] $best
+    puts [format "hold: %s/clk_smp %.1f ps ahead of the latest lane pin, driver %s to %s, spread now %.1f ps" \
+      [$lane getName] [expr {$latest - [dict get $middles [$lane getName]]}] $before $best $best_spread]
+  }
+}
+
 global_route -start_incremental
 
 # Setup comes first, at SS in functional mode, where a level asks for it. The
@@ -91,6 +152,9 @@ global_route -start_incremental
 # on a trunk that functional mode no longer needs (scan_en at G13's top, run
 # r18). Buffer removal and sizing here read the routed parasitics as the
 # sign-off does, and the hold runs after it put back what hold needs.
+if {$repair eq "setup" && [info exists routed_lane_pin_buffers]} {
+  balance_lane_pins
+}
 if {$repair eq "setup"} {
   puts "hold: $label $corner setup before [worst_setup]"
   repair_timing -setup -setup_margin 0
