@@ -92,7 +92,7 @@
   "flow": {
     "config": "flow/acq_lane_g13/setup.tcl",
     "sdc": [
-      "constraints/acq_lane_g13_func.sdc"
+      "constraints/g13/acq_lane_g13_func.sdc"
     ]
   },
   "goal": null,

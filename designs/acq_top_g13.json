@@ -141,7 +141,7 @@
   "flow": {
     "config": "flow/acq_top_g13/setup.tcl",
     "sdc": [
-      "constraints/acq_top_g13_func.sdc"
+      "constraints/g13/acq_top_g13_func.sdc"
     ]
   },
   "goal": null,

@@ -4,7 +4,8 @@
 # The patch in g13/ is applied after release 1.1's in eco/ to a copy of the
 # sources under build/g13/src, and the G13 levels acq_lane_g13 and acq_top_g13
 # run through this Makefile's own stages in a make of their own (GRADE=g13),
-# with G13's constraints (constraints/acq_lane_g13_* and acq_top_g13_*) and
+# with G13's constraints (constraints/g13, a folder of its own, so that the
+# releases' and H8's constraints/acq_lane_* and acq_top_* match none of them) and
 # G13's flow settings in flow/acq_lane_g13 and flow/acq_top_g13. Any target of
 # this Makefile runs for G13 as g13-TARGET, such as make g13-place-lane; the
 # G13 build lives in build/acq_lane_g13, build/acq_top_g13 and build/g13.
@@ -24,7 +25,7 @@ G13_HOLD_FLOW := flow/g13/hold.tcl flow/g13/hold_check.tcl
 # The settings of G13's own make. Own checks that write outside a level's
 # folder write under build/g13.
 G13_SETTINGS := GRADE=g13 LANE=$(G13_LANE) TOP=$(G13_TOP) \
-	LANE_CONSTRAINT_STEM=constraints/$(G13_LANE) TOP_CONSTRAINT_STEM=constraints/$(G13_TOP) \
+	LANE_CONSTRAINT_STEM=constraints/g13/$(G13_LANE) TOP_CONSTRAINT_STEM=constraints/g13/$(G13_TOP) \
 	FLAT_DIR=$(G13_DIR)/flat PICTURE_DIR=$(G13_DIR)/pictures SCAN_DIR=$(G13_DIR)/scan RESET_DIR=$(G13_DIR)/reset \
 	RESET_ID=54413133 \
 	LANE_FLOW="$(G13_LANE_FLOW)" TOP_FLOW="$(G13_TOP_FLOW)" \

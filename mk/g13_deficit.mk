@@ -8,8 +8,8 @@ DEFICIT_ECO_DIR ?= $(ECO_DIR)
 # The release's stages that the run reads. A run on a build made elsewhere
 # sets the folders above and this list empty, so that nothing is rebuilt there.
 DEFICIT_BUILT ?= final-lane final-eco abstract-lane
-DEFICIT_LANE_STEM := constraints/acq_lane_g13
-DEFICIT_TOP_STEM := constraints/acq_top_g13
+DEFICIT_LANE_STEM := constraints/g13/acq_lane_g13
+DEFICIT_TOP_STEM := constraints/g13/acq_top_g13
 DEFICIT_CORNERS := SS FF
 
 deficit_lane_env = env LANE=$(LANE) TOP=$(TOP) ODB=$(DEFICIT_LANE_DIR)/4_route.odb \

@@ -12,11 +12,11 @@ gds = "$build/final/acq_lane_g13.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/acq_lane_g13_func.sdc"]
+sdc = ["constraints/g13/acq_lane_g13_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/acq_lane_g13_shift.sdc"]
+sdc = ["constraints/g13/acq_lane_g13_shift.sdc"]
 
 # Port budgets, from the split of each cycle between the lane and the top
 
