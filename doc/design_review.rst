@@ -434,3 +434,62 @@ faults. Each is closed by the run, test or check in the last column.
        scripts) and the integration notes say what a change to either grade's
        scripts does to the other.
      - The stage logs of run r15, quoted in its record.
+
+Review of speed grade G13
+-------------------------
+
+The plan's section on G13 and its two limits files went to one independent
+review, which worked the search and readout times, the power and IR drop of
+both levels at 1.3 GHz, the scaled memory power, the cell ceilings, the
+elastic buffer, scan at 10 ns, the bench's ADC phases within 769 ps, insertion,
+skew, the memory lead and the ADC input window, and found them sound. It found
+three faults, each closed by the run, test or check in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R25
+     - The plan took 64 ps off every worst path, but a path from clk_half to
+       clk_half loses 128 ps (1666 to 1538 ps), and the results' output
+       budget shrinks from 916 to 788 ps. A top path at +52.2 ps at 833 ps
+       would be at -75.8 ps, not -12.
+     - medium
+     - The deficit is taken per clock pair and path class, from a timing run
+       of release 1.1's routed lane, top and flat netlist with G13's clocks
+       and nothing else changed, before G13's synthesis (*Thionville-ACQ
+       plan*, section Deficit by clock pair and class). A stage added on the
+       tracking loop costs two of the seven spare clk_smp cycles.
+     - Run r16 (``make g13-deficit``): worst setup per clock pair and class at
+       SS in both modes, and hold at FF. The clk_half pairs lost 128 ps but
+       kept at least -5.0 ps, the results +57.1 ps.
+   * - R26
+     - The stream has the period less the capture lead, and the control bits
+       launched from the same strip stage the period plus it. A stream bit
+       and a control bit at +55 ps each at 833 ps are both at -9 ps at
+       769 ps, and no single lead from 20 to 60 ps closes both.
+     - medium
+     - The strip's capture registers and its control launch registers take
+       separate clock leaf groups in G13's top, the capture group with its
+       20 to 60 ps lead, the control group with a lead chosen from its own
+       setup and hold, both within the 100 ps skew across the hierarchy
+       (section Strip leaf groups).
+     - ``make g13-stream-control-g13``: flat timing at SS and FF, worst setup
+       and hold per lane for the stream and for the control bits, against
+       each group's measured lead (run r18).
+   * - R27
+     - The G13 limits hold no die-area goal, so a synthesis at the faster
+       clock that grows the cells would move the die with nothing locked
+       against it.
+     - medium
+     - G13's first synthesis after scan is recorded before any layout run,
+       and the die-area goals are computed from it at 56% plus 2%, to be
+       locked before closure. The cell ceilings and the floorplan check at
+       56% hold meanwhile (section Outline under Speed grade G13).
+     - Run r17 (goals of 6,109 and 99,144 um2). The ``goals`` check of both
+       G13 levels once the goals are locked, which is pending.

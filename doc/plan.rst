@@ -20,7 +20,9 @@ estimates says why.
 
 The same RTL is also built at 8 hypotheses per cycle as a second grade, H8,
 with levels ``acq_lane_h8`` and ``acq_top_h8``. Section Derivative H8 describes
-it. Everywhere else this plan describes the grade at 16, which releases 1.0 and
+it. A third grade, G13 (``acq_lane_g13`` and ``acq_top_g13``), runs release
+1.1's design at 1.3 GHz, and section Speed grade G13 describes it. Everywhere
+else this plan describes the grade at 16 and 1.2 GHz, which releases 1.0 and
 1.1 are.
 
 What is seen at the ports and in the registers, and the exact arithmetic, is
@@ -1200,6 +1202,229 @@ whole took 8 min 20 s, set by the releases' top mutants check. H8's bench
 checks pass there with the ``track_late`` miss open, as ``signoff/pending``
 lists it. H8's mutants and
 coverage run in ``make signoff``. The README gives the exact schedule.
+
+Speed grade G13
+---------------
+
+G13 is release 1.1's design for radios whose ADCs sample at 1.3 GS/s. It has
+release 1.1's function at 16 hypotheses a cycle, with the same ports,
+registers, modes, memories, cycle counts and latencies, and every clock of the
+sample path runs 1.3/1.2 times faster. A search still takes 15,872 clk_smp
+cycles, now 12.2 us, and the readout 496 clk_half cycles, 0.76 us. G13 needs
+new base layers, so it is a full implementation from synthesis, with its own
+sign-off and release, beside releases 1.0 and 1.1 and H8, which keep building
+exactly as they were recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Release 1.1
+     - G13
+     - Setup / hold uncertainty
+   * - ``clk_smp``, ``clk_adc0`` to ``clk_adc7``
+     - 833 ps
+     - 769 ps
+     - 25 / 10 ps
+   * - ``clk_half``
+     - 1666 ps
+     - 1538 ps
+     - 50 / 10 ps
+   * - ``hclk``
+     - 5 ns
+     - 5 ns
+     - 150 / 10 ps
+   * - ``scan_clk`` (shift)
+     - 10 ns
+     - 10 ns
+     - 0 / 10 ps
+
+The G13 sources are made by ``make sources-g13``, which applies release 1.1's
+patches from ``eco/`` and then ``g13/rtl.patch`` to a copy under
+``build/g13/src``. The patch only renames the lane and the top
+(``acq_lane_g13``, ``acq_top_g13``) and sets the ID to 0x54413133 ("TA13").
+The bench is the released one with release 1.1's patch; ``g13/tb.patch``
+changes only the top's module name and the expected ID, and the sign-off hands
+the bench G13's clk_smp period. The constraints (``constraints/g13/acq_lane_g13_*``
+and ``constraints/g13/acq_top_g13_*``) are release 1.0's with the periods, and the
+crossing bounds that equal a period, changed; nothing else in them moves.
+
+Budgets at 769 ps
+~~~~~~~~~~~~~~~~~
+
+Every other figure of the specification stands in its own unit, so it takes a
+larger share of the cycle than at 833 ps. The ADC window of 40 to 375 ps now
+leaves 394 ps of the period to the capture, against 458. The results' 0.75 ns
+output delay leaves 788 ps of clk_half's 1538, against 916. The AHB budgets are
+on the unchanged hclk. Insertion (595 ps clk_smp, 714 ps clk_half, 300 ps in a
+lane and 280 ps to the latest lane pin), skew (80 ps in a lane, 100 ps across
+the hierarchy), the memory clock lead of 40 to 60 ps and the capture lead of
+20 to 60 ps are absolute, and so are the hold-buffer shares of 8% and 10%, the
+32% SLVT ceiling, 56% starting utilization, channels of at most 12 um and the
+3:1 outline. The four-cycle accumulator and the 24-cycle tracking latency
+(release 1.1 uses 17) are counted in cycles and do not change. A register
+stage added on the tracking loop would cost two of the seven spare cycles.
+
+The lanes' port budgets (500 ps outside the lane for the control inputs and
+the stream outputs, 450 ps for ``scan_en`` and ``scan_in``) are the split
+between the two levels that release 1.0 chose, and G13 keeps them, so the
+lane has 64 ps less inside for those paths.
+
+Deficit by clock pair and class
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before G13's synthesis we timed release 1.1's routed lane, top and flat
+netlist with G13's constraints and nothing else changed (run r16, design
+review R25). A path of one clk_smp or clk_adc period loses 64 ps, and a path
+from clk_half to clk_half 128 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst setup at SS (ps)
+     - Where
+   * - Lane control
+     - -35.9
+     - ``u_ctrl`` slot length to ``u_track``'s chip tags
+   * - Accumulator read, sign and add
+     - -18.1 (the clear and operand inputs); +108.7 from the memories
+     - ``u_accum``
+   * - ADC input
+     - -11.9 at the top, -10.6 in the lane, one bit a lane
+     - the port band into ``u_lane*/adc_data[7]``
+   * - Lane-to-top stream
+     - +65.5
+     - lane 0 ``trk_early`` into ``u_capture``
+   * - Top-to-lane control bits
+     - +66.9
+     - ``u_capture/ctl_err_clear`` into lane 0
+   * - Top clk_half paths
+     - -5.0, one endpoint
+     - ``u_loop`` prompt sum
+   * - Results on clk_half
+     - +57.1
+     - ``toa_shift[2]``
+   * - Scan in functional mode
+     - -30.7 in the lane (``scan_en``), -9.9 at the top (``scan_out``)
+     - the enable's repeaters, the chains' end latches
+
+By clock pair the worst were clk_smp to clk_smp -35.9 (lane and flat),
+clk_adc -11.9, clk_smp to clk_half +18.1, clk_half to clk_smp +67.4,
+clk_half to clk_half -5.0 and the results +57.1. The review's case of a
+clk_half path at -75.8 ps does not occur on this layout: those paths did lose
+128 ps, but the worst of them had about +123 ps at 1666 ps.
+
+Fixes by class
+~~~~~~~~~~~~~~
+
+Each class is fixed at its cause, in this order: placement from the data flow,
+SLVT on the paths that need it within 32% of cells, sizing, useful skew within
+the budgets above, and last the RTL as a G13 patch with the report that calls
+for it. No exception is added unless it is a true multicycle path whose enable
+is proved and asserted in the bench, and no budget, uncertainty, derate or
+corner is eased.
+
+G13's own synthesis and layout closed most classes by the first two steps.
+Synthesis at 769 ps put 6.7% of the lane's cells in SLVT (3.3% at 833 ps), and
+the lane routed with +14.7 ps of setup at SS in the sign-off without any
+change to release 1.0's lane scripts: lane control, the accumulator and the
+lane's ADC and ``scan_en`` paths all met (run r18). The top's placement repair
+took the loop filter's 20-adder ripple path, -111.6 ps in synthesis, to met.
+The ADC input met at the top with +44 ps once the trees were built, as in
+release 1.0, where it also missed at placement. No class called for an RTL
+change, so ``g13/rtl.patch`` holds only the names and the ID.
+
+The top's first routing missed on ``scan_en`` alone, by 21.9 ps into lane 6
+and a few ps into strip flops (run r18). The shift stage's hold repair, which
+sees only the shift constraints, had left two hold cells (118 ps) on the
+enable's trunk, which by then had +84 ps of hold in functional mode and no
+hold path in shift mode. G13's round after routing therefore repairs setup
+first, at SS in functional mode on the routed parasitics, and then hold in
+both modes at FF. In run r19 the setup repair took the HB3xp67 down to an
+HB1xp67 and ``scan_en`` from -15.4 ps (after the lane pins below moved) to
++8.4 ps.
+
+The same pass left the lane clock pins spread 15.9 ps at FF, against the 15 ps
+that section Insertion and skew allows between branches. The tree steps a lane
+pin's leaf buffer down on placement estimates, and from BUFx6f the next step
+overshot the latest pin, so lane 2 kept its buffer 6.4 ps early and routing
+took it to 12 ps at SS and 16 ps at FF. The round now first gives each lane
+pin more than 5 ps ahead of the latest the leaf buffer that leaves the pins
+least spread on the routed wires (three lanes changed in run r19), which took
+the spread to 6.2, 9.4 and 12.1 ps at SS, TT and FF.
+
+Strip leaf groups
+~~~~~~~~~~~~~~~~~
+
+The stream is timed at one clk_smp period less the capture lead, and the
+control bits launched from the same strip stage at one period plus their
+launch lead, so one lead for both only moves slack from one class to the
+other (design review R26). In G13's top the strip's capture registers and its
+control launch registers (``u_capture/ctl_*``) are separate leaf groups
+(``flow/acq_top_g13/cts.tcl``). The capture group asks for 30 ps, as release
+1.0's capture flops do, for the 20 to 60 ps that hold on the stream wants. The
+control group asks for 50 ps. The lanes' port budget lets a control bit change
+up to 25 ps before a lane's mean clock edge, which a built lead of up to 60 ps
+keeps, and the longer lead goes to the control bits' setup.
+
+``make g13-stream-control-g13`` reads each lane's stream and control paths in
+the flat netlist at SS and FF against the measured lead of each group
+(``scripts/stream_control.tcl``).
+
+Outline
+~~~~~~~
+
+The outline is derived as H8's was, from G13's first synthesis after scan at
+56% with both levels solved together (run r17, design review R27). It came to
+8,943 lane cells (1,283.7 um2 after scan) and 14,622 top cells (2,674.8 um2),
+86,166 cells in all with 69 macros. The lane width setting stays release
+1.0's 58.4 um, and the lane comes to 58.374 x 102.600 um, one row taller than
+release 1.0's, and the top to 540.540 x 179.820 um at 3.01:1 with channels of
+10.17 um. The die-area goals at 56% plus 2% are 6,109 and 99,144 um2, to be
+locked before closure. Until then the floorplan check holds 56% and the cell
+ceilings (18,000 and 26,000) hold the size. The floorplan is release 1.0's:
+the lane's memories in four columns of two, registers on port paths at their
+pins, and each lane's capture and control stage in the strip right above it.
+
+G13 power
+~~~~~~~~~
+
+The memories are read and written every cycle, so their assumed power is
+scaled with the clock: 1.625 mW per 64x64, 1.083 mW per 256x32 and 2.708 mW for
+the 64x256. That is stricter than the specification's figures at 1.2 GHz.
+Release 1.1's lane draws 70.2 mW at the workload, so G13's was expected at
+about 76 mW plus its SLVT leakage; the sign-off read 75.9 mW (run r18). The
+grid and the bump rows are release 1.0's, and ``make g13-bump-map-g13`` writes
+the feed points for G13's die into its sign-off configuration.
+
+G13 hold round
+~~~~~~~~~~~~~~
+
+Faster cells and SLVT also shorten hold paths, so hold at FF is repaired on
+the routed parasitics in both modes from the first routing, at both levels,
+in the way of H8's top (``flow/g13/hold.tcl``). The round has three runs: at
+the top, the lane pins and setup at SS in functional mode (section Fixes by
+class), then hold at FF in functional mode, then hold at FF in shift mode,
+each on the result of the one before. Each run reads the parasitics first and
+one corner, repairs, and places and routes only its new and resized cells and
+the nets whose pins changed, over the old wires. Both modes are timed at SS, TT and FF before and after, and the stage
+fails if hold misses afterwards. Its margin is 3 ps, sized from the measured
+difference between the round's reading and the sign-off's (0.3 ps on H8's top
+in run r15), not from what placement estimates need. H8's round added 945
+cells at 10 ps to fix two ports at -5.4 ps; G13's first round added 14 cells to
+the lane and 106 to the top, where shift mode at FF went from -7.3 to +9.3 ps.
+
+G13 in CI
+~~~~~~~~~
+
+CI runs G13's lock, design and bench checks of both levels, and its lane
+through placement with the placed checks, equivalence, scan shift and its
+early sign-off, in two groups beside the other grades' steps. With G13 added
+CI took 9 min 9 s to 12 min 19 s on clean checkouts, against its 20-minute
+limit, set by the releases' top mutants check. ``make signoff-g13`` runs G13's
+whole sign-off and own checks, and ``make signoff`` runs it after the other
+grades.
 
 First estimates
 ---------------

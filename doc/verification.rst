@@ -837,6 +837,59 @@ same reasons. The seventh is new:
        its minute. At 16 an odd ``N`` starts the count from an even value, and
        ``ebuf`` kills it.
 
+Speed grade G13
+---------------
+
+G13 runs the released bench with release 1.1's patch at G13's periods: the
+sign-off hands the bench clk_smp's period of 769 ps, and the bench derives
+the ADC clocks and clk_half from it, with hclk at 5 ns and the scan clock at
+10 ns as before. ``g13/tb.patch`` changes only the top's module name
+(``acq_top_g13``) and the expected ID, 0x54413133 ("TA13"), in the same ID
+checks as H8's. The twelve entries are release 1.1's, unchanged.
+
+Every entry passes at both levels, and ``workload`` prints the same figures as
+at 1.2 GHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - G13
+   * - ``search_cycles``
+     - 15,872 (12,205.6 ns at 769 ps)
+   * - ``hyp_per_cycle``
+     - 16
+   * - ``readout_cycles``
+     - 496
+   * - ``track_latency``
+     - 17
+   * - ``search_to_detection_cycles``
+     - 16,973
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants caught (all, control)
+   * - ``acq_lane_g13``
+     - 100% (420 of 420)
+     - 99.4% (169 of 170)
+     - 27 of 30, 19 of 20
+   * - ``acq_top_g13``
+     - 100% (1,376 of 1,376)
+     - 99.8% (539 of 540)
+     - 27 of 30, 17 of 20
+
+These come from the sign-off of run r18 and from ``signoff run --only
+lock,design,bench,mutants,coverage`` on both G13 levels, which gave the same
+figures. The survivors are those listed under Mutants for releases 1.0 and
+1.1, so no new test was needed. The branch not reached is the zero tap word,
+as in every grade. The table of release 1.0 above counts 417 lines and 168
+branches in the lane, where G13 and H8, on the sources with release 1.1's
+patch, count 420 and 170. The difference of three lines has not been traced.
+
 RTL freeze
 ----------
 
