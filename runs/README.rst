@@ -325,6 +325,15 @@ OCV and the specification's uncertainty, worst over the clocks of the level;
      - 0
      - 0
      - 3,975
+   * - `r19 <r19_g13_routed_round.rst>`__
+     - acq_top_g13
+     - sign-off, PASS, after the routed round's lane pin and setup steps
+     - +35.1
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 3,975
 
 Up to r04, hold is with ideal clocks before the clock tree. From r05 the slacks
 are those of the sign-off where a level had one, and otherwise of the flow's

@@ -17,6 +17,24 @@ acq_lane,setup_slack_ns,0.035023
 acq_lane,synth_cells,8886
 acq_lane,timed_endpoints,9608
 acq_lane,wire_length_um,86695.3
+acq_lane_g13,bench_hyp_per_cycle,16
+acq_lane_g13,bench_readout_cycles,496
+acq_lane_g13,bench_search_cycles,15872
+acq_lane_g13,bench_search_to_detection_cycles,16973
+acq_lane_g13,bench_track_latency,17
+acq_lane_g13,cell_area_um2,1426.49
+acq_lane_g13,core_area_um2,5646.13
+acq_lane_g13,die_area_um2,5989.17
+acq_lane_g13,excepted_endpoints,225
+acq_lane_g13,exceptions,9
+acq_lane_g13,hold_slack_ns,0.009398
+acq_lane_g13,max_delays_ns,2.307
+acq_lane_g13,period_ns,0.769
+acq_lane_g13,power_mw,75.892
+acq_lane_g13,setup_slack_ns,0.014693
+acq_lane_g13,synth_cells,8943
+acq_lane_g13,timed_endpoints,9608
+acq_lane_g13,wire_length_um,82781.7
 acq_lane_h8,bench_hyp_per_cycle,8
 acq_lane_h8,bench_readout_cycles,496
 acq_lane_h8,bench_search_cycles,31744
@@ -73,6 +91,26 @@ acq_top_eco,setup_slack_ns,0.052232
 acq_top_eco,synth_cells,14370
 acq_top_eco,timed_endpoints,26871
 acq_top_eco,wire_length_um,306768
+acq_top_g13,bench_hyp_per_cycle,16
+acq_top_g13,bench_readout_cycles,496
+acq_top_g13,bench_search_cycles,15872
+acq_top_g13,bench_search_to_detection_cycles,16973
+acq_top_g13,bench_track_latency,17
+acq_top_g13,cell_area_um2,3974.6
+acq_top_g13,core_area_um2,95648.6
+acq_top_g13,die_area_um2,97199.9
+acq_top_g13,excepted_endpoints,1183
+acq_top_g13,exceptions,13
+acq_top_g13,hold_slack_ns,0.009167
+acq_top_g13,max_delays_ns,7.307
+acq_top_g13,period_ns,0.769
+acq_top_g13,power_mw,630.994
+acq_top_g13,search_time_ns,12205.6
+acq_top_g13,search_work,253952
+acq_top_g13,setup_slack_ns,0.035133
+acq_top_g13,synth_cells,14622
+acq_top_g13,timed_endpoints,26875
+acq_top_g13,wire_length_um,307877
 acq_top_h8,bench_hyp_per_cycle,8
 acq_top_h8,bench_readout_cycles,496
 acq_top_h8,bench_search_cycles,31744
