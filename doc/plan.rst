@@ -1421,8 +1421,9 @@ G13 in CI
 CI runs G13's lock, design and bench checks of both levels, and its lane
 through placement with the placed checks, equivalence, scan shift and its
 early sign-off, in two groups beside the other grades' steps. With G13 added
-CI took 9 min 9 s to 12 min 19 s on clean checkouts, against its 20-minute
-limit, set by the releases' top mutants check. ``make signoff-g13`` runs G13's
+CI took 8 min 26 s on a clean checkout of commit 910af19, and up to 12 min
+19 s while layout work shared the machine, against its 20-minute limit. The
+releases' top mutants check sets that time. ``make signoff-g13`` runs G13's
 whole sign-off and own checks, and ``make signoff`` runs it after the other
 grades.
 

@@ -57,6 +57,11 @@ PASS for `acq_lane`, `acq_top` and `acq_top_eco` again, wrote the same rows to
 commands for 64 of their targets as at commit 7a3e09f; the other three are the
 flat timing checks, corrected in this job for every grade.
 
+**Speed grade G13**, release 1.1's design at 1.3 GHz, is in progress and
+not released (section Speed grade G13 below). The releases and H8 build as
+before: `make -n` of their targets is unchanged against commit b0f7756 (run
+[r19](runs/r19_g13_routed_round.rst)).
+
 ## Targets and results
 
 Figures are from run [r12](runs/r12_release_1_1.rst) (SS with 5% OCV unless a
@@ -174,6 +179,73 @@ is not simulated, as for the releases. Coverage and mutants were measured with
 the `track_late` entry left out (lines 100% at both levels, branches 169 of
 170 and 539 of 540, mutants 27 of 30 at both), not by the sign-off with it in.
 
+## Speed grade G13
+
+<img src="runs/pictures/acq_top_g13_route_cells.png" width="600" alt="acq_top_g13 routed, cells shown: eight G13 lanes along the south edge, each lane's capture and control stage in the strip above it, the top's logic and memories in the middle of the strip">
+
+**G13 is in progress and not released.** It is release 1.1's design at
+1.3 GHz, for ADCs that sample at 1.3 GS/s: `clk_smp` and every `clk_adc` at
+769 ps and `clk_half` at 1538 ps, with hclk, the scan clock and every other
+target of the specification as they are. A search takes the same 15,872
+cycles, now 12.2 us. Its levels are `acq_lane_g13` and `acq_top_g13`, it reads
+its own ID, 0x54413133, and `g13/` holds its patches, which make applies after
+release 1.1's to a copy under `build/g13`. `make g13-TARGET` runs any target
+of the Makefile for G13 with its constraints (`constraints/g13`) and settings
+(`flow/acq_lane_g13`, `flow/acq_top_g13`), and `make signoff-g13` runs its
+whole sign-off and own checks (*Thionville-ACQ plan*, section Speed grade
+G13). This job took G13 through its first full pass; closure and its release
+follow.
+
+The runs so far, each with its record in `runs/`:
+
+- [r16](runs/r16_g13_deficit.rst): release 1.1's routed levels timed at G13's
+  clocks before any G13 work. Lane -35.9 ps (control to tracking), top
+  -11.9 ps (ADC input), clk_half to clk_half -5.0 ps, results +57.1 ps.
+- [r17](runs/r17_g13_synthesis.rst): G13's first synthesis, 8,943 lane cells
+  and 14,622 top cells, and the outline of both levels from it. The die-area
+  goals at 56% plus 2% come to 6,109 and 99,144 um2; they are not locked yet.
+- [r18](runs/r18_g13_first_pass.rst): both levels to GDS, the whole sign-off
+  and every own check. `acq_lane_g13` SIGNOFF PASS (27 checks). `acq_top_g13`
+  SIGNOFF FAIL on slack alone (`scan_en` -21.9 ps in functional mode), with
+  flat timing on the same paths and the lane clock pins spread 15.9 ps at FF
+  (15 allowed).
+- [r19](runs/r19_g13_routed_round.rst): the top again after two fixes in the
+  routed round (setup repair at SS first, and the lane pins' leaf buffers
+  chosen on the routed wires). `acq_top_g13` SIGNOFF PASS (29 checks), and
+  every own check and negative test of G13 passed on this build.
+
+So both G13 levels are signed off on their first full pass, the lane in run
+r18 and the top in run r19. What stays open for G13's closure and release: the
+die-area goals of run r17 are to be locked; `make signoff-g13` has not yet run
+as one command from a clean checkout (r18 and r19 ran its steps one by one in
+the working tree, and r19's lane sign-off is r18's on the same files); and the
+releases' known limits hold for G13 too (abstract memories, so timing near
+them, power and IR drop are estimates; scan capture is not simulated).
+
+Figures of G13 (SS with 5% OCV unless a corner is named; the lane from run
+r18, the top and flat timing from run r19):
+
+| Target | Limit | acq_lane_g13 | acq_top_g13 | Source |
+|---|---|---|---|---|
+| Search of 992 hypotheses, 8 symbols | 15,872 clk_smp cycles, 12,206 ns | 15,872 | same, 12,205.6 ns | bench `workload`, goals |
+| Hypotheses per cycle, readout, tracking latency | 16; 496 clk_half, 24 clk_smp cycles | 16; 496, 17 | same | bench `workload` |
+| Setup, SS | 0 ps | +14.7 (func), +1,831 (shift) | +35.1 (func), +1,819 (shift) | sign-off |
+| Hold, both modes, SS, TT and FF | 0 ps | +9.4 (func, FF) | +9.2 (func, FF) | sign-off |
+| Flat timing, func / shift | 0 ps | | setup +8.3 / +1,773 (SS), hold +9.3 / +9.3 (FF) | `make g13-flat-timing` |
+| Insertion, clk_smp | 300 ps in a lane, 280 ps to the latest lane pin, 595 ps in all | 179.9 | 236.8 to the lane pins, 393.0 (top leaves), 401.5 (lane leaves) | `make g13-report-clocks-*` |
+| Insertion, clk_half | 714 ps | | 389.1 | `make g13-report-clocks-*` |
+| Skew | 80 ps in a lane, 100 ps across the hierarchy | 55.3 | 69.7; lane pins 6.2 apart at SS, 12.1 at FF (15) | `make g13-report-clocks-*` |
+| Memory clock lead | 40 to 60 ps | 48.8 to 50.9 | | `make g13-report-clocks-*` |
+| Strip leaf groups ahead of the lanes' flops | capture 20 to 60 ps | | capture 31.0 to 43.2; control 45.8 to 59.7 (flat) | `make g13-report-clocks-*`, `g13-stream-control-g13` |
+| Hold buffers and delay cells, share of cell area | 8% lane, 10% top | 3.49% | 7.33% | `make g13-report-hold-*` |
+| SLVT share of cells | 32% | 4.09% | 10.38% | `make g13-report-vt` |
+| Static IR drop | 1% lane, 2% top | 0.66% | 1.79% | sign-off (estimates) |
+| Power at the workload | | 75.9 mW | 631 mW | sign-off (estimates) |
+| DRC, LVS | no error beyond a stock block's | pass, pass | pass, pass | sign-off |
+| Starting utilization | 56% | 55.9% at floorplan | 56.0% at floorplan, with the lanes as blocks | floorplan check |
+| Outline | about 3:1; goals 6,109 and 99,144 um2 (not locked) | 58.37 x 102.60 um, 5,989 um2 | 540.5 x 179.8 um (3.01:1), 97,200 um2, channels 10.17 um | floorplan check, sign-off |
+| Cells | 18,000 a lane, 26,000 at the top | 8,943 | 14,622 own, 86,166 in all | synthesis (run r17) |
+
 ## Build and test
 
 The test command is
@@ -188,9 +260,11 @@ these checks for each grade:
 | Release 1.0 | The sign-off command's lock, design, bench, mutants and coverage checks on both levels. Synthesis and placement of the lane with its placed checks (unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies), equivalence of the placed lane with its RTL, and the early sign-off of the placed lane and of the top's synthesized netlist. The floorplan and scan check of the placed lane and of the top's floorplan (against the placed lane's views), the scan shift of the placed lane and the reset check, each with its negative test |
 | Release 1.1 | The lock, design and bench checks of the ECO's configuration on the sources with the patches of `eco/`, and its early sign-off on the patched synthesis |
 | H8 | The lock, design and bench checks of both levels. Synthesis and placement of the lane with its placed checks, equivalence of the placed lane with its RTL, the floorplan and scan check of the placed lane with its negative test, the scan shift of the placed lane, and the early sign-off of the placed lane and of the top's synthesized netlist |
+| G13 | The same as for H8: the lock, design and bench checks of both levels at G13's periods, synthesis and placement of the lane with its placed checks, equivalence, the floorplan and scan check with its negative test, the scan shift of the placed lane, and the early sign-off of the placed lane and of the top's synthesized netlist |
 
-Clock trees, routing, the ECO's layout stages, the layout of H8's top, H8's
-mutants and coverage, and the checks that need them belong to `make signoff`.
+Clock trees, routing, the ECO's layout stages, the layout of H8's and G13's
+tops, H8's and G13's mutants and coverage, and the checks that need them belong
+to `make signoff`.
 
 The steps run in groups side by side, each group with its own share of the
 cores (`mk/ci.mk`). Within a group they run one after another, so that a build
@@ -200,17 +274,19 @@ run writes to its own folder in `build/ci/signoff`, and the summary at the end
 shows the end of each failed step's log. Layout stages run at 2 or 3 threads in
 CI, against 8 in the recorded builds.
 
-A CI run on a clean checkout of commit c3c60f9 with an empty home folder
-passed its 29 steps in 8 min 20 s on the 15 cores (10 min 56 s on d4c9582,
-while other work shared the machine). The releases' top mutants check sets
-that time, at 499 s on its 8 cores. H8's bench checks pass in CI with the
+A CI run on a clean checkout of commit 910af19 with an empty home folder
+passed its 40 steps in 8 min 26 s on the 15 cores; three earlier runs with
+G13's steps took 9 min 9 s to 12 min 19 s while layout work shared the
+machine. The releases' top mutants check sets that time, at 505 s on its 8
+cores in the run on 910af19. H8's bench checks pass in CI with the
 `track_late` miss open, because `signoff/pending` lists it.
 
 `make signoff RUN=NAME` rebuilds both levels of release 1.0 from a clean
 checkout to GDS, then the ECO of release 1.1 on release 1.0's routed top, and
-last both H8 levels to GDS, the top's through its hold round (`make
+both H8 levels to GDS, the top's through its hold round (`make
 signoff-h8`, whose steps are listed in `mk/h8.mk`, H8's hold report and views
-among them). It
+among them), and last both G13 levels to GDS through their routed rounds
+(`make signoff-g13`, steps in `mk/g13.mk`). It
 runs the whole sign-off of the lane, of release 1.0's top and of release 1.1's
 top (recording their figures in `runs/signoff.csv`), and then the project's own
 checks on both tops: the floorplan and scan check, scan shift of the routed
@@ -244,12 +320,13 @@ sign-off; the items that are still open are listed in `signoff/pending`.
 | `rtl/` | SystemVerilog of release 1.0: `acq_pkg`, wrappers in `lib/`, the lane in `lane/`, the top in `top/` |
 | `eco/` | Release 1.1's patches of the RTL and the testbench, against release 1.0's files |
 | `h8/` | H8's patches of the RTL and the testbench, applied after release 1.1's |
+| `g13/` | G13's patches of the RTL and the testbench, applied after release 1.1's |
 | `models/` | Behavioural models of the four memory macros, with their LEF pins |
 | `tb/` | The self-checking top-level testbench and its reference model, as released with 1.0 |
 | `tests/` | Unit smoke benches, the scan shift and reset checks, the report scripts' negative test |
-| `constraints/` | SDC of both levels in modes `func` and `shift` |
+| `constraints/` | SDC of both levels in modes `func` and `shift`; G13's at its periods in `constraints/g13/` |
 | `designs/`, `signoff/` | Design descriptions and sign-off configurations, locked limits, open items |
-| `flow/` | Floorplan, power grid, scan, placement, clock tree, shift-mode hold, routing and abstract scripts of each level, the ECO's stages of release 1.1 (`flow/acq_top_eco/`), and H8's settings, lane floorplan and the top's hold round after routing (`flow/acq_lane_h8/`, `flow/acq_top_h8/`), whose other stages run release 1.0's scripts (`flow/h8/`) |
+| `flow/` | Floorplan, power grid, scan, placement, clock tree, shift-mode hold, routing and abstract scripts of each level, the ECO's stages of release 1.1 (`flow/acq_top_eco/`), and H8's settings, lane floorplan and the top's hold round after routing (`flow/acq_lane_h8/`, `flow/acq_top_h8/`), whose other stages run release 1.0's scripts (`flow/h8/`), and G13's settings, the top's clock tree with two strip leaf groups and the routed round of both levels (`flow/acq_lane_g13/`, `flow/acq_top_g13/`, `flow/g13/`) |
 | `scripts/` | The floorplan and scan check, the GDS merge, the clock, hold and VT reports, flat timing with the top's port references, the hold report, the hand-off views and their check, the bump and pin maps |
 | `doc/` | Specification (`plan.rst`), interface, lane timing, verification plan, design review, integration notes |
 | `runs/` | Run table, run records and layout pictures |
