@@ -209,11 +209,26 @@ flows, design descriptions, sign-off configurations and limits, the other
 make includes and every script that b0f7756 had. Every other new file is
 G13's own.
 
+The whole of G13's part
+-----------------------
+
+``make signoff-g13`` then ran as one command on this build, at commit f154d85
+with 8 threads and 10 sign-off jobs, in 57 minutes. It signed off both levels
+again and ran every own check and negative test, and wrote the same figures
+to ``runs/signoff.csv``:
+
+::
+
+  SIGNOFF PASS acq_lane_g13: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  SIGNOFF PASS acq_top_g13: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  g13: 17 passed, failed: none
+
 Not done or not checked
 -----------------------
 
-- The lane's sign-off is run r18's; its DEF, GDS and views are the same files
-  in this build, and its round gave the same database.
+- ``make signoff-g13`` ran in the working tree on the build that the stages
+  above made, not from a clean checkout, and ``make signoff`` for every grade
+  was not run in this job.
 - The lane pin step chooses by the spread at SS alone; TT and FF were read
   after it by the clock report, not by the step.
 - The die-area goals of run r17 are not in the locked limits yet, so the

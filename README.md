@@ -216,10 +216,10 @@ The runs so far, each with its record in `runs/`:
 
 So both G13 levels are signed off on their first full pass, the lane in run
 r18 and the top in run r19. What stays open for G13's closure and release: the
-die-area goals of run r17 are to be locked; `make signoff-g13` has not yet run
-as one command from a clean checkout (r18 and r19 ran its steps one by one in
-the working tree, and r19's lane sign-off is r18's on the same files); and the
-releases' known limits hold for G13 too (abstract memories, so timing near
+die-area goals of run r17 are to be locked; `make signoff-g13` ran as one
+command on r19's build in the working tree (all 17 steps passed, both levels
+SIGNOFF PASS with the same recorded figures), but not yet from a clean
+checkout; and the releases' known limits hold for G13 too (abstract memories, so timing near
 them, power and IR drop are estimates; scan capture is not simulated).
 
 Figures of G13 (SS with 5% OCV unless a corner is named; the lane from run
