@@ -212,8 +212,8 @@ G13's own.
 The whole of G13's part
 -----------------------
 
-``make signoff-g13`` then ran as one command on this build, at commit f154d85
-with 8 threads and 10 sign-off jobs, in 57 minutes. It signed off both levels
+``make signoff-g13`` then ran as one command on this build, at commit 910af19
+with 8 threads and 10 sign-off jobs, in 54 minutes. It signed off both levels
 again and ran every own check and negative test, and wrote the same figures
 to ``runs/signoff.csv``:
 
