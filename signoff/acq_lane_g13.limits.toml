@@ -36,3 +36,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.0]
+
+# outline at the specification's 56% starting utilization, from the G13
+# synthesis after scan (run r17: 5,989.2 um2); 2% for rounding to rows and sites
+[[goal]]
+figure = "die_area_um2"
+max = 6109

@@ -92,3 +92,9 @@ max = 24
 figure = "search_time_ns"
 value = "bench_search_cycles * period_ns"
 max = 12206
+
+# outline at the specification's 56% starting utilization with the lanes as blocks, from the G13
+# synthesis after scan (run r17: 97,199.9 um2); 2% for rounding to rows and sites
+[[goal]]
+figure = "die_area_um2"
+max = 99144
