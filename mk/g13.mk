@@ -78,11 +78,12 @@ SIGNOFF_STEPS += signoff-g13
 
 else
 
-# The routed levels' round on their extracted wires (flow/g13/hold.tcl): setup
-# at SS in functional mode where a level asks for it, then hold at FF in
-# functional mode and then in shift mode. Both modes are timed before
-# and after it at every corner, one corner a session, and the stage fails if
-# the round leaves hold missed in either mode or setup missed at SS.
+# The routed levels' round on their extracted wires (flow/g13/hold.tcl): the
+# lane clock pins' leaf buffers chosen over SS, TT and FF where a level has
+# lane pins, setup at SS in functional mode where a level asks for it, then
+# hold at FF in functional mode and then in shift mode. Both modes are timed
+# before and after it at every corner, one corner a session, and the stage
+# fails if the round leaves hold missed in either mode or setup missed at SS.
 G13_HOLD_CORNERS := SS TT FF
 
 # $(1) level settings, $(2) level, $(3) label, $(4) database, $(5) parasitics, $(6) constraint stem
@@ -98,7 +99,10 @@ endef
 # $(1) level settings, $(2) level, $(3) build folder, $(4) constraint stem
 define g13_hold_round
 	$(call g13_hold_checks,$(1),$(2),before,$(3)/4_route.odb,$(3)/4_route.spef,$(4)) \
-	&& $(1) LABEL=setup REPAIR=setup IN_DB=$(3)/4_route.odb IN_SPEF=$(3)/4_route.spef MODE_SDC=$(4)_func.sdc \
+	&& $(1) LABEL=pins REPAIR=pins IN_DB=$(3)/4_route.odb IN_SPEF=$(3)/4_route.spef MODE_SDC=$(4)_func.sdc \
+	  OUT_DB=$(3)/5_0_pins.odb OUT_SPEF=$(3)/5_0_pins.spef LEVEL_SETUP=flow/$(2)/setup.tcl \
+	  $(call run_layout,flow/g13/hold.tcl) \
+	&& $(1) LABEL=setup REPAIR=setup IN_DB=$(3)/5_0_pins.odb IN_SPEF=$(3)/5_0_pins.spef MODE_SDC=$(4)_func.sdc \
 	  OUT_DB=$(3)/5_0_setup.odb OUT_SPEF=$(3)/5_0_setup.spef LEVEL_SETUP=flow/$(2)/setup.tcl \
 	  $(call run_layout,flow/g13/hold.tcl) \
 	&& $(1) LABEL=func REPAIR=hold IN_DB=$(3)/5_0_setup.odb IN_SPEF=$(3)/5_0_setup.spef MODE_SDC=$(4)_func.sdc \

@@ -82,9 +82,11 @@ set adc_clock_delay 100
 # Flat timing reads hold inside a lane a few ps worse than the lane alone, and
 # a margin of 5 ps left the scan links at 4 to 7 ps at FF (runs r08 and r09).
 set hold_margin 10
-# The hold round after routing reads the sign-off's way, and on H8's top its
-# reading and the sign-off's differed by 0.3 ps (+12.3 against +12.0, run
-# r15), so it repairs to a few ps alone.
+# The hold round after routing repairs to this margin. The layout tool's hold
+# reading and the sign-off's were compared endpoint by endpoint on run r18's
+# routed lane at FF: among the endpoints that the tool reads below 20 ps, the
+# tool reads at most 2.3 ps more than the sign-off in either mode, so the round
+# repairs to 3 ps (the hold report of G13).
 set routed_hold_margin 3
 set repair_corners {SS FF}
 set report_corners {SS TT FF}

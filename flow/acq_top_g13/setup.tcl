@@ -99,6 +99,16 @@ set clock_layers M4-M7
 set place_density 0.60
 set port_buffer BUFx2_ASAP7_75t_R
 set placed_setup_share 0.05
+# Before the trees, an ideal clock reaches a lane's ADC clock pin its view's
+# clock insertion early (-132.3 ps at SS, run r19's lane), as if the top's tree
+# were to balance the lane's registers against its own. The ADC clocks have no
+# other sinks, so the tree only buffers each from its port to its lane's pin
+# (22.0 to 26.4 ps at SS in run r19), and the ADC inputs' placed slack was
+# 139 ps under the routed one (-93.3 against +46.0). The stages before the
+# trees give those pins a latency that puts their clock at this arrival; the
+# clock tree stage reads the constraints afresh and builds on propagated
+# clocks, so it is gone from there on.
+set pretree_adc_pin_arrival 20
 
 # clock tree
 # The lanes' views carry their own insertion, so the tree reaches their pins
@@ -124,17 +134,20 @@ set lane_pin_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L B
 # Flat timing reads hold inside a lane a few ps worse than the lane alone, and
 # a margin of 5 ps left the scan links at 4 to 7 ps at FF (runs r08 and r09).
 set hold_margin 10
-# The hold round after routing reads the sign-off's way, and on H8's top its
-# reading and the sign-off's differed by 0.3 ps (+12.3 against +12.0, run
-# r15), so it repairs to a few ps alone.
-set routed_hold_margin 3
+# The hold round after routing repairs to this margin. The layout tool's hold
+# reading and the sign-off's were compared endpoint by endpoint on run r19's
+# routed top at FF: among the endpoints that the tool reads below 20 ps, the
+# tool reads at most 5.5 ps more than the sign-off in either mode (1.3 ps
+# below 15 ps), so the round repairs to 6 ps (the hold report of G13).
+set routed_hold_margin 6
 # The routed round repairs setup first, at SS in functional mode on the routed
 # wires (run r18). A level without this setting skips that step.
 set routed_setup_repair 1
-# Before it, a lane clock pin more than the window ahead of the latest takes
-# the leaf buffer of this list that leaves the pins least spread on the routed
-# wires at SS (run r18 left lane 2 16 ps ahead at FF). The list steps in
-# drive and in threshold.
+# Before it, a lane clock pin more than the window ahead of the latest at any
+# corner takes the leaf buffer of this list that leaves the pins least spread
+# on the routed wires, by the largest spread over SS, TT and FF (run r18 left
+# lane 2 16 ps ahead at FF, and run r19, choosing at SS alone, 12.1 ps). The
+# list steps in drive and in threshold.
 set routed_lane_pin_window 5
 set routed_lane_pin_buffers {BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_R BUFx5_ASAP7_75t_L
   BUFx5_ASAP7_75t_R BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_R BUFx3_ASAP7_75t_L}

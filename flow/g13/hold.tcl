@@ -1,8 +1,13 @@
-# G13: a hold round at FF in one mode on a routed level's extracted wires, as
-# H8's top does after routing. It reads the parasitics first and one corner,
-# as the sign-off does, and only its new cells are placed and routed, over the
-# old wires. make runs it in functional mode on the routed database and then
-# in shift mode on the result.
+# G13: a round on a routed level's extracted wires, as H8's top does after
+# routing, in one of three steps (REPAIR): the lane clock pins' leaf buffers
+# chosen on SS, TT and FF together (pins), setup at SS in functional mode
+# (setup), and hold at FF in one mode (hold). The setup and hold steps read the
+# parasitics first and one corner, as the sign-off does; the pins step reads
+# the three corners in one session, each with the parasitics read for it, which
+# gives the lane pins' arrivals of three single-corner sessions (run r20).
+# Only the step's new and resized cells are placed and routed, over the old
+# wires. make runs pins, setup, hold in functional mode and hold in shift mode,
+# each on the last one's result.
 
 foreach name {LEVEL_SETUP IN_DB IN_SPEF MODE_SDC OUT_DB OUT_SPEF LABEL REPAIR} {
   if {![info exists ::env($name)]} {
@@ -10,16 +15,19 @@ foreach name {LEVEL_SETUP IN_DB IN_SPEF MODE_SDC OUT_DB OUT_SPEF LABEL REPAIR} {
   }
 }
 set repair $::env(REPAIR)
-if {$repair ni {setup hold}} {
-  error "REPAIR is $repair, not setup or hold"
+if {$repair ni {pins setup hold}} {
+  error "REPAIR is $repair, not pins, setup or hold"
 }
-set corner [expr {$repair eq "setup" ? "SS" : "FF"}]
+set corner [dict get {pins {SS TT FF} setup SS hold FF} $repair]
+set pin_corners {SS TT FF}
 source $::env(LEVEL_SETUP)
 set label $::env(LABEL)
 
-# A level that repairs no setup after routing passes its database on as it is.
-if {$repair eq "setup" && !([info exists routed_setup_repair] && $routed_setup_repair)} {
-  puts "hold: $label: no setup repair at this level"
+# A level that repairs no setup after routing, or has no lane clock pins to
+# choose, passes its database on as it is.
+if {($repair eq "setup" && !([info exists routed_setup_repair] && $routed_setup_repair)) ||
+    ($repair eq "pins" && ![info exists routed_lane_pin_buffers])} {
+  puts "hold: $label: no $repair step at this level"
   read_db $::env(IN_DB)
   write_db $::env(OUT_DB)
   file copy -force $::env(IN_SPEF) $::env(OUT_SPEF)
@@ -31,7 +39,13 @@ kit_wire_values
 set_wire_rc -clock -layer $clock_wire_layer
 kit_dont_use free
 set_routing_layers -signal $signal_layers -clock $clock_layers
-read_spef $::env(IN_SPEF)
+if {$repair eq "pins"} {
+  foreach one $pin_corners {
+    read_spef -corner $one $::env(IN_SPEF)
+  }
+} else {
+  read_spef $::env(IN_SPEF)
+}
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
@@ -43,8 +57,10 @@ proc worst_hold {} {
 
 set block [ord::get_db_block]
 set reports $build_dir/reports
-report_checks -path_delay min -group_path_count 10 -format end > $reports/5_hold_${label}_before.rpt
-puts "hold: $label $corner before [worst_hold]"
+if {$repair ne "pins"} {
+  report_checks -path_delay min -group_path_count 10 -format end > $reports/5_hold_${label}_before.rpt
+  puts "hold: $label $corner before [worst_hold]"
+}
 
 # What the routed top has, to tell this round's cells from it
 set masters [dict create]
@@ -88,34 +104,63 @@ proc worst_setup {} {
 # The tree steps a lane pin's leaf buffer down on placement estimates, and a
 # step can overshoot the latest pin, so a pin can end up well ahead once
 # routed (lane 2 by 12 ps at SS and 16 ps at FF in run r18). Here each lane pin
-# more than the window ahead of the latest gets the leaf buffer of the list
-# that leaves the pins least spread on the routed wires.
-proc lane_pin_middle {name} {
-  with_output_to_variable text [list report_arrival -digits 3 [lindex [get_pins $name/clk_smp] 0]]
+# more than the window ahead of the latest at any corner gets the leaf buffer
+# of the list that leaves the pins least spread on the routed wires, taking
+# the largest spread over SS, TT and FF (run r19 chose at SS alone and left
+# 12.1 ps at FF).
+proc lane_pin_middle {name scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 [lindex [get_pins $name/clk_smp] 0]]
   foreach line [split $text \n] {
     if {[regexp {^\(clk_smp \^\) r (-?[0-9.]+):(-?[0-9.]+)} $line -> early late]} {
       return [expr {($early + $late) / 2}]
     }
   }
-  error "hold: no clk_smp arrival at $name/clk_smp"
+  error "hold: no clk_smp arrival at $name/clk_smp at $scene"
 }
 
-proc lane_pin_spread {lanes} {
-  set middles [lmap lane $lanes {lane_pin_middle [$lane getName]}]
+proc lane_pin_spread_at {lanes scene} {
+  set middles [lmap lane $lanes {lane_pin_middle [$lane getName] $scene}]
   expr {[tcl::mathfunc::max {*}$middles] - [tcl::mathfunc::min {*}$middles]}
+}
+
+# The largest spread over the corners
+proc lane_pin_spread {lanes} {
+  global pin_corners
+  tcl::mathfunc::max {*}[lmap one $pin_corners {lane_pin_spread_at $lanes $one}]
+}
+
+proc lane_pin_spreads {lanes} {
+  global pin_corners
+  join [lmap one $pin_corners {format "%.1f ps at %s" [lane_pin_spread_at $lanes $one] $one}] ", "
+}
+
+# How far each lane pin is ahead of the latest, the most over the corners
+proc lane_pin_leads {lanes} {
+  global pin_corners
+  set leads [dict create]
+  foreach one $pin_corners {
+    set middles [dict create]
+    foreach lane $lanes {
+      dict set middles [$lane getName] [lane_pin_middle [$lane getName] $one]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $middles]]
+    dict for {name middle} $middles {
+      set lead [expr {$latest - $middle}]
+      if {![dict exists $leads $name] || $lead > [dict get $leads $name]} {
+        dict set leads $name $lead
+      }
+    }
+  }
+  return $leads
 }
 
 proc balance_lane_pins {} {
   global lane_master routed_lane_pin_buffers routed_lane_pin_window
   set lanes [instances_of $lane_master]
-  puts [format "hold: lane clock pins spread %.1f ps at SS before" [lane_pin_spread $lanes]]
+  puts "hold: lane clock pins spread before: [lane_pin_spreads $lanes]"
   foreach lane $lanes {
-    set middles [dict create]
-    foreach other $lanes {
-      dict set middles [$other getName] [lane_pin_middle [$other getName]]
-    }
-    set latest [tcl::mathfunc::max {*}[dict values $middles]]
-    if {$latest - [dict get $middles [$lane getName]] <= $routed_lane_pin_window} {
+    set leads [lane_pin_leads $lanes]
+    if {[dict get $leads [$lane getName]] <= $routed_lane_pin_window} {
       continue
     }
     set net [[$lane findITerm clk_smp] getNet]
@@ -140,9 +185,10 @@ proc balance_lane_pins {} {
       }
     }
     replace_cell [$driver getName] $best
-    puts [format "hold: %s/clk_smp %.1f ps ahead of the latest lane pin, driver %s to %s, spread now %.1f ps" \
-      [$lane getName] [expr {$latest - [dict get $middles [$lane getName]]}] $before $best $best_spread]
+    puts [format "hold: %s/clk_smp up to %.1f ps ahead of the latest lane pin, driver %s to %s, largest spread now %.1f ps" \
+      [$lane getName] [dict get $leads [$lane getName]] $before $best $best_spread]
   }
+  puts "hold: lane clock pins spread after: [lane_pin_spreads $lanes]"
 }
 
 global_route -start_incremental
@@ -152,10 +198,9 @@ global_route -start_incremental
 # on a trunk that functional mode no longer needs (scan_en at G13's top, run
 # r18). Buffer removal and sizing here read the routed parasitics as the
 # sign-off does, and the hold runs after it put back what hold needs.
-if {$repair eq "setup" && [info exists routed_lane_pin_buffers]} {
+if {$repair eq "pins"} {
   balance_lane_pins
-}
-if {$repair eq "setup"} {
+} elseif {$repair eq "setup"} {
   puts "hold: $label $corner setup before [worst_setup]"
   repair_timing -setup -setup_margin 0
   puts "hold: $label $corner setup after [worst_setup]"
@@ -284,12 +329,19 @@ close $output
 # Extracted timing
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $::env(OUT_SPEF)
-read_spef $::env(OUT_SPEF)
-puts "hold: $label $corner after [worst_hold]"
+if {$repair eq "pins"} {
+  foreach one $pin_corners {
+    read_spef -corner $one $::env(OUT_SPEF)
+  }
+  puts "hold: lane clock pins spread routed again: [lane_pin_spreads [instances_of $lane_master]]"
+} else {
+  read_spef $::env(OUT_SPEF)
+  puts "hold: $label $corner after [worst_hold]"
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/5_hold_${label}.rpt
+}
 if {$repair eq "setup"} {
   puts "hold: $label $corner setup at the end [worst_setup]"
 }
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $reports/5_hold_${label}.rpt
 report_cell_usage > $reports/5_hold_${label}_cells.rpt
 
 write_db $::env(OUT_DB)

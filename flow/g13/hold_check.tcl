@@ -30,6 +30,25 @@ foreach {side kind} {max setup min hold} {
 puts $line
 report_checks -path_delay min -group_path_count 10 -format end \
   > $build_dir/reports/5_hold_check_$::env(LABEL)_$::env(MODE)_$corner.rpt
+# Every timed endpoint's worst hold slack, for the hold report's comparison of
+# this reading with the sign-off's, endpoint by endpoint (the margin's basis)
+set file [open $build_dir/reports/5_hold_check_$::env(LABEL)_$::env(MODE)_${corner}_endpoints.tsv w]
+puts $file "endpoint\tstartpoint\thold_ps"
+set written 0
+foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
+  set slack [get_property $path slack]
+  if {$slack eq "INF" || $slack eq ""} {
+    continue
+  }
+  puts $file [format "%s\t%s\t%.3f" [get_full_name [get_property $path endpoint]] \
+    [get_full_name [get_property $path startpoint]] $slack]
+  incr written
+}
+close $file
+if {!$written} {
+  error "check: $::env(LABEL) $::env(MODE) $corner: no hold path to write"
+}
+puts "check: $::env(LABEL) $::env(MODE) $corner: $written endpoints written"
 # Before the round a miss is what the round is for, and setup is the
 # sign-off's to judge.
 if {$missed && $::env(LABEL) ne "before"} {
