@@ -492,4 +492,77 @@ three faults, each closed by the run, test or check in the last column.
        locked before closure. The cell ceilings and the floorplan check at
        56% hold meanwhile (section Outline under Speed grade G13).
      - Run r17 (goals of 6,109 and 99,144 um2). The ``goals`` check of both
-       G13 levels once the goals are locked, which is pending.
+       G13 levels once the goals are locked.
+
+Read of G13's first pass
+------------------------
+
+The first full pass of G13 (runs r18 and r19) signed off both levels. A read
+of how its layout decided found five weak spots, each fixed at its cause and
+covered as the last column says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R28
+     - The routed round chose each lane clock pin's leaf buffer by the spread
+       at SS alone. FF was read only afterwards by the clock report, at 12.1
+       of 15 ps in run r19, and run r18 had missed there (15.9 ps).
+     - medium
+     - The choice is a step of its own that reads the routed parasitics for
+       SS, TT and FF in one session and keeps the buffer that leaves the
+       largest spread over the three corners smallest, reporting the spread at
+       each before and after.
+     - Run r20 (12.8, 12.5 and 12.8 ps before, 8.6, 7.1 and 8.1 ps after),
+       the clock report at every corner in run r21.
+   * - R29
+     - Placement timed the top's ADC inputs against ideal clocks that reach
+       each lane's pin its view's insertion early, so the placed figure
+       (-93.3 ps) was 139 ps under the routed one (+46.0 ps), and sizing and
+       buffering acted on it.
+     - medium
+     - G13's placement gives each lane's ``clk_adc`` pin the latency that
+       puts its clock at the tree's arrival (20 ps) in its setup checks and
+       stops if it does not. The clock tree stage reads the constraints
+       afresh. The releases' and H8's stages are unchanged.
+     - Run r20 (placed +58.0 ps, routed +38.0 to +44.6 ps), with the stage
+       seen to stop on a latency of half the size.
+   * - R30
+     - The routed round's hold margin of 3 ps was sized from a difference of
+       0.3 ps measured on H8's top, another design.
+     - low
+     - The round's check writes every endpoint's hold, and the G13 hold
+       report compares it endpoint by endpoint with the sign-off's timing of
+       the same level at FF in both modes. Each level's margin is the whole
+       ps at or above its largest difference among the endpoints read below
+       20 ps (top 6 ps from 5.54, lane 3 ps from 2.28, runs r19 and r18).
+     - The G13 hold report of run r21, which fails where a margin is under
+       the measured difference.
+   * - R31
+     - The README had grown to 24,000 characters with a table and pictures
+       for each grade, so a reader of the hand-off could not find what is
+       signed off.
+     - low
+     - The README keeps the design, one picture, one table of targets
+       against results with a column per released grade, what is signed off
+       and open, the test command and the tools. The history and figures of
+       each grade moved to the release notes, the building notes and the
+       integration notes.
+     - The README of run r21's record.
+   * - R32
+     - The verification document gave 417 lines and 168 branches for
+       release 1.0's lane against 420 and 170 for G13 and H8, untraced.
+     - low
+     - Traced to a lane change inside release 1.0 (commit d68c283) made after
+       the figures were taken. No patch adds a lane line or branch. The
+       release 1.0 table now gives 420 and 170, and 1,370 and 536 for the
+       top.
+     - The coverage check on release 1.0's lane
+       (``signoff run signoff/acq_lane.toml --only coverage``: 420 of 420
+       lines, 169 of 170 branches) and run r19's G13 coverage points.

@@ -671,6 +671,221 @@ measured with that run left out (lines 100% at both levels, branches 169 of
 in. The limits of release 1.1 above (abstract memories, so timing near them,
 power and IR drop are estimates; scan capture not simulated) hold for H8 too.
 
+Speed grade G13
+---------------
+
+G13 is release 1.1's design at 1.3 GHz, for radios whose ADCs sample at 1.3
+GS/s. The chip receives ``acq_top_g13`` as one hard block of 540.540 x 179.820
+um (3.01:1), with eight ``acq_lane_g13`` lanes of 58.374 x 102.600 um in one
+row along the south edge, 10.17 um apart, and the top's logic and five memories
+in the strip above them (run r18). The lane is one placement row (0.27 um)
+taller than release 1.0's and the top 0.54 um taller, and the floorplan is
+otherwise release 1.0's. The cells are named ``acq_top_g13`` and
+``acq_lane_g13``, so G13's views can stand in one library with the other
+grades'. G13 has release 1.1's ports, registers, modes, results and cycle
+counts, detection floor included, and the sections above apply to it except
+where this section says otherwise.
+
+G13 is not released yet. Its figures below are those of its first full pass,
+the lane from run r18 and the top from run r19.
+
+Differences
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - G13
+   * - ``clk_smp``, ``clk_adc0`` to ``clk_adc7``
+     - 833 ps (1.2 GHz)
+     - 769 ps (1.3 GHz)
+   * - clk_half
+     - 1666 ps (600 MHz)
+     - 1538 ps (650 MHz)
+   * - ``hclk``, ``scan_clk``
+     - 5 ns, 10 ns
+     - 5 ns, 10 ns
+   * - Full search of 8 symbols (15,872 clk_smp cycles)
+     - 13.2 us
+     - 12.2 us
+   * - Readout at S = 64 (496 clk_half cycles)
+     - 0.83 us
+     - 0.76 us
+   * - Results (``toa_*``, ``irq``) valid after the clk_half edge
+     - 916 ps
+     - 788 ps
+   * - ``rst_smp_n`` to its synchronizers
+     - 833 ps
+     - 769 ps
+   * - ID
+     - 0x54414351 ("TACQ")
+     - 0x54413133 ("TA13")
+   * - Assumed memory power (64x64, 256x32, 64x256)
+     - 1.5, 1.0 and 2.5 mW
+     - 1.625, 1.083 and 2.708 mW
+   * - Outline
+     - 540.5 x 179.3 um
+     - 540.540 x 179.820 um
+
+Firmware tells the grades apart by ID. SEARCH_CYCLES and every other register
+read the same as in release 1.1, because G13 counts in cycles and only what is
+counted in time changes (*Thionville-ACQ interface*, the table of G13's
+differences at its start). The results still give the chip's receiver the last
+0.75 ns of the clk_half cycle, which now leaves the block 788 ps of 1538.
+
+Every port budget of section Port budgets stands as written, in its own unit.
+The ADC window of 40 to 375 ps against each forwarded clock now leaves 394 ps
+of the 769 ps period to the capture, against 458 ps, and the AHB budgets are on
+the unchanged ``hclk``. G13's constraints (``constraints/g13/``) are release
+1.0's with the clock periods changed, and with them the bounds that equal a
+period (``rst_smp_n`` at 769 ps and the crossing bounds at 1538 ps). The eight
+ADC paths from the PLL to the pins must match within one sample period, now
+769 ps.
+
+The clock report of run r19 gives these insertions from the port at SS:
+393.0 ps (``clk_smp``) and 389.1 ps (clk_half) to the top's leaves, 401.5 ps
+to the lanes' leaves (595 and 714 allowed), and 236.8 ps to the latest lane
+pin (280). The lane clock pins lie 6.2, 9.4 and 12.1 ps apart at SS, TT and FF
+(15), and the skew across the hierarchy is 69.7 ps (100).
+
+Supply bumps
+~~~~~~~~~~~~
+
+G13 keeps release 1.0's grid and bump plan: 16 columns by 5 rows of ``VDD`` and
+``VSS`` bumps in a checkerboard over the whole die, pads of 12 um on the M9
+straps of their own net, and the columns 34.27 um apart at the same x as
+release 1.0's. The die is 0.54 um taller, so the rows stand 35.96 um apart,
+against 35.86 um, and lie up to 0.4 um higher.
+
+.. list-table:: Bump centres of ``acq_top_g13`` (um from the die's lower left corner)
+   :header-rows: 1
+
+   * - Axis
+     - Centres
+   * - Columns, x
+     - 13.2, 47.5, 81.8, 116.0, 150.3, 184.6, 218.9, 253.1, 287.4, 321.7,
+       355.9, 390.2, 424.5, 458.8, 493.0, 527.3
+   * - Rows, y
+     - 18.0, 53.9, 89.9, 125.9, 161.8
+
+The bump at (13.2, 18.0) is ``VDD``, and the nets alternate along every row and
+column, as in release 1.0's map: 40 ``VDD`` and 40 ``VSS`` bumps, which the IR
+analysis feeds at 560 points on each net. ``make g13-bump-map-g13`` runs
+``scripts/bump_map.py`` on the routed top's DEF
+(``build/acq_top_g13/final/acq_top_g13.def``) with the bump settings of
+``flow/acq_top_g13/setup.tcl``, and writes the feed points into the
+``[power.sources]`` table of ``signoff/acq_top_g13.toml``. Unlike H8's target it
+writes no table into the documents. The centres above are those that the
+script computes for G13's routed die, whose feed points are the committed
+ones.
+
+The top's static drop is 1.79% against 2% (run r19, an estimate), under the
+1.9% at which the plan would bring the bump rows over the lanes closer. The
+block draws 631 mW in the workload (run r19, an estimate), about 0.90 A at the
+typical 0.7 V, so the package must carry about 8% more current than for
+release 1.1.
+
+Views of G13
+~~~~~~~~~~~~
+
+``make g13-handoff`` writes G13's views as ``make handoff`` writes the
+releases', into ``build/g13/handoff/``, one folder for ``acq_top_g13`` and one
+for ``acq_lane_g13``, with the files of the table in section Views and the G13
+level in place of ``<level>``. The top's GDS has the eight lanes merged in. The
+top has functional and shift Liberty views at SS, TT and FF, and the lane has
+functional ones. Both levels have their netlists, their parasitics for SS, TT
+and FF (the kit's one RC model gives the same extraction for all three) and
+the stand-alone constraints of both modes. ``make g13-check-handoff`` reads
+them back as the chip's timer will, as for the releases.
+
+Every cell, module, library and file carries G13's names: the cells
+``acq_lane_g13`` and ``acq_top_g13``, the instances ``u_lane0`` to ``u_lane7``
+of ``acq_lane_g13``, and the libraries ``acq_lane_g13_<corner>``,
+``acq_top_g13_<corner>`` and ``acq_top_g13_shift_<corner>``.
+
+Both levels of G13 end with a round after routing, so their views come from
+the databases after that round. G13's make points the hand-off at them with
+these variables:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - G13's value
+   * - ``HANDOFF_DIR``
+     - ``build/g13/handoff``
+   * - ``HANDOFF_TOP_DB``, ``HANDOFF_TOP_SPEF``
+     - ``build/acq_top_g13/5_hold.odb``, ``build/acq_top_g13/5_hold.spef``
+   * - ``HANDOFF_TOP_FINAL``
+     - ``build/acq_top_g13/final``
+   * - ``HANDOFF_TOP_STAGE``
+     - ``final-top``
+   * - ``LANE_ROUTED_DB``, ``LANE_ROUTED_SPEF``
+     - ``build/acq_lane_g13/5_hold.odb``, ``build/acq_lane_g13/5_hold.spef``
+
+The stand-alone constraints are written from ``constraints/g13/acq_lane_g13_*``
+and ``constraints/g13/acq_top_g13_*``, and their reference pins are taken on
+G13's own routed trees, so G13's copies and another grade's must not be
+swapped. To rebuild G13's views and their check from a checkout:
+
+.. code-block:: sh
+
+   make g13-handoff g13-check-handoff
+
+Any G13 stage that is out of date runs first, from synthesis to the routed
+round of each level.
+
+Shared scripts of G13
+~~~~~~~~~~~~~~~~~~~~~
+
+G13's top clock tree, with separate leaf groups for the strip's capture and
+control registers, and the round after routing of both levels
+(``flow/g13/hold.tcl``) are scripts of its own. Every other G13 stage runs
+release 1.0's script with the level names replaced in its text, and logs each
+replacement, as H8's stages do. A change to a release 1.0 script therefore
+changes G13 as well, while a change to a G13 script leaves the releases and H8
+as they are.
+
+Known limits of G13
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Figure
+     - Run
+   * - Setup at SS, worst of both modes
+     - 0 ps
+     - lane +14.7 ps, top +35.1 ps, flat timing +8.3 ps
+     - r18, r19
+   * - Hold at FF, worst of both modes
+     - 0 ps
+     - lane +9.4 ps, top +9.2 ps, flat timing +9.3 ps
+     - r18, r19
+   * - Static IR drop
+     - 1% lane, 2% top
+     - lane 0.66%, top 1.79% (estimates)
+     - r18, r19
+   * - Power in the workload
+     - not limited
+     - lane 75.9 mW, top 631 mW (estimates)
+     - r18, r19
+   * - Outline
+     - goals 6,109 and 99,144 um²
+     - lane 5,989.2 um², top 97,199.9 um² (3.01:1)
+     - r18, r19
+
+The memories are the kit's abstract macros, as in every grade, so timing near
+them, power and IR drop are estimates, and G13's memory power is the plan's
+assumption scaled with the clock. Scan capture is not simulated. The die-area
+goals were not yet in the locked limits when runs r18 and r19 ran, so no
+sign-off has yet held the die to them. The other limits of release 1.1 below
+hold for G13 too.
+
 Known limits
 ------------
 
@@ -678,7 +893,7 @@ The block is signed off only when the sign-off command passes at both levels
 together with the project's own checks. Run r12 (``make signoff`` on a clean
 checkout) gave SIGNOFF PASS for the lane, release 1.0's top and release 1.1's
 top, and every own check passed. The results of every run are recorded in
-``runs/`` and in the README, and the open items in ``signoff/pending``, which
+``runs/`` and in *Thionville-ACQ release notes*, and the open items in ``signoff/pending``, which
 are H8's alone (section Derivative H8). Where the releases differ, release
 1.1's figure is given. Run r15 rebuilt both releases on a clean checkout and
 gave the same figures.

@@ -659,13 +659,17 @@ a row ends tracking for every LOSS_COUNT.
      - Branches
      - Not reached
    * - ``acq_lane``
-     - 100% (417 of 417)
-     - 99.4% (167 of 168)
+     - 100% (420 of 420)
+     - 99.4% (169 of 170)
      - A tap read that returns the zero word
    * - ``acq_top``
-     - 100% (1367 of 1367)
-     - 99.8% (533 of 534)
+     - 100% (1,370 of 1,370)
+     - 99.8% (535 of 536)
      - The same branch in the lanes
+
+These figures come from the sign-off of both levels in run r15, and
+``signoff run signoff/acq_lane.toml --only coverage`` gives the lane's again
+on the same RTL.
 
 The lane returns a zero word for a tap of phase 31, of an offset beyond
 ``S/2 - 1`` or during a search, as its interface defines. The top asks only
@@ -886,9 +890,42 @@ These come from the sign-off of run r18 and from ``signoff run --only
 lock,design,bench,mutants,coverage`` on both G13 levels, which gave the same
 figures. The survivors are those listed under Mutants for releases 1.0 and
 1.1, so no new test was needed. The branch not reached is the zero tap word,
-as in every grade. The table of release 1.0 above counts 417 lines and 168
-branches in the lane, where G13 and H8, on the sources with release 1.1's
-patch, count 420 and 170. The difference of three lines has not been traced.
+as in every grade.
+
+The lane counts the same 420 lines and 170 branches in every grade. Release
+1.1's RTL patch changes only ``acq_top``, ``top_detect`` and ``top_regs``. The
+lane hunks of G13's and H8's patches rename the module, and H8's also sets
+``HYP_PER_CYCLE`` in ``acq_pkg``, which adds no line or branch. The coverage
+points of release 1.0's lane in run r15 and of G13's lane in run r19 are the
+same set, line for line.
+
+Release 1.0's table used to give 417 lines and 168 branches for the lane, and
+1,367 and 534 for the top. Those figures were measured when ``track_wrap`` was
+added (commit 137b19e), before the lane's registered sample reset was made to
+assert at once (commit d68c283, after RTL freeze and part of release 1.0).
+That change replaced this block of ``acq_lane.sv``, whose two lines (55 and 56
+then) formed one line point:
+
+::
+
+    always_ff @(posedge clk_smp) begin
+      rst_n <= rst_smp_n;
+    end
+
+with an asynchronous clear. Its block at line 58 and its ``if`` and ``else``
+arms (lines 59 to 60 and 61 to 62) now count five lines and two branches,
+which is three lines and two branches more. The top counts the lane module
+once, so it gained the same, from 1,367 and 534 to 1,370 and 536. Verilating
+the lane's sources with line coverage on either side of that commit, with the
+sign-off's exclusion, gives exactly 417 and 168 before it and 420 and 170
+after it.
+
+The G13 and H8 tops count six lines and four branches more than release 1.0's
+top, and all of them come from release 1.1's patch. In ``top_detect`` the
+floor comparison that gives ``noise_used`` adds a line and two branches, and
+the register that takes ``noise_min`` when detection starts adds three lines
+and two branches. In ``top_regs`` the reset value and the bus write of
+``noise_min`` add a line each.
 
 RTL freeze
 ----------

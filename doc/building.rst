@@ -1,0 +1,182 @@
+Building Thionville-ACQ
+=======================
+
+The block is built by make from a clean checkout with the installed tools, and
+everything that is built lands in ``build/``. Release 1.0 is the default
+build. The other grades are made from it by patches, which make applies to a
+copy of the sources under ``build/``, so that release 1.0's sources stay as
+they were frozen.
+
+Test command and CI
+-------------------
+
+The test command is
+
+::
+
+    make ci
+
+which ``.ci/run`` calls after installing what a fresh machine lacks. It runs
+these checks for each grade:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - What CI runs
+   * - Release 1.0
+     - The sign-off command's lock, design, bench, mutants and coverage checks
+       on both levels. Synthesis and placement of the lane with its placed
+       checks (unconstrained endpoints, constraints that match nothing,
+       illegal macros, unconnected supplies), equivalence of the placed lane
+       with its RTL, and the early sign-off of the placed lane and of the top's
+       synthesized netlist. The floorplan and scan check of the placed lane and
+       of the top's floorplan (against the placed lane's views), the scan shift
+       of the placed lane and the reset check, each with its negative test.
+   * - Release 1.1
+     - The lock, design and bench checks of the ECO's configuration on the
+       sources with the patches of ``eco/``, and its early sign-off on the
+       patched synthesis.
+   * - H8
+     - The lock, design and bench checks of both levels. Synthesis and
+       placement of the lane with its placed checks, equivalence of the placed
+       lane with its RTL, the floorplan and scan check of the placed lane with
+       its negative test, the scan shift of the placed lane, and the early
+       sign-off of the placed lane and of the top's synthesized netlist.
+   * - G13
+     - The same as for H8, at G13's periods: the lock, design and bench checks
+       of both levels, synthesis and placement of the lane with its placed
+       checks, equivalence, the floorplan and scan check with its negative
+       test, the scan shift of the placed lane, and the early sign-off of the
+       placed lane and of the top's synthesized netlist.
+
+Clock trees, routing, the ECO's layout stages, the layout of H8's and G13's
+tops, H8's and G13's mutants and coverage, and the checks that need them belong
+to ``make signoff``.
+
+The steps run in groups side by side, each group with its own share of the
+cores (``mk/ci.mk``). Within a group they run one after another, so that a
+build stage is made once, by one step, before the steps that read it. Every
+step runs even when another fails. Its log stays in ``build/ci/logs``, each
+sign-off run writes to its own folder in ``build/ci/signoff``, and the summary
+at the end shows the end of each failed step's log. Layout stages run at 2 or
+3 threads in CI, against 8 in the recorded builds.
+
+A CI run on a clean checkout of commit 910af19 with an empty home folder
+passed its 40 steps in 8 min 26 s on the 15 cores. Three earlier runs with
+G13's steps took 9 min 9 s to 12 min 19 s while layout work shared the
+machine. The releases' top mutants check sets that time, at 505 s on its 8
+cores in the run on 910af19. H8's bench checks pass in CI with the
+``track_late`` miss open, because ``signoff/pending`` lists it.
+
+Targets by grade
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Targets
+   * - Release 1.0
+     - ``make`` (target ``all``) or ``make final-top`` builds both levels to
+       GDS. ``make abstract-lane`` writes the lane's LEF and Liberty per
+       corner.
+   * - Release 1.1
+     - ``make final-eco`` builds release 1.1's top to GDS from release 1.0's
+       routed top. ``make bench-eco-negative`` checks that release 1.1's bench
+       fails on release 1.0's RTL.
+   * - H8
+     - ``make h8-TARGET`` runs any target of the Makefile for H8 on the
+       sources that ``h8/`` patches under ``build/h8``. ``make signoff-h8``
+       runs H8's whole sign-off and own checks (its steps are listed in
+       ``mk/h8.mk``, H8's hold report and views among them), and ``make
+       release-h8`` runs both H8 levels under the release bars.
+   * - G13
+     - ``make g13-TARGET`` runs any target of the Makefile for G13 with its
+       constraints (``constraints/g13``) and settings (``flow/acq_lane_g13``,
+       ``flow/acq_top_g13``), on the sources that ``g13/`` patches under
+       ``build/g13``. ``make signoff-g13`` runs G13's whole sign-off and own
+       checks (its steps are listed in ``mk/g13.mk``).
+
+``make handoff`` writes every view of release 1.1 into ``build/handoff/``,
+and ``make pictures`` draws the layouts. *Thionville-ACQ integration*, section
+Views, gives the views and the variables for other grades and for release
+1.0's top.
+
+Sign-off
+--------
+
+``make signoff RUN=NAME`` rebuilds both levels of release 1.0 from a clean
+checkout to GDS, then the ECO of release 1.1 on release 1.0's routed top, then
+both H8 levels to GDS, the top's through its hold round (``make signoff-h8``),
+and last both G13 levels to GDS through their routed rounds (``make
+signoff-g13``). It runs the whole sign-off of the lane, of release 1.0's top
+and of release 1.1's top, recording their figures in ``runs/signoff.csv``, and
+then the project's own checks on both tops: the floorplan and scan check, scan
+shift of the routed netlists, the reset check, flat timing, the clock, hold
+and VT reports, and for release 1.1 also the check that the committed frozen
+table is the ECO's. Then come the hold report, the hand-off views and their
+check, the pictures, and the negative test of each own check.
+
+``make release`` then runs all three configurations of the releases under the
+sign-off's release bars, which compare their figures with the record, and
+``make release-h8`` does the same for H8's levels.
+
+Set ``THREADS`` (default 4) for layout stages and ``SIGNOFF_JOBS`` for the
+sign-off. Results repeat at a fixed thread count, and the recorded runs were
+made at 8.
+
+Repository
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - ``rtl/``
+     - SystemVerilog of release 1.0: ``acq_pkg``, wrappers in ``lib/``, the
+       lane in ``lane/``, the top in ``top/``
+   * - ``eco/``
+     - Release 1.1's patches of the RTL and the testbench, against release
+       1.0's files
+   * - ``h8/``
+     - H8's patches of the RTL and the testbench, applied after release 1.1's
+   * - ``g13/``
+     - G13's patches of the RTL and the testbench, applied after release 1.1's
+   * - ``models/``
+     - Behavioural models of the four memory macros, with their LEF pins
+   * - ``tb/``
+     - The self-checking top-level testbench and its reference model, as
+       released with 1.0
+   * - ``tests/``
+     - Unit smoke benches, the scan shift and reset checks, the report
+       scripts' negative test
+   * - ``constraints/``
+     - SDC of both levels in modes ``func`` and ``shift``, and G13's at its
+       periods in ``constraints/g13/``
+   * - ``designs/``, ``signoff/``
+     - Design descriptions and sign-off configurations, locked limits, open
+       items
+   * - ``flow/``
+     - Floorplan, power grid, scan, placement, clock tree, shift-mode hold,
+       routing and abstract scripts of each level. The ECO's stages of release
+       1.1 are in ``flow/acq_top_eco/``. H8's settings, lane floorplan and the
+       top's hold round after routing are in ``flow/acq_lane_h8/`` and
+       ``flow/acq_top_h8/``, and its other stages run release 1.0's scripts
+       (``flow/h8/``). G13's settings, the top's clock tree with two strip
+       leaf groups and the routed round of both levels are in
+       ``flow/acq_lane_g13/``, ``flow/acq_top_g13/`` and ``flow/g13/``.
+   * - ``scripts/``
+     - The floorplan and scan check, the GDS merge, the clock, hold and VT
+       reports, flat timing with the top's port references, the hold report,
+       the hand-off views and their check, the bump and pin maps
+   * - ``doc/``
+     - Specification (plan), interface, lane timing, verification plan,
+       design review, integration notes, release notes, hold reports and this
+       document
+   * - ``runs/``
+     - Run table, run records and layout pictures
+   * - ``tools/``
+     - Everything that names the synthesis, layout, simulation and
+       equivalence tools, with their versions
