@@ -57,11 +57,12 @@ g13-%: sources-g13
 # and the target fails if one did. make signoff runs it after the other grades.
 G13_SIGNOFF_STEPS := signoff-lane signoff-top check-floorplan check-floorplan-top-negative check-scan check-reset \
 	flat-timing report-clocks-lane-all report-clocks-top-all report-hold-lane report-hold-top report-vt \
-	stream-control-g13 pictures-g13 \
-	check-floorplan-negative check-reports-negative check-flat-negative
+	hold-report handoff check-handoff stream-control-g13 pictures-g13 \
+	check-floorplan-negative check-reports-negative check-flat-negative check-hold-report-negative check-handoff-negative
 
 .PHONY: signoff-g13
 signoff-g13: sources-g13
+	@test -n "$(RUN)" || { echo "RUN is not set: name this run, such as make signoff-g13 RUN=r20"; exit 1; }
 	@passed=0; failed=""; \
 	for step in $(G13_SIGNOFF_STEPS); do \
 	  echo "=== g13 $$step"; \
@@ -75,6 +76,15 @@ signoff-g13: sources-g13
 	test -z "$$failed"
 
 SIGNOFF_STEPS += signoff-g13
+
+# G13's levels under the sign-off's release bars, on the build that make
+# signoff-g13 recorded
+.PHONY: release-g13
+release-g13: g13-final-top g13-abstract-lane
+	@failed=0; \
+	$(SIGNOFF) signoff/$(G13_LANE).toml --release || failed=1; \
+	$(SIGNOFF) signoff/$(G13_TOP).toml --release || failed=1; \
+	test $$failed -eq 0
 
 else
 

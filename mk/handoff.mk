@@ -28,7 +28,7 @@ handoff-lane: final-lane abstract-lane
 	@mkdir -p $(HANDOFF_DIR)/$(LANE)
 	cp $(LANE_DIR)/final/$(LANE).gds $(LANE_DIR)/final/$(LANE).v $(LANE_DIR)/abstract/$(LANE).lef \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(LANE_DIR)/abstract/$(LANE)_$(corner).lib) $(HANDOFF_DIR)/$(LANE)/
-	cp $(LANE_DIR)/4_route.spef $(HANDOFF_DIR)/$(LANE)/$(LANE).spef
+	cp $(LANE_ROUTED_SPEF) $(HANDOFF_DIR)/$(LANE)/$(LANE).spef
 
 # The top's LEF and timing views are written from its routed database, one
 # session a mode and corner, as the lane's abstract stage does. The shift
@@ -36,7 +36,7 @@ handoff-lane: final-lane abstract-lane
 handoff-top: $(HANDOFF_TOP_STAGE) final-lane abstract-lane
 	$(call by_content,$(HANDOFF_DIR)/stamps/top_views,$(HANDOFF_TOP_DB) $(HANDOFF_TOP_SPEF) \
 	$(HANDOFF_TOP_FINAL)/$(TOP).v $(TOP_SDC) $(TOP_CONSTRAINT_STEM)_shift.sdc $(LANE_DIR)/final/$(LANE).v \
-	$(LANE_DIR)/4_route.spef $(LANE_DIR)/abstract/$(LANE).lef $(wildcard $(LANE_DIR)/abstract/$(LANE)_*.lib) \
+	$(LANE_ROUTED_SPEF) $(LANE_DIR)/abstract/$(LANE).lef $(wildcard $(LANE_DIR)/abstract/$(LANE)_*.lib) \
 	$(HANDOFF_SCRIPTS) scripts/handoff_views.tcl tools/report_timer.tcl,\
 	$(tool_versions) $(HANDOFF_CORNERS) $(TOP_MACROS) $(LANE_MACROS),\
 	for corner in $(HANDOFF_CORNERS); do \
@@ -45,7 +45,7 @@ handoff-top: $(HANDOFF_TOP_STAGE) final-lane abstract-lane
 	    env MODE=$$mode CORNER=$$corner ODB=$(HANDOFF_TOP_DB) SPEF=$(HANDOFF_TOP_SPEF) SDC=$$sdc \
 	      MACROS="$(TOP_MACROS)" LANE_MACROS="$(LANE_MACROS)" LANE_ABSTRACT=$(LANE_DIR)/abstract \
 	      TOP_NETLIST=$(HANDOFF_TOP_FINAL)/$(TOP).v LANE_NETLIST=$(LANE_DIR)/final/$(LANE).v \
-	      LANE_SPEF=$(LANE_DIR)/4_route.spef OUT_DIR=$(HANDOFF_DIR)/$(TOP) WORK_DIR=$(HANDOFF_WORK) \
+	      LANE_SPEF=$(LANE_ROUTED_SPEF) OUT_DIR=$(HANDOFF_DIR)/$(TOP) WORK_DIR=$(HANDOFF_WORK) \
 	      $(call run_layout,scripts/handoff_views.tcl) || exit 1; \
 	  done; \
 	done,\
@@ -75,12 +75,12 @@ define handoff_constraints
 endef
 
 handoff-sdc: final-lane $(HANDOFF_TOP_STAGE) abstract-lane
-	$(call by_content,$(HANDOFF_DIR)/stamps/sdc,$(LANE_CONSTRAINTS) $(TOP_CONSTRAINTS) $(LANE_DIR)/4_route.odb \
-	$(LANE_DIR)/4_route.spef $(HANDOFF_TOP_DB) $(HANDOFF_TOP_SPEF) $(LANE_DIR)/abstract/$(LANE).lef \
+	$(call by_content,$(HANDOFF_DIR)/stamps/sdc,$(LANE_CONSTRAINTS) $(TOP_CONSTRAINTS) $(LANE_ROUTED_DB) \
+	$(LANE_ROUTED_SPEF) $(HANDOFF_TOP_DB) $(HANDOFF_TOP_SPEF) $(LANE_DIR)/abstract/$(LANE).lef \
 	$(wildcard $(LANE_DIR)/abstract/$(LANE)_*.lib) $(HANDOFF_SCRIPTS) scripts/handoff_sdc.tcl,\
 	$(tool_versions) $(HANDOFF_MODES) $(LANE_MACROS) $(TOP_MACROS),\
 	mkdir -p $(HANDOFF_WORK) \
-	&& $(call handoff_constraints,$(LANE),$(LANE_CONSTRAINT_STEM),$(LANE_DIR)/4_route.odb,$(LANE_DIR)/4_route.spef,$(LANE_MACROS)) \
+	&& $(call handoff_constraints,$(LANE),$(LANE_CONSTRAINT_STEM),$(LANE_ROUTED_DB),$(LANE_ROUTED_SPEF),$(LANE_MACROS)) \
 	&& $(call handoff_constraints,$(TOP),$(TOP_CONSTRAINT_STEM),$(HANDOFF_TOP_DB),$(HANDOFF_TOP_SPEF),$(TOP_MACROS),LANE_ABSTRACT=$(LANE_DIR)/abstract),\
 	$(foreach level,$(LANE) $(TOP),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/$(level)_$(mode).sdc)),\
 	$(HANDOFF_DIR)/logs/sdc.log)

@@ -12,6 +12,9 @@ HOLD_TOP_DB ?= $(ECO_DIR)/5_eco.odb
 HOLD_TOP_FINAL ?= $(ECO_DIR)/final
 HOLD_TOP_STAGE ?= final-eco
 HOLD_STREAM_CORNER := FF
+# A grade whose report has more to it names its own generator and negative cases.
+HOLD_DOC_SCRIPT ?= scripts/hold_report_doc.py
+HOLD_NEGATIVE_SCRIPT ?= tests/reports/hold_doc_negative.sh
 
 HOLD_LEVEL_FILES := $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),hold_$(mode)_$(corner).json)) \
 	hold_buffers.json
@@ -46,9 +49,9 @@ hold-report-files: $(HOLD_LANE_REPORTS) $(HOLD_TOP_REPORTS) $(HOLD_STREAM_REPORT
 
 # Exit 1 leaves the document written with the figures over their limit named.
 hold-report-doc: hold-report-files
-	$(PYTHON) scripts/hold_report_doc.py --run $(RUN) --release $(HOLD_RELEASE) \
+	$(PYTHON) $(HOLD_DOC_SCRIPT) --run $(RUN) --release $(HOLD_RELEASE) \
 	  --lane-reports $(HOLD_DIR)/$(LANE) --top-reports $(HOLD_DIR)/$(TOP) --stream $(HOLD_STREAM_REPORT) \
-	  --lane-database $(LANE_DIR)/4_route.odb --lane-parasitics $(HOLD_LANE_SPEF) \
+	  --lane-database $(LANE_ROUTED_DB) --lane-parasitics $(HOLD_LANE_SPEF) \
 	  --lane-view $(LANE_DIR)/abstract --lane-netlist $(LANE_DIR)/final/$(LANE).v \
 	  --top-database $(HOLD_TOP_DB) --top-parasitics $(HOLD_TOP_SPEF) \
 	  --top-netlist $(HOLD_TOP_FINAL)/$(TOP).v --out $(HOLD_DOC)
@@ -76,8 +79,8 @@ define hold_share_report
 	@grep -E "^(ok|FAIL)" $(@:.json=.rpt)
 endef
 
-$(HOLD_DIR)/$(LANE)/hold_buffers.json: $(LANE_DIR)/4_route.odb scripts/hold_buffer_share.tcl $(HOLD_SCRIPTS)
-	$(call hold_share_report,$(LANE),$(LANE_DIR)/4_route.odb)
+$(HOLD_DIR)/$(LANE)/hold_buffers.json: $(LANE_ROUTED_DB) scripts/hold_buffer_share.tcl $(HOLD_SCRIPTS)
+	$(call hold_share_report,$(LANE),$(LANE_ROUTED_DB))
 
 $(HOLD_DIR)/$(TOP)/hold_buffers.json: $(HOLD_TOP_DB) scripts/hold_buffer_share.tcl $(HOLD_SCRIPTS)
 	$(call hold_share_report,$(TOP),$(HOLD_TOP_DB))
@@ -95,9 +98,9 @@ $(HOLD_TOP_SPEF): $(HOLD_TOP_FINAL)/$(TOP).def $(LANE_DIR)/abstract/$(LANE).lef 
 	  openroad -no_init -no_splash -threads $(THREADS) -exit scripts/extract_parasitics.tcl > $(@:.spef=_spef.log) 2>&1 \
 	  || { rm -f $@; tail -n 5 $(@:.spef=_spef.log); echo "$(TOP) parasitics: extraction failed"; exit 1; }
 
-$(HOLD_DIR)/$(LANE)/hold_%.json: $(LANE_DIR)/4_route.odb $(HOLD_LANE_SPEF) $(LANE_CONSTRAINTS) \
+$(HOLD_DIR)/$(LANE)/hold_%.json: $(LANE_ROUTED_DB) $(HOLD_LANE_SPEF) $(LANE_CONSTRAINTS) \
 	scripts/hold_report.tcl $(HOLD_SCRIPTS)
-	$(call hold_level_report,$(LANE),$(LANE_DIR)/4_route.odb,$(HOLD_LANE_SPEF))
+	$(call hold_level_report,$(LANE),$(LANE_ROUTED_DB),$(HOLD_LANE_SPEF))
 
 $(HOLD_DIR)/$(TOP)/hold_%.json: $(HOLD_TOP_DB) $(HOLD_TOP_SPEF) $(TOP_CONSTRAINTS) $(HOLD_LANE_VIEWS) \
 	scripts/hold_report.tcl $(HOLD_SCRIPTS)
@@ -119,4 +122,4 @@ $(HOLD_STREAM_REPORT): $(LANE_DIR)/final/$(LANE).v $(HOLD_TOP_FINAL)/$(TOP).v $(
 check-hold-report-negative: final-lane $(HOLD_TOP_STAGE) abstract-lane
 	@$(MAKE) --no-print-directory hold-report-files
 	HOLD_DIR=$(HOLD_DIR) LANE_DIR=$(LANE_DIR) TOP_DB=$(HOLD_TOP_DB) TOP_FINAL=$(HOLD_TOP_FINAL) PYTHON=$(PYTHON) \
-	  tests/reports/hold_doc_negative.sh
+	  $(HOLD_NEGATIVE_SCRIPT)
