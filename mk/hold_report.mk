@@ -12,9 +12,6 @@ HOLD_TOP_DB ?= $(ECO_DIR)/5_eco.odb
 HOLD_TOP_FINAL ?= $(ECO_DIR)/final
 HOLD_TOP_STAGE ?= final-eco
 HOLD_STREAM_CORNER := FF
-# A grade whose report has more to it names its own generator and negative cases.
-HOLD_DOC_SCRIPT ?= scripts/hold_report_doc.py
-HOLD_NEGATIVE_SCRIPT ?= tests/reports/hold_doc_negative.sh
 
 HOLD_LEVEL_FILES := $(foreach mode,$(REPORT_MODES),$(foreach corner,$(REPORT_CORNERS),hold_$(mode)_$(corner).json)) \
 	hold_buffers.json
@@ -123,3 +120,7 @@ check-hold-report-negative: final-lane $(HOLD_TOP_STAGE) abstract-lane
 	@$(MAKE) --no-print-directory hold-report-files
 	HOLD_DIR=$(HOLD_DIR) LANE_DIR=$(LANE_DIR) TOP_DB=$(HOLD_TOP_DB) TOP_FINAL=$(HOLD_TOP_FINAL) PYTHON=$(PYTHON) \
 	  $(HOLD_NEGATIVE_SCRIPT)
+
+# A grade whose report has more to it names its own generator and negative cases.
+HOLD_DOC_SCRIPT ?= scripts/hold_report_doc.py
+HOLD_NEGATIVE_SCRIPT ?= tests/reports/hold_doc_negative.sh
