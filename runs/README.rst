@@ -334,6 +334,33 @@ OCV and the specification's uncertainty, worst over the clocks of the level;
      - 0
      - 0
      - 3,975
+   * - `r20 <r20_g13_read_fixes.rst>`__
+     - acq_top_g13
+     - routed round, lane pins over three corners, placement at the ADC clocks' arrival, margin 6 ps; sign-off slack, clocks and electrical only
+     - +38.5
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 3,981
+   * - `r21 <r21_g13_release.rst>`__
+     - acq_lane_g13
+     - G13 release 1.0 from a clean checkout of 128b88e, SIGNOFF PASS and release bars
+     - +14.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 1,426
+   * - `r21 <r21_g13_release.rst>`__
+     - acq_top_g13
+     - G13 release 1.0 from a clean checkout of 128b88e, SIGNOFF PASS and release bars
+     - +38.5
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 3,981
 
 Up to r04, hold is with ideal clocks before the clock tree. From r05 the slacks
 are those of the sign-off where a level had one, and otherwise of the flow's

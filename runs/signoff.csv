@@ -96,21 +96,21 @@ acq_top_g13,bench_readout_cycles,496
 acq_top_g13,bench_search_cycles,15872
 acq_top_g13,bench_search_to_detection_cycles,16973
 acq_top_g13,bench_track_latency,17
-acq_top_g13,cell_area_um2,3974.6
+acq_top_g13,cell_area_um2,3981.27
 acq_top_g13,core_area_um2,95648.6
 acq_top_g13,die_area_um2,97199.9
 acq_top_g13,excepted_endpoints,1183
 acq_top_g13,exceptions,13
-acq_top_g13,hold_slack_ns,0.009167
+acq_top_g13,hold_slack_ns,0.009919
 acq_top_g13,max_delays_ns,7.307
 acq_top_g13,period_ns,0.769
-acq_top_g13,power_mw,630.994
+acq_top_g13,power_mw,630.925
 acq_top_g13,search_time_ns,12205.6
 acq_top_g13,search_work,253952
-acq_top_g13,setup_slack_ns,0.035133
+acq_top_g13,setup_slack_ns,0.038451
 acq_top_g13,synth_cells,14622
 acq_top_g13,timed_endpoints,26875
-acq_top_g13,wire_length_um,307877
+acq_top_g13,wire_length_um,309390
 acq_top_h8,bench_hyp_per_cycle,8
 acq_top_h8,bench_readout_cycles,496
 acq_top_h8,bench_search_cycles,31744
