@@ -95,8 +95,13 @@ Targets by grade
      - ``make g13-TARGET`` runs any target of the Makefile for G13 with its
        constraints (``constraints/g13``) and settings (``flow/acq_lane_g13``,
        ``flow/acq_top_g13``), on the sources that ``g13/`` patches under
-       ``build/g13``. ``make signoff-g13`` runs G13's whole sign-off and own
-       checks (its steps are listed in ``mk/g13.mk``).
+       ``build/g13``. ``make signoff-g13 RUN=NAME`` runs G13's whole
+       sign-off and own checks (its steps are listed in ``mk/g13.mk``, G13's
+       hold report and views among them), and ``make release-g13`` runs both
+       G13 levels under the release bars. ``make g13-handoff`` and ``make
+       g13-check-handoff`` write and check G13's views, and ``make
+       g13-hold-report RUN=NAME`` writes *G13 hold report* with the routed
+       round's margin and its basis.
 
 ``make handoff`` writes every view of release 1.1 into ``build/handoff/``,
 and ``make pictures`` draws the layouts. *Thionville-ACQ integration*, section
@@ -120,11 +125,13 @@ check, the pictures, and the negative test of each own check.
 
 ``make release`` then runs all three configurations of the releases under the
 sign-off's release bars, which compare their figures with the record, and
-``make release-h8`` does the same for H8's levels.
+``make release-h8`` and ``make release-g13`` do the same for H8's and G13's
+levels.
 
 Set ``THREADS`` (default 4) for layout stages and ``SIGNOFF_JOBS`` for the
-sign-off. Results repeat at a fixed thread count, and the recorded runs were
-made at 8.
+sign-off. Results repeat at a fixed thread count. The releases' and H8's
+recorded runs were made at 8 and G13's from run r20 on at 4, so each rebuilds
+as recorded at its own count.
 
 Repository
 ----------

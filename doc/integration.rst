@@ -686,8 +686,8 @@ grades'. G13 has release 1.1's ports, registers, modes, results and cycle
 counts, detection floor included, and the sections above apply to it except
 where this section says otherwise.
 
-G13 is not released yet. Its figures below are those of its first full pass,
-the lane from run r18 and the top from run r19.
+G13 release 1.0 is commit 128b88e. Its figures below are those of run r21,
+which made it from one clean checkout. The lane's are also those of run r18.
 
 Differences
 ~~~~~~~~~~~
@@ -744,11 +744,11 @@ period (``rst_smp_n`` at 769 ps and the crossing bounds at 1538 ps). The eight
 ADC paths from the PLL to the pins must match within one sample period, now
 769 ps.
 
-The clock report of run r19 gives these insertions from the port at SS:
-393.0 ps (``clk_smp``) and 389.1 ps (clk_half) to the top's leaves, 401.5 ps
-to the lanes' leaves (595 and 714 allowed), and 236.8 ps to the latest lane
-pin (280). The lane clock pins lie 6.2, 9.4 and 12.1 ps apart at SS, TT and FF
-(15), and the skew across the hierarchy is 69.7 ps (100).
+The clock report of run r21 gives these insertions from the port at SS:
+426.6 ps (``clk_smp``) and 425.3 ps (clk_half) to the top's leaves, 435.6 ps
+to the lanes' leaves (595 and 714 allowed), and 270.9 ps to the latest lane
+pin (280). The lane clock pins lie 8.6, 7.1 and 8.1 ps apart at SS, TT and FF
+(15), and the skew across the hierarchy is 62.7 ps (100).
 
 Supply bumps
 ~~~~~~~~~~~~
@@ -781,9 +781,9 @@ writes no table into the documents. The centres above are those that the
 script computes for G13's routed die, whose feed points are the committed
 ones.
 
-The top's static drop is 1.79% against 2% (run r19, an estimate), under the
+The top's static drop is 1.79% against 2% (run r21, an estimate), under the
 1.9% at which the plan would bring the bump rows over the lanes closer. The
-block draws 631 mW in the workload (run r19, an estimate), about 0.90 A at the
+block draws 631 mW in the workload (run r21, an estimate), about 0.90 A at the
 typical 0.7 V, so the package must carry about 8% more current than for
 release 1.1.
 
@@ -860,30 +860,29 @@ Known limits of G13
      - Run
    * - Setup at SS, worst of both modes
      - 0 ps
-     - lane +14.7 ps, top +35.1 ps, flat timing +8.3 ps
-     - r18, r19
+     - lane +14.7 ps, top +38.5 ps, flat timing +1.7 ps
+     - r21
    * - Hold at FF, worst of both modes
      - 0 ps
-     - lane +9.4 ps, top +9.2 ps, flat timing +9.3 ps
-     - r18, r19
+     - lane +9.4 ps, top +9.9 ps, flat timing +9.6 ps
+     - r21
    * - Static IR drop
      - 1% lane, 2% top
      - lane 0.66%, top 1.79% (estimates)
-     - r18, r19
+     - r21
    * - Power in the workload
      - not limited
      - lane 75.9 mW, top 631 mW (estimates)
-     - r18, r19
+     - r21
    * - Outline
      - goals 6,109 and 99,144 um²
      - lane 5,989.2 um², top 97,199.9 um² (3.01:1)
-     - r18, r19
+     - r21
 
 The memories are the kit's abstract macros, as in every grade, so timing near
 them, power and IR drop are estimates, and G13's memory power is the plan's
-assumption scaled with the clock. Scan capture is not simulated. The die-area
-goals were not yet in the locked limits when runs r18 and r19 ran, so no
-sign-off has yet held the die to them. The other limits of release 1.1 below
+assumption scaled with the clock. Scan capture is not simulated. The sign-off's
+goals check held both dies to the locked die-area goals in run r21. The other limits of release 1.1 below
 hold for G13 too.
 
 Known limits

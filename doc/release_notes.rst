@@ -410,13 +410,13 @@ Open in H8
 Speed grade G13
 ---------------
 
-.. image:: ../runs/pictures/acq_top_g13_route_cells.png
+.. image:: ../runs/pictures/acq_top_g13_r21_route_cells.png
    :width: 600
-   :alt: acq_top_g13 routed, cells shown, eight G13 lanes along the south edge,
+   :alt: acq_top_g13 of G13 release 1.0 (run r21), routed, cells shown, eight G13 lanes along the south edge,
          each lane's capture and control stage in the strip above it, the top's
          logic and memories in the middle of the strip
 
-G13 is in progress and not released. It is release 1.1's design at 1.3 GHz,
+G13 release 1.0 is commit 128b88e, made in run r21. It is release 1.1's design at 1.3 GHz,
 for ADCs that sample at 1.3 GS/s, with ``clk_smp`` and every ``clk_adc`` at
 769 ps and ``clk_half`` at 1538 ps. The hclk, the scan clock and every other
 target of the specification stay as they are. A search takes the same 15,872
@@ -445,17 +445,31 @@ The runs so far, each with its record in ``runs/``:
   ``acq_top_g13`` gave SIGNOFF PASS (29 checks), and every own check and
   negative test of G13 passed on this build.
 
-Both G13 levels are therefore signed off on their first full pass, the lane in
-run r18 and the top in run r19. ``make signoff-g13`` then ran as one command on
-run r19's build in the working tree, where all 17 steps passed and both levels
-gave SIGNOFF PASS with the same recorded figures. The releases and H8 build as
-before, since ``make -n`` of their targets is unchanged against commit b0f7756
-(run r19).
+Both G13 levels were thus signed off on their first full pass, the lane in
+run r18 and the top in run r19. A read of that pass then found five weak spots
+(design review R28 to R32):
+
+- Run r20 fixed three of them in the layout: the lane clock pins' leaf
+  buffers are chosen by the largest spread over SS, TT and FF (12.8 ps before,
+  8.6, 7.1 and 8.1 ps after), placement times the ADC inputs at the ADC clocks'
+  arrival from the tree (placed +58.0 ps against +38.0 to +44.6 ps routed,
+  where run r19 placed at -93.3 ps), and the routed round's hold margin comes
+  from comparing the layout tool's hold with the sign-off's on G13's own
+  levels (6 ps at the top, 3 ps in the lane).
+- Run r21 made G13 release 1.0 from one clean checkout of commit 128b88e:
+  ``make signoff-g13`` ran all 22 of its steps and passed them, both levels
+  gave SIGNOFF PASS (28 and 29 checks) with the die-area goals now checked,
+  and ``make release-g13`` passed both under the release bars. Its hold report
+  is *G13 hold report*, and ``make g13-handoff`` writes its views.
+
+The releases and H8 build as before: ``make -n`` of their 67 and 47 targets is
+unchanged against commit b0f7756, and the scripts and sources that they read
+are b0f7756's (run r21).
 
 Figures of G13
 ~~~~~~~~~~~~~~
 
-The lane's figures are from run r18, the top's and flat timing's from run r19.
+The figures are G13 release 1.0's, from run r21. The lane's are also run r18's, to the digit.
 
 .. list-table::
    :header-rows: 1
@@ -478,32 +492,32 @@ The lane's figures are from run r18, the top's and flat timing's from run r19.
    * - Setup, SS
      - 0 ps
      - +14.7 (func), +1,831 (shift)
-     - +35.1 (func), +1,819 (shift)
+     - +38.5 (func), +1,805 (shift)
      - sign-off
    * - Hold, both modes, SS, TT and FF
      - 0 ps
      - +9.4 (func, FF)
-     - +9.2 (func, FF)
+     - +9.9 (FF)
      - sign-off
    * - Flat timing, func / shift
      - 0 ps
      -
-     - setup +8.3 / +1,773 (SS), hold +9.3 / +9.3 (FF)
+     - setup +1.7 / +1,759.7 (SS), hold +9.6 / +9.6 (FF)
      - ``make g13-flat-timing``
    * - Insertion, clk_smp
      - 300 ps in a lane, 280 ps to the latest lane pin, 595 ps in all
      - 179.9
-     - 236.8 to the lane pins, 393.0 (top leaves), 401.5 (lane leaves)
+     - 270.9 to the latest lane pin, 426.6 (top leaves), 435.6 (lane leaves)
      - ``make g13-report-clocks-*``
    * - Insertion, clk_half
      - 714 ps
      -
-     - 389.1
+     - 425.3
      - ``make g13-report-clocks-*``
    * - Skew
      - 80 ps in a lane, 100 ps across the hierarchy
      - 55.3
-     - 69.7, lane pins 6.2 apart at SS and 12.1 at FF (15)
+     - 62.7, lane pins 8.6 apart at SS, 7.1 at TT and 8.1 at FF (15)
      - ``make g13-report-clocks-*``
    * - Memory clock lead
      - 40 to 60 ps
@@ -513,17 +527,17 @@ The lane's figures are from run r18, the top's and flat timing's from run r19.
    * - Strip leaf groups ahead of the lanes' flops
      - capture 20 to 60 ps
      -
-     - capture 31.0 to 43.2, control 45.8 to 59.7 (flat)
+     - capture 27.2 to 39.6, flat capture 23.5 to 35.3 and control 37.2 to 52.4
      - ``make g13-report-clocks-*``, ``make g13-stream-control-g13``
    * - Hold buffers and delay cells, share of cell area
      - 8% lane, 10% top
      - 3.49%
-     - 7.33%
+     - 7.23%
      - ``make g13-report-hold-*``
    * - SLVT share of cells
      - 32%
      - 4.09%
-     - 10.38%
+     - 8.47%
      - ``make g13-report-vt``
    * - Static IR drop
      - 1% lane, 2% top
@@ -533,7 +547,7 @@ The lane's figures are from run r18, the top's and flat timing's from run r19.
    * - Power at the workload
      - not limited
      - 75.9 mW
-     - 631 mW
+     - 630.9 mW
      - sign-off (estimates)
    * - DRC, LVS
      - no error beyond a stock block's
@@ -559,11 +573,14 @@ The lane's figures are from run r18, the top's and flat timing's from run r19.
 Open in G13
 ~~~~~~~~~~~
 
-- The die-area goals of run r17 stood outside the locked limits in runs r18
-  and r19, so no goals check has yet held the die. Commit c1822f0 copied them
-  from the locked limits into ``signoff/``.
-- ``make signoff-g13`` has run on run r19's build in the working tree, not
-  yet from a clean checkout.
+- Flat timing reads ``scan_out[0]`` at +1.7 ps at SS in functional mode,
+  where the sign-off reads +40.8 ps, because the flat check and the sign-off
+  count the port's delay from different ``clk_smp`` registers (run r20). The
+  flat check's choice of reference register is a weakness, not mended.
+- The top's hold margin of 6 ps rests on run r19's measurement (5.54 ps), and
+  run r21 measured 3.43 ps, so 4 ps would now do. The hold report can't tell
+  readings of two different layouts apart other than by endpoint counts.
+- ``make signoff`` of every grade from one clean checkout has not yet run.
 - The releases' known limits hold for G13 too. The memories are abstract
   macros, so timing near them, power and IR drop are estimates, and scan
   capture is not simulated.
