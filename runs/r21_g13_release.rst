@@ -190,7 +190,9 @@ CI
 --
 
 ``.ci/run`` on a clean checkout of 128b88e with an empty home passed 40 of 40
-steps in 11 min 28 s, while this run's layout shared the machine.
+steps in 11 min 28 s, while this run's layout shared the machine, and on a
+clean checkout of 24c4faf (this record's documents) in 8 min 5 s with the
+machine otherwise idle.
 
 Not run
 -------
