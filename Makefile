@@ -26,14 +26,21 @@ TOP := acq_top
 LANE_DIR := build/$(LANE)
 TOP_DIR := build/$(TOP)
 
-LANE_RTL := $(call design_value,designs/$(LANE).json,files)
-TOP_RTL := $(call design_value,designs/$(TOP).json,files)
+# A grade built beside another under the same level names gives its own
+# descriptions and sign-off configurations.
+LANE_DESIGN ?= designs/$(LANE).json
+TOP_DESIGN ?= designs/$(TOP).json
+LANE_SIGNOFF ?= signoff/$(LANE).toml
+TOP_SIGNOFF ?= signoff/$(TOP).toml
+
+LANE_RTL := $(call design_value,$(LANE_DESIGN),files)
+TOP_RTL := $(call design_value,$(TOP_DESIGN),files)
 # Constraints by level name. A derivative grade names the release's constraints,
 # where its levels keep their ports and clocks.
 LANE_CONSTRAINT_STEM = constraints/$(LANE)
 TOP_CONSTRAINT_STEM = constraints/$(TOP)
-LANE_SDC ?= $(or $(firstword $(call design_value,designs/$(LANE).json,flow sdc)),$(LANE_CONSTRAINT_STEM)_func.sdc)
-TOP_SDC ?= $(or $(firstword $(call design_value,designs/$(TOP).json,flow sdc)),$(TOP_CONSTRAINT_STEM)_func.sdc)
+LANE_SDC ?= $(or $(firstword $(call design_value,$(LANE_DESIGN),flow sdc)),$(LANE_CONSTRAINT_STEM)_func.sdc)
+TOP_SDC ?= $(or $(firstword $(call design_value,$(TOP_DESIGN),flow sdc)),$(TOP_CONSTRAINT_STEM)_func.sdc)
 LANE_RESETS := rst_smp_n
 TOP_RESETS := rst_smp_n hresetn
 
@@ -41,8 +48,8 @@ TOP_RESETS := rst_smp_n hresetn
 SDC_DIR ?= /opt/signoff
 
 # Kit macros by name; the top's list also names the lane, which is no kit macro.
-LANE_MACROS := $(call design_value,designs/$(LANE).json,macros)
-TOP_MACROS := $(filter-out $(LANE),$(call design_value,designs/$(TOP).json,macros))
+LANE_MACROS := $(call design_value,$(LANE_DESIGN),macros)
+TOP_MACROS := $(filter-out $(LANE),$(call design_value,$(TOP_DESIGN),macros))
 LANE_MACRO_LIBS := $(addprefix $(KIT_LIB)/,$(addsuffix .lib,$(LANE_MACROS)))
 TOP_MACRO_LIBS := $(addprefix $(KIT_LIB)/,$(addsuffix .lib,$(TOP_MACROS)))
 
@@ -309,22 +316,22 @@ SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF := signoff run -j $(SIGNOFF_JOBS)
 
 bench-lane:
-	$(SIGNOFF) signoff/$(LANE).toml --only $(BENCH_CHECKS)
+	$(SIGNOFF) $(LANE_SIGNOFF) --only $(BENCH_CHECKS)
 
 bench-top:
-	$(SIGNOFF) signoff/$(TOP).toml --only $(BENCH_CHECKS)
+	$(SIGNOFF) $(TOP_SIGNOFF) --only $(BENCH_CHECKS)
 
 early-lane: place-lane
-	$(SIGNOFF) signoff/$(LANE).toml --early $(LANE_DIR)/2_place.def
+	$(SIGNOFF) $(LANE_SIGNOFF) --early $(LANE_DIR)/2_place.def
 
 # The top is placed outside CI, so by default its early run reads the synthesized
 # netlist. EARLY_TOP=place reads the placed DEF instead.
 ifeq ($(EARLY_TOP),place)
 early-top: place-top
-	$(SIGNOFF) signoff/$(TOP).toml --early $(TOP_DIR)/2_place.def
+	$(SIGNOFF) $(TOP_SIGNOFF) --early $(TOP_DIR)/2_place.def
 else
 early-top: synth-top
-	$(SIGNOFF) signoff/$(TOP).toml --early $(TOP_DIR)/synth/$(TOP).v
+	$(SIGNOFF) $(TOP_SIGNOFF) --early $(TOP_DIR)/synth/$(TOP).v
 endif
 
 # The whole sign-off, one level at a time, on the routed layouts, then the
@@ -353,17 +360,17 @@ signoff: final-top abstract-lane final-eco
 	test -z "$$failed"
 
 signoff-lane: final-lane abstract-lane
-	$(SIGNOFF) signoff/$(LANE).toml --record
+	$(SIGNOFF) $(LANE_SIGNOFF) --record
 
 signoff-top: final-top
-	$(SIGNOFF) signoff/$(TOP).toml --record
+	$(SIGNOFF) $(TOP_SIGNOFF) --record
 
 # The release bars, under which no item may stay open, compare each level's
 # figures with those that make signoff recorded, so they run on its build.
 release: final-top abstract-lane final-eco
 	@failed=0; \
-	$(SIGNOFF) signoff/$(LANE).toml --release || failed=1; \
-	$(SIGNOFF) signoff/$(TOP).toml --release || failed=1; \
+	$(SIGNOFF) $(LANE_SIGNOFF) --release || failed=1; \
+	$(SIGNOFF) $(TOP_SIGNOFF) --release || failed=1; \
 	$(SIGNOFF) signoff/$(ECO).toml --release || failed=1; \
 	test $$failed -eq 0
 
