@@ -320,8 +320,10 @@ edge of clk_half and then hold for the whole clk_half cycle, and the chip's path
 gets the last 0.75 ns of it. A receiver on ``clk_smp`` should capture them on
 the ``clk_smp`` edge that coincides with the next rising edge of clk_half, which
 it finds from ``toa_phase``, and time the path as two ``clk_smp`` cycles.
-clk_half stops during a sample reset and restarts from a known phase, with
-``toa_phase`` at 0.
+clk_half keeps running while ``rst_smp_n`` is held, so ``toa_valid`` and ``irq``
+are 0 from a few cycles into every sample reset, the power-up reset included.
+At the release clk_half stops for three ``clk_smp`` cycles and restarts from a
+known phase, with ``toa_phase`` at 0.
 
 Port budgets
 ------------
@@ -408,16 +410,20 @@ interface (section Clocks and resets). The chip must keep to the following:
 
 - ``rst_smp_n`` may be asserted and released at any time, since the block
   synchronizes it. It must stay low for at least four ``clk_smp`` cycles with
-  ``clk_smp`` and every ADC clock running, which gives each write side the
-  three ADC clock edges in reset that the interface asks. An ADC clock that
-  stops during the reset leaves its lane with a buffer error.
+  ``clk_smp`` running, which gives every clk_half register its reset. A lane
+  whose ADC clock stops during the reset keeps its write side in reset until
+  the clock runs again, and then starts as after a reset, with no buffer error.
+  Its EBUF_RUN bit stays 0 until then, and the calibration of ALIGN should
+  wait until every EBUF_RUN bit is 1.
 - ``hresetn`` follows AHB-Lite. It may be asserted at any time, is released
   synchronously to ``hclk``, and must be low on at least one rising edge of
   ``hclk``.
 - Either reset may be used alone, and no order is required between them. At
-  power-up both are held until the clocks run. Firmware should wait for the
-  release of ``rst_smp_n`` before its first access, because every access ends
-  with ERROR while it is active.
+  power-up both are held until the clocks run. Firmware should make its first
+  access at least four ``hclk`` cycles after the release of ``rst_smp_n``,
+  because every access ends with ERROR while it is active and one whose
+  address phase ends within four ``hclk`` cycles after the release can still
+  do so.
 - After every release of ``rst_smp_n``, and after a buffer error, the radio's
   calibration sets ALIGN again, because either can move a lane by one sample
   (plan, section Elastic buffer and lane alignment).

@@ -106,15 +106,26 @@ synchronous reset, because AHB-Lite releases it synchronously to ``hclk``.
 While ``rst_smp_n`` is active:
 
 - the elastic buffers take no samples and the lanes' read sides stop,
-- every register returns to its reset value,
+- every register returns to its reset value. ``clk_half`` keeps running, so
+  the clk_half registers (``toa_valid`` and ``irq`` among them) are reset
+  within six clk_smp cycles of the assertion, or of the first clk_smp edge
+  at power-up,
 - every AHB access that reaches the data phase ends with an ERROR response, and
   an access that is waiting for the clk_half side when ``rst_smp_n`` asserts
   also ends with ERROR.
 
-The write side of a lane is reset synchronously in its ADC clock domain, so
-every ``clk_adc`` must give at least three edges while ``rst_smp_n`` is active.
-An ADC clock that stops during the reset leaves its write pointer where it was,
-and that lane reports a buffer error after the reset.
+An access whose address phase ends within four ``hclk`` cycles after
+``rst_smp_n`` rises can still end with ERROR. Later accesses are accepted.
+
+The write side of a lane is reset in its ADC clock domain by a synchronizer
+that clears at once with the sample reset and releases two ``clk_adc`` edges
+after the sample reset ends. The lane's read side waits for that release before it starts. An
+ADC clock that stops during the reset therefore leaves its write side in reset
+until the clock runs again. That lane's read side waits with its EBUF_RUN bit
+at 0, and starts as after a reset once the clock has given two edges and the
+first sample. The lane then keeps the four-edge rule of section Samples and
+the time base, and reports no buffer error for the stop, whatever value its
+write pointer stopped at.
 
 While ``hresetn`` is active (from the first ``hclk`` edge at which it is low),
 ``hreadyout`` is 1 and ``hresp`` is OKAY, no transfer is accepted, and the datapath keeps its configuration and finishes its current
@@ -319,22 +330,41 @@ Sample ``k`` of lane ``n`` is ``x_n[k] = I + jQ`` from ``adc<n>_data``, counted 
 the first clk_adc edge at which the lane's write side is out of reset (``k = 0``).
 
 The elastic buffer has four entries. The write side writes every ``clk_adc`` edge
-and has no full check. The read side starts in the cycle after the first entry
-becomes visible through the two-flop Gray pointer synchronizer, and then reads
-one entry every ``clk_smp`` cycle. Each entry carries the lap bit of the write
+and has no full check. The read side starts once the write side is out of reset
+and the first entry is visible through the two-flop Gray pointer synchronizer.
+It then reads one entry every ``clk_smp`` cycle, at least two periods after the
+entry was written and about one period before it is written again (*Lane
+timing*, section Elastic buffer). Each entry carries the lap bit of the write
 pointer, and a read that finds the wrong lap bit (an overrun or an underrun)
 sets ``sts_ebuf_error``, stops the read side and starts it again as after reset.
 
 A single missing or extra ADC edge moves the write pointer by one against the
-read pointer, which a four-entry buffer with a lap bit cannot see. The read side
-therefore also watches the distance between the write pointer and its own
-pointer. The Gray write pointer is synchronized twice, on the rising and on the
-falling edge of ``clk_smp``, and each copy's distance to the read pointer is
-recorded when the read side starts. An ADC edge can be close to at most one of
-the two sampling edges, so at least one copy resolves the same way in every
-cycle. A slip is flagged when both copies differ from their recorded distances
-in the same cycle, and it sets the error and restarts the read side as a wrong
-lap bit does. The error stays set until ``ctl_err_clear``.
+read pointer, which the lap bits need not show. The read side therefore also
+watches the distance between the write pointer and its own pointer. The Gray
+write pointer is synchronized twice, on the rising and on the falling edge of
+``clk_smp``, and each copy's distance to the read pointer is recorded when the
+read side starts. The rising-edge copy's distance is the one that counts,
+because a drift of the ADC phase across the ``clk_smp`` rising edge changes
+which clk_smp interval holds each ADC edge, as a missing or extra edge does.
+The falling-edge copy is used while the phase sits near the rising edge, where
+the rising-edge copy can resolve either way. A slip is flagged when:
+
+- the rising-edge copy is off its recorded distance while the falling-edge copy
+  is off its recorded distance or off its tracked distance, or
+- the rising-edge copy has stayed off its distance for 63 consecutive cycles
+  (outside scan mode).
+
+The tracked distance follows a drift across the falling edge. It takes the
+falling-edge copy's new distance once the rising-edge copy has kept its own
+for 63 cycles. A drift across the falling edge therefore raises no error. A
+single missing or extra edge is flagged whatever way the phase has moved across
+either edge since the start. It is flagged one cycle after both copies moved,
+or once a lone move of the rising-edge copy has lasted 63 cycles (for example,
+after a clock that pauses for a period and comes back at another phase). A
+drift of a whole period is flagged as the slip that it amounts to. The flag is
+registered, and in the next cycle it sets ``sts_ebuf_error`` and restarts the
+read side, as a wrong lap bit does. The error stays set until
+``ctl_err_clear``.
 
 Sample ``k`` is in the lane's shifter input register from the fourth rising edge
 of ``clk_smp`` after the ``clk_adc`` edge that presented it, when that edge lies
@@ -446,9 +476,9 @@ The top's loop works on clk_half once per symbol:
 
 1. ``e = sum over lanes of (trk_late - trk_early)``.
 2. ``s = sign(e)`` (+1, 0 or -1).
-3. ``freq = freq + KI*s`` and ``pos = pos + KP*s + freq``, with ``freq`` and ``pos``
-   signed 16-bit in units of 1/4096 sample, saturating. Both are 0 when tracking
-   starts.
+3. ``freq = freq + KI*s``, then ``pos = pos + KP*s + freq`` with that new
+   ``freq``, each saturated once. ``freq`` and ``pos`` are signed 16-bit in units
+   of 1/4096 sample, and both are 0 when tracking starts.
 4. If ``pos >= 2048``, the step is +1 (the pulse is late) and ``pos = pos - 4096``.
    If ``pos < -2048``, the step is -1 and ``pos = pos + 4096``. Otherwise 0.
 5. A step of +1 lowers ``d`` by one, and a step of -1 raises it by one. Where ``d``
@@ -462,10 +492,16 @@ The sample position ``2*o_t - d_t`` (plus ``p_t*S``) thus moves by exactly the s
 In H8 a search of ``N`` symbols spans ``2N`` grid symbols, so the first update
 comes ``N`` grid symbols later than at 16, and a drifting pulse is that much
 further from the peak's position when tracking starts. The loop then winds its
-frequency term further and can overshoot. With the bench's drifting pulse
-(``S = 16``, the pulse 26/4096 sample later every slot, 0.197 samples a symbol
-or 397 ppm of the sample clock) and ``N = 2``, H8's track reaches 2.08 samples
-from the pulse, past the two-sample bound, where release 1.1 holds 1.67. In the
+frequency term further and can overshoot. Take the bench's drifting pulse: a
+rectangular pulse four samples wide in each slot, signed by the chip of the
+slot, with (I, Q) amplitudes of (5, 2), (-4, 5), (6, -3), (3, -6), (-5, 4),
+(4, -2), (7, 1) and (-6, 5) in lanes 0 to 7 and noise of -1 to +1 on every
+sample (*Thionville-ACQ verification*, section Stimulus). At ``T0`` the pulse
+of chip 0 starts at position 272, the start of slot 17 (index 136), and each
+pulse comes 26/4096 sample later in its slot than the one before (0.197 samples
+a symbol, or 397 ppm of the sample clock). With ``S = 16``, ``L = 3``,
+``KP = KI = 255`` and ``N = 2``, H8's track reaches 2.08 samples from the
+pulse, past the two-sample bound, where release 1.1 holds 1.67. In the
 same case H8 holds the bound for drifts up to 0.174 samples a symbol (351 ppm)
 at ``N = 2``, and up to 0.204 samples a symbol (412 ppm) at ``N = 1``, where it
 follows release 1.1's track at ``N = 2`` update for update. The bound at one
@@ -484,8 +520,10 @@ shifted stream, and it leaves the shifter in the cycle in which ``TIME`` equals
 
 At each symbol end, loss of signal is counted when the sum over the lanes of
 ``|trk_prompt_i| + |trk_prompt_q|`` is below ``LOSS_LEVEL``. ``LOSS_COUNT``
-consecutive losses (``LOSS_COUNT = 0`` counts as 1) end tracking with the LOST interrupt, and the sequencer
-searches again when ``AUTO_RESTART`` is set, or goes idle.
+consecutive losses (``LOSS_COUNT = 0`` counts as 1) end tracking with the LOST
+interrupt. The symbol that ends tracking still gives its update and its
+``toa_valid``. The sequencer then searches again when ``AUTO_RESTART`` is set,
+or goes idle.
 
 Detection
 ---------
@@ -523,8 +561,9 @@ On a detection the top sets ``PEAK``, ``PEAK_ENERGY``, ``PEAK_LEFT``,
 ``PEAK_RIGHT``, raises DETECT and gives one ``toa_valid`` with ``toa_index = h``,
 ``toa_energy = E[h]``, ``toa_early = E[h-1]``, ``toa_late = E[h+1]`` and
 ``toa_shift = CONFIG.SHIFT``. It then takes the snapshot and starts tracking if
-``TRACK_EN`` is set. Without a detection it raises DONE and searches again when
-``AUTO_RESTART`` is set.
+``TRACK_EN`` is set. After a detection without ``TRACK_EN`` the sequencer goes
+idle once the snapshot is taken or skipped, whatever ``AUTO_RESTART``. Without
+a detection it raises DONE and searches again when ``AUTO_RESTART`` is set.
 
 Snapshot
 --------
@@ -561,7 +600,9 @@ several cycles of each data phase.
      - Access
    * - 0x0000 to 0x0FFF
      - Energy profile: ``E`` of (p, o) at ``128*p + 4*o``
-     - Read. Entries with ``p = 31`` or ``o >= S/2`` read 0.
+     - Read. Entries with ``p = 31`` or ``o >= S/2`` read 0, with S from
+       CONFIG when the read is served. Read the profile before CONFIG
+       changes.
    * - 0x1000 to 0x17FF
      - Snapshot: tap ``t`` of lane ``n`` at ``0x1000 + 32*t + 4*n``, ``{Q, I}``
      - Read.
@@ -592,7 +633,8 @@ several cycles of each data phase.
      - RW, idle only
      - 0x0407021F
      - 4:0 HALF_M1 (S/2 - 1, 0 taken as 1), 9:8 WINDOW_M2 (L - 2, 3 taken as
-       2), 20:16 SYMBOLS_M1, 26:24 SHIFT
+       2), 20:16 SYMBOLS_M1, 26:24 SHIFT. Reads return the fields as
+       written.
    * - 0x180C
      - CODE0
      - RW, idle only
@@ -636,7 +678,8 @@ several cycles of each data phase.
      - IRQ_STATUS
      - RW1C
      - 0
-     - 0 DONE, 1 DETECT, 2 LOST, 3 EBUF_ERROR, 4 SNAP_SKIPPED, 5 SNAP_READY
+     - 0 DONE, 1 DETECT, 2 LOST, 3 EBUF_ERROR (when a bit of EBUF_ERROR is
+       set), 4 SNAP_SKIPPED, 5 SNAP_READY
    * - 0x182C
      - IRQ_ENABLE
      - RW
@@ -676,12 +719,13 @@ several cycles of each data phase.
      - SEARCH_T0
      - RO
      - 0
-     - ``T0`` of the last search
+     - ``T0`` of the running or last search, loaded when it starts
    * - 0x184C
      - TRACK
      - RO
      - 0
-     - 9:0 index, 14:12 shift, 20:16 phase, 28:24 offset
+     - 9:0 index, 14:12 shift, 20:16 phase, 28:24 offset. Loaded when
+       tracking starts and at each update.
    * - 0x1850
      - TIME
      - RO
@@ -691,7 +735,8 @@ several cycles of each data phase.
      - LOOP_STATE
      - RO
      - 0
-     - 15:0 pos, 31:16 freq
+     - 15:0 pos, 31:16 freq. Loaded when tracking starts and at each
+       update.
    * - 0x1858
      - SEARCH_CYCLES
      - RO
@@ -699,7 +744,9 @@ several cycles of each data phase.
      - clk_smp cycles that the last search kept the lanes accumulating, from
        grid position 0 to the end of the last slot of its last symbol
        (``N*31*S`` in releases 1.0 and 1.1, ``2*N*31*S`` in H8, section
-       Search), counted in the sequencer's search state
+       Search), counted in the sequencer's search state. It restarts from 0
+       when a search starts, so during a search it reads the cycles so
+       far.
    * - 0x185C
      - READOUT_CYCLES
      - RO
@@ -708,7 +755,8 @@ several cycles of each data phase.
        last one, both counted
 
 START in any state aborts the current operation and starts a search with the
-settings in the registers. STOP returns to idle. A write of CONFIG, CODE0,
+settings in the registers. STOP returns to idle. An aborted search writes no
+further profile word and gives no detection. A write of CONFIG, CODE0,
 CODE1 or ALIGN outside the idle state ends with ERROR and changes nothing, so
 the settings always equal the values in use. THRESH, LOOP, LOSS_LEVEL and
 IRQ_ENABLE take effect at once, except that the detection takes ``NOISE_MIN``
@@ -765,6 +813,9 @@ Where requests meet
    * - CTRL
      - START and STOP in one write
      - STOP wins.
+   * - CTRL
+     - START and SNAP_RELEASE in one write
+     - Both act (the snapshot is released and a search starts).
    * - THRESH.NOISE_MIN
      - A write and the start of detection in the same clk_half cycle
      - The detection takes the old value. The new one counts from the next

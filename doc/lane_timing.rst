@@ -165,41 +165,92 @@ register, and the even slot's result waits one cycle in a holding register.
 Elastic buffer
 --------------
 
-With sample ``k`` read at the fourth ``clk_smp`` edge after its ADC edge, a read
-trails the write by ``4T - φ``, where ``φ`` is the time from the last ``clk_smp``
-edge to the ADC edge. The same entry is written again ``φ`` after the read. An
-extra ADC edge therefore overruns the next read at once and shows as a wrong lap
-bit, while the write must fall four samples behind before a read finds an old
-lap bit.
+Let ``T`` be the ``clk_smp`` period and ``φ`` the time from the last
+``clk_smp`` edge to an ADC edge. The write side writes entry ``k`` at that ADC
+edge. The first stage of the rising-edge synchronizer takes the new Gray pointer
+at the next ``clk_smp`` edge and the second stage at the one after. In the
+cycle that follows, the read side takes the entry into its read register, at
+the third ``clk_smp`` edge after the ADC edge, and the shifter input register
+takes the sample from there at the fourth. The read thus trails the write by
+``3T - φ``, at least two periods, and the entry is written again by sample
+``k + 4`` at ``T + φ`` after the read.
 
-A single missing ADC edge is caught by the distance check. The Gray write
-pointer goes through two synchronizers, one on each ``clk_smp`` edge, and the
-falling-edge copy is retimed into a rising-edge register with no logic between,
-a half-cycle path. In the first running cycle the read side records each copy's
-distance to its read pointer. By then the rising-edge copy holds a count
-sampled one cycle after the one that started the read side, and the
-falling-edge copy one sampled half a cycle after it, so both already count the
-first write. From the next cycle on, a slip is flagged when both copies differ
-from their recorded distances in the same cycle. The flag is registered, and in
-the following cycle it sets ``sts_ebuf_error`` and restarts the read side as a
-wrong lap bit does. For a missing edge ``sts_ebuf_error`` rises at the fourth
+When the ADC edge comes ``δ`` before a ``clk_smp`` edge, with ``δ`` below the
+pointer path plus setup, the first stage can miss that edge and take the
+pointer one edge later. The entry is then read at the fourth edge after its ADC
+edge, ``3T + δ`` after its write, and rewritten ``T - δ`` after the read. The
+sample reaches the shifter at the fifth edge, so the lane sees its samples one
+cycle later than a lane whose edge was caught, which ALIGN corrects.
+
+The lane's constraints bound the pointer path (``write_gray`` to the first
+stage of both synchronizers) to ``P`` = 200 ps, and every other path from
+``clk_adc`` to ``clk_smp`` to one period, so only an ADC edge less than ``P``
+before a ``clk_smp`` edge can be missed. Every read then comes at least
+``T - P`` before the rewrite of its entry, less the clock skew between the
+synchronizer and the read register, which is 633 ps at 833 ps (569 ps in G13),
+and at least ``2T`` after its write. Sign-off times both bounds at every
+corner. The hold report measures the two clearances on the routed lane at SS
+and FF, from the arrivals of the pointer and the entries with their clock
+latencies: the clearance from the rewrite is ``T`` less the pointer's latest
+arrival at its first stage (with setup) plus the entries' earliest arrival at
+the read register (less hold).
+
+A single missing or extra ADC edge can leave every lap bit right, and the slip
+check catches it. The Gray write pointer goes through two synchronizers, one on
+each ``clk_smp`` edge, and the falling-edge copy is retimed into a rising-edge
+register with no logic between, a half-cycle path. In the first reading cycle
+the read side records each copy's distance to its read pointer, and the
+falling-edge copy's tracked distance starts at the same value. By then both
+copies count the first write. From the next cycle on, a slip is flagged when
+the rising-edge copy is off its recorded distance while the falling-edge copy
+is off its recorded or its tracked distance, or when the rising-edge copy has
+been off its distance for 63 consecutive cycles. The 63 cycles are counted only
+outside scan mode, where the rising-edge copy can see a ``scan_clk`` edge one
+step late. The tracked distance takes the falling-edge copy's new distance once
+the rising-edge copy has kept its own for 63 cycles, which follows a drift
+across the falling edge without an error.
+
+The flag is registered, and in the following cycle it sets ``sts_ebuf_error``
+and restarts the read side as a wrong lap bit does. With the ADC phase where it
+was at the start, a missing edge sets ``sts_ebuf_error`` at the fourth
 ``clk_smp`` edge after the missing ADC edge when ``φ`` is below half a period,
-and at the fifth otherwise.
+and at the fifth otherwise. A lone move of the rising-edge copy, such as a
+drift across the rising edge or a clock that pauses for a period and comes back
+at another phase, sets it at the 66th ``clk_smp`` edge after the move, counting
+the edge that ends the first cycle in which the copy is off as the first: 63
+cycles of the count, then the flag and the error.
 
-An ADC edge can lie close to one of the two sampling edges only, so in every
-cycle at least one copy resolves the same way as at the start. A copy that
-resolves at random can differ from its recorded distance in some cycles, but
-then the other copy agrees and no error is raised. Such a copy only delays the
-detection of a real slip until it next resolves the way that shows the slip.
-Assertion ``no_false_error`` in ``lane_ebuf`` checks that the error is never
-raised while the lap bit is right and one of the copies kept its distance.
+An ADC edge can lie close to one of the two sampling edges only. Near the
+falling edge the rising-edge copy holds its distance, so a falling-edge copy
+that resolves at random raises no error. Near the rising edge the falling-edge
+copy holds its distance, and a rising-edge copy that resolves at random starts
+its 63-cycle count again at each change, so it raises no error either. It only
+delays the detection of a real slip until it next resolves the way that shows
+the slip. Assertion ``no_false_error`` in ``lane_ebuf`` checks that the error is
+never raised while the read's lap bit is right and neither slip condition held
+in the cycle before.
 
-.. list-table:: Registers of the distance check
+For example, at ``T = 833`` ps, an ADC phase that drifts from 426 to 399 ps
+crosses the falling edge and moves only the falling-edge copy, one above its
+recorded distance. The rising-edge copy has held its distance all along, so the
+tracked distance takes the new value at once, and no error is raised. A missing
+edge after that moves the rising-edge copy off its distance and brings the
+falling-edge copy back to its recorded distance, off the tracked one, so the
+slip is flagged in the next cycle.
+
+.. list-table:: Registers of the read side
    :header-rows: 1
 
    * - Register in ``u_ebuf``
      - Edge
      - Use
+   * - ``ready_stage1``, ``write_ready``
+     - rising
+     - Release of the write side's reset (``u_adc_reset``), taken into
+       ``clk_smp``. ``write_ready`` is cleared by the sample reset.
+   * - ``read_data``, ``read_lap_good``
+     - rising
+     - Read register: the entry and whether its lap bit was right
    * - ``u_pointer_sync.stage1``, ``u_pointer_sync.stage2``
      - rising
      - Rising-edge copy of ``write_gray``
@@ -212,9 +263,15 @@ raised while the lap bit is right and one of the copies kept its distance.
    * - ``rise_recorded``, ``fall_recorded``, ``distance_known``
      - rising
      - Distances recorded at the start
+   * - ``fall_tracked``
+     - rising
+     - Falling-edge copy's distance after a drift across the falling edge
+   * - ``rise_moved_before``, ``rise_steady``
+     - rising
+     - Cycles for which the rising-edge copy has kept its state, up to 63
    * - ``slip``
      - rising
-     - Both copies moved in the cycle before
+     - A slip seen in the cycle before
 
 After any restart the read side finds a new read point from the current ADC
 phase, which can move the lane's samples by one against ``TIME``, so ALIGN must

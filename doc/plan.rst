@@ -182,19 +182,26 @@ edge and has no full check, because at equal rates its synchronized view of the
 read pointer always trails by the synchronizer's delay and a full check would
 fire on every write. Instead each entry carries the lap bit of the write
 pointer, and the read side checks it. A wrong lap bit means an overrun or an
-underrun (an ADC clock edge lost or gained). It sets the sticky error and
-restarts the buffer.
+underrun. A single ADC clock edge lost or gained need not show in the lap bits,
+so the read side also checks the write pointer's distance to its own pointer
+for a slip. Either sets the sticky error and restarts the buffer (*Lane
+timing*, section Elastic buffer, gives the slip check and the read margin).
 
-The read side starts once the first entry is visible through the two-flop
-synchronizer and then reads in each cycle at a fixed distance behind the writes.
-A sample therefore reaches the shifter a fixed number of clk_smp edges after the
-ADC edge that presented it, as the interface specification states in section
-Samples and the time base. That does not put the lanes in step. Two ADCs that
-sample the same instant present it at edges that can lie on either side of a
-clk_smp edge, at quite ordinary clock phases, and the two lanes then see it one
-cycle apart. A lane whose ADC edge lies within the synchronizer's window at
-start can also come out one cycle early or late, and can differ again after the
-next reset or buffer restart.
+The read side waits until the write side is out of its own reset, then starts
+once the first entry is visible through the two-flop synchronizer, and reads in
+each cycle at a fixed distance behind the writes. Each entry goes into a read
+register one clk_smp edge before the shifter takes it, which puts the read
+about one period clear of the entry's next write. A sample therefore reaches
+the shifter a fixed number of clk_smp edges after the ADC edge that presented
+it, as the interface specification states in section Samples and the time
+base.
+
+That does not put the lanes in step. Two ADCs that sample the same instant
+present it at edges that can lie on either side of a clk_smp edge, at quite
+ordinary clock phases, and the two lanes then see it one cycle apart. A lane
+whose ADC edge lies within the synchronizer's window at start can also come out
+one cycle early or late, and can differ again after the next reset or buffer
+restart.
 
 The ALIGN register corrects this. Its bit for a lane delays that lane's samples
 by one. It is set by the radio's calibration, which compares the lanes against a
@@ -297,7 +304,7 @@ Top
 The sequencer and the loop filter run on clk_half, not on the fabric clock,
 because a loop through two synchronizers into hclk and back could not meet the
 tracking latency (20 ns is only four hclk cycles). With all registers on
-clk_half there is one copy of each setting, and a read returns the value in use.
+clk_half there is one copy of each setting.
 
 Energy profile
 ~~~~~~~~~~~~~~
@@ -521,11 +528,20 @@ asynchronous clear. The flops of the synchronizers keep theirs and stay off the
 scan chains. The lane receives the clk_smp reset already synchronized, registers
 it once (a flop that clears at once and releases on the next clk_smp edge, so
 that nothing in the lane acts on its power-up state before the reset arrives),
-and takes it again into its ADC clock.
+and takes it again into its ADC clock. The buffer's read side waits for the
+release of that ADC clock reset, taken back into clk_smp through a two-flop
+synchronizer that the sample reset clears. An ADC clock that stops during the
+reset then holds its lane's read side until it runs again, and the lane starts
+as after any reset.
 
-The gate's divider keeps running for four clk_smp edges after ``rst_smp_n`` asserts,
-which lets each clk_half register see its reset on two clk_half edges. clk_half
-is then held low until release. It restarts from a known phase.
+The gate's divider keeps running while ``rst_smp_n`` is held. It waits at 0
+only while the two newest bits of the release chain are unknown or still hold a
+release, so it leaves any power-up state by the third clk_smp edge, and every
+clk_half register takes its reset on two clk_half edges within six clk_smp
+cycles of the assertion, the power-up reset included. At
+the release the divider holds clk_half low for three clk_smp cycles
+(``half_phase`` is 0 meanwhile), and clk_half restarts from a known phase. The
+clk_half reset is released two clk_half edges after the restart.
 
 The AHB protocol flops take ``hresetn`` directly as a synchronous reset.
 AHB-Lite releases ``hresetn`` synchronously to ``hclk``, and a master may start
@@ -974,7 +990,10 @@ further, and the track overshoots by more once it crosses the pulse.
 
 The bench's ``track_late`` run shows it (``S = 16``, ``N = 2``, ``L = 3``, the
 pulse 26/4096 sample later every slot, which is 0.197 samples a symbol, and
-``KP = KI = 255``). The peak is index 136 in both grades.
+``KP = KI = 255``). Its pulse is the rectangular pulse, four samples wide, of
+the interface specification (section Tracking), with its amplitude in each
+lane given there, and at ``T0`` the pulse of chip 0 starts at position 272, the
+start of slot 17. The peak is index 136 in both grades.
 
 .. list-table::
    :header-rows: 1

@@ -229,6 +229,10 @@ Checks in every run
        is ambiguous. The new position is within one sample of the model's.
        After eight updates in the drift runs, the pulse lies within two samples
        of the tracked prompt window.
+   * - Read margin
+     - A monitor checks in every lane that each read of the elastic buffer
+       comes at least two clk_smp periods after the entry's write and before
+       the entry is written again.
 
 The tracking latency of an update is counted as the specification defines it.
 The symbol's last sample leaves the shifter in cycle
@@ -283,9 +287,12 @@ Runs
        waits for the clk_half side, released in the middle of an hclk cycle
        with a LOOP write and a THRESH read in its first cycles.
      - The waiting read, and reads and writes while the reset is active (START
-       among them), end with ERROR. All registers return to their reset
-       values, no search starts again, ``irq`` is 0, and an ``S = 16`` search
-       after it, with ``WINDOW_M2 = 3`` (taken as 2), matches the model.
+       among them), end with ERROR. The write and the read just after the
+       release may end with ERROR or OKAY, as the specification allows. An
+       ERROR write changes nothing, and an OKAY write takes effect. All
+       registers return to their reset values, no search starts again,
+       ``irq`` is 0, and an ``S = 16`` search after it, with
+       ``WINDOW_M2 = 3`` (taken as 2), matches the model.
    * - ``reset_ahb``
      - ``hresetn`` asserted during an ``S = 16``, ``L = 2`` search while an
        IRQ_ENABLE write waits, with a STOP write offered while it is active,
@@ -360,6 +367,48 @@ Runs
        once round the axis, with at least 31 phase carries. The first symbol
        below LOSS_LEVEL raises LOST and ends tracking, STATE returns to idle,
        and no update follows.
+   * - ``ebuf_drift``
+     - Lane 4's ADC edges start 426 ps after the clk_smp edge and come 1 ps
+       earlier every period until they sit at 399 ps, across the falling
+       edge, and 20 to 60 cycles later one edge is missing. The same from 420
+       to 414 ps. Then a clock that gives an edge at 537 ps, none in the next
+       period, and edges at 110 ps from then on.
+     - No buffer error during either drift. The missing edges and the pause
+       each set the lane's EBUF_ERROR bit and restart the lane, which then
+       keeps the four-edge rule: a search after ALIGN is set again matches the
+       model.
+   * - ``ebuf_stop``
+     - Lane 7's ADC clock stops low 2 to 6 clk_smp cycles before ``rst_smp_n``
+       asserts, with its write pointer at each of 0 to 3. ``rst_smp_n`` is
+       low for 6 to 30 cycles with the other clocks running, and
+       ``clk_adc7`` comes back at its old phase 10 to 100 cycles after the
+       release.
+     - Lane 7's EBUF_RUN bit is 0 until its clock has come back and 1 after
+       it, and no buffer error is raised. A search after that matches the
+       model with lane 7 on the four-edge rule.
+   * - ``reset_power``
+     - Power-up with ``rst_smp_n`` and ``hresetn`` low before the clocks
+       start, then ``clk_smp``, every ADC clock and ``hclk`` running for 12
+       clk_smp cycles with both resets low, and both released.
+     - ``toa_valid`` and ``irq`` are 0 within six clk_smp cycles of the
+       clocks' start and stay 0 through the reset. ``toa_phase`` is 0 at the
+       release and inverts from the restart of clk_half on. Every register
+       reads its reset value after it.
+   * - ``abort_readout``
+     - ``S = 16``, ``N = 1``, a pulse train that detects, TRACK_EN clear. A
+       START, and in a second case a STOP, written so that it reaches the
+       clk_half side in the last clk_half cycles of the readout, from the
+       last stream words to the cycle before STATE turns to 3.
+     - No ``toa_valid`` of the aborted search. PEAK, PEAK_ENERGY, PEAK_LEFT,
+       PEAK_RIGHT and NOISE keep their values, DETECTED is 0 after START,
+       and the search that START begins matches the model.
+   * - ``reset_ahb_edge``
+     - A LOSS_LEVEL write, then 80 clk_smp cycles later ``hresetn`` low on
+       exactly one rising edge of ``hclk``, once with the bus idle and once
+       with a transfer in its data phase.
+     - No assertion of the design fails. The cut write lands at most once,
+       the transfer in the first cycle after the release is accepted, and
+       reads return the register addressed.
 
 Figures
 -------
@@ -613,10 +662,8 @@ defines:
    * - ``acq_reset_sync``: the second stage of a lane's clk_adc reset
        synchronizer never reset
      - It clears at the first clk_adc edge in the reset, before the write
-       side acts on it. A clk_adc that stops through the reset lets the write
-       side write once more at its first edge after it, and then reset. The
-       lane reports the buffer error that the specification gives such a
-       reset either way, and is in the same state one edge later.
+       side acts on it, so it differs only where a clk_adc stops through the
+       reset, which none of these runs did.
    * - ``lane_track``: ``trk_valid``, or a bit of ``trk_early``, inverted on
        its hold path, and ``trk_prompt_i`` loaded in the even cycle too
      - Each of these outputs can differ only during the even cycle, and the
@@ -627,8 +674,8 @@ defines:
        reads that it would hold off only come after a new readout.
    * - ``top_regs``: ``smp_release`` stuck at 1
      - The bus side leaves the sample reset one hclk cycle earlier. The
-       specification does not say how soon after ``rst_smp_n`` rises an
-       access must succeed.
+       specification lets an access whose address phase ends within four
+       hclk cycles after ``rst_smp_n`` rises end with ERROR or be accepted.
    * - ``lane_prefix_add``: bit 3 of the prompt Q sum inverted
      - The correlator register flips the bit in every cycle, and the flips
        cancel over the even number of cycles between two windows. Only a
@@ -962,11 +1009,8 @@ Limits
   ADC edge is never inside a synchronizer's window, so the cases in which a lane
   comes out a cycle early or late are not reached. ``ebuf`` stands in for it on
   the rising-edge copy of the write pointer by moving edges across the clk_smp
-  edge, and on the falling-edge copy once, in lane 0's drift. No edge is
-  dropped or added while an edge moves.
-- The outcome of an access in the first hclk cycle after ``rst_smp_n`` rises is
-  not given by the specification. The bench accepts ERROR or OKAY, and checks
-  that an ERROR write changed nothing and an OKAY write took effect.
+  edge, and on the falling-edge copy in lane 0's drift and in the drifts of
+  ``ebuf_drift``. No edge is dropped or added while an edge moves.
 - The same-cycle meetings of a W1C write with a new interrupt or buffer error
   cannot be timed from the ports and are not tested.
 - Tracking symbols in which a carry moves a window's start back behind the
@@ -985,8 +1029,6 @@ Limits
 - ``TIME`` is checked against a lower bound only, since the specification does
   not give the depth of the reset synchronizers. The RTL meets the bound
   exactly, and a design that released the write sides later would pass.
-- No ADC clock stops in any run. With no clk_adc edge while the lane's reset
-  is active, the write pointer keeps its old value into the next start.
 - A NOISE_MIN write in the same clk_half cycle as the start of detection cannot
   be placed from the ports. The writes that straddle that start are held to
   either outcome, and the few cycles around it are not pinned down.
