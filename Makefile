@@ -173,6 +173,9 @@ TOP_MACRO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(addsuffix .lef
 EMPTY_CELLS := fake.*
 
 # The last stage of the routed lane, which a grade may follow with stages of its own
+# A grade may build the top's clock tree with a script of its own.
+TOP_CTS_SCRIPT ?= flow/$(TOP)/cts.tcl
+
 LANE_ROUTED_STAGE ?= route-lane
 LANE_ROUTED_DB ?= $(LANE_DIR)/4_route.odb
 LANE_ROUTED_SPEF ?= $(LANE_DIR)/4_route.spef
@@ -229,7 +232,7 @@ place-top: floorplan-top
 cts-top: place-top
 	$(call by_content,$(TOP_DIR)/stamps/cts,$(TOP_DIR)/2_place.odb $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_FLOW),\
 	$(tool_versions),\
-	$(top_env) $(call run_layout,flow/$(TOP)/cts.tcl),\
+	$(top_env) $(call run_layout,$(TOP_CTS_SCRIPT)),\
 	$(TOP_DIR)/3_cts.odb,$(TOP_DIR)/logs/cts.log)
 
 shift-top: cts-top

@@ -183,11 +183,13 @@ sample reaches the shifter at the fifth edge, so the lane sees its samples one
 cycle later than a lane whose edge was caught, which ALIGN corrects.
 
 The lane's constraints bound the pointer path (``write_gray`` to the first
-stage of both synchronizers) to ``P`` = 200 ps, and every other path from
+stage of both synchronizers) to ``P`` = 300 ps (400 ps in G13, where the hold
+buffers that the routed hold round puts on the path for shift mode took it to
+283 ps at SS), and every other path from
 ``clk_adc`` to ``clk_smp`` to one period, so only an ADC edge less than ``P``
 before a ``clk_smp`` edge can be missed. Every read then comes at least
 ``T - P`` before the rewrite of its entry, less the clock skew between the
-synchronizer and the read register, which is 633 ps at 833 ps (569 ps in G13),
+synchronizer and the read register, which is 533 ps at 833 ps (369 ps in G13),
 and at least ``2T`` after its write. Sign-off times both bounds at every
 corner. The hold report measures the two clearances on the routed lane at SS
 and FF, from the arrivals of the pointer and the entries with their clock

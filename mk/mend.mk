@@ -40,18 +40,22 @@ mend_release.g13r11 := G13-1.1
 
 # Where the grade's own settings name a routed stage, the mended grade's
 # databases of that stage lie in its own folders.
-mend_routed.r12 :=
-mend_routed.h8r11 := TOP_ROUTED_DB=build/h8r11/$(H8_TOP)/5_hold.odb TOP_ROUTED_SPEF=build/h8r11/$(H8_TOP)/5_hold.spef
+mend_routed.r12 := LANE_ROUTED_STAGE=hold-lane LANE_ROUTED_DB=build/r12/acq_lane/5_hold.odb \
+	LANE_ROUTED_SPEF=build/r12/acq_lane/5_hold.spef TOP_ROUTED_STAGE=hold-top \
+	TOP_ROUTED_DB=build/r12/acq_top/5_hold.odb TOP_ROUTED_SPEF=build/r12/acq_top/5_hold.spef
+mend_routed.h8r11 := TOP_CTS_SCRIPT=flow/mend/h8_top_cts.tcl TOP_FLOW="$(H8_TOP_FLOW) flow/mend/h8_top_cts.tcl" \
+	LANE_ROUTED_STAGE=hold-lane LANE_ROUTED_DB=build/h8r11/$(H8_LANE)/5_hold.odb \
+	LANE_ROUTED_SPEF=build/h8r11/$(H8_LANE)/5_hold.spef TOP_ROUTED_DB=build/h8r11/$(H8_TOP)/5_hold.odb TOP_ROUTED_SPEF=build/h8r11/$(H8_TOP)/5_hold.spef
 mend_routed.g13r11 := TOP_ROUTED_DB=build/g13r11/$(G13_TOP)/5_hold.odb TOP_ROUTED_SPEF=build/g13r11/$(G13_TOP)/5_hold.spef \
 	LANE_ROUTED_DB=build/g13r11/$(G13_LANE)/5_hold.odb LANE_ROUTED_SPEF=build/g13r11/$(G13_LANE)/5_hold.spef \
 	MARGIN_TOOL_READING=build/g13r11/{level}/reports/5_hold_check_after_{mode}_FF_endpoints.tsv \
 	MARGIN_SIGNOFF_READING=build/signoff/{level}_r11/timing/{mode}/FF/sta.tsv
 
-# Release 1.2's routed top comes from release 1.0's flow, whose last stage is
-# routing, so its views and hold report read that.
-mend_views.r12 := HOLD_TOP_DB=build/r12/acq_top/4_route.odb HOLD_TOP_FINAL=build/r12/acq_top/final \
-	HOLD_TOP_STAGE=final-top HANDOFF_TOP_DB=build/r12/acq_top/4_route.odb \
-	HANDOFF_TOP_SPEF=build/r12/acq_top/4_route.spef HANDOFF_TOP_FINAL=build/r12/acq_top/final \
+# Release 1.2's routed top comes from release 1.0's flow and the hold round
+# below, so its views and hold report read that round's database.
+mend_views.r12 := HOLD_TOP_DB=build/r12/acq_top/5_hold.odb HOLD_TOP_FINAL=build/r12/acq_top/final \
+	HOLD_TOP_STAGE=final-top HANDOFF_TOP_DB=build/r12/acq_top/5_hold.odb \
+	HANDOFF_TOP_SPEF=build/r12/acq_top/5_hold.spef HANDOFF_TOP_FINAL=build/r12/acq_top/final \
 	HANDOFF_TOP_STAGE=final-top
 mend_views.h8r11 :=
 mend_views.g13r11 :=
@@ -65,7 +69,7 @@ mend_make_settings = $(mend_settings.$(1)) MEND=$(1) \
 	LANE_CONSTRAINT_STEM=$(mend_lane_stem.$(1)) TOP_CONSTRAINT_STEM=$(mend_top_stem.$(1)) \
 	FLAT_DIR=build/$(1)/flat PICTURE_DIR=build/$(1)/pictures SCAN_DIR=build/$(1)/scan RESET_DIR=build/$(1)/reset \
 	HANDOFF_DIR=build/$(1)/handoff HOLD_DIR=build/$(1)/hold_report HOLD_DOC=doc/hold_report_$(1).rst \
-	HOLD_RELEASE=$(mend_release.$(1)) \
+	HOLD_RELEASE=$(mend_release.$(1)) RESET_SCENARIOS="both sample bus power" \
 	$(mend_routed.$(1)) $(mend_views.$(1))
 
 ifeq ($(MEND),)
@@ -133,6 +137,50 @@ endef
 $(foreach grade,$(MEND_GRADES),$(eval $(call mend_signoff,$(grade))))
 
 else
+
+# The routed lane's hold round of release 1.2 and H8 release 1.1 (G13 has its
+# own): hold at FF in shift mode, then in functional mode, with G13's round
+# script and the grade's lane settings. The lane's views are written from it.
+ifneq ($(filter r12 h8r11,$(MEND)),)
+MEND_HOLD_FLOW := flow/g13/hold.tcl flow/mend/lane_setup.tcl
+mend_hold_env = $(lane_env) LEVEL_SETUP=flow/mend/lane_setup.tcl GRADE_SETUP=flow/$(LANE)/setup.tcl
+
+.PHONY: hold-lane
+hold-lane: route-lane
+	$(call by_content,$(LANE_DIR)/stamps/hold,$(LANE_DIR)/4_route.odb $(LANE_DIR)/4_route.spef $(LANE_CONSTRAINTS) \
+	$(LANE_FLOW) $(MEND_HOLD_FLOW),\
+	$(tool_versions),\
+	$(mend_hold_env) LABEL=shift REPAIR=hold IN_DB=$(LANE_DIR)/4_route.odb IN_SPEF=$(LANE_DIR)/4_route.spef \
+	  MODE_SDC=$(LANE_CONSTRAINT_STEM)_shift.sdc OUT_DB=$(LANE_DIR)/5_1_hold.odb OUT_SPEF=$(LANE_DIR)/5_1_hold.spef \
+	  $(call run_layout,flow/g13/hold.tcl) \
+	&& $(mend_hold_env) LABEL=func REPAIR=hold IN_DB=$(LANE_DIR)/5_1_hold.odb IN_SPEF=$(LANE_DIR)/5_1_hold.spef \
+	  MODE_SDC=$(LANE_CONSTRAINT_STEM)_func.sdc OUT_DB=$(LANE_DIR)/5_hold.odb OUT_SPEF=$(LANE_DIR)/5_hold.spef \
+	  $(call run_layout,flow/g13/hold.tcl),\
+	$(LANE_DIR)/5_hold.odb $(LANE_DIR)/5_hold.spef,$(LANE_DIR)/logs/hold.log)
+	@grep -E "^hold:" $(LANE_DIR)/logs/hold.log
+
+abstract-lane: hold-lane
+endif
+
+# Release 1.2's routed top gets the same round, on both modes at FF.
+ifeq ($(MEND),r12)
+mend_top_hold_env = $(top_env) LEVEL_SETUP=flow/mend/top_setup.tcl GRADE_SETUP=flow/$(TOP)/setup.tcl \
+	LANE_ABSTRACT=$(LANE_DIR)/abstract
+
+.PHONY: hold-top
+hold-top: route-top
+	$(call by_content,$(TOP_DIR)/stamps/hold,$(TOP_DIR)/4_route.odb $(TOP_DIR)/4_route.spef $(TOP_CONSTRAINTS) \
+	$(TOP_FLOW) flow/g13/hold.tcl flow/mend/top_setup.tcl,\
+	$(tool_versions),\
+	$(mend_top_hold_env) LABEL=func REPAIR=hold IN_DB=$(TOP_DIR)/4_route.odb IN_SPEF=$(TOP_DIR)/4_route.spef \
+	  MODE_SDC=$(TOP_CONSTRAINT_STEM)_func.sdc OUT_DB=$(TOP_DIR)/5_1_hold.odb OUT_SPEF=$(TOP_DIR)/5_1_hold.spef \
+	  $(call run_layout,flow/g13/hold.tcl) \
+	&& $(mend_top_hold_env) LABEL=shift REPAIR=hold IN_DB=$(TOP_DIR)/5_1_hold.odb IN_SPEF=$(TOP_DIR)/5_1_hold.spef \
+	  MODE_SDC=$(TOP_CONSTRAINT_STEM)_shift.sdc OUT_DB=$(TOP_DIR)/5_hold.odb OUT_SPEF=$(TOP_DIR)/5_hold.spef \
+	  $(call run_layout,flow/g13/hold.tcl),\
+	$(TOP_DIR)/5_hold.odb $(TOP_DIR)/5_hold.spef,$(TOP_DIR)/logs/hold.log)
+	@grep -E "^hold:" $(TOP_DIR)/logs/hold.log
+endif
 
 # Pictures of the mended levels: each routed level's wires, and its placed and
 # routed cells

@@ -76,11 +76,13 @@ set_clock_groups -asynchronous -allow_paths -group clk_smp -group clk_adc
 # one sample, so that the pointer's bits stay within one code step of each other.
 set_max_delay 769 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks clk_smp]
 # The read register takes an entry at the second clk_smp edge after the rising-edge
-# synchronizer's first stage has taken its pointer. Bounding the pointer to 200 ps keeps that
-# stage from missing an ADC edge more than 200 ps before a clk_smp edge, so every read comes
-# at least 569 ps, less the clock skew inside the lane, before the entry is written again,
-# and two periods after its write.
-set_max_delay 200 -ignore_clock_latency -from [get_cells u_ebuf/write_gray*] \
+# synchronizer's first stage has taken its pointer. Bounding the pointer to 400 ps keeps that
+# stage from missing an ADC edge more than 400 ps before a clk_smp edge, so every read comes
+# at least 369 ps, less the clock skew inside the lane, before the entry is written again,
+# and two periods after its write. The bound leaves room for the hold buffers that the
+# path needs in shift mode, where both ends run on scan_clk through trees of different
+# insertion: after G13's hold round the path took 283 ps at SS.
+set_max_delay 400 -ignore_clock_latency -from [get_cells u_ebuf/write_gray*] \
   -to [get_cells {u_ebuf/u_pointer_sync/stage1* u_ebuf/u_pointer_sync_fall/stage1*}]
 # Asynchronous clocks, so hold is not defined across this crossing.
 set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks clk_smp]
