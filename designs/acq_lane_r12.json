@@ -74,10 +74,10 @@
       "+test=track_early",
       "+test=short_slot",
       "+test=snapshot",
-      "+test=reset_smp",
-      "+test=reset_ahb",
-      "+test=ahb",
-      "+test=ebuf +scan_period_ns=10",
+      "+test=reset_smp+ebuf_stop",
+      "+test=reset_ahb+reset_ahb_edge",
+      "+test=ahb+abort_readout",
+      "+test=ebuf+ebuf_drift +scan_period_ns=10",
       "+test=loss",
       "+test=slot4",
       "+test=track_wrap"

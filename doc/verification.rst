@@ -229,10 +229,6 @@ Checks in every run
        is ambiguous. The new position is within one sample of the model's.
        After eight updates in the drift runs, the pulse lies within two samples
        of the tracked prompt window.
-   * - Read margin
-     - A monitor checks in every lane that each read of the elastic buffer
-       comes at least two clk_smp periods after the entry's write and before
-       the entry is written again.
 
 The tracking latency of an update is counted as the specification defines it.
 The symbol's last sample leaves the shifter in cycle
@@ -386,14 +382,6 @@ Runs
      - Lane 7's EBUF_RUN bit is 0 until its clock has come back and 1 after
        it, and no buffer error is raised. A search after that matches the
        model with lane 7 on the four-edge rule.
-   * - ``reset_power``
-     - Power-up with ``rst_smp_n`` and ``hresetn`` low before the clocks
-       start, then ``clk_smp``, every ADC clock and ``hclk`` running for 12
-       clk_smp cycles with both resets low, and both released.
-     - ``toa_valid`` and ``irq`` are 0 within six clk_smp cycles of the
-       clocks' start and stay 0 through the reset. ``toa_phase`` is 0 at the
-       release and inverts from the restart of clk_half on. Every register
-       reads its reset value after it.
    * - ``abort_readout``
      - ``S = 16``, ``N = 1``, a pulse train that detects, TRACK_EN clear. A
        START, and in a second case a STOP, written so that it reaches the
@@ -409,6 +397,16 @@ Runs
      - No assertion of the design fails. The cut write lands at most once,
        the transfer in the first cycle after the release is accepted, and
        reads return the register addressed.
+
+The last four runs are the mended grades' (release 1.2, H8 release 1.1 and
+G13 release 1.1), in their testbench patches. They share entries with older
+runs, ``reset_smp+ebuf_stop``, ``reset_ahb+reset_ahb_edge``,
+``ahb+abort_readout`` and ``ebuf+ebuf_drift``, so that each grade keeps twelve
+entries, which take 24 to 31 seconds of simulation together. Each of them fails
+on the released RTL of its grade. The power-up reset and the read point of the
+elastic buffer can't be reached from the ports, so their tests are the reset
+check's scenario ``power`` and the read margin check (section Own checks
+beside the bench).
 
 Figures
 -------
@@ -999,8 +997,26 @@ Own checks beside the bench
      - A broken link and two swapped links fail (``make check-scan-negative``).
    * - Reset (``tests/reset``)
      - Runs the top's RTL from X through both resets, then each alone, and
-       checks that no control output of the top or of a lane is unknown.
+       checks that no control output of the top or of a lane is unknown. The
+       mended grades add scenario ``power`` (``RESET_SCENARIOS``): the clocks
+       start with both resets low and every register unknown, and
+       ``toa_valid``, ``irq`` and every other output must hold their reset
+       values from the sixth clk_smp cycle of the reset on, with
+       ``toa_phase`` at 0 at the release.
      - A control register without its reset fails (``make check-reset-negative``).
+       Scenario ``power`` fails on the released RTL, whose clk_half does not
+       run during a reset that starts from a stopped divider.
+   * - Read margin of the elastic buffer (``tests/unit/ebuf``)
+     - Runs ``lane_ebuf`` alone at 32 ADC phases across the clk_smp period, once
+       with the pointer synchronizer taking each pointer at the first edge and
+       once a cycle late for ADC edges less than T/8 before a clk_smp edge, and
+       checks that every read of an entry lies at least T/4 after its write
+       and T/4 before its rewrite (``make GRADE-check-ebuf-read`` for a mended
+       grade). The read point is inside the lane, which the bench may not
+       reach, so this check stands for issue 30's item 6 beside the timed
+       margin of the hold report.
+     - It fails on the released buffer, whose read at small ADC phases meets
+       the rewrite (``make GRADE-check-ebuf-read-negative``).
 
 Limits
 ------

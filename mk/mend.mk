@@ -100,9 +100,9 @@ $(foreach grade,$(MEND_GRADES),$(eval $(call mend_sources,$(grade))))
 # did.
 MEND_SIGNOFF_STEPS := signoff-lane signoff-top check-floorplan check-floorplan-top-negative check-scan check-reset \
 	flat-timing report-clocks-lane-all report-clocks-top-all report-hold-lane report-hold-top report-vt \
-	ebuf-margin hold-report handoff check-handoff pictures-mend \
+	check-ebuf-read ebuf-margin hold-report handoff check-handoff pictures-mend \
 	check-floorplan-negative check-reports-negative check-flat-negative check-hold-report-negative \
-	check-handoff-negative ebuf-margin-negative
+	check-handoff-negative ebuf-margin-negative check-ebuf-read-negative
 mend_steps.r12 := $(MEND_SIGNOFF_STEPS)
 mend_steps.h8r11 := $(MEND_SIGNOFF_STEPS)
 mend_steps.g13r11 := $(MEND_SIGNOFF_STEPS) stream-control-g13
@@ -181,6 +181,21 @@ hold-top: route-top
 	$(TOP_DIR)/5_hold.odb $(TOP_DIR)/5_hold.spef,$(TOP_DIR)/logs/hold.log)
 	@grep -E "^hold:" $(TOP_DIR)/logs/hold.log
 endif
+
+# Read margin of the elastic buffer in the RTL at ADC phases across the
+# clk_smp period, on the mended grade's sources, at its period. It fails on the
+# released buffer, which its negative case shows.
+EBUF_READ_PERIOD = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
+	$(LANE_DESIGN))
+
+.PHONY: check-ebuf-read check-ebuf-read-negative
+check-ebuf-read:
+	BUILD_DIR=build/$(MEND)/ebuf_read PERIOD_NS=$(EBUF_READ_PERIOD) THREADS=$(THREADS) \
+	  tests/unit/ebuf/run.sh build/$(MEND)/src
+
+check-ebuf-read-negative:
+	BUILD_DIR=build/$(MEND)/ebuf_read_negative PERIOD_NS=$(EBUF_READ_PERIOD) THREADS=$(THREADS) \
+	  tests/unit/ebuf/negative.sh
 
 # Pictures of the mended levels: each routed level's wires, and its placed and
 # routed cells

@@ -1,4 +1,5 @@
-// Four-state reset check of the top: no output of the top or of a lane is unknown after reset
+// Four-state reset check of the top: no output of the top or of a lane is unknown after reset,
+// and in the power scenario no clk_half result is off its reset value during it
 `timescale 1ps / 1ps
 
 // A grade of its own gives its top's module name ahead of this file.
@@ -9,6 +10,8 @@
 module reset_tb;
 
   localparam int HELD_CYCLES = 40;
+  localparam int POWER_UP_CYCLES = 12;
+  localparam int POWER_UP_SETTLE = 3;
   localparam int SETTLE_CYCLES = 32;
   localparam int CHECK_CYCLES = 64;
   localparam logic [12:0] ID_ADDRESS = 13'h1800;
@@ -127,6 +130,9 @@ module reset_tb;
   int            failures;
   bit            bus_reset_seen;
   bit            sample_reset_seen;
+  int            wrong [string];
+  time           first_wrong [string];
+  string         wrong_names [$];
 
   function automatic void check(string name, string kind, reset_domain_t domain, logic [95:0] value);
     if (!kinds.exists(name)) begin
@@ -186,11 +192,41 @@ module reset_tb;
     `CHECK_LANE(u_lane7);
   endfunction
 
+  // Values during a reset
+  function automatic void expect_value(string name, logic [95:0] value, logic [95:0] expected);
+    if (!wrong.exists(name)) begin
+      wrong_names.push_back(name);
+      wrong[name] = 0;
+      first_wrong[name] = 0;
+    end
+    if (value !== expected) begin
+      if (wrong[name] == 0) begin
+        first_wrong[name] = $time;
+      end
+      wrong[name]++;
+    end
+  endfunction
+
+  `define EXPECT(signal, expected) expect_value(`"signal`", 96'(signal), 96'(expected))
+
+  // Every clk_half register behind the top's outputs holds its reset value while
+  // rst_smp_n is held.
+  function automatic void check_held_outputs();
+    check_outputs();
+    `EXPECT(toa_valid, 0);
+    `EXPECT(irq, 0);
+    `EXPECT(toa_index, 0);
+    `EXPECT(toa_energy, 0);
+    `EXPECT(toa_early, 0);
+    `EXPECT(toa_late, 0);
+    `EXPECT(toa_shift, 0);
+  endfunction
+
   // Resets and checks
   // At power-up the resets are asserted before the first clock edge. Later, rst_smp_n is
   // asserted and released at a falling clk_smp edge, with no relation to hclk, and
   // hresetn is released just after a rising hclk edge, as AHB-Lite does.
-  task automatic pulse_resets(bit sample, bit bus, string label);
+  task automatic pulse_resets(bit sample, bit bus, string label, int held = HELD_CYCLES);
     if ($time == 0) begin
       #1;
     end else begin
@@ -204,7 +240,7 @@ module reset_tb;
       hresetn = 1'b0;
       bus_reset_seen = 1'b1;
     end
-    repeat (HELD_CYCLES) @(negedge clk_smp);
+    repeat (held) @(negedge clk_smp);
     rst_smp_n = 1'b1;
     if (bus) begin
       @(posedge hclk);
@@ -278,6 +314,30 @@ module reset_tb;
         pulse_resets(1'b1, 1'b0, "rst_smp_n alone from power-up");
         check_window("rst_smp_n alone from power-up");
       end
+      "power": begin
+        // A power-up state in which clk_half would stay stopped through the reset. The
+        // outputs are checked from the fourth clk_smp cycle of the reset on, and
+        // toa_phase at the release.
+        dut.u_clocks.release_chain = '0;
+        dut.u_clocks.divider = 1'b0;
+        dut.u_detect.toa_valid = 1'b1;
+        dut.u_detect.toa_phase = 1'b1;
+        dut.u_regs.irq = 1'b1;
+        fork
+          pulse_resets(1'b1, 1'b1, "power-up reset", POWER_UP_CYCLES);
+          begin
+            repeat (POWER_UP_SETTLE + 1) @(negedge clk_smp);
+            repeat (POWER_UP_CYCLES - POWER_UP_SETTLE - 1) begin
+              check_held_outputs();
+              @(negedge clk_smp);
+            end
+            `EXPECT(toa_phase, 0);
+            $display("%t  power-up reset: checked %0d cycles of the reset", $time,
+                     POWER_UP_CYCLES - POWER_UP_SETTLE - 1);
+          end
+        join
+        check_window("power-up reset");
+      end
       "bus": begin
         // The sample side is never reset here, so its own assertions would only report that.
         $assertoff(0, dut);
@@ -301,6 +361,14 @@ module reset_tb;
         failures++;
         $display("UNKNOWN %s (%s, %s reset): %0d of %0d samples, first at %0t ps", name, kinds[name],
                  domains[name] == SAMPLE ? "sample" : "bus", unknown[name], samples, first_unknown[name]);
+      end
+    end
+    foreach (wrong_names[index]) begin
+      automatic string name = wrong_names[index];
+      if (wrong[name] > 0) begin
+        failures++;
+        $display("WRONG %s during the reset: %0d samples off the reset value, first at %0t ps", name, wrong[name],
+                 first_wrong[name]);
       end
     end
     if (failures > 0) begin

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Four-state reset check of the top's RTL: tests/reset/run.sh [FOLDER], where FOLDER holds
-# a copy of the RTL files in place of the repository's
+# a copy of the RTL files in place of the repository's. RESET_SCENARIOS lists the scenarios
+# of reset_tb.sv to run (default: both sample bus).
 set -euo pipefail
 
 source_root=${1:-}
@@ -16,9 +17,11 @@ top=${TOP:-acq_top}
 kit=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell
 mkdir -p "$build"
 
-# The RTL builds its clock multiplexers and gate from kit cells.
-rtl=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "designs/$top.json")
-[ -n "$rtl" ] || { echo "reset: no RTL files in designs/$top.json"; exit 1; }
+# The RTL builds its clock multiplexers and gate from kit cells. A grade whose
+# description is not named after its top gives it in TOP_DESIGN.
+design=${TOP_DESIGN:-designs/$top.json}
+rtl=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+[ -n "$rtl" ] || { echo "reset: no RTL files in $design"; exit 1; }
 # Each grade reads its own ID (H8: 54414338).
 id=${RESET_ID:-54414351}
 [[ "$id" =~ ^[0-9a-fA-F]{8}$ ]] || { echo "reset: RESET_ID $id is not 8 hex digits"; exit 1; }
@@ -37,12 +40,12 @@ printf '`define TOP_MODULE %s\n`define EXPECTED_ID 32'"'"'h%s\n' "$top" "$id" > 
 } > "$build/files.f"
 
 failed=0
-for scenario in both sample bus; do
+for scenario in ${RESET_SCENARIOS:-both sample bus}; do
   start=$(date +%s)
   status=0
   timeout 600 tools/four_state_sim.sh "$build/files.f" reset_tb "$seed" "+scenario=$scenario" > "$build/$scenario.log" 2>&1 \
     || status=$?
-  grep -E '^(UNKNOWN|RESET CHECK)|read of|: (released|checked)|ERROR|rror:' "$build/$scenario.log" | sed 's/^ *//' || true
+  grep -E '^(UNKNOWN|WRONG|RESET CHECK)|read of|: (released|checked)|ERROR|rror:' "$build/$scenario.log" | sed 's/^ *//' || true
   if [ "$status" -ne 0 ] || ! grep -q "^RESET CHECK PASS ($scenario)" "$build/$scenario.log"; then
     echo "reset $scenario: FAIL ($(( $(date +%s) - start )) s), see $build/$scenario.log"
     failed=$((failed + 1))
