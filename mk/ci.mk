@@ -7,7 +7,14 @@
 
 CI_DIR := build/ci
 
-CI_GROUPS := bench-top bench-lane lane lane-checks eco h8-lane h8-top g13-lane g13-top
+CI_GROUPS := bench-top bench-lane lane lane-checks eco h8-lane h8-top g13-lane g13-top mend-r12 mend-h8 mend-g13
+
+# The mended grades: their bench checks, the reset check with its power-up
+# scenario and the read margin check of the elastic buffer
+MEND_CI_STEPS := r12-bench-top r12-bench-lane r12-check-reset r12-check-ebuf-read r12-check-ebuf-read-negative \
+	h8r11-bench-top h8r11-bench-lane h8r11-check-reset h8r11-check-ebuf-read \
+	g13r11-bench-top g13r11-bench-lane g13r11-check-reset g13r11-check-ebuf-read
+CI_STEPS += $(MEND_CI_STEPS)
 
 # The mutants of the top take longest, so they start at once with the most cores.
 ci_steps.bench-top := bench-top
@@ -23,6 +30,9 @@ ci_steps.h8-top := h8-synth-top h8-early-top h8-bench-lane h8-bench-top
 ci_steps.g13-lane := g13-synth-lane g13-place-lane g13-check-floorplan-lane g13-check-floorplan-negative \
 	g13-equiv-lane g13-ci-scan g13-early-lane
 ci_steps.g13-top := g13-synth-top g13-early-top g13-bench-lane g13-bench-top
+ci_steps.mend-r12 := $(filter r12-%,$(MEND_CI_STEPS))
+ci_steps.mend-h8 := $(filter h8r11-%,$(MEND_CI_STEPS))
+ci_steps.mend-g13 := $(filter g13r11-%,$(MEND_CI_STEPS))
 
 # Waits across groups
 ci_after.check-floorplan-lane := place-lane
@@ -49,11 +59,15 @@ ci_cores.h8-lane := 3
 ci_cores.h8-top := 2
 ci_cores.g13-lane := 3
 ci_cores.g13-top := 2
+ci_cores.mend-r12 := 3
+ci_cores.mend-h8 := 2
+ci_cores.mend-g13 := 2
 
 ci_settings.h8-bench-lane := BENCH_CHECKS=lock,design,bench
 ci_settings.h8-bench-top := BENCH_CHECKS=lock,design,bench
 ci_settings.g13-bench-lane := BENCH_CHECKS=lock,design,bench
 ci_settings.g13-bench-top := BENCH_CHECKS=lock,design,bench
+$(foreach step,$(filter %-bench-top %-bench-lane,$(MEND_CI_STEPS)),$(eval ci_settings.$(step) := BENCH_CHECKS=lock,design,bench))
 
 ci_scheduled := $(foreach group,$(CI_GROUPS),$(ci_steps.$(group)))
 ci_group_of = $(firstword $(foreach group,$(CI_GROUPS),$(if $(filter $(1),$(ci_steps.$(group))),$(group))))
