@@ -13,6 +13,8 @@ MEND_GRADES := r12 h8r11 g13r11
 MEND_RTL_PATCH := mend/rtl.patch
 
 # grade patches, level names, grade settings and constraint stems
+# Layout results repeat at a fixed thread count, so each mended grade pins its
+# own: H8 release 1.1's tree and G13 release 1.1's scan links were taken at 8.
 mend_base.r12 := $(ECO_PATCHES)
 mend_base.h8r11 := $(ECO_PATCHES) $(sort $(wildcard h8/*.patch))
 mend_base.g13r11 := $(ECO_PATCHES) $(sort $(wildcard g13/*.patch))
@@ -25,9 +27,9 @@ mend_lane.g13r11 := $(G13_LANE)
 mend_top.r12 := acq_top
 mend_top.h8r11 := $(H8_TOP)
 mend_top.g13r11 := $(G13_TOP)
-mend_settings.r12 := RESET_ID=54414351
-mend_settings.h8r11 := $(H8_SETTINGS)
-mend_settings.g13r11 := $(G13_SETTINGS)
+mend_settings.r12 := RESET_ID=54414351 THREADS=4
+mend_settings.h8r11 := $(H8_SETTINGS) THREADS=8
+mend_settings.g13r11 := $(G13_SETTINGS) THREADS=8
 mend_lane_stem.r12 := constraints/mend/acq_lane
 mend_lane_stem.h8r11 := constraints/mend/acq_lane
 mend_lane_stem.g13r11 := constraints/mend/g13/acq_lane_g13
@@ -70,6 +72,8 @@ mend_make_settings = $(mend_settings.$(1)) MEND=$(1) \
 	FLAT_DIR=build/$(1)/flat PICTURE_DIR=build/$(1)/pictures SCAN_DIR=build/$(1)/scan RESET_DIR=build/$(1)/reset \
 	HANDOFF_DIR=build/$(1)/handoff HOLD_DIR=build/$(1)/hold_report HOLD_DOC=doc/hold_report_$(1).rst \
 	HOLD_RELEASE=$(mend_release.$(1)) RESET_SCENARIOS="both sample bus power" \
+	LANE_SCAN_REPORT=build/$(1)/$(mend_lane.$(1))/reports/2_place_scan.rpt \
+	TOP_SCAN_REPORT=build/$(1)/$(mend_top.$(1))/reports/2_place_scan.rpt \
 	$(mend_routed.$(1)) $(mend_views.$(1))
 
 ifeq ($(MEND),)
