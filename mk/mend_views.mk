@@ -37,6 +37,10 @@ $(EBUF_DIR)/ebuf_margin_%.json: $(LANE_ROUTED_DB) $(LANE_ROUTED_SPEF) $(EBUF_SDC
 
 # Hold report
 HOLD_DOC_SCRIPT := scripts/hold_report_doc_mend.py
+# Every mended lane is read after its own routed hold round, as G13's is, so the
+# document's negative cases are G13's, which take the lane's database.
+HOLD_NEGATIVE_SCRIPT := tests/reports/hold_doc_negative_g13.sh
+check-hold-report-negative: private export HOLD_LANE_DB := $(LANE_ROUTED_DB)
 hold-report-files: $(EBUF_REPORTS)
 hold-report-doc: private export HOLD_EBUF_DIR = $(EBUF_DIR)
 
