@@ -53,6 +53,24 @@ acq_lane_h8,setup_slack_ns,0.042273
 acq_lane_h8,synth_cells,6659
 acq_lane_h8,timed_endpoints,7590
 acq_lane_h8,wire_length_um,44087.9
+acq_lane_r12,bench_hyp_per_cycle,16
+acq_lane_r12,bench_readout_cycles,496
+acq_lane_r12,bench_search_cycles,15872
+acq_lane_r12,bench_search_to_detection_cycles,16973
+acq_lane_r12,bench_track_latency,17
+acq_lane_r12,cell_area_um2,1426.59
+acq_lane_r12,core_area_um2,5661.31
+acq_lane_r12,die_area_um2,6004.93
+acq_lane_r12,excepted_endpoints,192
+acq_lane_r12,exceptions,10
+acq_lane_r12,hold_slack_ns,0.009432
+acq_lane_r12,max_delays_ns,2.799
+acq_lane_r12,period_ns,0.833
+acq_lane_r12,power_mw,70.3044
+acq_lane_r12,setup_slack_ns,0.028655
+acq_lane_r12,synth_cells,8959
+acq_lane_r12,timed_endpoints,9706
+acq_lane_r12,wire_length_um,83508.3
 acq_top,bench_hyp_per_cycle,16
 acq_top,bench_readout_cycles,496
 acq_top,bench_search_cycles,15872
@@ -130,3 +148,22 @@ acq_top_h8,setup_slack_ns,0.048857
 acq_top_h8,synth_cells,14304
 acq_top_h8,timed_endpoints,26869
 acq_top_h8,wire_length_um,282307
+acq_top_r12,bench_hyp_per_cycle,16
+acq_top_r12,bench_readout_cycles,496
+acq_top_r12,bench_search_cycles,15872
+acq_top_r12,bench_search_to_detection_cycles,16973
+acq_top_r12,bench_track_latency,17
+acq_top_r12,cell_area_um2,3832.13
+acq_top_r12,core_area_um2,95939.3
+acq_top_r12,die_area_um2,97491.8
+acq_top_r12,excepted_endpoints,1183
+acq_top_r12,exceptions,13
+acq_top_r12,hold_slack_ns,0.009557
+acq_top_r12,max_delays_ns,7.499
+acq_top_r12,period_ns,0.833
+acq_top_r12,power_mw,583.585
+acq_top_r12,search_work,253952
+acq_top_r12,setup_slack_ns,0.072972
+acq_top_r12,synth_cells,14399
+acq_top_r12,timed_endpoints,26869
+acq_top_r12,wire_length_um,301519
