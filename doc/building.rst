@@ -103,6 +103,18 @@ Targets by grade
        g13-hold-report RUN=NAME`` writes *G13 hold report* with the routed
        round's margin and its basis.
 
+The mended grades, release 1.2, H8 release 1.1 and G13 release 1.1, are each
+their grade with the mends of ``mend/`` (``mend/rtl.patch`` and the grade's
+testbench patch), built beside it under ``build/r12``, ``build/h8r11`` and
+``build/g13r11`` with their own design descriptions, sign-off configurations
+(``*_r12``, ``*_h8_r11``, ``*_g13_r11``) and lane constraints
+(``constraints/mend``). ``make r12-TARGET``, ``h8r11-TARGET`` and
+``g13r11-TARGET`` run any target for them, ``make signoff-GRADE RUN=NAME``
+runs a grade's whole sign-off and own checks (``mk/mend.mk``), and ``make
+release-GRADE`` its release bars. Each pins its thread count: release 1.2 at
+4, the others at 8. Release 1.2 is laid out by release 1.0's flow, not by the
+ECO of release 1.1, whose stages build release 1.1 alone.
+
 ``make handoff`` writes every view of release 1.1 into ``build/handoff/``,
 and ``make pictures`` draws the layouts. *Thionville-ACQ integration*, section
 Views, gives the views and the variables for other grades and for release
@@ -114,8 +126,9 @@ Sign-off
 ``make signoff RUN=NAME`` rebuilds both levels of release 1.0 from a clean
 checkout to GDS, then the ECO of release 1.1 on release 1.0's routed top, then
 both H8 levels to GDS, the top's through its hold round (``make signoff-h8``),
-and last both G13 levels to GDS through their routed rounds (``make
-signoff-g13``). It runs the whole sign-off of the lane, of release 1.0's top
+both G13 levels to GDS through their routed rounds (``make signoff-g13``),
+and last the three mended grades (``make signoff-r12``, ``signoff-h8r11`` and
+``signoff-g13r11``). It runs the whole sign-off of the lane, of release 1.0's top
 and of release 1.1's top, recording their figures in ``runs/signoff.csv``, and
 then the project's own checks on both tops: the floorplan and scan check, scan
 shift of the routed netlists, the reset check, flat timing, the clock, hold
@@ -131,7 +144,8 @@ levels.
 Set ``THREADS`` (default 4) for layout stages and ``SIGNOFF_JOBS`` for the
 sign-off. Results repeat at a fixed thread count. The releases' and H8's
 recorded runs were made at 8 and G13's from run r20 on at 4, so each rebuilds
-as recorded at its own count.
+as recorded at its own count. The mended grades set their own count whatever
+``THREADS`` says.
 
 Repository
 ----------
@@ -151,6 +165,10 @@ Repository
      - H8's patches of the RTL and the testbench, applied after release 1.1's
    * - ``g13/``
      - G13's patches of the RTL and the testbench, applied after release 1.1's
+   * - ``mend/``
+     - The mends of release 1.2, H8 release 1.1 and G13 release 1.1: one RTL
+       patch for every grade and a testbench patch for each, applied after the
+       grade's own
    * - ``models/``
      - Behavioural models of the four memory macros, with their LEF pins
    * - ``tb/``
