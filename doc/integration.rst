@@ -23,6 +23,21 @@ sees one change: THRESH resets to 0x01048030, and its bits 31:20 hold
 ``NOISE_MIN``. Firmware written for release 1.0 that rewrites THRESH with bits
 31:20 at 0 gets release 1.0's detection rule.
 
+Release 1.2 is release 1.1 with the mends of the elastic buffer, the start
+after a stopped ADC clock, the clk_half reset and the abort, laid out again
+with release 1.0's flow (run r23). Its ports, pins, registers, clocks, port
+budgets and firmware view are release 1.1's. Its die grew by 0.6% (97,491.8
+against 96,908 um2), so the chip's floorplan must take its new LEF, and every
+view is new.
+Two behaviours differ at the ports: a lane whose ADC clock stopped across the
+sample reset starts late with no buffer error, and clk_half runs while
+``rst_smp_n`` is held (section Resets). H8 release 1.1 and G13 release 1.1 are
+H8 and G13 with the same mends. ``make r12-handoff``, ``h8r11-handoff`` and
+``g13r11-handoff`` write their views into ``build/r12/handoff``,
+``build/h8r11/handoff`` and ``build/g13r11/handoff``, with the files and names
+of their grade's views, and the matching ``-check-handoff`` targets read them
+back.
+
 Views
 -----
 
