@@ -15,6 +15,97 @@ names the run that gave it. The run records in ``runs/`` hold the report lines
 behind them. Every figure that rests on the kit's abstract memories
 (typical-only timing, assumed power) is an estimate.
 
+Releases 1.2, H8 1.1 and G13 1.1: the mends
+-------------------------------------------
+
+Six defects were found in the RTL and constraints of every earlier release
+(1.0, 1.1, H8 1.0 and G13 1.0), and each grade that ships was laid out again
+with the mends. Release 1.2 is release 1.1 with them, and H8 release 1.1 and
+G13 release 1.1 are H8 and G13 with them. The RTL of the mends is one patch,
+``mend/rtl.patch``, which applies to every grade after its own patches, and
+each grade's testbench patch in ``mend/`` adds the tests. The earlier releases
+stay as they were built, with these defects:
+
+- A single missing ADC edge went unflagged once the ADC phase had drifted
+  across the clk_smp falling edge since the read side started, or when a clock
+  paused for a period and came back at another phase. The lane then stayed one
+  sample off the others with no buffer error to call the calibration again.
+- A lane whose ADC clock stopped across the sample reset started its read side
+  on the stale write pointer and ended one to three samples early after the
+  reported error.
+- The read of an elastic buffer entry came at the end of the buffer, where the
+  entry is written again, and when the Gray pointer missed its first
+  synchronizer edge the read met the rewrite. Nothing timed that margin.
+- At power-up clk_half could stay stopped through the sample reset, so its
+  registers (``toa_valid``, ``irq``, ``toa_phase`` among them) kept their
+  power-up values until after the release.
+- START or STOP in the last cycles of a readout let the aborted search's
+  detection through about 70 clk_smp cycles later.
+- The assertion ``request_once`` fired on a legal ``hresetn`` of one hclk edge.
+
+What the mended design does is in the interface and in *Lane timing*, section
+Elastic buffer. In short, the read side takes each entry into a read register a
+cycle before the sample reaches the shifter, two periods after its write and
+most of a period before its rewrite, with the pointer bounded to 300 ps (400 ps
+in G13) in the lane's constraints; the slip check follows a drift across the
+falling edge and also flags a rising-edge copy that stays off its distance for
+63 cycles; the read side waits for the write side's reset release; clk_half
+runs through the sample reset; START and STOP drop the energy pipeline's words
+in flight; and ``request_once`` leaves out the edge after a bus reset of one
+edge. The four-edge rule, ``TIME``, the ports, registers and cycle counts are
+unchanged.
+
+Release 1.2, H8 release 1.1 and G13 release 1.1 are commit 7133972, and the
+commits after it add the run's records, hold reports and these documents. They
+were laid out in run r22 and signed off in run r23, each level with one whole
+sign-off, in the working checkout rather than a clean one. Release 1.2's lane
+and top are built by release 1.0's flow (not by release 1.1's ECO, whose stages
+build release 1.1 alone), with a hold round on the routed wires of both levels;
+H8 release 1.1 and G13 release 1.1 by their grades' flows, with a hold round on
+H8's routed lane and a tree script for H8's top that steps down a leaf shared
+by two lanes (run r22).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Lane
+     - Top
+   * - Release 1.2
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+   * - H8 release 1.1
+     - SIGNOFF OPEN, 24 checks passed (``track_late``, as in H8 release 1.0)
+     - SIGNOFF OPEN, 24 checks passed (``track_late``, and its lane open)
+   * - G13 release 1.1
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF OPEN, 28 checks passed: one scan link misses setup by 23.1 ps at
+       SS in functional mode
+
+Every own check and negative test of release 1.2 and H8 release 1.1 passed. Of
+G13 release 1.1's, flat timing fails on the same scan link (-25.5 ps at SS),
+and the others passed. The mended grades' release bars did not run.
+
+The tests of the mends fail on the released RTL of each grade and pass on the
+mended one: the bench runs ``ebuf_drift``, ``ebuf_stop``, ``abort_readout`` and
+``reset_ahb_edge``, the reset check's scenario ``power`` and the read margin
+check of ``tests/unit/ebuf`` (*Thionville-ACQ verification*). The read margin
+measured on the routed lanes, with the clock latencies, is 724.5 ps from the
+rewrite and 1,479.0 ps from the write at SS in release 1.2, and 639.6 and
+1,358.3 ps in G13 release 1.1, against a quarter period (hold reports of
+`release 1.2 <hold_report_r12.rst>`__, `H8 release 1.1
+<hold_report_h8r11.rst>`__ and `G13 release 1.1 <hold_report_g13r11.rst>`__).
+The figures of all three grades are in the README and in run r23's record.
+
+Open in the mended grades:
+
+- G13 release 1.1's scan link above, pending in ``signoff/pending``.
+- H8's ``track_late`` miss, pending as in H8 release 1.0.
+- One mutant of the slip check survives in each lane, within the bar (27 of 30
+  caught): ``rise_moved`` stuck at 1 in the update of ``rise_moved_before``.
+- The release bars and a build from one clean checkout have not run.
+
+
 Release 1.0
 -----------
 

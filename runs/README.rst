@@ -361,6 +361,69 @@ OCV and the specification's uncertainty, worst over the clocks of the level;
      - 0
      - 0
      - 3,981
+   * - `r22 <r22_mends_first_pass.rst>`__
+     - acq_lane (release 1.2)
+     - routed, first pass with the 200 ps pointer bound
+     - see record
+     - 0
+     - -36.7 (shift)
+     - 0
+     - 0
+     - see record
+   * - `r23 <r23_mends_signoff.rst>`__
+     - acq_lane_r12
+     - release 1.2, SIGNOFF PASS
+     - +28.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 1,427
+   * - `r23 <r23_mends_signoff.rst>`__
+     - acq_top_r12
+     - release 1.2, SIGNOFF PASS
+     - +73.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 3,832
+   * - `r23 <r23_mends_signoff.rst>`__
+     - acq_lane_h8_r11
+     - H8 release 1.1, SIGNOFF OPEN (track_late)
+     - +24.1
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 1,103
+   * - `r23 <r23_mends_signoff.rst>`__
+     - acq_top_h8_r11
+     - H8 release 1.1, SIGNOFF OPEN (track_late)
+     - +52.5
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - 3,854
+   * - `r23 <r23_mends_signoff.rst>`__
+     - acq_lane_g13_r11
+     - G13 release 1.1, SIGNOFF PASS
+     - +19.6
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 1,448
+   * - `r23 <r23_mends_signoff.rst>`__
+     - acq_top_g13_r11
+     - G13 release 1.1, SIGNOFF OPEN (one scan link)
+     - -23.1
+     - -23.1
+     - +10.0
+     - 0
+     - 0
+     - 3,952
 
 Up to r04, hold is with ideal clocks before the clock tree. From r05 the slacks
 are those of the sign-off where a level had one, and otherwise of the flow's

@@ -35,6 +35,24 @@ acq_lane_g13,setup_slack_ns,0.014693
 acq_lane_g13,synth_cells,8943
 acq_lane_g13,timed_endpoints,9608
 acq_lane_g13,wire_length_um,82781.7
+acq_lane_g13_r11,bench_hyp_per_cycle,16
+acq_lane_g13_r11,bench_readout_cycles,496
+acq_lane_g13_r11,bench_search_cycles,15872
+acq_lane_g13_r11,bench_search_to_detection_cycles,16973
+acq_lane_g13_r11,bench_track_latency,17
+acq_lane_g13_r11,cell_area_um2,1447.68
+acq_lane_g13_r11,core_area_um2,5676.49
+acq_lane_g13_r11,die_area_um2,6020.69
+acq_lane_g13_r11,excepted_endpoints,192
+acq_lane_g13_r11,exceptions,10
+acq_lane_g13_r11,hold_slack_ns,0.00903
+acq_lane_g13_r11,max_delays_ns,2.707
+acq_lane_g13_r11,period_ns,0.769
+acq_lane_g13_r11,power_mw,76.0203
+acq_lane_g13_r11,setup_slack_ns,0.019645
+acq_lane_g13_r11,synth_cells,9056
+acq_lane_g13_r11,timed_endpoints,9706
+acq_lane_g13_r11,wire_length_um,84022.8
 acq_lane_h8,bench_hyp_per_cycle,8
 acq_lane_h8,bench_readout_cycles,496
 acq_lane_h8,bench_search_cycles,31744
@@ -53,6 +71,24 @@ acq_lane_h8,setup_slack_ns,0.042273
 acq_lane_h8,synth_cells,6659
 acq_lane_h8,timed_endpoints,7590
 acq_lane_h8,wire_length_um,44087.9
+acq_lane_h8_r11,bench_hyp_per_cycle,8
+acq_lane_h8_r11,bench_readout_cycles,496
+acq_lane_h8_r11,bench_search_cycles,31744
+acq_lane_h8_r11,bench_search_to_detection_cycles,32845
+acq_lane_h8_r11,bench_track_latency,17
+acq_lane_h8_r11,cell_area_um2,1103.3
+acq_lane_h8_r11,core_area_um2,3803.57
+acq_lane_h8_r11,die_area_um2,4086.66
+acq_lane_h8_r11,excepted_endpoints,192
+acq_lane_h8_r11,exceptions,10
+acq_lane_h8_r11,hold_slack_ns,0.00946
+acq_lane_h8_r11,max_delays_ns,2.799
+acq_lane_h8_r11,period_ns,0.833
+acq_lane_h8_r11,power_mw,42.5338
+acq_lane_h8_r11,setup_slack_ns,0.024096
+acq_lane_h8_r11,synth_cells,6738
+acq_lane_h8_r11,timed_endpoints,7688
+acq_lane_h8_r11,wire_length_um,43892.4
 acq_lane_r12,bench_hyp_per_cycle,16
 acq_lane_r12,bench_readout_cycles,496
 acq_lane_r12,bench_search_cycles,15872
@@ -129,6 +165,26 @@ acq_top_g13,setup_slack_ns,0.038451
 acq_top_g13,synth_cells,14622
 acq_top_g13,timed_endpoints,26875
 acq_top_g13,wire_length_um,309390
+acq_top_g13_r11,bench_hyp_per_cycle,16
+acq_top_g13_r11,bench_readout_cycles,496
+acq_top_g13_r11,bench_search_cycles,15872
+acq_top_g13_r11,bench_search_to_detection_cycles,16973
+acq_top_g13_r11,bench_track_latency,17
+acq_top_g13_r11,cell_area_um2,3951.78
+acq_top_g13_r11,core_area_um2,96084.7
+acq_top_g13_r11,die_area_um2,97637.7
+acq_top_g13_r11,excepted_endpoints,1183
+acq_top_g13_r11,exceptions,13
+acq_top_g13_r11,hold_slack_ns,0.010019
+acq_top_g13_r11,max_delays_ns,7.307
+acq_top_g13_r11,period_ns,0.769
+acq_top_g13_r11,power_mw,631.335
+acq_top_g13_r11,search_time_ns,12205.6
+acq_top_g13_r11,search_work,253952
+acq_top_g13_r11,setup_slack_ns,-0.02313
+acq_top_g13_r11,synth_cells,14461
+acq_top_g13_r11,timed_endpoints,26869
+acq_top_g13_r11,wire_length_um,302203
 acq_top_h8,bench_hyp_per_cycle,8
 acq_top_h8,bench_readout_cycles,496
 acq_top_h8,bench_search_cycles,31744
@@ -148,6 +204,25 @@ acq_top_h8,setup_slack_ns,0.048857
 acq_top_h8,synth_cells,14304
 acq_top_h8,timed_endpoints,26869
 acq_top_h8,wire_length_um,282307
+acq_top_h8_r11,bench_hyp_per_cycle,8
+acq_top_h8_r11,bench_readout_cycles,496
+acq_top_h8_r11,bench_search_cycles,31744
+acq_top_h8_r11,bench_search_to_detection_cycles,32845
+acq_top_h8_r11,bench_track_latency,17
+acq_top_h8_r11,cell_area_um2,3853.68
+acq_top_h8_r11,core_area_um2,68527
+acq_top_h8_r11,die_area_um2,69838.4
+acq_top_h8_r11,excepted_endpoints,1183
+acq_top_h8_r11,exceptions,13
+acq_top_h8_r11,hold_slack_ns,0.012185
+acq_top_h8_r11,max_delays_ns,7.499
+acq_top_h8_r11,period_ns,0.833
+acq_top_h8_r11,power_mw,361.567
+acq_top_h8_r11,search_work,253952
+acq_top_h8_r11,setup_slack_ns,0.052535
+acq_top_h8_r11,synth_cells,14522
+acq_top_h8_r11,timed_endpoints,26869
+acq_top_h8_r11,wire_length_um,282983
 acq_top_r12,bench_hyp_per_cycle,16
 acq_top_r12,bench_readout_cycles,496
 acq_top_r12,bench_search_cycles,15872

@@ -9,41 +9,48 @@ timing with early, prompt and late correlators. The top (`acq_top`) sums the
 lanes into an energy profile, estimates the noise, finds the peak with both
 neighbours, keeps a 64-tap snapshot of every lane for angle-of-arrival
 firmware, closes the tracking loop and has a 32-bit AHB-Lite register port.
-It comes in grades: releases 1.0 and 1.1 at 1.2 GHz, H8 at 8 hypotheses per
-cycle, and G13 at 1.3 GHz.
+It comes in grades: releases 1.0, 1.1 and 1.2 at 1.2 GHz, H8 at 8 hypotheses
+per cycle and G13 at 1.3 GHz. Release 1.2, H8 release 1.1 and G13 release 1.1
+carry the mends of six defects of the elastic buffer, the clk_half reset, the
+abort and a bus assertion, which the earlier releases keep
+([release notes](doc/release_notes.rst)).
 
-<img src="runs/pictures/acq_top_g13_r21_route_cells.png" width="600" alt="acq_top_g13 of G13 release 1.0 (run r21), routed, cells shown: eight lanes along the south edge, the top's logic and memories in the strip above them">
+<img src="runs/pictures/acq_top_r12_r23_route_cells.png" width="600" alt="acq_top of release 1.2 (run r23), routed, cells shown: eight lanes along the south edge, the top's logic and memories in the strip above them">
 
 ## Targets and results
 
 At SS with 5% OCV unless a corner is named. A pair of figures is lane / top.
 Figures marked (e) rest on the kit's abstract memories and are estimates.
 
-| Target | Limit | Release 1.0 [a] | Release 1.1 [b] | H8 release 1.0 [c] | G13 release 1.0 [d] |
-|---|---|---|---|---|---|
-| clk_smp / clk_half period | 833 / 1666 ps (G13 769 / 1538) | 833 / 1666 | 833 / 1666 | 833 / 1666 | 769 / 1538 |
-| Hypotheses per cycle | 8 to 16 | 16 | 16 | 8 | 16 |
-| Search, 992 hypotheses, 8 symbols | 15,872 cycles (H8 31,744) | 15,872 | 15,872 | 31,744 | 15,872 (12,205.6 ns) |
-| Readout | 496 clk_half cycles | 496 | 496 | 496 | 496 |
-| Tracking latency | 24 clk_smp cycles | 17 | 17 | 17 | 17 |
-| Setup slack, SS | 0 ps | +35.0 / +52.2 | +35.0 / +52.2 | +42.3 / +48.9 | +14.7 / +38.5 |
-| Hold slack, worst corner and mode | 0 ps | +9.6 / +6.1 | +9.6 / +6.5 | +9.4 / +12.0 | +9.4 / +9.9 |
-| Flat timing, setup SS / hold FF, both modes | 0 ps | +21.0 / +6.7 | +21.0 / +6.9 | +32.6 / +9.3 | +1.7 / +9.6 |
-| Insertion from the port, clk_smp (lane leaves) / clk_half | 595 / 714 ps | 427.1 / 412.6 | 427.1 / 416.4 | 382.9 / 377.4 | 435.6 / 425.3 |
-| Skew, in a lane / across the hierarchy | 80 / 100 ps | 62.2 / 47.6 | 62.2 / 47.5 | 58.5 / 44.3 | 55.3 / 62.7 |
-| Capture lead of clk_half flops | 20 to 60 ps | 23.4 to 34.9 | 22.3 to 34.9 | 27.3 to 40.3 | 27.2 to 39.6 |
-| Hold buffers and delay cells | 8% / 10% of cell area | 2.93% / 5.36% | 2.93% / 5.46% | 4.23% / 5.17% | 3.49% / 7.23% |
-| SLVT share of cells | 32% | 5.64% / 4.99% | 5.64% / 5.03% | 3.80% / 3.75% | 4.09% / 8.47% |
-| Static IR drop, worst rail (e) | 1% / 2% | 0.61% / 1.67% | 0.61% / 1.67% | 0.36% / 1.02% | 0.66% / 1.79% |
-| Power at the workload, mW (e) | not limited | 70.3 / 583.5 | 70.3 / 583.6 | 42.5 / 361.2 | 75.9 / 630.9 |
-| DRC, LVS | no error beyond a stock block's | pass | pass | pass | pass |
-| Die area, um2 | goals 6,130 / 99,300 (H8 4,142 / 70,858, G13 6,109 / 99,144) | 5,973.4 / 96,908 | 5,973.4 / 96,908 | 4,060.8 / 69,468.9 | 5,989.2 / 97,199.9 |
-| Cells after synthesis | 173,000 planned in all (H8 13,000 a lane, G13 18,000 / 26,000) | 8,886 / 14,249 | 8,886 / 14,370 | 6,659 / 14,304 | 8,943 / 14,622 |
+| Target | Limit | Release 1.2 [a] | H8 release 1.1 [b] | G13 release 1.1 [c] |
+|---|---|---|---|---|
+| clk_smp / clk_half period | 833 / 1666 ps (G13 769 / 1538) | 833 / 1666 | 833 / 1666 | 769 / 1538 |
+| Hypotheses per cycle | 8 to 16 | 16 | 8 | 16 |
+| Search, 992 hypotheses, 8 symbols | 15,872 cycles (H8 31,744) | 15,872 | 31,744 | 15,872 (12,205.6 ns) |
+| Readout | 496 clk_half cycles | 496 | 496 | 496 |
+| Tracking latency | 24 clk_smp cycles | 17 | 17 | 17 |
+| Setup slack, SS | 0 ps | +28.7 / +73.0 | +24.1 / +52.5 | +19.6 / -23.1 |
+| Hold slack, worst corner and mode | 0 ps | +9.4 / +9.6 | +9.5 / +12.2 | +9.0 / +10.0 |
+| Flat timing, setup SS / hold FF, both modes | 0 ps | +21.7 / +9.5 | +18.7 / +9.7 | -25.5 / +9.1 |
+| Insertion from the port, clk_smp (lane leaves) / clk_half | 595 / 714 ps | 414.7 / 406.6 | 363.9 / 363.1 | 452.1 / 432.8 |
+| Skew, in a lane / across the hierarchy | 80 / 100 ps | 61.6 / 52.2 | 57.4 / 38.8 | 63.7 / 73.4 |
+| Capture lead of clk_half flops | 20 to 60 ps | 26.2 to 43.8 | 22.6 to 35.0 | 33.0 to 48.9 |
+| Hold buffers and delay cells | 8% / 10% of cell area | 3.21% / 6.43% | 3.38% / 5.14% | 2.99% / 5.73% |
+| SLVT share of cells | 32% | 4.74% / 7.12% | 4.83% / 5.06% | 10.22% / 9.43% |
+| Static IR drop, worst rail (e) | 1% / 2% | 0.61% / 1.68% | 0.36% / 1.02% | 0.66% / 1.79% |
+| Power at the workload, mW (e) | not limited | 70.3 / 583.6 | 42.5 / 361.6 | 76.0 / 631.3 |
+| Die area, um2 | see [d] | 6,004.9 / 97,491.8 | 4,086.7 / 69,838.4 | 6,020.7 / 97,637.7 |
+| Cells after synthesis | see [d] | 8,959 / 14,399 | 6,738 / 14,522 | 9,056 / 14,461 |
+| DRC, LVS | no error beyond a stock block's | pass | pass | pass |
 
-[a] run r10 at 1349063. [b] run r12 at 492e53f. [c] run r15, H8's part at
-ed31f26. [d] run r21 at 128b88e, from one clean checkout. The sign-off gave the
-bench figures, slacks, IR drop, power, DRC, LVS, area and cells, and the
-project's scripts in the same run gave the rest.
+The die area goals are 6,130 / 99,300 um2 (H8 4,142 / 70,858, G13 6,109 /
+99,144), and 173,000 cells were planned in all (H8 13,000 a lane, G13 18,000 /
+26,000) [d]. All three were laid out and signed off in run r23, from the
+commits that the table below names: [a] release 1.2, [b] H8 release 1.1,
+[c] G13 release 1.1. The sign-off gave the bench figures, slacks, IR drop,
+power, DRC, LVS, area and cells, and the project's scripts in the same run gave
+the rest. The figures of releases 1.0 and 1.1, H8 release 1.0 and G13 release
+1.0 are in the release notes.
 
 ## Signed off and open
 
@@ -52,19 +59,39 @@ project's scripts in the same run gave the rest.
 | Release 1.0 | 1349063 | SIGNOFF PASS at both levels (28 and 29 checks), release bars passed (r10) |
 | Release 1.1 | 492e53f | SIGNOFF PASS for `acq_lane`, `acq_top` and `acq_top_eco` (28, 29, 30 checks), release bars passed (r12) |
 | H8 release 1.0 | b0f7756 | SIGNOFF OPEN at both levels (24 checks passed each), not signed off. The release bars fail on the open items alone (r15) |
-| G13 release 1.0 | 128b88e | SIGNOFF PASS at both levels (28 and 29 checks) and under the release bars (29 and 30 checks), every own check and negative test passed, from one clean checkout (r21) |
+| G13 release 1.0 | 128b88e | SIGNOFF PASS at both levels (28 and 29 checks) and under the release bars (29 and 30 checks), from one clean checkout (r21) |
+| Release 1.2 | 7133972 | SIGNOFF PASS at both levels (28 and 29 checks), every own check and negative test passed (r23); release bars not run |
+| H8 release 1.1 | 7133972 | SIGNOFF OPEN at both levels (24 checks passed each), not signed off, on H8's `track_late` miss alone (r23); release bars not run |
+| G13 release 1.1 | 7133972 | `acq_lane_g13_r11` SIGNOFF PASS (28 checks); `acq_top_g13_r11` SIGNOFF OPEN (28 checks passed), not signed off, on one scan link that misses setup by 23.1 ps in functional mode (r23); release bars not run |
+
+Releases 1.0, 1.1, H8 1.0 and G13 1.0 keep the six defects that the mended
+grades correct (a slip after a phase drift or pause going unflagged, a lane
+left early after an ADC clock stopped across the reset, an elastic buffer read
+that can meet the rewrite of its entry, clk_half registers not reset at
+power-up, an aborted readout's detection getting through, and a false assertion
+failure). Use release 1.2, H8 release 1.1 or G13 release 1.1.
 
 Open items, pending rows and known limits:
 
+- G13 release 1.1's top: lane 7's `scan_out[3]` reaches the top's chain 3 at
+  `u_clocks/time_low[14]` over 230 um in half a period, -23.1 ps at SS in
+  functional mode (sign-off; flat timing reads -25.5 ps), which the routed
+  round's setup step could not shorten. It is pending in `signoff/pending`,
+  and the G13 flat timing check fails on it. Scan shift runs at 10 ns.
 - H8: the bench run `track_late` (N = 2) misses its two-sample bound at 2.08
   samples, so the bench, coverage, mutants and gatesim checks of both H8 levels
-  stand in `signoff/pending`. Nothing else is pending.
-- G13: none of its checks is open. Its flat timing reads `scan_out[0]` at
-  +1.7 ps at SS, where the sign-off reads +40.8 ps, because the two count the
-  port delay from different `clk_smp` registers (r20).
-- `make signoff` of every grade from one clean checkout of one commit (about
-  four and a half hours) has not yet run; releases 1.0, 1.1 and H8 were last
-  rebuilt whole in r15, and G13 in r21. It is left for a later session.
+  stand in `signoff/pending`, in H8 release 1.1 as in H8 release 1.0.
+- The mended lanes leave one mutant of their slip check
+  (`lane_ebuf.sv:192`) in their whole sign-off, within the mutant bar; the
+  test that catches it came after, see run r23.
+- The read point of the elastic buffer and the power-up reset can't be reached
+  from the ports, which the bench may not look behind, so their tests are own
+  checks: the read margin check (`tests/unit/ebuf`) and the reset check's
+  scenario `power`; the read margin on silicon is the one that the hold reports
+  measure on the routed lanes.
+- The release bars of the three mended grades have not run, nor `make signoff`
+  of every grade from one clean checkout; the mended grades were built in the
+  working checkout of this session, not from a clean one.
 - Every grade: the memories are the kit's abstract macros, so timing near
   them, power and IR drop are estimates, and scan capture is not simulated.
   A write of T1 or T2 during detection can mix their old and new bits.
@@ -81,9 +108,12 @@ checks of both levels. For release 1.1 it runs the ECO's lock, design and bench
 checks and its early sign-off. For H8 and G13 it runs the lock, design and bench
 checks of both levels. For release 1.0, H8 and G13 it takes the lane through
 placement, with the placed checks, equivalence, the floorplan and scan check,
-scan shift and the early sign-off. The last timed run passed 40 steps in
-11 min 28 s on a clean checkout of 128b88e (run r21). `make signoff` rebuilds
-every grade to GDS outside CI.
+scan shift and the early sign-off. For release 1.2, H8 release 1.1 and G13
+release 1.1 it runs the lock, design and bench checks of both levels, the reset
+check with its power-up scenario and the read margin check of the elastic
+buffer. The last timed run passed 53 steps in 15 min 11 s on a clean checkout
+of 7133972, while sign-off runs shared the machine (run r23). `make signoff`
+rebuilds every grade to GDS outside CI.
 
 ## Tools
 
@@ -105,7 +135,10 @@ in `signoff/pending`.
   the repository's folders.
 - [Plan](doc/plan.rst), [interface](doc/interface.rst),
   [verification](doc/verification.rst), [design review](doc/design_review.rst),
-  hold reports of [release 1.1](doc/hold_report.rst), [H8](doc/hold_report_h8.rst)
-  and [G13](doc/hold_report_g13.rst).
+  hold reports of [release 1.1](doc/hold_report.rst), [H8](doc/hold_report_h8.rst),
+  [G13](doc/hold_report_g13.rst), [release 1.2](doc/hold_report_r12.rst),
+  [H8 release 1.1](doc/hold_report_h8r11.rst) and
+  [G13 release 1.1](doc/hold_report_g13r11.rst).
 - [Runs](runs/README.rst): the run table and a record of each run, among them
-  r10 (release 1.0), r12 (release 1.1), r15 (H8) and r16 to r21 (G13, released in r21).
+  r10 (release 1.0), r12 (release 1.1), r15 (H8), r16 to r21 (G13, released in r21)
+  and r22 and r23 (the mended grades).
