@@ -101,8 +101,10 @@ Open in the mended grades:
 
 - G13 release 1.1's scan link above, pending in ``signoff/pending``.
 - H8's ``track_late`` miss, pending as in H8 release 1.0.
-- One mutant of the slip check survives in each lane, within the bar (27 of 30
-  caught): ``rise_moved`` stuck at 1 in the update of ``rise_moved_before``.
+- In the whole sign-off one mutant of the slip check survived in each lane,
+  within the bar (27 of 30 caught): ``rise_moved`` stuck at 1 in the update of
+  ``rise_moved_before``. ``ebuf_drift`` catches it since the commit after the
+  releases (28 of 30 in a later bench and mutant run, run r23).
 - The release bars and a build from one clean checkout have not run.
 
 

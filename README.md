@@ -71,6 +71,10 @@ that can meet the rewrite of its entry, clk_half registers not reset at
 power-up, an aborted readout's detection getting through, and a false assertion
 failure). Use release 1.2, H8 release 1.1 or G13 release 1.1.
 
+Release 1.2 is laid out by release 1.0's flow and does not use release 1.1's
+ECO (`eco/`, `flow/acq_top_eco/`, `mk/eco.mk`), whose stages build release
+1.1 alone, as at 492e53f (`make final-eco`).
+
 Open items, pending rows and known limits:
 
 - G13 release 1.1's top: lane 7's `scan_out[3]` reaches the top's chain 3 at
@@ -81,9 +85,11 @@ Open items, pending rows and known limits:
 - H8: the bench run `track_late` (N = 2) misses its two-sample bound at 2.08
   samples, so the bench, coverage, mutants and gatesim checks of both H8 levels
   stand in `signoff/pending`, in H8 release 1.1 as in H8 release 1.0.
-- The mended lanes leave one mutant of their slip check
-  (`lane_ebuf.sv:192`) in their whole sign-off, within the mutant bar; the
-  test that catches it came after, see run r23.
+- In the whole sign-off the mended lanes left one mutant of their slip check
+  (`lane_ebuf.sv:192`), within the mutant bar. The run `ebuf_drift` catches it
+  since the commit after the releases (28 of 30 in a bench and mutant run of
+  release 1.2's and G13 release 1.1's lanes, run r23); the whole sign-off has
+  not been run again with it.
 - The read point of the elastic buffer and the power-up reset can't be reached
   from the ports, which the bench may not look behind, so their tests are own
   checks: the read margin check (`tests/unit/ebuf`) and the reset check's
