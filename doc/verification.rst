@@ -372,7 +372,11 @@ Runs
      - No buffer error during either drift. The missing edges and the pause
        each set the lane's EBUF_ERROR bit and restart the lane, which then
        keeps the four-edge rule: a search after ALIGN is set again matches the
-       model.
+       model. ``irq`` rises within 14 clk_smp edges of each missing edge (the
+       fifth edge for the error and six for the top's registers, with three to
+       spare), and 61 to 80 edges after the pause (the 63-cycle rule). One case
+       first nudges the phase across the rising edge and back for 40 cycles,
+       with no error, before its drift.
    * - ``ebuf_stop``
      - Lane 7's ADC clock stops low 2 to 6 clk_smp cycles before ``rst_smp_n``
        asserts, with its write pointer at each of 0 to 3. ``rst_smp_n`` is
