@@ -148,7 +148,8 @@ Read margin check of the elastic buffer (``tests/unit/ebuf``), release 1.2:
   negative: caught (MARGIN phase 13 ps: entry 0 written again 13 ps after its read)
 
 CI on a clean checkout of 7133972 with an empty home folder passed 53 of 53
-steps in 15 min 11 s, with sign-off runs on the machine.
+steps in 15 min 11 s, with sign-off runs on the machine, and on e95c7ea, with
+the machine to itself, in 10 min 25 s.
 
 
 Open

@@ -117,8 +117,8 @@ placement, with the placed checks, equivalence, the floorplan and scan check,
 scan shift and the early sign-off. For release 1.2, H8 release 1.1 and G13
 release 1.1 it runs the lock, design and bench checks of both levels, the reset
 check with its power-up scenario and the read margin check of the elastic
-buffer. The last timed run passed 53 steps in 15 min 11 s on a clean checkout
-of 7133972, while sign-off runs shared the machine (run r23). `make signoff`
+buffer. The last timed run passed 53 steps in 10 min 25 s on a clean checkout
+of e95c7ea with an empty home folder (run r23). `make signoff`
 rebuilds every grade to GDS outside CI.
 
 ## Tools
