@@ -151,6 +151,12 @@ CI on a clean checkout of 7133972 with an empty home folder passed 53 of 53
 steps in 15 min 11 s, with sign-off runs on the machine, and on e95c7ea, with
 the machine to itself, in 10 min 25 s.
 
+The released grades build as before: in clean clones of 75b0f83 (G13 release
+1.0's records) and of this run's records, ``make -n`` printed the same
+commands for all 111 targets of the releases', H8's and G13's lists compared
+(their sign-off, CI, release and own-check targets). ``make signoff``, which
+now also runs the mended grades, was not compared.
+
 
 Open
 ----
