@@ -173,7 +173,8 @@ TOP_MACRO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,$(addsuffix .lef
 EMPTY_CELLS := fake.*
 
 # The last stage of the routed lane, which a grade may follow with stages of its own
-# A grade may build the top's clock tree with a script of its own.
+# A grade may place the top or build its clock tree with scripts of its own.
+TOP_PLACE_SCRIPT ?= flow/$(TOP)/place.tcl
 TOP_CTS_SCRIPT ?= flow/$(TOP)/cts.tcl
 
 LANE_ROUTED_STAGE ?= route-lane
@@ -224,7 +225,7 @@ floorplan-top: $(LANE_VIEWS) synth-top
 place-top: floorplan-top
 	$(call by_content,$(TOP_DIR)/stamps/place,$(TOP_DIR)/1_floorplan.odb $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_FLOW),\
 	$(tool_versions),\
-	$(top_env) $(call run_layout,flow/$(TOP)/place.tcl) \
+	$(top_env) $(call run_layout,$(TOP_PLACE_SCRIPT)) \
 	&& env ODB=$(TOP_DIR)/2_place.odb VERILOG=$(TOP_DIR)/2_place.v $(run_export) \
 	&& $(top_env) ODB=$(TOP_DIR)/2_place.odb $(call run_placed_check,$(TOP_DIR)/reports/2_place_checks.json),\
 	$(TOP_DIR)/2_place.odb $(TOP_DIR)/2_place.def $(TOP_DIR)/2_place.v,$(TOP_DIR)/logs/place.log)
