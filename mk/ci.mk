@@ -7,7 +7,8 @@
 
 CI_DIR := build/ci
 
-CI_GROUPS := bench-top bench-lane lane lane-checks eco h8-lane h8-top g13-lane g13-top mend-r12 mend-h8 mend-g13
+CI_GROUPS := bench-top bench-lane lane lane-checks eco h8-lane h8-top g13-lane g13-top mend-r12 mend-h8 mend-g13 \
+	mend2-r13 mend2-h8 mend2-g13
 
 # The mended grades: their bench checks, the reset check with its power-up
 # scenario and the read margin check of the elastic buffer
@@ -15,6 +16,12 @@ MEND_CI_STEPS := r12-bench-top r12-bench-lane r12-check-reset r12-check-ebuf-rea
 	h8r11-bench-top h8r11-bench-lane h8r11-check-reset h8r11-check-ebuf-read \
 	g13r11-bench-top g13r11-bench-lane g13r11-check-reset g13r11-check-ebuf-read
 CI_STEPS += $(MEND_CI_STEPS)
+
+# Release 1.3, H8 release 1.2 and G13 release 1.2: the same checks
+MEND2_CI_STEPS := r13-bench-top r13-bench-lane r13-check-reset r13-check-ebuf-read r13-check-ebuf-read-negative \
+	h8r12-bench-top h8r12-bench-lane h8r12-check-reset h8r12-check-ebuf-read \
+	g13r12-bench-top g13r12-bench-lane g13r12-check-reset g13r12-check-ebuf-read
+CI_STEPS += $(MEND2_CI_STEPS)
 
 # The mutants of the top take longest, so they start at once with the most cores.
 ci_steps.bench-top := bench-top
@@ -33,6 +40,9 @@ ci_steps.g13-top := g13-synth-top g13-early-top g13-bench-lane g13-bench-top
 ci_steps.mend-r12 := $(filter r12-%,$(MEND_CI_STEPS))
 ci_steps.mend-h8 := $(filter h8r11-%,$(MEND_CI_STEPS))
 ci_steps.mend-g13 := $(filter g13r11-%,$(MEND_CI_STEPS))
+ci_steps.mend2-r13 := $(filter r13-%,$(MEND2_CI_STEPS))
+ci_steps.mend2-h8 := $(filter h8r12-%,$(MEND2_CI_STEPS))
+ci_steps.mend2-g13 := $(filter g13r12-%,$(MEND2_CI_STEPS))
 
 # Waits across groups
 ci_after.check-floorplan-lane := place-lane
@@ -62,12 +72,15 @@ ci_cores.g13-top := 2
 ci_cores.mend-r12 := 3
 ci_cores.mend-h8 := 2
 ci_cores.mend-g13 := 2
+ci_cores.mend2-r13 := 2
+ci_cores.mend2-h8 := 2
+ci_cores.mend2-g13 := 2
 
 ci_settings.h8-bench-lane := BENCH_CHECKS=lock,design,bench
 ci_settings.h8-bench-top := BENCH_CHECKS=lock,design,bench
 ci_settings.g13-bench-lane := BENCH_CHECKS=lock,design,bench
 ci_settings.g13-bench-top := BENCH_CHECKS=lock,design,bench
-$(foreach step,$(filter %-bench-top %-bench-lane,$(MEND_CI_STEPS)),$(eval ci_settings.$(step) := BENCH_CHECKS=lock,design,bench))
+$(foreach step,$(filter %-bench-top %-bench-lane,$(MEND_CI_STEPS) $(MEND2_CI_STEPS)),$(eval ci_settings.$(step) := BENCH_CHECKS=lock,design,bench))
 
 ci_scheduled := $(foreach group,$(CI_GROUPS),$(ci_steps.$(group)))
 ci_group_of = $(firstword $(foreach group,$(CI_GROUPS),$(if $(filter $(1),$(ci_steps.$(group))),$(group))))

@@ -15,6 +15,7 @@ NOT_COVERED = "What is not covered"
 MISSES = "Figures that miss their limit:"
 EBUF_CORNERS = ("SS", "FF")
 MENDS = "the mends of the elastic buffer, the ``clk_half`` reset, the abort and the bus assertion"
+SLIP = "the slip check's falling-edge rule mended"
 # Rounding of the figures in the JSON
 TOLERANCE_PS = 0.05
 
@@ -33,6 +34,18 @@ GRADES = {
                 f"G13 release 1.1, which is speed grade G13 with {MENDS}, with both levels laid out again "
                 "and after their hold round on the routed wires, timed with G13's own constraints",
                 "g13r11"),
+    "1.3": (hold_report_doc, "Hold report, release 1.3", "Thionville-ACQ",
+            f"release 1.3, which is release 1.2's design with {SLIP}, with both levels laid out again "
+            "in release 1.0's flow",
+            "r13"),
+    "H8-1.2": (hold_report_doc, "H8 hold report, release 1.2", "Thionville-ACQ's derivative H8",
+               f"H8 release 1.2, which is H8 release 1.1's design with {SLIP}, with both levels laid out again "
+               "and the routed top after its hold round in shift mode",
+               "h8r12"),
+    "G13-1.2": (hold_report_doc_g13, "G13 hold report, release 1.2", "Thionville-ACQ's speed grade G13",
+                f"G13 release 1.2, which is G13 release 1.1's design with {SLIP}, with both levels laid out again "
+                "and after their hold round on the routed wires, timed with G13's own constraints",
+                "g13r12"),
 }
 
 
