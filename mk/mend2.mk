@@ -95,7 +95,7 @@ mend2_steps.g13r12 := $(MEND_SIGNOFF_STEPS) stream-control-g13
 define mend2_signoff
 .PHONY: signoff-$(1) release-$(1) build-$(1)
 build-$(1): sources-$(1)
-	$$(MAKE) --no-print-directory $$(call mend2_make_settings,$(1)) final-top abstract-lane
+	$$(MAKE) --no-print-directory -j 1 $$(call mend2_make_settings,$(1)) final-top abstract-lane
 
 signoff-$(1): sources-$(1)
 	@test -n "$$(RUN)" || { echo "RUN is not set: name this run, such as make signoff-$(1) RUN=r24"; exit 1; }
@@ -120,10 +120,11 @@ endef
 
 $(foreach grade,$(MEND2_GRADES),$(eval $(call mend2_signoff,$(grade))))
 
-# The three grades' layouts may be built side by side (make -j 3). Their
-# sign-off runs one grade after another, since a top's whole sign-off takes
-# most of the machine's memory. Every grade runs, and the target fails if one
-# did.
+# The three grades' layouts may be built side by side (make -j 3), each in a
+# serial make of its own, since the top's synthesis reads the lane's view once
+# the lane's abstract stage has written it. Their sign-off runs one grade after
+# another, since a top's whole sign-off takes most of the machine's memory.
+# Every grade runs, and the target fails if one did.
 .PHONY: signoff-mend2 release-mend2
 signoff-mend2: $(addprefix build-,$(MEND2_GRADES))
 	@test -n "$(RUN)" || { echo "RUN is not set: name this run, such as make signoff-mend2 RUN=r24"; exit 1; }
