@@ -123,7 +123,7 @@
       "+test=reset_smp+ebuf_stop",
       "+test=reset_ahb+reset_ahb_edge",
       "+test=ahb+abort_readout",
-      "+test=ebuf+ebuf_drift +scan_period_ns=10",
+      "+test=ebuf+ebuf_drift+ebuf_drift_nudge +scan_period_ns=10",
       "+test=loss",
       "+test=slot4",
       "+test=track_wrap"
