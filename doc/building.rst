@@ -115,6 +115,19 @@ release-GRADE`` its release bars. Each pins its thread count: release 1.2 at
 4, the others at 8. Release 1.2 is laid out by release 1.0's flow, not by the
 ECO of release 1.1, whose stages build release 1.1 alone.
 
+Release 1.3, H8 release 1.2 and G13 release 1.2 are release 1.2, H8 release
+1.1 and G13 release 1.1 with the slip check's falling-edge rule of ``mend2/``
+(``mend2/rtl.patch`` after ``mend/rtl.patch``, and a testbench patch of each
+grade after its mended grade's), built the same way under ``build/r13``,
+``build/h8r12`` and ``build/g13r12`` with configurations named ``*_r13``,
+``*_h8_r12`` and ``*_g13_r12`` (``mk/mend2.mk``). ``make r13-TARGET``,
+``h8r12-TARGET`` and ``g13r12-TARGET`` run any target for them, and ``make -j 3
+signoff-mend2 RUN=NAME`` builds all three side by side and then runs each
+grade's whole sign-off and own checks, one grade after another. They keep
+their mended grades' flows and thread counts, except that G13 release 1.2's
+top begins each scan chain's part in the top at the flop nearest lane 7's
+scan output (``flow/mend2``).
+
 ``make handoff`` writes every view of release 1.1 into ``build/handoff/``,
 and ``make pictures`` draws the layouts. *Thionville-ACQ integration*, section
 Views, gives the views and the variables for other grades and for release
@@ -127,8 +140,9 @@ Sign-off
 checkout to GDS, then the ECO of release 1.1 on release 1.0's routed top, then
 both H8 levels to GDS, the top's through its hold round (``make signoff-h8``),
 both G13 levels to GDS through their routed rounds (``make signoff-g13``),
-and last the three mended grades (``make signoff-r12``, ``signoff-h8r11`` and
-``signoff-g13r11``). It runs the whole sign-off of the lane, of release 1.0's top
+then the three mended grades (``make signoff-r12``, ``signoff-h8r11`` and
+``signoff-g13r11``), and last their successors (``make signoff-r13``,
+``signoff-h8r12`` and ``signoff-g13r12``). It runs the whole sign-off of the lane, of release 1.0's top
 and of release 1.1's top, recording their figures in ``runs/signoff.csv``, and
 then the project's own checks on both tops: the floorplan and scan check, scan
 shift of the routed netlists, the reset check, flat timing, the clock, hold
@@ -169,6 +183,10 @@ Repository
      - The mends of release 1.2, H8 release 1.1 and G13 release 1.1: one RTL
        patch for every grade and a testbench patch for each, applied after the
        grade's own
+   * - ``mend2/``
+     - The slip check's falling-edge rule of release 1.3, H8 release 1.2 and
+       G13 release 1.2: one RTL patch and a testbench patch for each grade,
+       applied after ``mend/``'s
    * - ``models/``
      - Behavioural models of the four memory macros, with their LEF pins
    * - ``tb/``

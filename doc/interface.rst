@@ -354,13 +354,15 @@ The falling-edge copy is used while the phase sits near the rising edge, where
 the rising-edge copy can resolve either way. A slip is flagged when:
 
 - the rising-edge copy is off its recorded distance while the falling-edge copy
-  is off its recorded distance or off its tracked distance, or
+  is off its tracked distance, or
 - the rising-edge copy has stayed off its distance for 63 consecutive cycles
   (outside scan mode).
 
-The tracked distance follows a drift across the falling edge. It takes the
-falling-edge copy's new distance once the rising-edge copy has kept its own
-for 63 cycles. A drift across the falling edge therefore raises no error. A
+The tracked distance is the falling-edge copy's recorded distance until a drift
+across the falling edge moves it. It takes the falling-edge copy's new distance
+once the rising-edge copy has kept its own for 63 cycles. A drift across the
+falling edge therefore raises no error, and after it a rising-edge copy that
+resolves either way, or moves for fewer than 63 cycles, raises none either. A
 single missing or extra edge is flagged whatever way the phase has moved across
 either edge since the start. It is flagged one cycle after both copies moved,
 or once a lone move of the rising-edge copy has lasted 63 cycles (for example,

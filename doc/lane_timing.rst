@@ -205,12 +205,13 @@ the read side records each copy's distance to its read pointer, and the
 falling-edge copy's tracked distance starts at the same value. By then both
 copies count the first write. From the next cycle on, a slip is flagged when
 the rising-edge copy is off its recorded distance while the falling-edge copy
-is off its recorded or its tracked distance, or when the rising-edge copy has
-been off its distance for 63 consecutive cycles. The 63 cycles are counted only
-outside scan mode, where the rising-edge copy can see a ``scan_clk`` edge one
-step late. The tracked distance takes the falling-edge copy's new distance once
-the rising-edge copy has kept its own for 63 cycles, which follows a drift
-across the falling edge without an error.
+is off its tracked distance, or when the rising-edge copy has been off its
+distance for 63 consecutive cycles. The 63 cycles are counted only outside scan
+mode, where the rising-edge copy can see a ``scan_clk`` edge one step late. The
+tracked distance takes the falling-edge copy's new distance once the
+rising-edge copy has kept its own for 63 cycles, which follows a drift across
+the falling edge without an error. The falling-edge copy then counts as moved
+only when it leaves the distance that it holds now.
 
 The flag is registered, and in the following cycle it sets ``sts_ebuf_error``
 and restarts the read side as a wrong lap bit does. With the ADC phase where it
@@ -225,8 +226,9 @@ cycles of the count, then the flag and the error.
 An ADC edge can lie close to one of the two sampling edges only. Near the
 falling edge the rising-edge copy holds its distance, so a falling-edge copy
 that resolves at random raises no error. Near the rising edge the falling-edge
-copy holds its distance, and a rising-edge copy that resolves at random starts
-its 63-cycle count again at each change, so it raises no error either. It only
+copy holds its tracked distance, and a rising-edge copy that resolves at random
+starts its 63-cycle count again at each change, so it raises no error either,
+whichever way the phase has crossed the falling edge before. It only
 delays the detection of a real slip until it next resolves the way that shows
 the slip. Assertion ``no_false_error`` in ``lane_ebuf`` checks that the error is
 never raised while the read's lap bit is right and neither slip condition held
@@ -238,7 +240,11 @@ recorded distance. The rising-edge copy has held its distance all along, so the
 tracked distance takes the new value at once, and no error is raised. A missing
 edge after that moves the rising-edge copy off its distance and brings the
 falling-edge copy back to its recorded distance, off the tracked one, so the
-slip is flagged in the next cycle.
+slip is flagged in the next cycle. If the phase instead drifts on to 7 ps after
+the rising edge and its edges then come now 7 ps before and now 7 ps after it,
+only the rising-edge copy moves. The falling-edge copy holds its tracked
+distance, so no error is raised unless the rising-edge copy stays off for 63
+cycles.
 
 .. list-table:: Registers of the read side
    :header-rows: 1

@@ -377,6 +377,17 @@ Runs
        spare), and 61 to 80 edges after the pause (the 63-cycle rule). One case
        first nudges the phase across the rising edge and back for 40 cycles,
        with no error, before its drift.
+   * - ``ebuf_drift_nudge``
+     - Lane 4's edges drift 1 ps a period from 10 ps after the clk_smp falling
+       edge to 17 ps before it and on to 7 ps after the rising edge, holding
+       100 cycles at each end. Then, for 200 periods, about one edge in five
+       comes 7 ps before the rising edge (a fixed pattern), or all edges come
+       7 ps before it for 40 periods and return. After each case one edge is
+       missing, and after a third pass one extra edge comes.
+     - No buffer error, no IRQ_STATUS.EBUF_ERROR and EBUF_RUN set through the
+       drifts and the moves of the rising-edge copy. The missing and the extra
+       edge each set the lane's EBUF_ERROR bit within the same 14-edge ``irq``
+       bound, and the lane restarts on the four-edge rule.
    * - ``ebuf_stop``
      - Lane 7's ADC clock stops low 2 to 6 clk_smp cycles before ``rst_smp_n``
        asserts, with its write pointer at each of 0 to 3. ``rst_smp_n`` is
@@ -402,12 +413,16 @@ Runs
        the transfer in the first cycle after the release is accepted, and
        reads return the register addressed.
 
-The last four runs are the mended grades' (release 1.2, H8 release 1.1 and
-G13 release 1.1), in their testbench patches. They share entries with older
+The last five runs are the mended grades' (release 1.2, H8 release 1.1 and
+G13 release 1.1, and from ``ebuf_drift_nudge`` on release 1.3, H8 release 1.2
+and G13 release 1.2), in their testbench patches. They share entries with older
 runs, ``reset_smp+ebuf_stop``, ``reset_ahb+reset_ahb_edge``,
-``ahb+abort_readout`` and ``ebuf+ebuf_drift``, so that each grade keeps twelve
-entries, which take 24 to 31 seconds of simulation together. Each of them fails
-on the released RTL of its grade. The power-up reset and the read point of the
+``ahb+abort_readout`` and ``ebuf+ebuf_drift`` (``ebuf+ebuf_drift+ebuf_drift_nudge``
+from release 1.3 on), so that each grade keeps twelve entries, which take 24 to
+31 seconds of simulation together. Each of them fails on the RTL of the grade
+before it: ``ebuf_drift_nudge`` on release 1.2, H8 release 1.1 and G13 release
+1.1, whose slip check flags a lone move of the rising-edge copy after a drift
+across the falling edge. The power-up reset and the read point of the
 elastic buffer can't be reached from the ports, so their tests are the reset
 check's scenario ``power`` and the read margin check (section Own checks
 beside the bench).
