@@ -106,20 +106,24 @@ define g13_hold_checks
 	done
 endef
 
+# The round's steps read the level's settings, or those that
+# G13_ROUND_SETUP.LEVEL names.
+g13_round_setup = $(or $(G13_ROUND_SETUP.$(1)),flow/$(1)/setup.tcl)
+
 # $(1) level settings, $(2) level, $(3) build folder, $(4) constraint stem
 define g13_hold_round
 	$(call g13_hold_checks,$(1),$(2),before,$(3)/4_route.odb,$(3)/4_route.spef,$(4)) \
 	&& $(1) LABEL=pins REPAIR=pins IN_DB=$(3)/4_route.odb IN_SPEF=$(3)/4_route.spef MODE_SDC=$(4)_func.sdc \
-	  OUT_DB=$(3)/5_0_pins.odb OUT_SPEF=$(3)/5_0_pins.spef LEVEL_SETUP=flow/$(2)/setup.tcl \
+	  OUT_DB=$(3)/5_0_pins.odb OUT_SPEF=$(3)/5_0_pins.spef LEVEL_SETUP=$(call g13_round_setup,$(2)) \
 	  $(call run_layout,flow/g13/hold.tcl) \
 	&& $(1) LABEL=setup REPAIR=setup IN_DB=$(3)/5_0_pins.odb IN_SPEF=$(3)/5_0_pins.spef MODE_SDC=$(4)_func.sdc \
-	  OUT_DB=$(3)/5_0_setup.odb OUT_SPEF=$(3)/5_0_setup.spef LEVEL_SETUP=flow/$(2)/setup.tcl \
+	  OUT_DB=$(3)/5_0_setup.odb OUT_SPEF=$(3)/5_0_setup.spef LEVEL_SETUP=$(call g13_round_setup,$(2)) \
 	  $(call run_layout,flow/g13/hold.tcl) \
 	&& $(1) LABEL=func REPAIR=hold IN_DB=$(3)/5_0_setup.odb IN_SPEF=$(3)/5_0_setup.spef MODE_SDC=$(4)_func.sdc \
-	  OUT_DB=$(3)/5_1_hold.odb OUT_SPEF=$(3)/5_1_hold.spef LEVEL_SETUP=flow/$(2)/setup.tcl \
+	  OUT_DB=$(3)/5_1_hold.odb OUT_SPEF=$(3)/5_1_hold.spef LEVEL_SETUP=$(call g13_round_setup,$(2)) \
 	  $(call run_layout,flow/g13/hold.tcl) \
 	&& $(1) LABEL=shift REPAIR=hold IN_DB=$(3)/5_1_hold.odb IN_SPEF=$(3)/5_1_hold.spef MODE_SDC=$(4)_shift.sdc \
-	  OUT_DB=$(3)/5_hold.odb OUT_SPEF=$(3)/5_hold.spef LEVEL_SETUP=flow/$(2)/setup.tcl \
+	  OUT_DB=$(3)/5_hold.odb OUT_SPEF=$(3)/5_hold.spef LEVEL_SETUP=$(call g13_round_setup,$(2)) \
 	  $(call run_layout,flow/g13/hold.tcl) \
 	&& $(call g13_hold_checks,$(1),$(2),after,$(3)/5_hold.odb,$(3)/5_hold.spef,$(4))
 endef

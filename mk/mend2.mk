@@ -43,7 +43,10 @@ mend2_routed.h8r12 := TOP_CTS_SCRIPT=flow/mend/h8_top_cts.tcl TOP_FLOW="$(H8_TOP
 # G13 release 1.2's top starts each chain's part in the top at the flop
 # nearest the lane's scan output (flow/mend2).
 MEND2_G13_TOP_FLOW := flow/mend2/g13_top_place.tcl flow/mend2/scan_entry.tcl
+# Its lane's routed round holds the port buffers (flow/mend2/g13_lane_round.tcl).
 mend2_routed.g13r12 := TOP_PLACE_SCRIPT=flow/mend2/g13_top_place.tcl TOP_FLOW="$(G13_TOP_FLOW) $(MEND2_G13_TOP_FLOW)" \
+	G13_ROUND_SETUP.acq_lane_g13=flow/mend2/g13_lane_round.tcl \
+	G13_HOLD_FLOW="flow/g13/hold.tcl flow/g13/hold_check.tcl flow/mend2/g13_lane_round.tcl" \
 	TOP_ROUTED_DB=build/g13r12/$(G13_TOP)/5_hold.odb TOP_ROUTED_SPEF=build/g13r12/$(G13_TOP)/5_hold.spef \
 	LANE_ROUTED_DB=build/g13r12/$(G13_LANE)/5_hold.odb LANE_ROUTED_SPEF=build/g13r12/$(G13_LANE)/5_hold.spef \
 	MARGIN_TOOL_READING=build/g13r12/{level}/reports/5_hold_check_after_{mode}_FF_endpoints.tsv \
