@@ -15,4 +15,10 @@ if {[string first $g13_call $text] < 0} {
 }
 uplevel #0 [string map [list $g13_call ""] $text]
 
+# The scan outputs are timed against clk_smp. A chain that ends on clk_half
+# flops would otherwise end in a latch behind the clk_half gate, some 30 ps
+# later than clk_smp's latches, in a path of half a period (-15 ps at SS in
+# the first build of G13 release 1.2).
+set scan_out_clock u_clocks/u_smp_mux/u_mux/Y
+
 release_stage flow/acq_top/place.tcl {acq_top acq_top_g13 scan_stitch scan_stitch_entry}

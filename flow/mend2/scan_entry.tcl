@@ -3,7 +3,10 @@
 # the band's flop nearest the pin where the chain leaves the last block, with a
 # lockup latch behind it where its clock root differs from the first
 # stretch's. The link from a block's lockup latch has half a period, so its
-# first flop must not lie across the band.
+# first flop must not lie across the band. Where ::scan_out_clock names a
+# driver pin, the latch before each scan output is clocked from its net, the
+# clock that the output is timed against: a latch on a gated clock opens that
+# much later, in a path of half a period.
 
 # The flop of a list whose centre lies nearest to a box's centre, by
 # Manhattan distance
@@ -196,7 +199,16 @@ proc scan_stitch_entry {in_pattern out_pattern {blocks {}} {start west} {latch_p
         set previous $inst
       }
     }
-    set net [lockup_latch ${latch_prefix}_${chain}_[incr latches] $previous latch_master]
+    set name ${latch_prefix}_${chain}_[incr latches]
+    set net [lockup_latch $name $previous latch_master]
+    if {[info exists ::scan_out_clock]} {
+      set driver [$block findInst [file dirname $::scan_out_clock]]
+      if {$driver eq "NULL"} {
+        error "scan: no instance for $::scan_out_clock"
+      }
+      set clock [[$driver findITerm [file tail $::scan_out_clock]] getNet]
+      [[$block findInst $name] findITerm CLK] connect $clock
+    }
     drive_port [lindex $outputs $chain 1] $net
     puts "scan: chain $chain has [llength $blocks] blocks and [expr {$last - $band_first + 1}] flops\
       in [llength $order] stretches"
