@@ -155,7 +155,8 @@ proc kind_of {master} {
   if {[regexp {^(BUF|HB|ASSIGN$)} $master]} {
     return buffer
   }
-  if {[regexp {^INV} $master]} {
+  # Timing repair also puts clock inverters (CKINVDC) on data paths.
+  if {[regexp {^(INV|CKINVDC)} $master]} {
     return inverter
   }
   return other
