@@ -38,6 +38,15 @@ H8 and G13 with the same mends. ``make r12-handoff``, ``h8r11-handoff`` and
 of their grade's views, and the matching ``-check-handoff`` targets read them
 back.
 
+Release 1.3, H8 release 1.2 and G13 release 1.2 change only the slip check's
+rule inside the lane (run r24). Their ports, pins, registers, clocks, port
+budgets and firmware view are their predecessors', and so are the dies of
+release 1.3 and H8 release 1.2. G13 release 1.2's lane is one row shorter
+(6,004.9 against 6,020.7 um2) and its top 97,491.8 um2, so the chip's
+floorplan takes its new LEF. Every view is new: ``make r13-handoff``,
+``h8r12-handoff`` and ``g13r12-handoff`` write them into ``build/r13/handoff``,
+``build/h8r12/handoff`` and ``build/g13r12/handoff``.
+
 Views
 -----
 

@@ -6,7 +6,7 @@ ranging and presence-sensing radio in ASAP7. A lane, hardened once and placed
 eight times, correlates its ADC stream against the preamble code, and the top
 sums the lanes, detects the first path and closes the tracking loop. The block
 is delivered in grades, each built from its own checkout with its own sign-off:
-releases 1.0 and 1.1 at 1.2 GHz and 16 hypotheses a cycle, the derivative H8
+releases 1.0 to 1.3 at 1.2 GHz and 16 hypotheses a cycle, the derivative H8
 at 8 hypotheses a cycle, and the speed grade G13 at 1.3 GHz.
 
 For each grade we give here how it was made, what its sign-off gave and what
@@ -14,6 +14,95 @@ stays open. Figures are at SS with 5% OCV unless a corner is named, and each
 names the run that gave it. The run records in ``runs/`` hold the report lines
 behind them. Every figure that rests on the kit's abstract memories
 (typical-only timing, assumed power) is an estimate.
+
+Releases 1.3, H8 1.2 and G13 1.2: the slip check's falling-edge rule
+---------------------------------------------------------------------
+
+Release 1.2, H8 release 1.1 and G13 release 1.1 raise a false buffer error
+once the ADC phase has drifted across the clk_smp falling edge. Their slip
+check counts the falling-edge copy of the write pointer as moved when it is off
+its recorded distance or off its tracked distance. After a drift across the
+falling edge the two differ, so the falling-edge copy counts as moved in every
+cycle, and any single move of the rising-edge copy is flagged: a phase that
+later sits near the rising edge and resolves either way, or moves for fewer than
+63 cycles, sets the lane's EBUF_ERROR bit and restarts the lane, which costs a
+new calibration of ALIGN and the search in progress.
+
+Release 1.3, H8 release 1.2 and G13 release 1.2 are those three grades with the
+falling-edge copy compared with its tracked distance alone (``mend2/rtl.patch``,
+applied after ``mend/rtl.patch``), which is its recorded distance until a
+drift across the falling edge moves it. The read point, the 63-cycle rule and
+the four-edge rule are unchanged. The bench run ``ebuf_drift_nudge`` in each
+grade's testbench patch in ``mend2/`` drifts a lane's phase across the falling
+edge and on to 7 ps after the rising edge, moves the rising-edge copy at random
+edges for 200 periods or for 40 periods at once, and then drops or adds one
+edge. It fails on the three earlier grades and passes on the new ones, where
+the dropped and added edges are still flagged within 14 clk_smp edges.
+
+All three grades were laid out again and signed off in run r24, from one clean
+checkout, with ``make -j 3 signoff-mend2``. Release 1.3 and H8 release 1.2 are
+built by their predecessors' flows. G13 release 1.2 has three changes of its
+own, which also close the setup miss of G13 release 1.1's top:
+
+- Each scan chain's part in the top begins at the flop nearest the pin where it
+  leaves lane 7, behind a lockup latch where that flop's clock differs from the
+  next one's. The link from the lane's lockup latch has half a period, and G13
+  release 1.1 began chain 3 236 um away.
+- The latch before each scan output is clocked by clk_smp, which the output is
+  timed against, rather than behind the clk_half gate.
+- The lane's routed hold round keeps the port buffers' cells. Its padding at FF
+  had swapped ctl_align's input buffer for a hold buffer that missed setup at
+  SS by 37.9 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Lane
+     - Top
+   * - Release 1.3
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+   * - H8 release 1.2
+     - SIGNOFF OPEN, 24 checks passed (``track_late``, as in H8 release 1.0)
+     - SIGNOFF OPEN, 24 checks passed (``track_late``, and its lane open)
+   * - G13 release 1.2
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+
+G13 release 1.2's top meets setup by +23.3 ps at SS (flat timing +10.6 ps),
+where G13 release 1.1's missed by 23.1 ps; its worst paths are now the chains'
+last lockup latches and the scan outputs. Release 1.3's top meets setup by
+only +8.2 ps, on the same half-period scan link that G13 release 1.1 lost,
+which release 1.3 keeps with release 1.0's stitching.
+
+Every own check of H8 release 1.2 passed. Release 1.3 and G13 release 1.2 each
+passed all but one: the top's clock tree report misses the plan's budget from
+the clk_smp port to the latest lane pin at SS (289.5 and 300.5 ps against 280),
+while the insertion to the lane leaves that the specification limits (464.8
+and 469.9 ps against 595) and the sign-off's clock checks pass. G13 release
+1.2's scan check first failed on its tracer, which did not know the CKINVDC
+inverter that timing repair put in lane chain 2; it passed once the tracer
+counted it (ac30270), with the shift simulation passing throughout.
+
+The read margin measured on the routed lanes is 735.8 ps from the rewrite and
+1,473.7 ps from the write at SS in release 1.3, 724.7 and 1,518.6 ps in H8
+release 1.2, and 648.9 and 1,382.7 ps in G13 release 1.2, against a quarter period
+(hold reports of `release 1.3 <hold_report_r13.rst>`__, `H8 release 1.2
+<hold_report_h8r12.rst>`__ and `G13 release 1.2 <hold_report_g13r12.rst>`__).
+The figures of all three grades are in the README and in run r24's record.
+
+Open in these grades:
+
+- The clock tree budget to the latest lane pin above, in release 1.3 and G13
+  release 1.2.
+- Release 1.3's thin setup margin on the scan link above.
+- H8's ``track_late`` miss, pending as in H8 release 1.0.
+- Mutants that survive within the bar and have no test yet: in the lanes
+  ``lane_prefix_add.sv:41``, ``lane_accum.sv:71`` and ``lane_accum.sv:143``,
+  and in the tops ``top_loop.sv:88``, ``acq_reset_sync.sv:12`` and
+  ``lane_track.sv:247`` (run r24).
+- The release bars of these three grades have not run.
 
 Releases 1.2, H8 1.1 and G13 1.1: the mends
 -------------------------------------------
@@ -95,7 +184,7 @@ rewrite and 1,479.0 ps from the write at SS in release 1.2, and 639.6 and
 1,358.3 ps in G13 release 1.1, against a quarter period (hold reports of
 `release 1.2 <hold_report_r12.rst>`__, `H8 release 1.1
 <hold_report_h8r11.rst>`__ and `G13 release 1.1 <hold_report_g13r11.rst>`__).
-The figures of all three grades are in the README and in run r23's record.
+The figures of all three grades are in run r23's record.
 
 Open in the mended grades:
 

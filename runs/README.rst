@@ -424,6 +424,60 @@ OCV and the specification's uncertainty, worst over the clocks of the level;
      - 0
      - 0
      - 3,952
+   * - `r24 <r24_slip_rule.rst>`__
+     - acq_lane_r13
+     - release 1.3, SIGNOFF PASS
+     - +43.5
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 1,429
+   * - `r24 <r24_slip_rule.rst>`__
+     - acq_top_r13
+     - release 1.3, SIGNOFF PASS
+     - +8.2
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 3,960
+   * - `r24 <r24_slip_rule.rst>`__
+     - acq_lane_h8_r12
+     - H8 release 1.2, SIGNOFF OPEN (track_late)
+     - +25.4
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - 1,102
+   * - `r24 <r24_slip_rule.rst>`__
+     - acq_top_h8_r12
+     - H8 release 1.2, SIGNOFF OPEN (track_late)
+     - +48.4
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 3,824
+   * - `r24 <r24_slip_rule.rst>`__
+     - acq_lane_g13_r12
+     - G13 release 1.2, SIGNOFF PASS
+     - +18.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 1,436
+   * - `r24 <r24_slip_rule.rst>`__
+     - acq_top_g13_r12
+     - G13 release 1.2, SIGNOFF PASS
+     - +23.3
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 4,015
 
 Up to r04, hold is with ideal clocks before the clock tree. From r05 the slacks
 are those of the sign-off where a level had one, and otherwise of the flow's

@@ -53,6 +53,24 @@ acq_lane_g13_r11,setup_slack_ns,0.019645
 acq_lane_g13_r11,synth_cells,9056
 acq_lane_g13_r11,timed_endpoints,9706
 acq_lane_g13_r11,wire_length_um,84022.8
+acq_lane_g13_r12,bench_hyp_per_cycle,16
+acq_lane_g13_r12,bench_readout_cycles,496
+acq_lane_g13_r12,bench_search_cycles,15872
+acq_lane_g13_r12,bench_search_to_detection_cycles,16973
+acq_lane_g13_r12,bench_track_latency,17
+acq_lane_g13_r12,cell_area_um2,1435.61
+acq_lane_g13_r12,core_area_um2,5661.31
+acq_lane_g13_r12,die_area_um2,6004.93
+acq_lane_g13_r12,excepted_endpoints,192
+acq_lane_g13_r12,exceptions,10
+acq_lane_g13_r12,hold_slack_ns,0.009254
+acq_lane_g13_r12,max_delays_ns,2.707
+acq_lane_g13_r12,period_ns,0.769
+acq_lane_g13_r12,power_mw,75.9413
+acq_lane_g13_r12,setup_slack_ns,0.018122
+acq_lane_g13_r12,synth_cells,9054
+acq_lane_g13_r12,timed_endpoints,9691
+acq_lane_g13_r12,wire_length_um,83313.3
 acq_lane_h8,bench_hyp_per_cycle,8
 acq_lane_h8,bench_readout_cycles,496
 acq_lane_h8,bench_search_cycles,31744
@@ -89,6 +107,24 @@ acq_lane_h8_r11,setup_slack_ns,0.024096
 acq_lane_h8_r11,synth_cells,6738
 acq_lane_h8_r11,timed_endpoints,7688
 acq_lane_h8_r11,wire_length_um,43892.4
+acq_lane_h8_r12,bench_hyp_per_cycle,8
+acq_lane_h8_r12,bench_readout_cycles,496
+acq_lane_h8_r12,bench_search_cycles,31744
+acq_lane_h8_r12,bench_search_to_detection_cycles,32845
+acq_lane_h8_r12,bench_track_latency,17
+acq_lane_h8_r12,cell_area_um2,1101.9
+acq_lane_h8_r12,core_area_um2,3803.57
+acq_lane_h8_r12,die_area_um2,4086.66
+acq_lane_h8_r12,excepted_endpoints,192
+acq_lane_h8_r12,exceptions,10
+acq_lane_h8_r12,hold_slack_ns,0.00916
+acq_lane_h8_r12,max_delays_ns,2.799
+acq_lane_h8_r12,period_ns,0.833
+acq_lane_h8_r12,power_mw,42.5222
+acq_lane_h8_r12,setup_slack_ns,0.025355
+acq_lane_h8_r12,synth_cells,6710
+acq_lane_h8_r12,timed_endpoints,7673
+acq_lane_h8_r12,wire_length_um,43892.2
 acq_lane_r12,bench_hyp_per_cycle,16
 acq_lane_r12,bench_readout_cycles,496
 acq_lane_r12,bench_search_cycles,15872
@@ -107,6 +143,24 @@ acq_lane_r12,setup_slack_ns,0.028655
 acq_lane_r12,synth_cells,8959
 acq_lane_r12,timed_endpoints,9706
 acq_lane_r12,wire_length_um,83508.3
+acq_lane_r13,bench_hyp_per_cycle,16
+acq_lane_r13,bench_readout_cycles,496
+acq_lane_r13,bench_search_cycles,15872
+acq_lane_r13,bench_search_to_detection_cycles,16973
+acq_lane_r13,bench_track_latency,17
+acq_lane_r13,cell_area_um2,1429.39
+acq_lane_r13,core_area_um2,5661.31
+acq_lane_r13,die_area_um2,6004.93
+acq_lane_r13,excepted_endpoints,192
+acq_lane_r13,exceptions,10
+acq_lane_r13,hold_slack_ns,0.009369
+acq_lane_r13,max_delays_ns,2.799
+acq_lane_r13,period_ns,0.833
+acq_lane_r13,power_mw,70.3163
+acq_lane_r13,setup_slack_ns,0.043527
+acq_lane_r13,synth_cells,9026
+acq_lane_r13,timed_endpoints,9691
+acq_lane_r13,wire_length_um,82071.7
 acq_top,bench_hyp_per_cycle,16
 acq_top,bench_readout_cycles,496
 acq_top,bench_search_cycles,15872
@@ -185,6 +239,26 @@ acq_top_g13_r11,setup_slack_ns,-0.02313
 acq_top_g13_r11,synth_cells,14461
 acq_top_g13_r11,timed_endpoints,26869
 acq_top_g13_r11,wire_length_um,302203
+acq_top_g13_r12,bench_hyp_per_cycle,16
+acq_top_g13_r12,bench_readout_cycles,496
+acq_top_g13_r12,bench_search_cycles,15872
+acq_top_g13_r12,bench_search_to_detection_cycles,16973
+acq_top_g13_r12,bench_track_latency,17
+acq_top_g13_r12,cell_area_um2,4014.73
+acq_top_g13_r12,core_area_um2,95939.3
+acq_top_g13_r12,die_area_um2,97491.8
+acq_top_g13_r12,excepted_endpoints,1183
+acq_top_g13_r12,exceptions,13
+acq_top_g13_r12,hold_slack_ns,0.010182
+acq_top_g13_r12,max_delays_ns,7.307
+acq_top_g13_r12,period_ns,0.769
+acq_top_g13_r12,power_mw,631.602
+acq_top_g13_r12,search_time_ns,12205.6
+acq_top_g13_r12,search_work,253952
+acq_top_g13_r12,setup_slack_ns,0.023316
+acq_top_g13_r12,synth_cells,14440
+acq_top_g13_r12,timed_endpoints,26875
+acq_top_g13_r12,wire_length_um,305897
 acq_top_h8,bench_hyp_per_cycle,8
 acq_top_h8,bench_readout_cycles,496
 acq_top_h8,bench_search_cycles,31744
@@ -223,6 +297,25 @@ acq_top_h8_r11,setup_slack_ns,0.052535
 acq_top_h8_r11,synth_cells,14522
 acq_top_h8_r11,timed_endpoints,26869
 acq_top_h8_r11,wire_length_um,282983
+acq_top_h8_r12,bench_hyp_per_cycle,8
+acq_top_h8_r12,bench_readout_cycles,496
+acq_top_h8_r12,bench_search_cycles,31744
+acq_top_h8_r12,bench_search_to_detection_cycles,32845
+acq_top_h8_r12,bench_track_latency,17
+acq_top_h8_r12,cell_area_um2,3823.69
+acq_top_h8_r12,core_area_um2,68527
+acq_top_h8_r12,die_area_um2,69838.4
+acq_top_h8_r12,excepted_endpoints,1183
+acq_top_h8_r12,exceptions,13
+acq_top_h8_r12,hold_slack_ns,0.011217
+acq_top_h8_r12,max_delays_ns,7.499
+acq_top_h8_r12,period_ns,0.833
+acq_top_h8_r12,power_mw,361.524
+acq_top_h8_r12,search_work,253952
+acq_top_h8_r12,setup_slack_ns,0.048445
+acq_top_h8_r12,synth_cells,14447
+acq_top_h8_r12,timed_endpoints,26871
+acq_top_h8_r12,wire_length_um,288429
 acq_top_r12,bench_hyp_per_cycle,16
 acq_top_r12,bench_readout_cycles,496
 acq_top_r12,bench_search_cycles,15872
@@ -242,3 +335,22 @@ acq_top_r12,setup_slack_ns,0.072972
 acq_top_r12,synth_cells,14399
 acq_top_r12,timed_endpoints,26869
 acq_top_r12,wire_length_um,301519
+acq_top_r13,bench_hyp_per_cycle,16
+acq_top_r13,bench_readout_cycles,496
+acq_top_r13,bench_search_cycles,15872
+acq_top_r13,bench_search_to_detection_cycles,16973
+acq_top_r13,bench_track_latency,17
+acq_top_r13,cell_area_um2,3959.61
+acq_top_r13,core_area_um2,95939.3
+acq_top_r13,die_area_um2,97491.8
+acq_top_r13,excepted_endpoints,1183
+acq_top_r13,exceptions,13
+acq_top_r13,hold_slack_ns,0.009756
+acq_top_r13,max_delays_ns,7.499
+acq_top_r13,period_ns,0.833
+acq_top_r13,power_mw,584.08
+acq_top_r13,search_work,253952
+acq_top_r13,setup_slack_ns,0.008197
+acq_top_r13,synth_cells,14449
+acq_top_r13,timed_endpoints,26869
+acq_top_r13,wire_length_um,302720
