@@ -211,6 +211,19 @@ the two sign-offs, 26 for G13 with its stream check).
   flat func SS setup 8.8 tns 0.0 hold 30.9 tns 0.0                      release 1.3
   flat func SS setup 10.6 tns 0.0 hold 25.8 tns 0.0                     G13 release 1.2
 
+CI
+--
+
+CI on a clean checkout of 7deac9b with an empty home folder passed 66 of 66
+steps in 17 min 3 s, with the release bars' sign-off runs on the machine. The
+13 new steps are the benches, reset checks and read margin checks of the three
+grades.
+
+::
+
+  CI took 17 min 3 s
+  66 passed, 0 failed
+
 Open
 ----
 

@@ -135,9 +135,8 @@ placement, with the placed checks, equivalence, the floorplan and scan check,
 scan shift and the early sign-off. For release 1.2, H8 release 1.1 and G13
 release 1.1, and for release 1.3, H8 release 1.2 and G13 release 1.2, it runs
 the lock, design and bench checks of both levels, the reset check with its
-power-up scenario and the read margin check of the elastic buffer. The last timed run passed 53 steps in 10 min 25 s on a clean checkout
-of e95c7ea with an empty home folder (run r23), before these three grades
-were added.
+power-up scenario and the read margin check of the elastic buffer. The last timed run passed 66 steps in 17 min 3 s on a clean checkout
+of 7deac9b with an empty home folder, beside a sign-off run (run r24).
 `make signoff` rebuilds every grade to GDS outside CI, and `make -j 3
 signoff-mend2` the three newest.
 
