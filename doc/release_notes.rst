@@ -102,7 +102,9 @@ Open in these grades:
   ``lane_prefix_add.sv:41``, ``lane_accum.sv:71`` and ``lane_accum.sv:143``,
   and in the tops ``top_loop.sv:88``, ``acq_reset_sync.sv:12`` and
   ``lane_track.sv:247`` (run r24).
-- The release bars of these three grades have not run.
+- H8 release 1.2's release bars fail on its pending items alone, as H8's did
+  before. Release 1.3's passed at both levels (29 and 30 checks), G13 release
+  1.2's too.
 
 Releases 1.2, H8 1.1 and G13 1.1: the mends
 -------------------------------------------

@@ -211,6 +211,30 @@ the two sign-offs, 26 for G13 with its stream check).
   flat func SS setup 8.8 tns 0.0 hold 30.9 tns 0.0                      release 1.3
   flat func SS setup 10.6 tns 0.0 hold 25.8 tns 0.0                     G13 release 1.2
 
+Release bars
+------------
+
+``make release-mend2 SIGNOFF_JOBS=14`` ran after the sign-off in the same clone
+(at ac30270), 2026-12-23 01:27 to 03:13 UTC, exit 2 on H8 release 1.2 alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Under the release bars (``--release``)
+   * - ``acq_lane_r13``
+     - SIGNOFF PASS, 29 checks
+   * - ``acq_top_r13``
+     - SIGNOFF PASS, 30 checks
+   * - ``acq_lane_h8_r12``
+     - SIGNOFF FAIL, 25 checks passed; failed: bench, coverage, mutants, gatesim (the pending ``track_late`` items, which the bars do not accept)
+   * - ``acq_top_h8_r12``
+     - SIGNOFF FAIL, 25 checks passed; failed: bench, coverage, mutants, gatesim, levels
+   * - ``acq_lane_g13_r12``
+     - SIGNOFF PASS, 29 checks
+   * - ``acq_top_g13_r12``
+     - SIGNOFF PASS, 30 checks
+
 CI
 --
 
@@ -224,6 +248,18 @@ grades.
   CI took 17 min 3 s
   66 passed, 0 failed
 
+Released grades
+---------------
+
+The released grades build as before: in clean clones of 5fd8845 (the last
+commit of run r23) and 5695d0b (this run's sign-off inputs), ``make -n``
+printed the same commands for all 201 targets compared, the sign-off, release,
+CI and own-check targets of releases 1.0 and 1.1, H8, G13, release 1.2, H8
+release 1.1 and G13 release 1.1 among them. ``make signoff``, which now also
+runs the new grades, was not compared. The scan tracer's fix (ac30270) changes
+no command; it lets the scan check of every grade pass through CKINVDC
+inverters.
+
 Open
 ----
 
@@ -234,7 +270,6 @@ Open
   lane 7 that G13 release 1.2's stitching shortens.
 - H8's ``track_late``, pending at both levels as before.
 - The mutant survivors above, which have no test.
-- The release bars (``make release-mend2``) have not run.
 
 Pictures
 --------

@@ -65,9 +65,9 @@ release 1.1 in run r23's record.
 | Release 1.2 | 7133972 | SIGNOFF PASS at both levels (28 and 29 checks), every own check and negative test passed (r23); release bars not run |
 | H8 release 1.1 | 7133972 | SIGNOFF OPEN at both levels (24 checks passed each), not signed off, on H8's `track_late` miss alone (r23); release bars not run |
 | G13 release 1.1 | 7133972 | `acq_lane_g13_r11` SIGNOFF PASS (28 checks); `acq_top_g13_r11` SIGNOFF OPEN (28 checks passed), not signed off, on one scan link that misses setup by 23.1 ps in functional mode (r23); release bars not run |
-| Release 1.3 | 5695d0b | SIGNOFF PASS at both levels (28 and 29 checks), from one clean checkout (r24); own checks: 24 of 25 steps passed, the top's clock tree report misses the plan's budget to the latest lane pin; release bars not run |
-| H8 release 1.2 | 5695d0b | SIGNOFF OPEN at both levels (24 checks passed each), not signed off, on H8's `track_late` miss alone, from one clean checkout (r24); every own check passed; release bars not run |
-| G13 release 1.2 | 5695d0b | SIGNOFF PASS at both levels (28 and 29 checks), from one clean checkout (r24); own checks: 25 of 26 steps passed, the scan check once its tracer was fixed (ac30270), and the top's clock tree report misses the plan's budget to the latest lane pin; release bars not run |
+| Release 1.3 | 5695d0b | SIGNOFF PASS at both levels (28 and 29 checks), from one clean checkout (r24); own checks: 24 of 25 steps passed, the top's clock tree report misses the plan's budget to the latest lane pin; release bars passed (29 and 30 checks) |
+| H8 release 1.2 | 5695d0b | SIGNOFF OPEN at both levels (24 checks passed each), not signed off, on H8's `track_late` miss alone, from one clean checkout (r24); every own check passed; the release bars fail on the open items alone |
+| G13 release 1.2 | 5695d0b | SIGNOFF PASS at both levels (28 and 29 checks), from one clean checkout (r24); own checks: 25 of 26 steps passed, the scan check once its tracer was fixed (ac30270), and the top's clock tree report misses the plan's budget to the latest lane pin; release bars passed (29 and 30 checks) |
 
 Releases 1.0, 1.1, H8 1.0 and G13 1.0 keep the six defects that the mended
 grades correct (a slip after a phase drift or pause going unflagged, a lane
@@ -114,8 +114,8 @@ Open items, pending rows and known limits:
   checks: the read margin check (`tests/unit/ebuf`) and the reset check's
   scenario `power`; the read margin on silicon is the one that the hold reports
   measure on the routed lanes.
-- The release bars of release 1.3, H8 release 1.2 and G13 release 1.2 have
-  not run, nor `make signoff` of every grade from one clean checkout.
+- `make signoff` of every grade from one clean checkout has not run; run r24
+  built and signed off the three newest from one.
 - Every grade: the memories are the kit's abstract macros, so timing near
   them, power and IR drop are estimates, and scan capture is not simulated.
   A write of T1 or T2 during detection can mix their old and new bits.
