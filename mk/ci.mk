@@ -8,7 +8,7 @@
 CI_DIR := build/ci
 
 CI_GROUPS := bench-top bench-lane lane lane-checks eco h8-lane h8-top g13-lane g13-top mend-r12 mend-h8 mend-g13 \
-	mend2-r13 mend2-h8 mend2-g13
+	mend2-r13 mend2-h8 mend2-g13 mend3
 
 # The mended grades: their bench checks, the reset check with its power-up
 # scenario and the read margin check of the elastic buffer
@@ -22,6 +22,12 @@ MEND2_CI_STEPS := r13-bench-top r13-bench-lane r13-check-reset r13-check-ebuf-re
 	h8r12-bench-top h8r12-bench-lane h8r12-check-reset h8r12-check-ebuf-read \
 	g13r12-bench-top g13r12-bench-lane g13r12-check-reset g13r12-check-ebuf-read
 CI_STEPS += $(MEND2_CI_STEPS)
+
+# Release 1.4 and G13 release 1.3 take release 1.3's and G13 release 1.2's
+# sources and benches as they are, which the steps above run, so CI runs their
+# own sign-off configurations' lock and design checks.
+MEND3_CI_STEPS := r14-bench-lane r14-bench-top g13r13-bench-lane g13r13-bench-top
+CI_STEPS += $(MEND3_CI_STEPS)
 
 # The mutants of the top take longest, so they start at once with the most cores.
 ci_steps.bench-top := bench-top
@@ -43,6 +49,7 @@ ci_steps.mend-g13 := $(filter g13r11-%,$(MEND_CI_STEPS))
 ci_steps.mend2-r13 := $(filter r13-%,$(MEND2_CI_STEPS))
 ci_steps.mend2-h8 := $(filter h8r12-%,$(MEND2_CI_STEPS))
 ci_steps.mend2-g13 := $(filter g13r12-%,$(MEND2_CI_STEPS))
+ci_steps.mend3 := $(MEND3_CI_STEPS)
 
 # Waits across groups
 ci_after.check-floorplan-lane := place-lane
@@ -75,12 +82,14 @@ ci_cores.mend-g13 := 2
 ci_cores.mend2-r13 := 2
 ci_cores.mend2-h8 := 2
 ci_cores.mend2-g13 := 2
+ci_cores.mend3 := 1
 
 ci_settings.h8-bench-lane := BENCH_CHECKS=lock,design,bench
 ci_settings.h8-bench-top := BENCH_CHECKS=lock,design,bench
 ci_settings.g13-bench-lane := BENCH_CHECKS=lock,design,bench
 ci_settings.g13-bench-top := BENCH_CHECKS=lock,design,bench
 $(foreach step,$(filter %-bench-top %-bench-lane,$(MEND_CI_STEPS) $(MEND2_CI_STEPS)),$(eval ci_settings.$(step) := BENCH_CHECKS=lock,design,bench))
+$(foreach step,$(MEND3_CI_STEPS),$(eval ci_settings.$(step) := BENCH_CHECKS=lock,design))
 
 ci_scheduled := $(foreach group,$(CI_GROUPS),$(ci_steps.$(group)))
 ci_group_of = $(firstword $(foreach group,$(CI_GROUPS),$(if $(filter $(1),$(ci_steps.$(group))),$(group))))

@@ -16,6 +16,7 @@ MISSES = "Figures that miss their limit:"
 EBUF_CORNERS = ("SS", "FF")
 MENDS = "the mends of the elastic buffer, the ``clk_half`` reset, the abort and the bus assertion"
 SLIP = "the slip check's falling-edge rule mended"
+TREE = "the top's clock tree built with leaves of a set cluster size and a leaf of its own for each lane clock pin"
 # Rounding of the figures in the JSON
 TOLERANCE_PS = 0.05
 
@@ -46,6 +47,14 @@ GRADES = {
                 f"G13 release 1.2, which is G13 release 1.1's design with {SLIP}, with both levels laid out again "
                 "and after their hold round on the routed wires, timed with G13's own constraints",
                 "g13r12"),
+    "1.4": (hold_report_doc, "Hold report, release 1.4", "Thionville-ACQ",
+            f"release 1.4, which is release 1.3's design with both levels laid out again in release 1.0's "
+            f"flow, except for {TREE}",
+            "r14"),
+    "G13-1.3": (hold_report_doc_g13, "G13 hold report, release 1.3", "Thionville-ACQ's speed grade G13",
+                f"G13 release 1.3, which is G13 release 1.2's design with both levels laid out again in its flow, "
+                f"except for {TREE}, and after their hold round on the routed wires, timed with G13's own constraints",
+                "g13r13"),
 }
 
 
