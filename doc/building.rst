@@ -49,6 +49,14 @@ these checks for each grade:
        checks, equivalence, the floorplan and scan check with its negative
        test, the scan shift of the placed lane, and the early sign-off of the
        placed lane and of the top's synthesized netlist.
+   * - Later grades
+     - For release 1.2, H8 release 1.1, G13 release 1.1, release 1.3, H8
+       release 1.2 and G13 release 1.2: the lock, design and bench checks of
+       both levels, the reset check with its power-up scenario and the read
+       margin check of the elastic buffer (with its negative test for releases
+       1.2 and 1.3). For release 1.4 and G13 release 1.3, whose sources and
+       benches are release 1.3's and G13 release 1.2's, the lock and design
+       checks of both levels.
 
 Clock trees, routing, the ECO's layout stages, the layout of H8's and G13's
 tops, H8's and G13's mutants and coverage, and the checks that need them belong
@@ -128,6 +136,20 @@ their mended grades' flows and thread counts, except that G13 release 1.2's
 top begins each scan chain's part in the top at the flop nearest lane 7's
 scan output (``flow/mend2``).
 
+Release 1.4 and G13 release 1.3 are release 1.3 and G13 release 1.2 with a
+new top clock tree, built under ``build/r14`` and ``build/g13r13`` with
+configurations named ``*_r14`` and ``*_g13_r13`` (``mk/mend3.mk``). They take
+their predecessors' sources, constraints, stages and thread counts, and their
+top's tree stage runs ``flow/mend3/top_cts.tcl``, which calls the released
+grade's own tree script with leaves of a set size, a leaf of its own for each
+lane clock pin, each lane's leaf set by the lead of its capture flops and,
+in G13, the scan-out latches clocked one buffer earlier. The lead step reads
+the lane's launch offset from the clock tree report on the routed lane,
+which the target ``lane-launch`` writes into the top's folder before the
+tree is built. ``make r14-TARGET`` and ``g13r13-TARGET`` run any target for
+them, and ``make -j 2 signoff-mend3 RUN=NAME`` builds both side by side and
+then runs each grade's whole sign-off and own checks, one after the other.
+
 ``make handoff`` writes every view of release 1.1 into ``build/handoff/``,
 and ``make pictures`` draws the layouts. *Thionville-ACQ integration*, section
 Views, gives the views and the variables for other grades and for release
@@ -141,8 +163,9 @@ checkout to GDS, then the ECO of release 1.1 on release 1.0's routed top, then
 both H8 levels to GDS, the top's through its hold round (``make signoff-h8``),
 both G13 levels to GDS through their routed rounds (``make signoff-g13``),
 then the three mended grades (``make signoff-r12``, ``signoff-h8r11`` and
-``signoff-g13r11``), and last their successors (``make signoff-r13``,
-``signoff-h8r12`` and ``signoff-g13r12``). It runs the whole sign-off of the lane, of release 1.0's top
+``signoff-g13r11``), their successors (``make signoff-r13``,
+``signoff-h8r12`` and ``signoff-g13r12``), and last release 1.4 and G13
+release 1.3 (``make signoff-r14`` and ``signoff-g13r13``). It runs the whole sign-off of the lane, of release 1.0's top
 and of release 1.1's top, recording their figures in ``runs/signoff.csv``, and
 then the project's own checks on both tops: the floorplan and scan check, scan
 shift of the routed netlists, the reset check, flat timing, the clock, hold
@@ -210,6 +233,8 @@ Repository
        (``flow/h8/``). G13's settings, the top's clock tree with two strip
        leaf groups and the routed round of both levels are in
        ``flow/acq_lane_g13/``, ``flow/acq_top_g13/`` and ``flow/g13/``.
+       ``flow/mend2/`` holds G13 release 1.2's scan stitch and lane round, and
+       ``flow/mend3/`` the top clock tree of release 1.4 and G13 release 1.3.
    * - ``scripts/``
      - The floorplan and scan check, the GDS merge, the clock, hold and VT
        reports, flat timing with the top's port references, the hold report,

@@ -47,6 +47,13 @@ floorplan takes its new LEF. Every view is new: ``make r13-handoff``,
 ``h8r12-handoff`` and ``g13r12-handoff`` write them into ``build/r13/handoff``,
 ``build/h8r12/handoff`` and ``build/g13r12/handoff``.
 
+Release 1.4 and G13 release 1.3 are release 1.3 and G13 release 1.2 with a new
+clock tree in the top (run r25). Their ports, pins, registers, clocks, port
+budgets, firmware view and dies are their predecessors'. Their top views are
+new, since the tree sets the clock arrival behind every port, and their lanes
+are rebuilt by the same stages: ``make r14-handoff`` and ``g13r13-handoff``
+write the views into ``build/r14/handoff`` and ``build/g13r13/handoff``.
+
 Views
 -----
 

@@ -6,15 +6,17 @@ and in the register map. The testbench and the reference model are written from
 it, so every number that they need is given here once. The derivation of the
 sizes and budgets is in the plan.
 
-This is the interface of release 1.3. Release 1.2 is release 1.1 with the
-mends of the elastic buffer's read and slip check, of the start after a
-stopped ADC clock, of the clk_half reset and of the abort, and release 1.3 is
+This is the interface of releases 1.3 and 1.4. Release 1.2 is release 1.1
+with the mends of the elastic buffer's read and slip check, of the start after
+a stopped ADC clock, of the clk_half reset and of the abort, and release 1.3 is
 release 1.2 with the slip check's falling-edge rule mended, as this document
-now states them. Release 1.1 differs from release 1.0 only in the detection
+now states them. Release 1.4 is release 1.3 with a new clock tree in the top's
+layout, which changes nothing at the ports. Release 1.1 differs from release 1.0 only in the detection
 floor ``NOISE_MIN`` (sections Detection and Register map), which was added by
 an ECO on the routed top. The ports, registers and cycle counts are the same in
-all four. H8 release 1.2 and G13 release 1.2 carry the same mends over H8 and
-G13, as H8 release 1.1 and G13 release 1.1 carry release 1.2's.
+all five. H8 release 1.2 and G13 release 1.2 carry the same mends over H8 and
+G13, as H8 release 1.1 and G13 release 1.1 carry release 1.2's, and G13
+release 1.3 is G13 release 1.2 with the same new top clock tree.
 
 It is also the interface of H8, the grade built at 8 hypotheses per cycle, whose
 top and lane are ``acq_top_h8`` and ``acq_lane_h8``. H8 has release 1.1's

@@ -498,6 +498,18 @@ lane), and the clk_half capture flops sit 20 to 60 ps ahead of their lane's
 launch flops. Everything lies within 95 ps, inside the 100 ps allowed between
 clk_smp and clk_half.
 
+From release 1.4 and G13 release 1.3 on, the top's tree is built so that these
+budgets follow from its settings rather than from the placement. Its leaves
+drive clusters of 40 sinks, since a leaf size left to the tree builder's slew
+aim gave 23 to 50 sinks a leaf and 11 to 16 levels on placements of the same
+netlist, and each level moved the lane pins, which are balanced against the
+deepest leaves. Each lane clock pin has a leaf of its own, and that leaf is
+chosen so that the latest capture flop of the lane leads the lane's launch
+by the 30 ps that the tree's capture group asks for, 10 ps above the lower
+limit; no lane pin moves more than 20 ps past the latest one as built, which
+keeps the 280 ps. In G13 the chains' last latches, which drive the scan outputs in half
+a period, take their clock one buffer above the leaves.
+
 Lane-to-top stream
 ~~~~~~~~~~~~~~~~~~
 

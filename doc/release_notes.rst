@@ -6,7 +6,7 @@ ranging and presence-sensing radio in ASAP7. A lane, hardened once and placed
 eight times, correlates its ADC stream against the preamble code, and the top
 sums the lanes, detects the first path and closes the tracking loop. The block
 is delivered in grades, each built from its own checkout with its own sign-off:
-releases 1.0 to 1.3 at 1.2 GHz and 16 hypotheses a cycle, the derivative H8
+releases 1.0 to 1.4 at 1.2 GHz and 16 hypotheses a cycle, the derivative H8
 at 8 hypotheses a cycle, and the speed grade G13 at 1.3 GHz.
 
 For each grade we give here how it was made, what its sign-off gave and what
@@ -14,6 +14,68 @@ stays open. Figures are at SS with 5% OCV unless a corner is named, and each
 names the run that gave it. The run records in ``runs/`` hold the report lines
 behind them. Every figure that rests on the kit's abstract memories
 (typical-only timing, assumed power) is an estimate.
+
+Releases 1.4 and G13 1.3: the top's clock tree
+-----------------------------------------------
+
+The plan gives the top 280 ps from the clk_smp port to the latest lane clock
+pin at SS (section Clocks, Insertion and skew). Release 1.3's and G13 release
+1.2's tops take 289.5 and 300.5 ps (run r24), so their clock tree reports fail
+and they are not signed off. Their tree builder sized the leaves by its own
+slew aim, and on their placements the clk_smp tree came out with about 23
+registers a leaf and 15 to 16 levels, against about 50 and 11 in release 1.2;
+the lane pins are balanced against the deepest leaves and follow them.
+
+Release 1.4 and G13 release 1.3 are release 1.3 and G13 release 1.2 with a
+new top clock tree and nothing else: the same sources, constraints and stages,
+with the top's tree stage running ``flow/mend3/top_cts.tcl`` around the
+released tree script (``mk/mend3.mk``):
+
+- The leaves drive clusters of 40 sinks.
+- Each lane clock pin has a leaf of its own.
+- Each lane's leaf is chosen so that its latest capture flop leads the lane's
+  launch by the 30 ps that the tree asks, as the clock tree report measures
+  it; no lane pin moves more than 20 ps past the latest one.
+- In G13, the scan-out latches take their clock one buffer above their leaf,
+  which keeps their half-period path to the scan outputs.
+
+Both grades were laid out again and signed off in run r25, from one clean
+checkout at 03d3543, with ``make -j 2 signoff-mend3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Lane
+     - Top
+     - clk_smp port to the latest lane pin, SS
+   * - Release 1.4
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+     - 267.5 ps
+   * - G13 release 1.3
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 29 checks
+     - 238.6 ps
+
+Every own check of both grades passed (25 steps for release 1.4, 26 for G13 release 1.3 with its stream check). Release 1.4's top meets setup
+by +28.5 ps and hold by +10.1 ps (flat timing +33.3 / +9.5 ps), and its
+capture flops lead their lanes' launch by 30.6 to 46.5 ps at SS; G13 release
+1.3's top meets setup by +67.8 ps and hold by +10.0 ps (flat timing
++14.2 / +9.2 ps), with leads of 37.8 to 51.8 ps. The lanes are built by the
+same stages as their predecessors' and came out the same. The read margin
+from the rewrite at SS is 735.8 ps in release 1.4 and 648.9 ps in G13
+release 1.3 (hold reports of `release 1.4 <hold_report_r14.rst>`__ and `G13
+release 1.3 <hold_report_g13r13.rst>`__). The figures are in the README and in
+run r25's record.
+
+Open in these grades:
+
+- Mutants that survive within the bar and have no test yet, the same as in
+  release 1.3: in the lanes ``lane_prefix_add.sv:41``, ``lane_accum.sv:71``
+  and ``lane_accum.sv:143``, and in the tops ``top_loop.sv:88``,
+  ``acq_reset_sync.sv:12`` and ``lane_track.sv:247`` (run r25).
+- Their release bars have not run.
 
 Releases 1.3, H8 1.2 and G13 1.2: the slip check's falling-edge rule
 ---------------------------------------------------------------------
@@ -80,7 +142,9 @@ Every own check of H8 release 1.2 passed. Release 1.3 and G13 release 1.2 each
 passed all but one: the top's clock tree report misses the plan's budget from
 the clk_smp port to the latest lane pin at SS (289.5 and 300.5 ps against 280),
 while the insertion to the lane leaves that the specification limits (464.8
-and 469.9 ps against 595) and the sign-off's clock checks pass. G13 release
+and 469.9 ps against 595) and the sign-off's clock checks pass. With an own
+check failing, release 1.3 and G13 release 1.2 are not signed off; release 1.4
+and G13 release 1.3 replace them. G13 release
 1.2's scan check first failed on its tracer, which did not know the CKINVDC
 inverter that timing repair put in lane chain 2; it passed once the tracer
 counted it (ac30270), with the shift simulation passing throughout.
@@ -95,7 +159,8 @@ The figures of all three grades are in the README and in run r24's record.
 Open in these grades:
 
 - The clock tree budget to the latest lane pin above, in release 1.3 and G13
-  release 1.2.
+  release 1.2, which are therefore not signed off (met in release 1.4 and G13
+  release 1.3).
 - Release 1.3's thin setup margin on the scan link above.
 - H8's ``track_late`` miss, pending as in H8 release 1.0.
 - Mutants that survive within the bar and have no test yet: in the lanes

@@ -435,7 +435,7 @@ OCV and the specification's uncertainty, worst over the clocks of the level;
      - 1,429
    * - `r24 <r24_slip_rule.rst>`__
      - acq_top_r13
-     - release 1.3, SIGNOFF PASS
+     - release 1.3, SIGNOFF PASS; own clock tree report fails, not signed off
      - +8.2
      - 0
      - +9.8
@@ -471,7 +471,7 @@ OCV and the specification's uncertainty, worst over the clocks of the level;
      - 1,436
    * - `r24 <r24_slip_rule.rst>`__
      - acq_top_g13_r12
-     - G13 release 1.2, SIGNOFF PASS
+     - G13 release 1.2, SIGNOFF PASS; own clock tree report fails, not signed off
      - +23.3
      - 0
      - +10.2
@@ -483,3 +483,39 @@ Up to r04, hold is with ideal clocks before the clock tree. From r05 the slacks
 are those of the sign-off where a level had one, and otherwise of the flow's
 own extraction or estimate, as marked. Overflow is the global router's, and DRC
 counts the markers that the detailed router left.
+   * - `r25 <r25_top_tree.rst>`__
+     - acq_lane_r14
+     - release 1.4, SIGNOFF PASS
+     - +43.5
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 1,429
+   * - `r25 <r25_top_tree.rst>`__
+     - acq_top_r14
+     - release 1.4, SIGNOFF PASS
+     - +28.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 3,912
+   * - `r25 <r25_top_tree.rst>`__
+     - acq_lane_g13_r13
+     - G13 release 1.3, SIGNOFF PASS
+     - +18.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 1,436
+   * - `r25 <r25_top_tree.rst>`__
+     - acq_top_g13_r13
+     - G13 release 1.3, SIGNOFF PASS
+     - +67.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 3,874

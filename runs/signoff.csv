@@ -71,6 +71,24 @@ acq_lane_g13_r12,setup_slack_ns,0.018122
 acq_lane_g13_r12,synth_cells,9054
 acq_lane_g13_r12,timed_endpoints,9691
 acq_lane_g13_r12,wire_length_um,83313.3
+acq_lane_g13_r13,bench_hyp_per_cycle,16
+acq_lane_g13_r13,bench_readout_cycles,496
+acq_lane_g13_r13,bench_search_cycles,15872
+acq_lane_g13_r13,bench_search_to_detection_cycles,16973
+acq_lane_g13_r13,bench_track_latency,17
+acq_lane_g13_r13,cell_area_um2,1435.61
+acq_lane_g13_r13,core_area_um2,5661.31
+acq_lane_g13_r13,die_area_um2,6004.93
+acq_lane_g13_r13,excepted_endpoints,192
+acq_lane_g13_r13,exceptions,10
+acq_lane_g13_r13,hold_slack_ns,0.009254
+acq_lane_g13_r13,max_delays_ns,2.707
+acq_lane_g13_r13,period_ns,0.769
+acq_lane_g13_r13,power_mw,75.9413
+acq_lane_g13_r13,setup_slack_ns,0.018122
+acq_lane_g13_r13,synth_cells,9054
+acq_lane_g13_r13,timed_endpoints,9691
+acq_lane_g13_r13,wire_length_um,83313.3
 acq_lane_h8,bench_hyp_per_cycle,8
 acq_lane_h8,bench_readout_cycles,496
 acq_lane_h8,bench_search_cycles,31744
@@ -161,6 +179,24 @@ acq_lane_r13,setup_slack_ns,0.043527
 acq_lane_r13,synth_cells,9026
 acq_lane_r13,timed_endpoints,9691
 acq_lane_r13,wire_length_um,82071.7
+acq_lane_r14,bench_hyp_per_cycle,16
+acq_lane_r14,bench_readout_cycles,496
+acq_lane_r14,bench_search_cycles,15872
+acq_lane_r14,bench_search_to_detection_cycles,16973
+acq_lane_r14,bench_track_latency,17
+acq_lane_r14,cell_area_um2,1429.39
+acq_lane_r14,core_area_um2,5661.31
+acq_lane_r14,die_area_um2,6004.93
+acq_lane_r14,excepted_endpoints,192
+acq_lane_r14,exceptions,10
+acq_lane_r14,hold_slack_ns,0.009369
+acq_lane_r14,max_delays_ns,2.799
+acq_lane_r14,period_ns,0.833
+acq_lane_r14,power_mw,70.3163
+acq_lane_r14,setup_slack_ns,0.043527
+acq_lane_r14,synth_cells,9026
+acq_lane_r14,timed_endpoints,9691
+acq_lane_r14,wire_length_um,82071.7
 acq_top,bench_hyp_per_cycle,16
 acq_top,bench_readout_cycles,496
 acq_top,bench_search_cycles,15872
@@ -259,6 +295,26 @@ acq_top_g13_r12,setup_slack_ns,0.023316
 acq_top_g13_r12,synth_cells,14440
 acq_top_g13_r12,timed_endpoints,26875
 acq_top_g13_r12,wire_length_um,305897
+acq_top_g13_r13,bench_hyp_per_cycle,16
+acq_top_g13_r13,bench_readout_cycles,496
+acq_top_g13_r13,bench_search_cycles,15872
+acq_top_g13_r13,bench_search_to_detection_cycles,16973
+acq_top_g13_r13,bench_track_latency,17
+acq_top_g13_r13,cell_area_um2,3873.88
+acq_top_g13_r13,core_area_um2,95939.3
+acq_top_g13_r13,die_area_um2,97491.8
+acq_top_g13_r13,excepted_endpoints,1183
+acq_top_g13_r13,exceptions,13
+acq_top_g13_r13,hold_slack_ns,0.009955
+acq_top_g13_r13,max_delays_ns,7.307
+acq_top_g13_r13,period_ns,0.769
+acq_top_g13_r13,power_mw,630.572
+acq_top_g13_r13,search_time_ns,12205.6
+acq_top_g13_r13,search_work,253952
+acq_top_g13_r13,setup_slack_ns,0.067825
+acq_top_g13_r13,synth_cells,14440
+acq_top_g13_r13,timed_endpoints,26875
+acq_top_g13_r13,wire_length_um,302742
 acq_top_h8,bench_hyp_per_cycle,8
 acq_top_h8,bench_readout_cycles,496
 acq_top_h8,bench_search_cycles,31744
@@ -354,3 +410,22 @@ acq_top_r13,setup_slack_ns,0.008197
 acq_top_r13,synth_cells,14449
 acq_top_r13,timed_endpoints,26869
 acq_top_r13,wire_length_um,302720
+acq_top_r14,bench_hyp_per_cycle,16
+acq_top_r14,bench_readout_cycles,496
+acq_top_r14,bench_search_cycles,15872
+acq_top_r14,bench_search_to_detection_cycles,16973
+acq_top_r14,bench_track_latency,17
+acq_top_r14,cell_area_um2,3912.28
+acq_top_r14,core_area_um2,95939.3
+acq_top_r14,die_area_um2,97491.8
+acq_top_r14,excepted_endpoints,1183
+acq_top_r14,exceptions,13
+acq_top_r14,hold_slack_ns,0.010059
+acq_top_r14,max_delays_ns,7.499
+acq_top_r14,period_ns,0.833
+acq_top_r14,power_mw,583.795
+acq_top_r14,search_work,253952
+acq_top_r14,setup_slack_ns,0.028483
+acq_top_r14,synth_cells,14449
+acq_top_r14,timed_endpoints,26869
+acq_top_r14,wire_length_um,302603
