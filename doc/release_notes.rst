@@ -75,7 +75,7 @@ Open in these grades:
   release 1.3: in the lanes ``lane_prefix_add.sv:41``, ``lane_accum.sv:71``
   and ``lane_accum.sv:143``, and in the tops ``top_loop.sv:88``,
   ``acq_reset_sync.sv:12`` and ``lane_track.sv:247`` (run r25).
-- Their release bars have not run.
+- Nothing else: their release bars passed at both levels (29 and 30 checks, run r25).
 
 Releases 1.3, H8 1.2 and G13 1.2: the slip check's falling-edge rule
 ---------------------------------------------------------------------

@@ -13,7 +13,7 @@ not brought forward while the command ran, and no stage was rebuilt after it.
 ::
 
   make -j 2 signoff-mend3 RUN=r25      2026-12-23 05:20 to 08:51 UTC, exit 0
-  make release-mend3 SIGNOFF_JOBS=14   2026-12-23 08:53 UTC on, the same clone (section Release bars)
+  make release-mend3 SIGNOFF_JOBS=14   2026-12-23 08:53 UTC on, the same clone, exit 0 (section Release bars)
 
 The first command built both grades side by side, each in a serial make, and
 then ran each grade's whole sign-off with ``--record`` and its own checks, one
@@ -223,4 +223,15 @@ A clean checkout of 03d3543 with an empty home folder passed 70 of 70 steps in
 Release bars
 ------------
 
-Not run at the time of this record.
+``make release-mend3`` ran both grades' levels under the sign-off's release
+bars in the same clone, after the first command, with no stage rebuilt:
+
+::
+
+  SIGNOFF PASS acq_lane_r14: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS acq_top_r14: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS acq_lane_g13_r13: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS acq_top_g13_r13: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+A clean checkout of 62048fd, this record's first commit, passed CI's 70 of 70
+steps in 15 min 17 s, beside the release bars.

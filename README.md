@@ -72,8 +72,8 @@ those of release 1.3 and G13 release 1.2 in run r24's.
 | Release 1.3 | 5695d0b | Not signed off: the top's clock tree report, an own check, misses the plan's budget to the latest lane pin (289.5 ps against 280), 24 of 25 steps passed; SIGNOFF PASS at both levels (28 and 29 checks), from one clean checkout (r24); release bars passed (29 and 30 checks). Replaced by release 1.4 |
 | H8 release 1.2 | 5695d0b | SIGNOFF OPEN at both levels (24 checks passed each), not signed off, on H8's `track_late` miss alone, from one clean checkout (r24); every own check passed; the release bars fail on the open items alone |
 | G13 release 1.2 | 5695d0b | Not signed off: the top's clock tree report, an own check, misses the plan's budget to the latest lane pin (300.5 ps against 280), 25 of 26 steps passed (the scan check once its tracer was fixed, ac30270); SIGNOFF PASS at both levels (28 and 29 checks), from one clean checkout (r24); release bars passed (29 and 30 checks). Replaced by G13 release 1.3 |
-| Release 1.4 | 03d3543 | SIGNOFF PASS at both levels (28 and 29 checks), from one clean checkout (r25); every own check passed (25 steps); release bars not run yet |
-| G13 release 1.3 | 03d3543 | SIGNOFF PASS at both levels (28 and 29 checks), from one clean checkout (r25); every own check passed (26 steps); release bars not run yet |
+| Release 1.4 | 03d3543 | SIGNOFF PASS at both levels (28 and 29 checks), from one clean checkout (r25); every own check passed (25 steps); release bars passed (29 and 30 checks) |
+| G13 release 1.3 | 03d3543 | SIGNOFF PASS at both levels (28 and 29 checks), from one clean checkout (r25); every own check passed (26 steps); release bars passed (29 and 30 checks) |
 
 Releases 1.0, 1.1, H8 1.0 and G13 1.0 keep the six defects that the mended
 grades correct (a slip after a phase drift or pause going unflagged, a lane
