@@ -8,6 +8,16 @@ THREADS ?= 4
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
+# RUN names a run in what the sign-off steps write, such as the hold reports.
+# Unless it is given, the outermost make names it after the checked-out commit,
+# with -modified where tracked files differ from it, and every make below it
+# takes that name.
+ifeq ($(origin RUN),undefined)
+RUN := $(shell commit=$$(git rev-parse --short=7 HEAD 2>/dev/null) \
+	&& { git diff --quiet HEAD -- 2>/dev/null && echo $$commit || echo $$commit-modified; } || echo unnamed)
+endif
+export RUN
+
 include tools/tools.mk
 
 KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -88,7 +98,7 @@ require = @test -n "$(strip $(2))" || { echo "$(1) is not set: check the design 
 
 .PHONY: all synth-lane synth-top floorplan-lane place-lane cts-lane shift-lane route-lane final-lane abstract-lane cts-top shift-top route-top final-top pictures pictures-cells floorplan-top place-top \
 	equiv-lane early-lane early-top bench bench-lane bench-top check-floorplan \
-	check-floorplan-lane check-floorplan-top check-floorplan-top-placed check-floorplan-negative signoff \
+	check-floorplan-lane check-floorplan-top check-floorplan-top-placed check-floorplan-negative signoff signoff-steps \
 	check-floorplan-top-negative abstract-lane-placed release \
 	check-scan check-scan-lane check-scan-top check-scan-negative check-reset check-reset-negative \
 	report-clocks-lane report-clocks-top report-hold-lane report-hold-top report-vt check-reports-negative \
@@ -349,8 +359,18 @@ SIGNOFF_STEPS := signoff-lane signoff-top check-floorplan check-scan check-reset
 	check-floorplan-negative check-reports-negative check-flat-negative check-hold-report-negative \
 	check-handoff-negative bench-eco-negative
 
-signoff: final-top abstract-lane final-eco
-	@test -n "$(RUN)" || { echo "RUN is not set: name this run, such as make signoff RUN=r10"; exit 1; }
+# Each grade builds at the thread count of its recorded run, whatever THREADS
+# says, so that its layouts repeat the record: release 1.0, release 1.1's ECO
+# and H8 at SIGNOFF_THREADS, G13 at G13_SIGNOFF_THREADS (mk/g13.mk), and the
+# mended grades at the counts that their own settings pin.
+SIGNOFF_THREADS := 8
+
+signoff:
+	@test -n "$(RUN)" || { echo "RUN is empty: name this run, such as make signoff RUN=r10"; exit 1; }
+	@echo "run $(RUN)"
+	@$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) signoff-steps
+
+signoff-steps: final-top abstract-lane final-eco
 	@passed=0; failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "=== $$step"; \

@@ -75,7 +75,14 @@ signoff-g13: sources-g13
 	echo "g13: $$passed passed, failed:$${failed:- none}"; \
 	test -z "$$failed"
 
-SIGNOFF_STEPS += signoff-g13
+# make signoff builds G13 at the thread count of its recorded runs.
+G13_SIGNOFF_THREADS := 4
+
+.PHONY: signoff-g13-recorded
+signoff-g13-recorded:
+	@$(MAKE) --no-print-directory THREADS=$(G13_SIGNOFF_THREADS) signoff-g13
+
+SIGNOFF_STEPS += signoff-g13-recorded
 
 # G13's levels under the sign-off's release bars, on the build that make
 # signoff-g13 recorded
