@@ -158,20 +158,33 @@ Views, gives the views and the variables for other grades and for release
 Sign-off
 --------
 
-``make signoff RUN=NAME`` rebuilds both levels of release 1.0 from a clean
-checkout to GDS, then the ECO of release 1.1 on release 1.0's routed top, then
-both H8 levels to GDS, the top's through its hold round (``make signoff-h8``),
-both G13 levels to GDS through their routed rounds (``make signoff-g13``),
-then the three mended grades (``make signoff-r12``, ``signoff-h8r11`` and
-``signoff-g13r11``), their successors (``make signoff-r13``,
-``signoff-h8r12`` and ``signoff-g13r12``), and last release 1.4 and G13
-release 1.3 (``make signoff-r14`` and ``signoff-g13r13``). It runs the whole sign-off of the lane, of release 1.0's top
-and of release 1.1's top, recording their figures in ``runs/signoff.csv``, and
-then the project's own checks on both tops: the floorplan and scan check, scan
-shift of the routed netlists, the reset check, flat timing, the clock, hold
-and VT reports, and for release 1.1 also the check that the committed frozen
-table is the ECO's. Then come the hold report, the hand-off views and their
-check, the pictures, and the negative test of each own check.
+``make signoff`` rebuilds every grade from a clean checkout and signs it off,
+one step after another. First come both levels of release 1.0 to GDS and the
+ECO of release 1.1 on release 1.0's routed top, with the whole sign-off of the
+lane, of release 1.0's top and of release 1.1's top, recording their figures
+in ``runs/signoff.csv``, and the project's own checks on both tops: the
+floorplan and scan check, scan shift of the routed netlists, the reset check,
+flat timing, the clock, hold and VT reports, and for release 1.1 also the
+check that the committed frozen table is the ECO's. Then come the hold report,
+the hand-off views and their check, the pictures, and the negative test of
+each own check. Then each later grade is built and runs its own step list in
+the same way: G13 through its routed rounds (``make signoff-g13``), H8 with
+the top's hold round (``make signoff-h8``), the three mended grades (``make
+signoff-r12``, ``signoff-h8r11`` and ``signoff-g13r11``), their successors
+(``make signoff-r13``, ``signoff-h8r12`` and ``signoff-g13r12``), and last
+release 1.4 and G13 release 1.3 (``make signoff-r14`` and ``signoff-g13r13``).
+Every step runs, and the target fails if one did.
+
+``RUN`` names the run in the hold reports that the steps write. Unless it is
+given, the outermost make names the run after the checked-out commit, as
+``3a33b7c``, or ``3a33b7c-modified`` where tracked files differ from the
+commit, and every make below it takes that name.
+
+Each grade is built at the thread count of its recorded run, whatever
+``THREADS`` says, so that its layouts repeat those whose figures
+``runs/signoff.csv`` records: release 1.0, release 1.1's ECO and H8 at 8
+(``SIGNOFF_THREADS``), G13 at 4 (``G13_SIGNOFF_THREADS``), and the later
+grades at the counts that their own settings pin.
 
 ``make release`` then runs all three configurations of the releases under the
 sign-off's release bars, which compare their figures with the record, and
@@ -180,8 +193,9 @@ levels.
 
 Set ``THREADS`` (default 4) for layout stages and ``SIGNOFF_JOBS`` for the
 sign-off. Results repeat at a fixed thread count. The releases' and H8's
-recorded runs were made at 8 and G13's from run r20 on at 4, so each rebuilds
-as recorded at its own count. The mended grades set their own count whatever
+recorded runs were made at 8 and G13's from run r20 on at 4, so a target run
+by hand rebuilds a grade as recorded only at its own count; ``make signoff``
+sets those counts itself. The mended grades set their own count whatever
 ``THREADS`` says.
 
 Repository

@@ -1455,8 +1455,8 @@ early sign-off, in two groups beside the other grades' steps. With G13 added
 CI took 8 min 26 s on a clean checkout of commit 910af19, and up to 12 min
 19 s while layout work shared the machine, against its 20-minute limit. The
 releases' top mutants check sets that time. ``make signoff-g13`` runs G13's
-whole sign-off and own checks, and ``make signoff`` runs it after the other
-grades.
+whole sign-off and own checks, and ``make signoff`` runs it after releases
+1.0 and 1.1, at G13's thread count of 4, and before H8 and the later grades.
 
 First estimates
 ---------------

@@ -15,6 +15,30 @@ names the run that gave it. The run records in ``runs/`` hold the report lines
 behind them. Every figure that rests on the kit's abstract memories
 (typical-only timing, assumed power) is an estimate.
 
+Sign-off flow of commit 3a33b7c: make signoff without RUN
+---------------------------------------------------------
+
+This release changes no design and no layout: every grade's sources,
+constraints, stages and figures stay as released. It changes how ``make
+signoff`` runs. RUN, which names the run in the hold reports, defaults to the
+checked-out commit, so a plain ``make signoff`` no longer stops once release
+1.0's and the ECO's layouts are built. Each grade is built at the thread count
+of its recorded run whatever THREADS says (release 1.0, release 1.1's ECO and
+H8 at 8, G13 at 4, the later grades at their pinned counts), so that its
+layouts repeat those whose figures ``runs/signoff.csv`` records.
+
+``make -n`` of 183 build targets of every grade is the same as at 7a01069.
+In run r26 (``make signoff`` on a clean checkout of 3a33b7c, without RUN),
+releases 1.0, 1.1 and 1.2 and G13 release 1.0 were signed off
+(SIGNOFF PASS) and H8 release 1.0 was open on its pending rows alone, as
+released, with their own steps passing and with every figure that
+``runs/signoff.csv`` records for them repeated to the file's rounding. The run
+was stopped after 33 of the list's 41 steps, as it began H8 release 1.1, so
+that it could land in its session. The list is known to end with two failed
+steps, release 1.3's and G13
+release 1.2's clock tree reports (289.5 and 300.5 ps against the plan's 280,
+run r24). CI passed 70 of 70 steps on 3a33b7c.
+
 Releases 1.4 and G13 1.3: the top's clock tree
 -----------------------------------------------
 

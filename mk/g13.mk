@@ -54,7 +54,8 @@ g13-%: sources-g13
 	$(MAKE) --no-print-directory $(G13_SETTINGS) $*
 
 # G13's whole sign-off and own checks, on its routed levels. Every step runs,
-# and the target fails if one did. make signoff runs it after the other grades.
+# and the target fails if one did. make signoff runs it after releases 1.0 and
+# 1.1 and before the other grades.
 G13_SIGNOFF_STEPS := signoff-lane signoff-top check-floorplan check-floorplan-top-negative check-scan check-reset \
 	flat-timing report-clocks-lane-all report-clocks-top-all report-hold-lane report-hold-top report-vt \
 	hold-report handoff check-handoff stream-control-g13 pictures-g13 \

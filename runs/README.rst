@@ -478,11 +478,6 @@ OCV and the specification's uncertainty, worst over the clocks of the level;
      - 0
      - 0
      - 4,015
-
-Up to r04, hold is with ideal clocks before the clock tree. From r05 the slacks
-are those of the sign-off where a level had one, and otherwise of the flow's
-own extraction or estimate, as marked. Overflow is the global router's, and DRC
-counts the markers that the detailed router left.
    * - `r25 <r25_top_tree.rst>`__
      - acq_lane_r14
      - release 1.4, SIGNOFF PASS
@@ -519,3 +514,89 @@ counts the markers that the detailed router left.
      - 0
      - 0
      - 3,874
+   * - `r26 <r26_make_signoff.rst>`__
+     - acq_lane
+     - release 1.0, SIGNOFF PASS
+     - +35.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 1,416
+   * - `r26 <r26_make_signoff.rst>`__
+     - acq_top
+     - release 1.0, SIGNOFF PASS
+     - +52.2
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 3,864
+   * - `r26 <r26_make_signoff.rst>`__
+     - acq_top_eco
+     - release 1.1, SIGNOFF PASS
+     - +52.2
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 3,909
+   * - `r26 <r26_make_signoff.rst>`__
+     - acq_lane_g13
+     - G13 release 1.0, SIGNOFF PASS
+     - +14.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 1,426
+   * - `r26 <r26_make_signoff.rst>`__
+     - acq_top_g13
+     - G13 release 1.0, SIGNOFF PASS
+     - +38.5
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 3,981
+   * - `r26 <r26_make_signoff.rst>`__
+     - acq_lane_h8
+     - H8 release 1.0, SIGNOFF OPEN
+     - +42.3
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 1,097
+   * - `r26 <r26_make_signoff.rst>`__
+     - acq_top_h8
+     - H8 release 1.0, SIGNOFF OPEN
+     - +48.9
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 3,857
+   * - `r26 <r26_make_signoff.rst>`__
+     - acq_lane_r12
+     - release 1.2, SIGNOFF PASS
+     - +28.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 1,427
+   * - `r26 <r26_make_signoff.rst>`__
+     - acq_top_r12
+     - release 1.2, SIGNOFF PASS
+     - +73.0
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 3,832
+
+Up to r04, hold is with ideal clocks before the clock tree. From r05 the slacks
+are those of the sign-off where a level had one, and otherwise of the flow's
+own extraction or estimate, as marked. Overflow is the global router's, and DRC
+counts the markers that the detailed router left.

@@ -123,9 +123,17 @@ Open items, pending rows and known limits:
   checks: the read margin check (`tests/unit/ebuf`) and the reset check's
   scenario `power`; the read margin on silicon is the one that the hold reports
   measure on the routed lanes.
-- `make signoff` of every grade from one clean checkout has not run; run r25
-  built and signed off release 1.4 and G13 release 1.3 from one, and run r24
-  H8 release 1.2.
+- `make signoff` of every grade from one clean checkout has not run to its
+  end. Run r26 ran it on a clean checkout of 3a33b7c, without RUN,
+  through releases 1.0 and 1.1, G13 release 1.0, H8 release 1.0 and release
+  1.2 (33 of 41 steps, none failed) and was stopped there to land; the whole
+  list takes about 13 to 14 hours here.
+  Run r25 built and signed off release 1.4 and G13 release 1.3 from one clean
+  checkout, and run r24 H8 release 1.2.
+- `make signoff` ends with `failed: signoff-r13 signoff-g13r12` even where
+  every other step passes: release 1.3's and G13 release 1.2's clock tree
+  reports miss the plan's 280 ps from the clk_smp port to the latest lane
+  clock pin (289.5 and 300.5 ps at SS, run r24).
 - Every grade: the memories are the kit's abstract macros, so timing near
   them, power and IR drop are estimates, and scan capture is not simulated.
   A write of T1 or T2 during detection can mix their old and new bits.
@@ -148,11 +156,16 @@ the lock, design and bench checks of both levels, the reset check with its
 power-up scenario and the read margin check of the elastic buffer. For release
 1.4 and G13 release 1.3, whose sources and benches are release 1.3's and G13
 release 1.2's, it runs the lock and design checks of both levels; their top
-clock tree stage runs in their layout builds, outside CI. The last timed run passed 66 steps in 17 min 3 s on a clean checkout
-of 7deac9b with an empty home folder, beside a sign-off run (run r24).
-`make signoff` rebuilds every grade to GDS outside CI, `make -j 3
-signoff-mend2` release 1.3, H8 release 1.2 and G13 release 1.2, and `make -j 2
-signoff-mend3` release 1.4 and G13 release 1.3.
+clock tree stage runs in their layout builds, outside CI. The last timed run
+passed 70 steps in 17 min 42 s on a clean checkout of 3a33b7c with an empty
+home folder, beside a sign-off run (run r26).
+
+Outside CI, `make signoff` rebuilds every grade to GDS and signs it off, one
+step after another, each grade at the thread count of its recorded run; RUN
+names the run and defaults to the checked-out commit
+([building](doc/building.rst), section Sign-off). `make -j 3 signoff-mend2`
+does the same for release 1.3, H8 release 1.2 and G13 release 1.2 alone, and
+`make -j 2 signoff-mend3` for release 1.4 and G13 release 1.3.
 
 ## Tools
 
