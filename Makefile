@@ -101,7 +101,7 @@ require = @test -n "$(strip $(2))" || { echo "$(1) is not set: check the design 
 	check-floorplan-lane check-floorplan-top check-floorplan-top-placed check-floorplan-negative signoff signoff-steps \
 	check-floorplan-top-negative abstract-lane-placed release \
 	check-scan check-scan-lane check-scan-top check-scan-negative check-reset check-reset-negative \
-	report-clocks-lane report-clocks-top report-hold-lane report-hold-top report-vt check-reports-negative \
+	report-clocks-lane report-clocks-top report-hold-lane report-hold-top report-vt check-reports-negative check-pending-negative \
 	flat-timing check-flat-negative signoff-lane signoff-top report-clocks-lane-all report-clocks-top-all \
 	check-tools ci ci-scan clean
 
@@ -349,8 +349,10 @@ early-top: synth-top
 endif
 
 # The whole sign-off, one level at a time, on the routed layouts, then the
-# project's own checks and reports. Every step runs; the target fails if one did.
-# RUN names the run, which the hold report quotes.
+# project's own checks and reports. Every step runs. As the sign-off ends a
+# level, the target fails if a step failed, and a step whose every miss stands
+# in signoff/pending ends open (scripts/step_list.sh). RUN names the run, which
+# the hold report quotes.
 SIGNOFF_STEPS := signoff-lane signoff-top check-floorplan check-scan check-reset flat-timing \
 	report-clocks-lane-all report-clocks-top-all report-hold-lane report-hold-top report-vt \
 	signoff-eco check-eco-frozen check-floorplan-eco check-scan-eco check-reset-eco flat-timing-eco \
@@ -371,17 +373,7 @@ signoff:
 	@$(MAKE) --no-print-directory THREADS=$(SIGNOFF_THREADS) signoff-steps
 
 signoff-steps: final-top abstract-lane final-eco
-	@passed=0; failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed="$$failed $$step"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, failed:$${failed:- none}"; \
-	test -z "$$failed"
+	@STEPS="$(SIGNOFF_STEPS)" scripts/step_list.sh signoff $(MAKE) --no-print-directory
 
 signoff-lane: final-lane abstract-lane
 	$(SIGNOFF) $(LANE_SIGNOFF) --record
@@ -444,13 +436,22 @@ lane_report_env = env LEVEL=$(LANE) ODB=$(call report_db,$(LANE_DIR)) SPEF=$(cal
 top_report_env = env LEVEL=$(TOP) ODB=$(call report_db,$(TOP_DIR)) SPEF=$(call report_spef,$(TOP_DIR)) \
 	REPORT_DIR=$(TOP_DIR)/reports LANE_ABSTRACT=$(LANE_DIR)/abstract
 
+# A report's failed checks are judged against the own rows of signoff/pending
+# (LEVEL/REPORT/CHECK), with LEVEL the sign-off configuration's name. The
+# report's files are removed first, so that a run that stops writes none.
+own_pending = $(PYTHON) scripts/own_pending.py --status $(1) --report $(2) --key $(basename $(notdir $(3)))/$(notdir $(2))
+
 report-clocks-lane: route-lane
-	$(lane_report_env) CORNER=$(CORNER) $(call run_layout,scripts/clock_tree_report.tcl)
+	@rm -f $(LANE_DIR)/reports/clock_tree_$(CORNER).json $(LANE_DIR)/reports/clock_tree_$(CORNER).rpt
+	status=0; $(lane_report_env) CORNER=$(CORNER) $(call run_layout,scripts/clock_tree_report.tcl) || status=$$?; \
+	$(call own_pending,$$status,$(LANE_DIR)/reports/clock_tree_$(CORNER),$(LANE_SIGNOFF))
 
 # The lane is a block at the top, so its own insertion comes from its report at the same corner.
 report-clocks-top: $(TOP_ROUTED_STAGE) report-clocks-lane
-	$(top_report_env) CORNER=$(CORNER) LANE_REPORT=$(LANE_DIR)/reports/clock_tree_$(CORNER).json \
-	$(call run_layout,scripts/clock_tree_report.tcl)
+	@rm -f $(TOP_DIR)/reports/clock_tree_$(CORNER).json $(TOP_DIR)/reports/clock_tree_$(CORNER).rpt
+	status=0; $(top_report_env) CORNER=$(CORNER) LANE_REPORT=$(LANE_DIR)/reports/clock_tree_$(CORNER).json \
+	$(call run_layout,scripts/clock_tree_report.tcl) || status=$$?; \
+	$(call own_pending,$$status,$(TOP_DIR)/reports/clock_tree_$(CORNER),$(TOP_SIGNOFF))
 
 # Every corner and mode runs, and the target fails at the end if one of them missed.
 define hold_reports
@@ -487,6 +488,10 @@ report-vt: route-lane $(TOP_ROUTED_STAGE)
 check-reports-negative: cts-lane
 	RUN_LAYOUT="$(call run_layout,)" TREE_DB=$(LANE_DIR)/3_cts.odb PLACED_DB=$(LANE_DIR)/2_place.odb \
 	NEGATIVE_DIR=$(LANE_DIR)/negative_reports tests/reports/negative.sh
+
+# The own pending judge and the step list runner on made-up reports and steps
+check-pending-negative:
+	PYTHON=$(PYTHON) NEGATIVE_DIR=build/negative_pending tests/pending/negative.sh
 
 # Flat timing across the hierarchy: both levels' routed netlists, each level's
 # parasitics read for its own instances, one corner and mode a session
@@ -641,7 +646,7 @@ check-tools:
 # make ci runs these steps side by side in the groups of mk/ci.mk.
 CI_STEPS := synth-lane place-lane check-floorplan-lane equiv-lane check-floorplan-negative ci-scan \
 	abstract-lane-placed synth-top check-floorplan-top check-floorplan-top-negative early-lane early-top \
-	bench-lane bench-top check-reset check-reset-negative bench-eco early-eco \
+	bench-lane bench-top check-reset check-reset-negative check-pending-negative bench-eco early-eco \
 	h8-synth-lane h8-place-lane h8-check-floorplan-lane h8-equiv-lane h8-check-floorplan-negative h8-ci-scan \
 	h8-early-lane h8-synth-top h8-early-top h8-bench-lane h8-bench-top \
 	g13-synth-lane g13-place-lane g13-check-floorplan-lane g13-equiv-lane g13-check-floorplan-negative g13-ci-scan \

@@ -35,7 +35,7 @@ ci_steps.bench-lane := bench-lane
 ci_steps.lane := synth-lane place-lane abstract-lane-placed synth-top check-floorplan-top \
 	check-floorplan-top-negative early-top
 ci_steps.lane-checks := check-floorplan-lane check-floorplan-negative equiv-lane ci-scan early-lane \
-	check-reset check-reset-negative
+	check-reset check-reset-negative check-pending-negative
 ci_steps.eco := bench-eco early-eco
 ci_steps.h8-lane := h8-synth-lane h8-place-lane h8-check-floorplan-lane h8-check-floorplan-negative \
 	h8-equiv-lane h8-ci-scan h8-early-lane

@@ -141,8 +141,10 @@ flat-timing-eco: final-lane final-eco
 	test $$failed -eq 0
 
 report-clocks-eco: final-eco report-clocks-lane
-	$(eco_report_env) CORNER=$(CORNER) LANE_REPORT=$(LANE_DIR)/reports/clock_tree_$(CORNER).json \
-	$(call run_layout,scripts/clock_tree_report.tcl)
+	@rm -f $(ECO_DIR)/reports/clock_tree_$(CORNER).json $(ECO_DIR)/reports/clock_tree_$(CORNER).rpt
+	status=0; $(eco_report_env) CORNER=$(CORNER) LANE_REPORT=$(LANE_DIR)/reports/clock_tree_$(CORNER).json \
+	$(call run_layout,scripts/clock_tree_report.tcl) || status=$$?; \
+	$(call own_pending,$$status,$(ECO_DIR)/reports/clock_tree_$(CORNER),signoff/$(ECO).toml)
 
 report-clocks-eco-all:
 	@failed=0; for corner in $(REPORT_CORNERS); do \

@@ -54,7 +54,8 @@ g13-%: sources-g13
 	$(MAKE) --no-print-directory $(G13_SETTINGS) $*
 
 # G13's whole sign-off and own checks, on its routed levels. Every step runs,
-# and the target fails if one did. make signoff runs it after releases 1.0 and
+# and the target fails if one failed or ends open if its misses are listed, as
+# make signoff's list does. make signoff runs it after releases 1.0 and
 # 1.1 and before the other grades.
 G13_SIGNOFF_STEPS := signoff-lane signoff-top check-floorplan check-floorplan-top-negative check-scan check-reset \
 	flat-timing report-clocks-lane-all report-clocks-top-all report-hold-lane report-hold-top report-vt \
@@ -64,17 +65,7 @@ G13_SIGNOFF_STEPS := signoff-lane signoff-top check-floorplan check-floorplan-to
 .PHONY: signoff-g13
 signoff-g13: sources-g13
 	@test -n "$(RUN)" || { echo "RUN is not set: name this run, such as make signoff-g13 RUN=r20"; exit 1; }
-	@passed=0; failed=""; \
-	for step in $(G13_SIGNOFF_STEPS); do \
-	  echo "=== g13 $$step"; \
-	  if $(MAKE) --no-print-directory $(G13_SETTINGS) $$step; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed="$$failed $$step"; \
-	  fi; \
-	done; \
-	echo "g13: $$passed passed, failed:$${failed:- none}"; \
-	test -z "$$failed"
+	@STEPS="$(G13_SIGNOFF_STEPS)" scripts/step_list.sh g13 $(MAKE) --no-print-directory $(G13_SETTINGS)
 
 # make signoff builds G13 at the thread count of its recorded runs.
 G13_SIGNOFF_THREADS := 4

@@ -49,7 +49,8 @@ h8-%: sources-h8
 	$(MAKE) --no-print-directory $(H8_SETTINGS) $*
 
 # H8's whole sign-off and own checks, on its routed levels. Every step runs,
-# and the target fails if one did. make signoff runs it after release 1.0's and
+# and the target fails if one failed or ends open if its misses are listed, as
+# make signoff's list does. make signoff runs it after release 1.0's and
 # 1.1's steps.
 H8_SIGNOFF_STEPS := signoff-lane signoff-top check-floorplan check-floorplan-top-negative check-scan check-reset \
 	flat-timing report-clocks-lane-all report-clocks-top-all report-hold-lane report-hold-top report-vt \
@@ -58,17 +59,7 @@ H8_SIGNOFF_STEPS := signoff-lane signoff-top check-floorplan check-floorplan-top
 
 .PHONY: signoff-h8
 signoff-h8: sources-h8
-	@passed=0; failed=""; \
-	for step in $(H8_SIGNOFF_STEPS); do \
-	  echo "=== h8 $$step"; \
-	  if $(MAKE) --no-print-directory $(H8_SETTINGS) $$step; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed="$$failed $$step"; \
-	  fi; \
-	done; \
-	echo "h8: $$passed passed, failed:$${failed:- none}"; \
-	test -z "$$failed"
+	@STEPS="$(H8_SIGNOFF_STEPS)" scripts/step_list.sh h8 $(MAKE) --no-print-directory $(H8_SETTINGS)
 
 SIGNOFF_STEPS += signoff-h8
 

@@ -101,7 +101,7 @@ $(foreach grade,$(MEND_GRADES),$(eval $(call mend_sources,$(grade))))
 
 # Each mended grade's whole sign-off and own checks on its routed levels, as
 # its grade's own list has them. Every step runs, and the target fails if one
-# did.
+# failed or ends open if its misses are listed, as make signoff's list does.
 MEND_SIGNOFF_STEPS := signoff-lane signoff-top check-floorplan check-floorplan-top-negative check-scan check-reset \
 	flat-timing report-clocks-lane-all report-clocks-top-all report-hold-lane report-hold-top report-vt \
 	check-ebuf-read ebuf-margin hold-report handoff check-handoff pictures-mend \
@@ -116,17 +116,7 @@ define mend_signoff
 .PHONY: signoff-$(1) release-$(1)
 signoff-$(1): sources-$(1)
 	@test -n "$$(RUN)" || { echo "RUN is not set: name this run, such as make signoff-$(1) RUN=r22"; exit 1; }
-	@passed=0; failed=""; \
-	for step in $$(mend_steps.$(1)); do \
-	  echo "=== $(1) $$$$step"; \
-	  if $$(MAKE) --no-print-directory $$(call mend_make_settings,$(1)) $$$$step; then \
-	    passed=$$$$((passed + 1)); \
-	  else \
-	    failed="$$$$failed $$$$step"; \
-	  fi; \
-	done; \
-	echo "$(1): $$$$passed passed, failed:$$$${failed:- none}"; \
-	test -z "$$$$failed"
+	@STEPS="$$(mend_steps.$(1))" scripts/step_list.sh $(1) $$(MAKE) --no-print-directory $$(call mend_make_settings,$(1))
 
 # the levels under the sign-off's release bars, on the build that its sign-off recorded
 release-$(1): $(1)-final-top $(1)-abstract-lane

@@ -102,17 +102,7 @@ build-$(1): sources-$(1)
 
 signoff-$(1): sources-$(1)
 	@test -n "$$(RUN)" || { echo "RUN is not set: name this run, such as make signoff-$(1) RUN=r24"; exit 1; }
-	@passed=0; failed=""; \
-	for step in $$(mend2_steps.$(1)); do \
-	  echo "=== $(1) $$$$step"; \
-	  if $$(MAKE) --no-print-directory $$(call mend2_make_settings,$(1)) $$$$step; then \
-	    passed=$$$$((passed + 1)); \
-	  else \
-	    failed="$$$$failed $$$$step"; \
-	  fi; \
-	done; \
-	echo "$(1): $$$$passed passed, failed:$$$${failed:- none}"; \
-	test -z "$$$$failed"
+	@STEPS="$$(mend2_steps.$(1))" scripts/step_list.sh $(1) $$(MAKE) --no-print-directory $$(call mend2_make_settings,$(1))
 
 release-$(1): $(1)-final-top $(1)-abstract-lane
 	@failed=0; \
@@ -127,16 +117,11 @@ $(foreach grade,$(MEND2_GRADES),$(eval $(call mend2_signoff,$(grade))))
 # serial make of its own, since the top's synthesis reads the lane's view once
 # the lane's abstract stage has written it. Their sign-off runs one grade after
 # another, since a top's whole sign-off takes most of the machine's memory.
-# Every grade runs, and the target fails if one did.
+# Every grade runs, and the target fails if one failed.
 .PHONY: signoff-mend2 release-mend2
 signoff-mend2: $(addprefix build-,$(MEND2_GRADES))
 	@test -n "$(RUN)" || { echo "RUN is not set: name this run, such as make signoff-mend2 RUN=r24"; exit 1; }
-	@failed=""; \
-	for grade in $(MEND2_GRADES); do \
-	  $(MAKE) --no-print-directory -j 1 signoff-$$grade || failed="$$failed $$grade"; \
-	done; \
-	echo "mend2: failed:$${failed:- none}"; \
-	test -z "$$failed"
+	@STEPS="$(addprefix signoff-,$(MEND2_GRADES))" scripts/step_list.sh mend2 $(MAKE) --no-print-directory -j 1
 
 release-mend2:
 	@failed=""; \

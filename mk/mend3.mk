@@ -64,17 +64,7 @@ build-$(1): sources-$(1)
 
 signoff-$(1): sources-$(1)
 	@test -n "$$(RUN)" || { echo "RUN is not set: name this run, such as make signoff-$(1) RUN=r25"; exit 1; }
-	@passed=0; failed=""; \
-	for step in $$(mend2_steps.$(mend3_from.$(1))); do \
-	  echo "=== $(1) $$$$step"; \
-	  if $$(MAKE) --no-print-directory $$(call mend3_make_settings,$(1)) $$$$step; then \
-	    passed=$$$$((passed + 1)); \
-	  else \
-	    failed="$$$$failed $$$$step"; \
-	  fi; \
-	done; \
-	echo "$(1): $$$$passed passed, failed:$$$${failed:- none}"; \
-	test -z "$$$$failed"
+	@STEPS="$$(mend2_steps.$(mend3_from.$(1)))" scripts/step_list.sh $(1) $$(MAKE) --no-print-directory $$(call mend3_make_settings,$(1))
 
 release-$(1): $(1)-final-top $(1)-abstract-lane
 	@failed=0; \
@@ -90,12 +80,7 @@ $(foreach grade,$(MEND3_GRADES),$(eval $(call mend3_signoff,$(grade))))
 .PHONY: signoff-mend3 release-mend3
 signoff-mend3: $(addprefix build-,$(MEND3_GRADES))
 	@test -n "$(RUN)" || { echo "RUN is not set: name this run, such as make signoff-mend3 RUN=r25"; exit 1; }
-	@failed=""; \
-	for grade in $(MEND3_GRADES); do \
-	  $(MAKE) --no-print-directory -j 1 signoff-$$grade || failed="$$failed $$grade"; \
-	done; \
-	echo "mend3: failed:$${failed:- none}"; \
-	test -z "$$failed"
+	@STEPS="$(addprefix signoff-,$(MEND3_GRADES))" scripts/step_list.sh mend3 $(MAKE) --no-print-directory -j 1
 
 release-mend3:
 	@failed=""; \
