@@ -32,7 +32,8 @@ these checks for each grade:
        with its RTL, and the early sign-off of the placed lane and of the top's
        synthesized netlist. The floorplan and scan check of the placed lane and
        of the top's floorplan (against the placed lane's views), the scan shift
-       of the placed lane and the reset check, each with its negative test.
+       of the placed lane and the reset check, each with its negative test,
+       and the negative test of the own pending judge and the step list runner.
    * - Release 1.1
      - The lock, design and bench checks of the ECO's configuration on the
        sources with the patches of ``eco/``, and its early sign-off on the
@@ -158,8 +159,8 @@ Views, gives the views and the variables for other grades and for release
 Sign-off
 --------
 
-``make signoff`` rebuilds every grade from a clean checkout and signs it off,
-one step after another. First come both levels of release 1.0 to GDS and the
+``make signoff`` rebuilds every grade from a clean checkout and runs its
+sign-off and own checks, one step after another. First come both levels of release 1.0 to GDS and the
 ECO of release 1.1 on release 1.0's routed top, with the whole sign-off of the
 lane, of release 1.0's top and of release 1.1's top, recording their figures
 in ``runs/signoff.csv``, and the project's own checks on both tops: the
@@ -173,7 +174,25 @@ the top's hold round (``make signoff-h8``), the three mended grades (``make
 signoff-r12``, ``signoff-h8r11`` and ``signoff-g13r11``), their successors
 (``make signoff-r13``, ``signoff-h8r12`` and ``signoff-g13r12``), and last
 release 1.4 and G13 release 1.3 (``make signoff-r14`` and ``signoff-g13r13``).
-Every step runs, and the target fails if one did.
+The list has 40 steps, release 1.0's and 1.1's 30 and one for each of the ten
+later grades.
+
+Every step runs, and each list ends as the sign-off ends a level
+(``scripts/step_list.sh``). A step fails when its command fails. It is open
+when it passes on misses that ``signoff/pending`` lists, which the sign-off
+shows by its verdict SIGNOFF OPEN and an own report by a line ``OPEN
+LEVEL/REPORT/CHECK``. The list then prints its passed, open and failed steps
+and the listed misses of each open step, and fails only if a step failed. An
+open step is not signed off. Each step's output is kept in
+``build/steps/LIST/STEP.log``.
+
+The project's own reports name a listed miss by a key without a colon, the
+level's sign-off configuration, the report and the check (for example
+``acq_top_r13/clock_tree_SS/clk_smp_to_the_latest_lane_pin``). The clock tree
+reports are judged against those rows (``scripts/own_pending.py``). A failed
+check that is not listed, a fault that stopped the report, or a listed row
+under which nothing fails makes the report fail, and ``make
+check-pending-negative`` shows each of those cases failing.
 
 ``RUN`` names the run in the hold reports that the steps write. Unless it is
 given, the outermost make names the run after the checked-out commit, as

@@ -15,6 +15,27 @@ names the run that gave it. The run records in ``runs/`` hold the report lines
 behind them. Every figure that rests on the kit's abstract memories
 (typical-only timing, assumed power) is an estimate.
 
+Sign-off flow of commit a4e71db: listed misses end open
+-------------------------------------------------------
+
+This release changes no design and no layout. It changes how ``make signoff``
+and each grade's step list end. A list now ends as the sign-off ends a level:
+it fails where a step failed, and a step whose only misses are listed in
+``signoff/pending`` is open, so the list exits with 0 and names those misses.
+The project's clock tree reports judge their failed checks against own rows of
+that list (keys without a colon, such as
+``acq_top_r13/clock_tree_SS/clk_smp_to_the_latest_lane_pin``), and a listed row
+under which nothing fails makes a report fail.
+
+Release 1.3's and G13 release 1.2's misses of the plan's 280 ps from the clk_smp
+port to the latest lane clock pin at SS (289.5 and 300.5 ps, run r24) now stand
+there with their cause. Neither grade is signed off, and release 1.4 and G13
+release 1.3 replace them. The budget and the report's limits are unchanged.
+
+``make -n`` of 183 build targets of every grade is the same as at 6094bdd. CI
+passed 71 of 71 steps on a4e71db, the new step being the negative test of the
+judge and the runner.
+
 Sign-off flow of commit 3a33b7c: make signoff without RUN
 ---------------------------------------------------------
 
@@ -33,11 +54,10 @@ releases 1.0, 1.1 and 1.2 and G13 release 1.0 were signed off
 (SIGNOFF PASS) and H8 release 1.0 was open on its pending rows alone, as
 released, with their own steps passing and with every figure that
 ``runs/signoff.csv`` records for them repeated to the file's rounding. The run
-was stopped after 33 of the list's 41 steps, as it began H8 release 1.1, so
-that it could land in its session. The list is known to end with two failed
-steps, release 1.3's and G13
-release 1.2's clock tree reports (289.5 and 300.5 ps against the plan's 280,
-run r24). CI passed 70 of 70 steps on 3a33b7c.
+was stopped after 33 of the list's 40 steps, as it began H8 release 1.1, so
+that it could land in its session. At that commit the list ended with two
+failed steps, release 1.3's and G13 release 1.2's clock tree reports (289.5 and
+300.5 ps against the plan's 280, run r24). CI passed 70 of 70 steps on 3a33b7c.
 
 Releases 1.4 and G13 1.3: the top's clock tree
 -----------------------------------------------

@@ -23,7 +23,7 @@ grades), each started only before the list had reached that grade; the list
 then found their stages unchanged. A CI run of 3a33b7c shared the machine
 from 17:52 to 18:10.
 
-The whole list is 41 steps: release 1.0's and 1.1's 30, then one a grade for
+The whole list is 40 steps: release 1.0's and 1.1's 30, then one a grade for
 G13, H8, the three mended grades, their three successors, release 1.4 and G13
 release 1.3. It was stopped at 22:29, so that this record could land in the
 session's time, and its summary line was not printed. By then it had run 33
@@ -137,8 +137,8 @@ Not reached, and known misses
 -----------------------------
 
 Not reached by this run: H8 release 1.1, G13 release 1.1, release 1.3, H8
-release 1.2, G13 release 1.2, release 1.4 and G13 release 1.3 (eight steps
-with ``signoff-h8r11``). Their layouts were built in the clone, but their
+release 1.2, G13 release 1.2, release 1.4 and G13 release 1.3 (seven steps,
+from ``signoff-h8r11``, which it had begun). Their layouts were built in the clone, but their
 sign-off did not run here. They were signed off by their own commands: H8
 release 1.1 and G13 release 1.1 in run r23, in the working checkout, and
 release 1.3, H8 release 1.2 and G13 release 1.2 in run r24 and release 1.4 and

@@ -97,10 +97,12 @@ Open items, pending rows and known limits:
 
 - Release 1.3's and G13 release 1.2's tops miss the plan's budget from the
   clk_smp port to the latest lane clock pin at SS (289.5 and 300.5 ps against
-  280), so their clock tree reports fail and they are not signed off. Their
-  tree builder chose leaves of about 23 registers and 15 to 16 levels. Release
-  1.4 and G13 release 1.3 meet it (267.5 and 238.6 ps, run r25) with leaves of
-  40 sinks and each lane pin's leaf set by its capture lead.
+  280), so release 1.3 and G13 release 1.2 are not signed off. Both misses
+  stand in `signoff/pending`, so their clock tree reports and step lists end
+  open on them. Their tree builder chose leaves of about 23 registers and 15 to
+  16 levels. Release 1.4 and G13 release 1.3 meet the budget (267.5 and 238.6
+  ps, run r25) with leaves of 40 sinks and each lane pin's leaf set by its
+  capture lead.
 - Release 1.3's top meets setup by only +8.2 ps, on the half-period scan link
   from lane 7's `scan_out[3]` into chain 3 at `u_clocks/time_low[13]`.
   Release 1.4 keeps release 1.0's stitching too; its top meets setup by +28.5
@@ -130,10 +132,6 @@ Open items, pending rows and known limits:
   list takes about 13 to 14 hours here.
   Run r25 built and signed off release 1.4 and G13 release 1.3 from one clean
   checkout, and run r24 H8 release 1.2.
-- `make signoff` ends with `failed: signoff-r13 signoff-g13r12` even where
-  every other step passes: release 1.3's and G13 release 1.2's clock tree
-  reports miss the plan's 280 ps from the clk_smp port to the latest lane
-  clock pin (289.5 and 300.5 ps at SS, run r24).
 - Every grade: the memories are the kit's abstract macros, so timing near
   them, power and IR drop are estimates, and scan capture is not simulated.
   A write of T1 or T2 during detection can mix their old and new bits.
@@ -156,13 +154,16 @@ the lock, design and bench checks of both levels, the reset check with its
 power-up scenario and the read margin check of the elastic buffer. For release
 1.4 and G13 release 1.3, whose sources and benches are release 1.3's and G13
 release 1.2's, it runs the lock and design checks of both levels; their top
-clock tree stage runs in their layout builds, outside CI. The last timed run
-passed 70 steps in 17 min 42 s on a clean checkout of 3a33b7c with an empty
-home folder, beside a sign-off run (run r26).
+clock tree stage runs in their layout builds, outside CI. It also runs the
+negative test of the own pending judge and the step list runner. The last timed
+run passed 71 steps in 16 min 36 s on a clean checkout of a4e71db with an empty
+home folder, beside a sign-off run (run r27).
 
-Outside CI, `make signoff` rebuilds every grade to GDS and signs it off, one
-step after another, each grade at the thread count of its recorded run; RUN
-names the run and defaults to the checked-out commit
+Outside CI, `make signoff` rebuilds every grade to GDS and runs its sign-off
+and own checks, one step after another, each grade at the thread count of its
+recorded run. It fails where a step failed, and ends open, with exit status 0,
+where the only misses are those that `signoff/pending` lists. RUN names the run
+and defaults to the checked-out commit
 ([building](doc/building.rst), section Sign-off). `make -j 3 signoff-mend2`
 does the same for release 1.3, H8 release 1.2 and G13 release 1.2 alone, and
 `make -j 2 signoff-mend3` for release 1.4 and G13 release 1.3.
