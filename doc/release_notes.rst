@@ -34,7 +34,11 @@ release 1.3 replace them. The budget and the report's limits are unchanged.
 
 ``make -n`` of 183 build targets of every grade is the same as at 6094bdd. CI
 passed 71 of 71 steps on a4e71db, the new step being the negative test of the
-judge and the runner.
+judge and the runner. In run r27 (``make signoff`` on a clean checkout of
+a4e71db, its list narrowed to release 1.3's and G13 release 1.2's steps) all
+four levels gave SIGNOFF PASS with their recorded figures, each grade's list
+ended open on its listed clock tree miss alone, and the command exited with 0.
+The whole list of 40 steps has not run to its end from one checkout.
 
 Sign-off flow of commit 3a33b7c: make signoff without RUN
 ---------------------------------------------------------

@@ -595,6 +595,42 @@ OCV and the specification's uncertainty, worst over the clocks of the level;
      - 0
      - 0
      - 3,832
+   * - `r27 <r27_listed_misses.rst>`__
+     - acq_lane_r13
+     - release 1.3, SIGNOFF PASS
+     - +43.5
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 1,429
+   * - `r27 <r27_listed_misses.rst>`__
+     - acq_top_r13
+     - release 1.3, SIGNOFF PASS; clock tree report open (listed)
+     - +8.2
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 3,960
+   * - `r27 <r27_listed_misses.rst>`__
+     - acq_lane_g13_r12
+     - G13 release 1.2, SIGNOFF PASS
+     - +18.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 1,436
+   * - `r27 <r27_listed_misses.rst>`__
+     - acq_top_g13_r12
+     - G13 release 1.2, SIGNOFF PASS; clock tree report open (listed)
+     - +23.3
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 4,015
 
 Up to r04, hold is with ideal clocks before the clock tree. From r05 the slacks
 are those of the sign-off where a level had one, and otherwise of the flow's

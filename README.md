@@ -69,9 +69,9 @@ those of release 1.3 and G13 release 1.2 in run r24's.
 | Release 1.2 | 7133972 | SIGNOFF PASS at both levels (28 and 29 checks), every own check and negative test passed (r23); release bars not run |
 | H8 release 1.1 | 7133972 | SIGNOFF OPEN at both levels (24 checks passed each), not signed off, on H8's `track_late` miss alone (r23); release bars not run |
 | G13 release 1.1 | 7133972 | `acq_lane_g13_r11` SIGNOFF PASS (28 checks); `acq_top_g13_r11` SIGNOFF OPEN (28 checks passed), not signed off, on one scan link that misses setup by 23.1 ps in functional mode (r23); release bars not run |
-| Release 1.3 | 5695d0b | Not signed off: the top's clock tree report, an own check, misses the plan's budget to the latest lane pin (289.5 ps against 280), 24 of 25 steps passed; SIGNOFF PASS at both levels (28 and 29 checks), from one clean checkout (r24); release bars passed (29 and 30 checks). Replaced by release 1.4 |
+| Release 1.3 | 5695d0b | Not signed off: the top's clock tree report, an own check, misses the plan's budget to the latest lane pin (289.5 ps against 280), 24 of 25 steps passed; SIGNOFF PASS at both levels (28 and 29 checks), from one clean checkout (r24); release bars passed (29 and 30 checks). The miss stands in `signoff/pending`, so its step list ends open on it (r27). Replaced by release 1.4 |
 | H8 release 1.2 | 5695d0b | SIGNOFF OPEN at both levels (24 checks passed each), not signed off, on H8's `track_late` miss alone, from one clean checkout (r24); every own check passed; the release bars fail on the open items alone |
-| G13 release 1.2 | 5695d0b | Not signed off: the top's clock tree report, an own check, misses the plan's budget to the latest lane pin (300.5 ps against 280), 25 of 26 steps passed (the scan check once its tracer was fixed, ac30270); SIGNOFF PASS at both levels (28 and 29 checks), from one clean checkout (r24); release bars passed (29 and 30 checks). Replaced by G13 release 1.3 |
+| G13 release 1.2 | 5695d0b | Not signed off: the top's clock tree report, an own check, misses the plan's budget to the latest lane pin (300.5 ps against 280), 25 of 26 steps passed (the scan check once its tracer was fixed, ac30270); SIGNOFF PASS at both levels (28 and 29 checks), from one clean checkout (r24); release bars passed (29 and 30 checks). The miss stands in `signoff/pending`, so its step list ends open on it (r27). Replaced by G13 release 1.3 |
 | Release 1.4 | 03d3543 | SIGNOFF PASS at both levels (28 and 29 checks), from one clean checkout (r25); every own check passed (25 steps); release bars passed (29 and 30 checks) |
 | G13 release 1.3 | 03d3543 | SIGNOFF PASS at both levels (28 and 29 checks), from one clean checkout (r25); every own check passed (26 steps); release bars passed (29 and 30 checks) |
 
@@ -126,12 +126,16 @@ Open items, pending rows and known limits:
   scenario `power`; the read margin on silicon is the one that the hold reports
   measure on the routed lanes.
 - `make signoff` of every grade from one clean checkout has not run to its
-  end. Run r26 ran it on a clean checkout of 3a33b7c, without RUN,
+  end. Its 40 steps take about 13 to 14 hours here, longer than a working
+  session. Run r26 ran it on a clean checkout of 3a33b7c, without RUN,
   through releases 1.0 and 1.1, G13 release 1.0, H8 release 1.0 and release
-  1.2 (33 of 41 steps, none failed) and was stopped there to land; the whole
-  list takes about 13 to 14 hours here.
-  Run r25 built and signed off release 1.4 and G13 release 1.3 from one clean
-  checkout, and run r24 H8 release 1.2.
+  1.2 (33 of 40 steps, none failed) and was stopped there to land. Run r27
+  ran it on a clean checkout of a4e71db with the list narrowed to release
+  1.3's and G13 release 1.2's steps, which ended open on their listed clock
+  tree misses alone, with exit status 0. Run r25 built and signed off release
+  1.4 and G13 release 1.3 from one clean checkout, and run r24 H8 release
+  1.2. H8 release 1.1 and G13 release 1.1 were signed off in a working
+  checkout (run r23).
 - Every grade: the memories are the kit's abstract macros, so timing near
   them, power and IR drop are estimates, and scan capture is not simulated.
   A write of T1 or T2 during detection can mix their old and new bits.
